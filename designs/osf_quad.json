@@ -1,0 +1,102 @@
+{
+  "top": "osf_quad",
+  "files": [
+    "rtl/osf_pkg.sv",
+    "rtl/osf_pipe_capture.sv",
+    "rtl/osf_descrambler.sv",
+    "rtl/osf_classifier.sv",
+    "rtl/osf_elastic_write.sv",
+    "rtl/osf_elastic_read.sv",
+    "rtl/osf_run_folder.sv",
+    "rtl/osf_record_fifo.sv",
+    "rtl/osf_quad_packer.sv",
+    "rtl/osf_quad_regs.sv",
+    "rtl/osf_sync.sv",
+    "rtl/osf_reset_sync.sv",
+    "rtl/osf_clock_gate.sv",
+    "rtl/osf_clock_mux.sv",
+    "rtl/osf_ram_64x64.sv",
+    "rtl/osf_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rxq_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rxq_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "osf_tb",
+    "files": [
+      "rtl/osf_deskew_ctrl.sv",
+      "rtl/osf_timestamp.sv",
+      "rtl/osf_ram_128x64.sv",
+      "rtl/osf_record_queue.sv",
+      "rtl/osf_merge.sv",
+      "rtl/osf_cfg_decoder.sv",
+      "rtl/osf_top.sv",
+      "model/osf_model_pkg.sv",
+      "tb/osf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=stall",
+      "+test=training",
+      "+test=l0_ssc",
+      "+test=eidle",
+      "+test=reset_core",
+      "+test=reset_rxq",
+      "+test=rearm",
+      "+test=cfg",
+      "+test=overflow"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/osf_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config/osf_quad.tcl",
+    "sdc": [
+      "sdc/osf_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
