@@ -1,0 +1,87 @@
+# tool command lines
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy sim
+EQ = eqcheck
+TCLSH = tclsh
+
+THREADS ?= 4
+BUILD_DIR ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# sources
+PKG ?= rtl/osf_pkg.sv
+RTL = $(PKG) $(filter-out rtl/osf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# libraries at the slow corner
+# lvt is the base flavor; rvt only serves the kit cells that the wrappers
+# instantiate and the port driver of the constraints, and the macros come last
+SYNTH_CORNER = SS
+kit_libs = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_$(SYNTH_CORNER)_nldm_2*.lib*))))
+SYNTH_LIBS = $(call kit_libs,LVT) $(call kit_libs,RVT)
+SYNTH_DONT_USE = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+QUAD_MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib
+TOP_MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+
+# synthesis
+QUAD_SYNTH = $(BUILD_DIR)/osf_quad/synth
+TOP_SYNTH = $(BUILD_DIR)/osf_top/synth
+
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(RTL)" SYNTH_SDC=sdc/$(1).sdc \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(3)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$(4)" SYNTH_THREADS=$(THREADS) SIGNOFF_MODE=func SDC_USE=flow
+
+.PHONY: synth synth-quad synth-top counts eqcheck-quad eqcheck-top sim
+
+synth: synth-quad synth-top
+synth-quad: $(QUAD_SYNTH)/osf_quad.v
+synth-top: $(TOP_SYNTH)/osf_top.v
+
+$(QUAD_SYNTH)/osf_quad.v: $(RTL) sdc/osf_quad.sdc tools/synth.tcl
+	mkdir -p $(QUAD_SYNTH)
+	$(call synth_env,osf_quad,$(QUAD_SYNTH),$(QUAD_MACRO_LIBS),) \
+		$(SYNTH) tools/synth.tcl > $(QUAD_SYNTH)/synth.log 2>&1
+
+$(TOP_SYNTH)/osf_top.v: $(RTL) sdc/osf_top.sdc tools/synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	$(call synth_env,osf_top,$(TOP_SYNTH),$(TOP_MACRO_LIBS),osf_quad) \
+		$(SYNTH) tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1
+
+# cell counts, all and without buffers, with the worst slack of synthesis
+# the top's count leaves out its quads; the first slack times ideal clocks,
+# the second is the layout estimate that synthesis built against
+counts: $(QUAD_SYNTH)/osf_quad.v $(TOP_SYNTH)/osf_top.v
+	for dir in $(QUAD_SYNTH) $(TOP_SYNTH); do \
+		awk -v design=$$(basename $$(dirname $$dir)) \
+			'FILENAME ~ /cells/ && $$3 == "cells" && !total { total = $$1 } \
+			 FILENAME ~ /cells/ && $$3 == "osf_quad" { total -= $$1 } \
+			 FILENAME ~ /cells/ && $$3 ~ /^BUF/ { buffers += $$1 } \
+			 FILENAME ~ /results/ && $$1 == "worst" { slack = $$3 } \
+			 /FLOW-040/ && match($$0, /(missed by|met with) [0-9.]+ ps/) { \
+				split(substr($$0, RSTART, RLENGTH), words, " "); \
+				estimate = (words[1] == "missed" ? "-" : "") words[3] } \
+			 END { printf "%-10s %8d %12d %10.1f %10s\n", design, total, total - buffers, slack, estimate }' \
+			$$dir/cells.txt $$dir/results.txt $$dir/synth.log; \
+	done | (printf "%-10s %8s %12s %10s %10s\n" design cells no_buffers slack_ps estimate_ps; cat) \
+		> $(BUILD_DIR)/counts.txt
+
+# equivalence of each netlist with its RTL, the top with its quads as boxes
+eqcheck-quad: $(QUAD_SYNTH)/osf_quad.v
+	EQ="$(EQ)" $(TCLSH) tools/eqcheck.tcl $(QUAD_SYNTH) osf_quad "rxq_clk core_clk scan_clk" \
+		"$(SYNTH_LIBS) $(QUAD_MACRO_LIBS)" $(THREADS)
+
+eqcheck-top: $(TOP_SYNTH)/osf_top.v
+	EQ="$(EQ)" $(TCLSH) tools/eqcheck.tcl $(TOP_SYNTH) osf_top "core_clk rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3 scan_clk" \
+		"$(SYNTH_LIBS) $(TOP_MACRO_LIBS)" $(THREADS)
+
+# simulation of the bench
+SIM_FILES = $(RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) model/osf_model_pkg.sv tb/osf_tb.sv
+SEED ?= 1
+TEST ?= workload
+
+sim:
+	$(SIM) $(SIM_FILES) --top osf_tb --seed $(SEED) +test=$(TEST)
+
+# the including makefile keeps its own default goal
+.DEFAULT_GOAL :=
