@@ -35,3 +35,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
+
+# test pins pass to the partitions without a register: 300 ps outside the
+# chip and 300 ps for the route to the partitions
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["pipe_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+# every other port in shift, 60% of the 10 ns period outside
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
