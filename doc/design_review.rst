@@ -1,0 +1,145 @@
+Design review
+=============
+
+Each row is a case that the plan, as first written, failed, together with its fix and the test
+or run that covers it. DR-1 to DR-11 come from the review of the plan against the requirements.
+DR-12 to DR-16 come from a second reading of the plan against the detailed design, and their
+fixes are part of this specification. Tests are runs of the top-level testbench, named by their
+``test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Every lane is held for 4 to 7 cycles at every deskew marker. In training a marker comes
+       every 132 words and the PIPE leaves 2 spare read cycles in that interval, so the fill
+       grows about 3 words per interval and the buffers overflow within microseconds.
+     - Lanes in step read through markers. Only early lanes are held, by their lead and once.
+       The specification shows the read duty above the write rate at +300 ppm.
+     - ``test=training`` and ``test=l0_ssc`` at +300 ppm, no overflow and ``block_pct`` 100
+   * - DR-2
+     - serious
+     - Quad 3 gains block lock on an EIEOS while quads 0 to 2 run. The lanes in step would wait
+       for lanes 12 to 15 at their copy of that marker and overflow or time out.
+     - A lane that becomes active parks at its first marker and is released with a skip
+       against the lanes in step, which never wait for it. The window is shorter than the
+       buffer headroom.
+     - ``test=training``, one quad's ``pipe_rx_valid`` rising 1, 5 and 20 words after an EIEOS
+   * - DR-3
+     - serious
+     - The link enters L1 after idle blocks and an EIOS. Writing stops near the read threshold,
+       so the EIOS stays unread and is stamped at wake-up, and the core gate never closes. An
+       EIOS cut after symbol 14 is never typed.
+     - The write side ends a stream at a block boundary with a stop entry, and the read side
+       drains to it whatever the threshold. EIOS is typed from its first word.
+     - ``test=eidle`` with a complete and a cut EIOS and 20 us of idle
+   * - DR-4
+     - serious
+     - A read response meets record heads in one cycle and has no place in the beat, so it is
+       lost. A read while disarmed finds the top gate closed and is never answered.
+     - A response is a beat of its own with mask 0, ahead of records, with one read
+       outstanding. The top gate opens while a response is pending.
+     - ``test=cfg``, with reads also in ``test=workload`` and ``test=stall``
+   * - DR-5
+     - moderate
+     - TS1 content changes within an EIEOS interval and is folded into one record with the
+       first TS1's information byte.
+     - A run also ends when the information byte or TS symbols 1 to 13 change.
+     - ``test=training``, TS1 content changed in mid-interval
+   * - DR-6
+     - serious
+     - A reset of one rxq domain moves the write pointer from 45 to 0 and the core side captures
+       a mixed Gray value. A core reset alone leaves the write side a false fill. Gated pointer
+       registers of the other side never see the reset.
+     - A restart handshake per lane buffer on either reset and on arming, with the fill counted
+       as zero until it completes. Both gated roots of a quad open while either domain or a
+       handshake is in reset. An RTL assertion checks that a used Gray pointer moves one step
+       at most.
+     - ``test=reset_rxq`` and ``test=reset_core``, pulses of 1, 3 and 200 cycles, armed and
+       disarmed
+   * - DR-7
+     - serious
+     - Capture is disarmed in mid-TS1 with the output stalled. Words below the threshold stay
+       unread and are folded with new words after re-arming, typed wrongly and stamped late.
+     - Disarm ends streams with a stop entry, drains to it, closes runs and drains FIFOs and
+       queues before the gates close. Arming restarts every lane buffer.
+     - ``test=rearm``, disarm and re-arm in mid-block with the output stalled
+   * - DR-8
+     - serious
+     - A gate whose enable is tied high, or whose test enable is held at 1, passes no edge in
+       the timer, so the registers behind it are untimed and their hold is never repaired. The
+       option planned for the pointer crossings is not read by the timer.
+     - No gate enable or test enable is a constant. Pointer crossings use ``set_max_delay
+       -ignore_clock_latency`` with ``set_false_path -hold``.
+     - CI flow check for unconstrained endpoints, sign-off setup and hold in both modes at SS,
+       TT and FF
+   * - DR-9
+     - serious
+     - Hold at the 832 timed input pins of the queue memories takes about 180 um2 of buffers,
+       the whole 8% of the top, and the PIPE inputs and lane memories take most of a
+       partition's budget.
+     - Memory clock pins are scheduled early within the skew limits. PIPE hold uses the short
+       capture branch and delay cells. Hold-cell area is tracked by cause.
+     - hold-area script after clock tree and hold repair at each level, run record of the first
+       top-level clock tree run
+   * - DR-10
+     - moderate
+     - With IR drop split 1.0% to the partition and 2.0% to the top, a point-fed top at about
+       1.7 W/mm2 misses its share while the partition uses a fifth of its own.
+     - The split is 0.5% and 2.5%. Bumps of each rail stand at most 40 um apart and feed the
+       grid over their pad area.
+     - sign-off IR at both levels, with the top fed from the bump map of the integration notes
+   * - DR-11
+     - moderate
+     - The queues ride out a 512-cycle stall only for aligned records. Lanes changing type every
+       1, 2, 3 and 4 blocks give about 0.5 quad records a cycle, which the queue and FIFOs hold
+       for under 300 cycles.
+     - The specification states the ride-out at the worst rate. The queue depth stays, and
+       drops are counted and flagged.
+     - ``test=stall``, no drop in 250 cycles, counted drops in 512, records plus drops equal to
+       runs closed, and ``test=overflow``
+   * - DR-12
+     - serious
+     - PIPE data is scrambled, so the classifier would see scrambled data blocks and TS
+       symbols. IDLE and the TS information byte would be wrong.
+     - A descrambler per lane, seeded from the configured logical lane number, reseeded after
+       every EIEOS and loaded from the LFSR symbols of a standard SKP.
+     - every run, all with scrambled PIPE data
+   * - DR-13
+     - serious
+     - Back-to-back EIEOS at 32 GT/s, and an SKP followed by an SDS, fall within the deskew
+       loop. A lane would report several markers for one event or pair markers of different
+       kinds, and a lead measured before an earlier hold took effect would be corrected twice.
+     - A marker is the first block after the last of consecutive SKP or EIEOS blocks. The two
+       kinds are paired separately, and a report made before the lane's outstanding hold is
+       used up is not measured.
+     - ``test=training``
+   * - DR-14
+     - serious
+     - Case analysis on ``test_mode`` or ``scan_en`` in the sign-off constraints reaches the free
+       branches' gate enables and makes them constant, so those registers lose their clock in
+       the timer.
+     - Case analysis is set on the root multiplexers' select pins and the flip-flops'
+       scan-enable pins, never on ports that feed gate enables. Every register has a clock in
+       both modes.
+     - sign-off timing of both modes
+   * - DR-15
+     - serious
+     - The restart handshake toggled its request and acknowledge. After an odd number of
+       restarts with one side in reset, the toggles disagree and give a false acknowledge.
+     - A four-phase handshake on levels, whose reset value means restart on each side.
+     - ``test=reset_core`` and ``test=reset_rxq``, after odd and even numbers of restarts
+   * - DR-16
+     - moderate
+     - The free branches' gates took ``~test_mode`` as enable, so in a scan capture cycle
+       (``test_mode`` 1, ``scan_en`` 0) they passed no clock and their flip-flops captured
+       nothing.
+     - The free branches' gates take ``~scan_en`` as enable.
+     - scan simulation with a capture pulse
