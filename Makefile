@@ -1,0 +1,130 @@
+LEVEL ?= osf_quad
+BUILD_DIR ?= build
+CPUS ?= 0-3
+
+include tools/tools.mk
+
+SYNTH_NETLIST ?= $(BUILD_DIR)/$(LEVEL)/synth/$(LEVEL).v
+SDC_FILE ?= sdc/$(LEVEL).sdc
+PLACE_DIR ?= $(BUILD_DIR)/$(LEVEL)/place
+VIEWS_DIR ?= $(BUILD_DIR)/osf_quad/views
+PICTURE ?= $(PLACE_DIR)/$(LEVEL).png
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+export DESIGN_NAME = $(LEVEL)
+export FLOW_CONFIG = flow/config/$(LEVEL).tcl
+export PLACE_DIR PLATFORM_DIR SYNTH_NETLIST SDC_FILE VIEWS_DIR
+export CORNER ?= SS
+export SDC_USE ?= flow
+export SIGNOFF_MODE ?= func
+
+COMMON = flow/common.tcl $(FLOW_CONFIG)
+
+# the top reads the placed partition's views
+ifeq ($(LEVEL),osf_top)
+PARTITION_VIEWS = $(VIEWS_DIR)/osf_quad.lef $(VIEWS_DIR)/osf_quad_slow.lib
+endif
+
+define run_stage
+	@mkdir -p $(PLACE_DIR)
+	/usr/bin/time -f "$(1): %e s, %M kB" -o $(PLACE_DIR)/$(1).time \
+	  taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(PLACE_DIR)/$(1).log flow/$(2).tcl \
+	  > /dev/null
+	@cat $(PLACE_DIR)/$(1).time
+endef
+
+.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place views view picture check \
+	check_cases osf_quad osf_top clean
+
+floorplan: $(PLACE_DIR)/1_floorplan.odb
+pins: $(PLACE_DIR)/2_pins.odb
+macros: $(PLACE_DIR)/3_macros.odb
+pdn: $(PLACE_DIR)/4_pdn.odb
+scan_swap: $(PLACE_DIR)/5_scan_swap.odb
+global_place: $(PLACE_DIR)/6_global_place.odb
+scan_stitch: $(PLACE_DIR)/7_scan_stitch.odb
+detail_place: $(PLACE_DIR)/8_detail_place.odb
+place: detail_place
+
+$(PLACE_DIR)/1_floorplan.odb: flow/floorplan.tcl $(COMMON) $(SYNTH_NETLIST) $(SDC_FILE) $(PARTITION_VIEWS)
+	$(call run_stage,1_floorplan,floorplan)
+
+$(PLACE_DIR)/2_pins.odb: flow/pins.tcl $(PLACE_DIR)/1_floorplan.odb
+	$(call run_stage,2_pins,pins)
+
+$(PLACE_DIR)/3_macros.odb: flow/macros.tcl $(PLACE_DIR)/2_pins.odb
+	$(call run_stage,3_macros,macros)
+
+$(PLACE_DIR)/4_pdn.odb: flow/pdn.tcl $(PLACE_DIR)/3_macros.odb
+	$(call run_stage,4_pdn,pdn)
+
+$(PLACE_DIR)/5_scan_swap.odb: flow/scan_swap.tcl $(PLACE_DIR)/4_pdn.odb
+	$(call run_stage,5_scan_swap,scan_swap)
+
+$(PLACE_DIR)/6_global_place.odb: flow/global_place.tcl $(PLACE_DIR)/5_scan_swap.odb
+	$(call run_stage,6_global_place,global_place)
+
+$(PLACE_DIR)/7_scan_stitch.odb: flow/scan_stitch.tcl $(PLACE_DIR)/6_global_place.odb
+	$(call run_stage,7_scan_stitch,scan_stitch)
+
+$(PLACE_DIR)/8_detail_place.odb: flow/detail_place.tcl $(PLACE_DIR)/7_scan_stitch.odb
+	$(call run_stage,8_detail_place,detail_place)
+
+# each timing view in a session of its own, from constraints without the driving cell
+ifeq ($(LEVEL),osf_quad)
+VIEW_SDC = $(VIEWS_DIR)/osf_quad.views.sdc
+
+views: $(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad_typical.lib $(VIEWS_DIR)/osf_quad_fast.lib
+
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad.lef &: flow/views.tcl $(PLACE_DIR)/8_detail_place.odb $(VIEW_SDC)
+	$(MAKE) CORNER=SS SDC_FILE=$(VIEW_SDC) view
+
+$(VIEWS_DIR)/osf_quad_typical.lib: flow/views.tcl $(PLACE_DIR)/8_detail_place.odb $(VIEW_SDC)
+	$(MAKE) CORNER=TT SDC_FILE=$(VIEW_SDC) view
+
+$(VIEWS_DIR)/osf_quad_fast.lib: flow/views.tcl $(PLACE_DIR)/8_detail_place.odb $(VIEW_SDC)
+	$(MAKE) CORNER=FF SDC_FILE=$(VIEW_SDC) view
+
+view:
+	$(call run_stage,9_views_$(CORNER),views)
+else
+$(PARTITION_VIEWS):
+	$(MAKE) LEVEL=osf_quad views
+endif
+
+picture: $(PICTURE)
+
+$(PICTURE): flow/picture.tcl $(PLACE_DIR)/8_detail_place.odb
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(OPENROAD) -exit -no_splash flow/picture.tcl \
+	  > $(PLACE_DIR)/picture.log 2>&1
+
+check: $(PLACE_DIR)/8_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) --platform $(PLATFORM_DIR) \
+	  --lef $(if $(filter osf_top,$(LEVEL)),$(VIEWS_DIR)/osf_quad.lef) \
+	  --start $(PLACE_DIR)/4_pdn.def --placed $(PLACE_DIR)/8_detail_place.def
+
+osf_quad:
+	$(MAKE) LEVEL=osf_quad place views picture check
+
+osf_top: osf_quad
+	$(MAKE) LEVEL=osf_top place picture check
+
+# each case is a floorplan that the check must refuse
+check_cases:
+	@mkdir -p $(BUILD_DIR)/check_cases
+	@for case in tests/cases/*/; do \
+	  log=$(BUILD_DIR)/check_cases/$$(basename $$case).log; \
+	  if ! $(PYTHON) scripts/check_floorplan.py --case $$case > $$log 2>&1 && grep -q "^FAILED" $$log; then \
+	    echo "$$case: refused as expected"; \
+	  else \
+	    echo "$$case: not refused by a failed rule, see $$log"; exit 1; \
+	  fi; \
+	done
+
+clean:
+	rm -rf $(PLACE_DIR)

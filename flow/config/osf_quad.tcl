@@ -1,0 +1,88 @@
+# libraries
+set ::env(ASAP7_USE_VT) {LVT RVT SLVT}
+set ::env(ADDITIONAL_LEFS) [list $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef]
+foreach corner {SS TT FF} {
+  set ::env(ADDITIONAL_LIBS_$corner) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib]
+}
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# timing
+set ::env(CLOCK_WIRE_LAYER) M5
+set ::env(REPORT_PATHS) 20
+
+# floorplan
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(CORE_UTILIZATION) 54
+set ::env(CORE_MARGIN) 1.08
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+
+# The width comes from the top: four partitions and their channels span four
+# slices, each wide enough for its record pins (eight M5 tracks apart) and for
+# its three queue memories with a pin channel in front of each, which leaves
+# room for the hold buffers that the memory inputs need. The channels between
+# partitions carry only the grid.
+set ::env(TOP_PARTITIONS) 4
+set ::env(TOP_PARTITION_CHANNEL) 8.0
+set ::env(TOP_RECORD_PINS_PER_SLICE) 128
+set ::env(TOP_RECORD_PIN_PITCH) 0.384
+set ::env(TOP_QUEUE_MACRO) fakeregfile_128x64
+set ::env(TOP_QUEUE_MACRO_LEF) $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+set ::env(TOP_QUEUE_MACROS_PER_SLICE) 3
+set ::env(TOP_QUEUE_PIN_CHANNEL) 12.0
+
+# pins
+set ::env(LANES) 4
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) {M3 M5}
+set ::env(PIN_MIN_DISTANCE) 2
+set ::env(SOUTH_LANE_BUSES) {pipe_rx_data 32 pipe_rx_data_valid 1 pipe_rx_start_block 1 pipe_rx_sync_header 2 pipe_rx_valid 1}
+set ::env(SOUTH_CENTRE_PINS) {rxq_clk rxq_rst_n}
+set ::env(NORTH_LANE_BUSES) {qrec_data 32 dsk_hold 1 dsk_release 1 dsk_skip 6 dsk_drop 1 dsk_fill_ok 1 dsk_marker 1
+  dsk_marker_kind 1 dsk_parked 1 dsk_parked_kind 1 dsk_leave 1}
+set ::env(NORTH_CENTRE_PINS) {core_clk core_rst_n}
+
+# macros
+set ::env(LANE_MACRO) fakeregfile_64x64
+set ::env(LANE_MACRO_ORIENTATIONS) {MY R0 MY R0}
+set ::env(MACRO_HALO) 1.08
+set ::env(MACRO_GRID) 0.054
+set ::env(WRITE_CLOCK) rxq_clk
+set ::env(CAPTURE_BAND_DENSITY) 0.5
+
+# power grid: layer width spacing pitch offset
+set ::env(PDN_PIN_LAYER) M6
+set ::env(PDN_STRAPS) {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+}
+set ::env(PDN_CONNECTS) {M1 M2 - M2 M5 - M5 M6 -}
+set ::env(PDN_MEMORY_CELLS) fakeregfile_64x64
+
+# routing
+set ::env(MIN_ROUTING_LAYER) M1
+set ::env(MAX_ROUTING_LAYER) M6
+
+# scan
+set ::env(SCAN_CHAINS) 4
+set ::env(SCAN_FLOP_MAP) {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL}
+set ::env(SCAN_CLOCK_ORDER) {rxq_clk core_clk}
+set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
+set ::env(TIE_CELLS) TIE*
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_ENABLE_BUFFER) BUFx12f_ASAP7_75t_R
+set ::env(SCAN_ENABLE_FANOUT) 32
+set ::env(SCAN_ENABLE_ROOT_BUFFER) BUFx16f_ASAP7_75t_R
+set ::env(SCAN_BAND_HEIGHT) 2.16
+
+# global placement
+set ::env(PLACE_DENSITY_ADDON) 0.08
+
+# detailed placement
+set ::env(MAX_DISPLACEMENT) 20
+
+# picture
+set ::env(PICTURE_RESOLUTION) 0.05

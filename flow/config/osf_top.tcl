@@ -1,0 +1,88 @@
+# libraries
+set ::env(ASAP7_USE_VT) {LVT RVT SLVT}
+set ::env(ADDITIONAL_LEFS) [list $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $::env(VIEWS_DIR)/osf_quad.lef]
+foreach {corner view} {SS slow TT typical FF fast} {
+  set ::env(ADDITIONAL_LIBS_$corner) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+    $::env(VIEWS_DIR)/osf_quad_$view.lib]
+}
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# timing
+set ::env(CLOCK_WIRE_LAYER) M5
+set ::env(REPORT_PATHS) 20
+
+# floorplan: partitions in a row along the south edge, the top's own logic and
+# memories in the band above them. At 40% the band holds the port registers,
+# the queue memories and a strip above them for the deskew controller and the
+# beat registers; at 50% that strip vanished and the centre crowded at the memories.
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(CORE_UTILIZATION) 40
+set ::env(CORE_MARGIN) 1.08
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+set ::env(PARTITION_MASTER) osf_quad
+set ::env(PARTITION_INSTANCE) u_quad
+set ::env(TOP_PARTITIONS) 4
+set ::env(TOP_PARTITION_CHANNEL) 8.0
+set ::env(TOP_PARTITION_GRID) 1.728
+
+# pins
+set ::env(IO_PLACER_H) {M4 M6}
+set ::env(IO_PLACER_V) {M5 M7}
+set ::env(PIN_MIN_DISTANCE) 2
+set ::env(NORTH_CENTRE_PINS) {rec_header* rec_valid rec_ready core_clk core_rst_n}
+set ::env(NORTH_CENTRE_SPAN) 24.0
+set ::env(WEST_PINS) {cfg_* scan_clk scan_en test_mode scan_in* scan_out*}
+
+# macros
+set ::env(QUEUE_MACRO) fakeregfile_128x64
+set ::env(QUEUE_PIN_CHANNEL) 12.0
+set ::env(MACRO_HALO) 1.08
+set ::env(MACRO_GRID) 0.054
+set ::env(TOP_PORT_BAND) 4.32
+set ::env(TOP_CENTRE_CELLS) {u_deskew_ctrl.*}
+set ::env(TOP_CENTRE_DENSITY) 0.5
+
+# power grid: layer width spacing pitch offset; M8 and M9 carry power only,
+# fed at bumps on M9
+set ::env(PDN_PIN_LAYER) M9
+set ::env(PDN_STRAPS) {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+  M7 0.544 0.224 10.8 2.0
+  M8 1.6 1.0 20.0 5.0
+  M9 1.6 1.0 20.0 5.0
+}
+set ::env(PDN_CONNECTS) {M1 M2 - M2 M5 - M5 M6 - M6 M7 0.078 M7 M8 - M8 M9 0.114}
+set ::env(PDN_MEMORY_CELLS) fakeregfile_128x64
+set ::env(PDN_PARTITION_CUT_PITCH) 0.078
+
+# routing
+set ::env(MIN_ROUTING_LAYER) M1
+set ::env(MAX_ROUTING_LAYER) M7
+
+# scan: chain 4N+C runs through chain C of quad N, then through top flops
+set ::env(SCAN_CHAINS) 16
+set ::env(PARTITION_SCAN_CHAINS) 4
+set ::env(PARTITION_CLOCK_PIN) core_clk
+set ::env(SCAN_CLOCK_ORDER) {core_clk}
+set ::env(SCAN_FLOP_MAP) {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL}
+set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
+set ::env(TIE_CELLS) TIE*
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_ENABLE_BUFFER) BUFx12f_ASAP7_75t_R
+set ::env(SCAN_ENABLE_FANOUT) 32
+set ::env(SCAN_ENABLE_ROOT_BUFFER) BUFx16f_ASAP7_75t_R
+set ::env(SCAN_BAND_HEIGHT) 2.16
+
+# global placement
+set ::env(PLACE_DENSITY_ADDON) 0.08
+
+# detailed placement
+set ::env(MAX_DISPLACEMENT) 20
+
+# picture
+set ::env(PICTURE_RESOLUTION) 0.1

@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_pins
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set halo $::env(MACRO_HALO)
+set keepouts {}
+
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc place_fixed {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach cell $cells {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  return $area
+}
+
+# the walks return the top instance for ports; keep the cells
+proc real_cells {cells} {
+  return [lmap cell $cells {expr {[get_full_name $cell] eq "" ? [continue] : $cell}}]
+}
+
+proc make_region {name cells box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap v $box {dbu $v}]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  puts "macros: region $name [llength $cells] cells in {$box}"
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
+  }
+}
+
+if {[info exists ::env(LANES)]} {
+  set lanes $::env(LANES)
+  set lane_width [expr {($core_x1 - $core_x0) / $lanes}]
+  set core_width [expr {$core_x1 - $core_x0}]
+  set density [expr {$cell_area / (($core_y1 - $core_y0) * $core_width - $macro_area)}]
+
+  # capture band behind each lane's pipe pins
+  set band_height 0.0
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set ports {}
+    foreach {bus width} $::env(SOUTH_LANE_BUSES) {
+      lappend ports {*}[get_ports [bus_bits $bus $width $lane]]
+    }
+    set capture_cells($lane) [real_cells [get_fanout -from $ports -endpoints_only -only_cells]]
+    set height [expr {[cell_area $capture_cells($lane)] / ($lane_width * $::env(CAPTURE_BAND_DENSITY))}]
+    set band_height [expr {max($band_height, ceil($height / $row_height) * $row_height)}]
+  }
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x [expr {$core_x0 + $lane * $lane_width}]
+    make_region capture_lane$lane $capture_cells($lane) [list $x $core_y0 [expr {$x + $lane_width}] [expr {$core_y0 + $band_height}]]
+  }
+
+  # lane memories above the write side: its height follows the rxq share of the registers
+  set rxq_registers [llength [all_registers -clock $::env(WRITE_CLOCK)]]
+  set all_registers [llength [all_registers -edge_triggered]]
+  set write_height [expr {$cell_area * $rxq_registers / $all_registers / ($core_width * $density)}]
+  set memory_y [expr {$core_y0 + ceil(max($write_height, $band_height + 2 * $halo) / $row_height) * $row_height}]
+  puts "macros: rxq registers $rxq_registers of $all_registers, lane memories at y $memory_y"
+
+  set lane 0
+  foreach name [instances_of $::env(LANE_MACRO)] orientation $::env(LANE_MACRO_ORIENTATIONS) {
+    set width [um [[[$block findInst $name] getMaster] getWidth]]
+    set x [expr {$core_x0 + $lane * $lane_width}]
+    # pins on the west edge in R0: the memory stands at the east side of its lane and faces the lane's logic
+    if {$orientation eq "R0"} {
+      set x [expr {$x + $lane_width - $width}]
+    }
+    place_fixed $name [snap $x $::env(MACRO_GRID)] $memory_y $orientation
+    incr lane
+  }
+} else {
+  set quads $::env(TOP_PARTITIONS)
+  set pitch [partition_pitch]
+  for {set quad 0} {$quad < $quads} {incr quad} {
+    lassign [partition_origin $quad] x y
+    place_fixed $::env(PARTITION_INSTANCE)$quad $x $y R0
+  }
+  set partition [[$block findInst $::env(PARTITION_INSTANCE)0] getMaster]
+  set partition_top [expr {$core_y0 + [um [$partition getHeight]]}]
+
+  # keep-outs beside the partitions: the channels carry the grid, and logic
+  # there would sit far from everything it talks to
+  set edges [list $core_x0]
+  for {set quad 0} {$quad < $quads} {incr quad} {
+    set x [lindex [partition_origin $quad] 0]
+    lappend edges $x [expr {$x + [um [$partition getWidth]]}]
+  }
+  lappend edges $core_x1
+  foreach {left right} $edges {
+    lappend keepouts [list [dbu $left] [dbu $core_y0] [dbu $right] [dbu $partition_top]]
+  }
+
+  # queue memories above their partitions, pins west, a channel in front of each
+  set memories [instances_of $::env(QUEUE_MACRO)]
+  set per_quad [expr {[llength $memories] / $quads}]
+  set width [um [[[$block findInst [lindex $memories 0]] getMaster] getWidth]]
+  set height [um [[[$block findInst [lindex $memories 0]] getMaster] getHeight]]
+  set channel $::env(QUEUE_PIN_CHANNEL)
+  set memory_y [expr {ceil(($partition_top + $::env(TOP_PORT_BAND)) / $row_height) * $row_height}]
+  foreach name $memories {
+    set index [lsearch -exact $memories $name]
+    set quad [expr {$index / $per_quad}]
+    set x [expr {[lindex [partition_origin $quad] 0] + ($index % $per_quad) * ($width + $channel) + $channel}]
+    place_fixed $name [snap $x $::env(MACRO_GRID)] $memory_y R0
+  }
+
+  # beat payload slices above their queues, the deskew controller at the centre above the memories
+  set slice_y [expr {$memory_y + $height + $halo}]
+  for {set quad 0} {$quad < $quads} {incr quad} {
+    set ports [get_ports [bus_bits rec_payload 128 $quad]]
+    set cells [real_cells [get_fanin -to $ports -startpoints_only -only_cells]]
+    set x [lindex [partition_origin $quad] 0]
+    make_region payload_slice$quad $cells [list $x $slice_y [expr {min($x + $pitch, $core_x1)}] $core_y1]
+  }
+  set centre_cells {}
+  foreach pattern $::env(TOP_CENTRE_CELLS) {
+    lappend centre_cells {*}[get_cells -quiet $pattern]
+  }
+  if {[llength $centre_cells]} {
+    set width [expr {[cell_area $centre_cells] / $::env(TOP_CENTRE_DENSITY) / ($core_y1 - $slice_y)}]
+    set x [expr {($core_x0 + $core_x1) / 2}]
+    make_region centre $centre_cells [list [expr {$x - $width / 2}] $slice_y [expr {$x + $width / 2}] $core_y1]
+  }
+}
+
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# rows in the keep-outs go, with their taps
+proc inside {box keepouts} {
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed 0
+foreach row [$block getRows] {
+  if {[inside [$row getBBox] $keepouts]} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [inside [$inst getBBox] $keepouts]} {
+    odb::dbInst_destroy $inst
+  }
+}
+puts "macros: $removed rows removed in keep-outs"
+
+save_stage 3_macros
