@@ -35,6 +35,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place views view picture check \
+	flow_check flow_check_cases \
 	check_cases osf_quad osf_top clean
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
@@ -113,6 +114,19 @@ osf_quad:
 
 osf_top: osf_quad
 	$(MAKE) LEVEL=osf_top place picture check
+
+# the placed design against its constraints, macro rules and supplies
+flow_check: export CHECK_STAGE = 8_detail_place
+flow_check: $(PLACE_DIR)/8_detail_place.odb
+	$(call run_stage,checks,checks)
+
+# a constraint that matches nothing must fail the flow check
+flow_check_cases: $(PLACE_DIR)/8_detail_place.odb
+	@if $(MAKE) --no-print-directory SDC_FILE=tests/cases/bad_constraints/$(LEVEL).sdc flow_check > /dev/null 2>&1; then \
+	  echo "tests/cases/bad_constraints: not refused"; exit 1; \
+	else \
+	  grep "^FAULT" $(PLACE_DIR)/checks.log | head -3; echo "tests/cases/bad_constraints: refused as expected"; \
+	fi
 
 # each case is a floorplan that the check must refuse
 check_cases:

@@ -136,3 +136,14 @@ set resets [get_ports {core_rst_n rxq_rst_n_*}]
 # clock: the wire is bounded to one period and has no hold check
 set_max_delay $period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# the partitions' views check their reset pins against a clock, so the
+# resets get an arrival of their own; the bound above still applies
+if {$mode eq "func"} {
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+  for {set quad 0} {$quad < 4} {incr quad} {
+    set_input_delay 0 -clock rxq_clk_$quad [get_ports rxq_rst_n_$quad]
+  }
+} else {
+  set_input_delay 0 -clock scan_clk $resets
+}

@@ -86,3 +86,6 @@ set ::env(MAX_DISPLACEMENT) 20
 
 # picture
 set ::env(PICTURE_RESOLUTION) 0.05
+
+# legal macro orientations, checked after placement
+set ::env(MACRO_ORIENTATIONS) {R0 MY}
