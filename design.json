@@ -105,7 +105,8 @@
       "+test=reset_rxq",
       "+test=rearm",
       "+test=cfg",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=deskew"
     ]
   },
   "spec": "doc/specification.rst",
