@@ -60,8 +60,9 @@ fixes are part of this specification. Tests are runs of the top-level testbench,
        registers of the other side never see the reset.
      - A restart handshake per lane buffer on either reset and on arming, with the fill counted
        as zero until it completes. Both gated roots of a quad open while either domain or a
-       handshake is in reset. An RTL assertion checks that a used Gray pointer moves one step
-       at most.
+       handshake is in reset. An RTL assertion checks that a used Gray pointer moves forward by
+       at most two steps a destination cycle (two source steps can fall between samples at
+       +300 ppm), which a restart jump would break.
      - ``test=reset_rxq`` and ``test=reset_core``, pulses of 1, 3 and 200 cycles, armed and
        disarmed
    * - DR-7

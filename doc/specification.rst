@@ -256,8 +256,10 @@ the core side holds its read pointer and its copy of the write pointer at 0, so 
 as zero. Nothing is read, no SKP word is deleted and no overflow is flagged, and PIPE words that
 arrive while capture is on are dropped and counted. A level handshake has no state that an odd
 number of restarts can leave inverted, and neither side uses the other's pointer until both
-have passed through the handshake, so a synchronized Gray pointer never moves by more than one
-step a cycle while it is used.
+have passed through the handshake, so a synchronized Gray pointer never jumps while it is used.
+It moves forward by at most two steps in one cycle of its destination, because the clocks differ
+by up to a few thousand ppm and two source steps can fall between two samples. RTL assertions on
+both sides check this bound, which a restart jump or a step back would break.
 
 Read side and folder
 ~~~~~~~~~~~~~~~~~~~~
