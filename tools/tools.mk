@@ -32,7 +32,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(RTL)" SYNTH_SDC=sdc/$(1
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(3)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$(4)" SYNTH_THREADS=$(THREADS) SIGNOFF_MODE=func SDC_USE=flow
 
-.PHONY: synth synth-quad synth-top counts eqcheck-quad eqcheck-top sim
+.PHONY: synth synth-quad synth-top counts eqcheck-quad eqcheck-top eqcheck-placed sim
 
 synth: synth-quad synth-top
 synth-quad: $(QUAD_SYNTH)/osf_quad.v
@@ -74,6 +74,22 @@ eqcheck-quad: $(QUAD_SYNTH)/osf_quad.v
 eqcheck-top: $(TOP_SYNTH)/osf_top.v
 	EQ="$(EQ)" $(TCLSH) tools/eqcheck.tcl $(TOP_SYNTH) osf_top "core_clk rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3 scan_clk" \
 		"$(SYNTH_LIBS) $(TOP_MACRO_LIBS)" $(THREADS)
+
+# equivalence of the placed partition with its RTL
+# the layout resizes into every flavor; scan_out carries the stitched chains,
+# which the RTL ties low, so it leaves both sides and scan_en is held at 0
+PLACED_NETLIST = $(BUILD_DIR)/osf_quad/place/8_detail_place.v
+PLACED_CHECK = $(BUILD_DIR)/osf_quad/placed
+PLACED_LIBS = $(SYNTH_LIBS) $(call kit_libs,SLVT) $(QUAD_MACRO_LIBS)
+
+eqcheck-placed: $(PLACED_NETLIST) $(QUAD_SYNTH)/osf_quad.v
+	mkdir -p $(PLACED_CHECK)
+	$(SYNTH) ref --top osf_quad $(foreach lib,$(SYNTH_LIBS) $(QUAD_MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+		--threads $(THREADS) --findings $(PLACED_CHECK)/reference.findings -o $(PLACED_CHECK)/reference.v $(RTL) \
+		> $(PLACED_CHECK)/reference.log 2>&1
+	$(TCLSH) tools/remove_ports.tcl $(PLACED_NETLIST) $(PLACED_CHECK)/osf_quad.v osf_quad scan_out
+	EQ="taskset -c $(CPUS) $(EQ)" $(TCLSH) tools/eqcheck.tcl $(PLACED_CHECK) osf_quad "rxq_clk core_clk scan_clk" \
+		"$(PLACED_LIBS)" $(THREADS) $(QUAD_SYNTH)/stages eqcheck_placed
 
 # simulation of the bench
 SIM_FILES = $(RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) model/osf_model_pkg.sv tb/osf_tb.sv
