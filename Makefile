@@ -34,9 +34,9 @@ define run_stage
 	@cat $(PLACE_DIR)/$(1).time
 endef
 
-.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place views view picture check \
+.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place views view picture check \
 	flow_check flow_check_cases \
-	check_cases osf_quad osf_top clean
+	check_cases osf_quad osf_top clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -46,6 +46,7 @@ scan_swap: $(PLACE_DIR)/5_scan_swap.odb
 global_place: $(PLACE_DIR)/6_global_place.odb
 scan_stitch: $(PLACE_DIR)/7_scan_stitch.odb
 detail_place: $(PLACE_DIR)/8_detail_place.odb
+netlist: $(PLACE_DIR)/8_detail_place.v
 place: detail_place
 
 $(PLACE_DIR)/1_floorplan.odb: flow/floorplan.tcl $(COMMON) $(SYNTH_NETLIST) $(SDC_FILE) $(PARTITION_VIEWS)
@@ -71,6 +72,10 @@ $(PLACE_DIR)/7_scan_stitch.odb: flow/scan_stitch.tcl $(PLACE_DIR)/6_global_place
 
 $(PLACE_DIR)/8_detail_place.odb: flow/detail_place.tcl $(PLACE_DIR)/7_scan_stitch.odb
 	$(call run_stage,8_detail_place,detail_place)
+
+# the netlist without taps and fill
+$(PLACE_DIR)/8_detail_place.v: flow/netlist.tcl $(PLACE_DIR)/8_detail_place.odb
+	$(call run_stage,8_netlist,netlist)
 
 # each timing view in a session of its own, from constraints without the driving cell
 ifeq ($(LEVEL),osf_quad)
@@ -131,7 +136,7 @@ flow_check_cases: $(PLACE_DIR)/8_detail_place.odb
 # each case is a floorplan that the check must refuse
 check_cases:
 	@mkdir -p $(BUILD_DIR)/check_cases
-	@for case in tests/cases/*/; do \
+	@for case in tests/cases/bad_floorplan*/; do \
 	  log=$(BUILD_DIR)/check_cases/$$(basename $$case).log; \
 	  if ! $(PYTHON) scripts/check_floorplan.py --case $$case > $$log 2>&1 && grep -q "^FAILED" $$log; then \
 	    echo "$$case: refused as expected"; \
@@ -142,3 +147,7 @@ check_cases:
 
 clean:
 	rm -rf $(PLACE_DIR)
+
+# continuous integration, the project's test command
+ci:
+	bash scripts/ci.sh

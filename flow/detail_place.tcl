@@ -16,4 +16,3 @@ report_failing_paths -max_count $::env(REPORT_PATHS) -file $place_dir/8_detail_p
 check_routability -allow_congestion -report_file $place_dir/8_detail_place.congestion.rpt
 
 save_stage 8_detail_place
-write_verilog $place_dir/8_detail_place.v

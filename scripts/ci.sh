@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# steps of continuous integration; every step runs, and the summary line
+# counts them
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  $((SECONDS - start)) s, see $out/$name.log"
+    tail -n 15 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# function of both levels: bench and mutants
+step lock signoff lock
+step function_osf_quad signoff run signoff/osf_quad.toml --only lock,design,bench,mutants --out "$out/osf_quad.function"
+step function_osf_top signoff run signoff/osf_top.toml --only lock,design,bench,mutants --out "$out/osf_top.function"
+
+# the partition's flow through placement
+step synth_osf_quad make synth-quad
+step place_osf_quad make LEVEL=osf_quad detail_place
+step flow_check_osf_quad make LEVEL=osf_quad flow_check
+step flow_check_cases make LEVEL=osf_quad flow_check_cases
+step floorplan_check_osf_quad make LEVEL=osf_quad check
+step floorplan_check_cases make check_cases
+step equivalence_osf_quad make eqcheck-placed
+
+# constraints of every level before routing
+step views_osf_quad make LEVEL=osf_quad views
+step synth_osf_top make synth-top
+step early_osf_quad signoff run signoff/osf_quad.toml --early build/osf_quad/place/8_detail_place.def --out "$out/osf_quad.early"
+step early_osf_top signoff run signoff/osf_top.toml --early build/osf_top/synth/osf_top.v --out "$out/osf_top.early"
+
+echo
+[ -z "$failures" ] || echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
