@@ -58,6 +58,7 @@
       "rtl/osf_merge.sv",
       "rtl/osf_cfg_decoder.sv",
       "rtl/osf_top.sv",
+      "rtl/models/fakeregfile_128x64.v",
       "model/osf_model_pkg.sv",
       "tb/osf_tb.sv"
     ],
