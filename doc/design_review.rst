@@ -130,7 +130,8 @@ fixes are part of this specification. Tests are runs of the top-level testbench,
      - Case analysis is set on the root multiplexers' select pins and the flip-flops'
        scan-enable pins, never on ports that feed gate enables. Every register has a clock in
        both modes.
-     - sign-off timing of both modes
+     - early sign-off of both levels in both modes (no unclocked register, in CI); full
+       sign-off timing of both modes is not run yet
    * - DR-15
      - serious
      - The restart handshake toggled its request and acknowledge. After an odd number of
@@ -143,4 +144,6 @@ fixes are part of this specification. Tests are runs of the top-level testbench,
        (``test_mode`` 1, ``scan_en`` 0) they passed no clock and their flip-flops captured
        nothing.
      - The free branches' gates take ``~scan_en`` as enable.
-     - scan simulation with a capture pulse
+     - ``tests/unit/scan_capture_tb.sv``: register writes and reads of a partition clocked only
+       by ``scan_clk`` with ``test_mode`` 1 and ``scan_en`` 0 (it fails with ``~test_mode`` as
+       the enable); the gate-level scan simulation with a capture pulse is not written yet
