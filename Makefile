@@ -8,13 +8,16 @@ SYNTH_NETLIST ?= $(BUILD_DIR)/$(LEVEL)/synth/$(LEVEL).v
 SDC_FILE ?= sdc/$(LEVEL).sdc
 PLACE_DIR ?= $(BUILD_DIR)/$(LEVEL)/place
 VIEWS_DIR ?= $(BUILD_DIR)/osf_quad/views
+FINAL_DIR ?= $(BUILD_DIR)/$(LEVEL)/final
 PICTURE ?= $(PLACE_DIR)/$(LEVEL).png
+ROUTED_PICTURE ?= $(FINAL_DIR)/$(LEVEL)_routed.png
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 
 export DESIGN_NAME = $(LEVEL)
 export FLOW_CONFIG = flow/config/$(LEVEL).tcl
-export PLACE_DIR PLATFORM_DIR SYNTH_NETLIST SDC_FILE VIEWS_DIR
+export PLACE_DIR FINAL_DIR PLATFORM_DIR SYNTH_NETLIST SDC_FILE VIEWS_DIR PYTHON_EXE
 export CORNER ?= SS
 export SDC_USE ?= flow
 export SIGNOFF_MODE ?= func
@@ -34,7 +37,8 @@ define run_stage
 	@cat $(PLACE_DIR)/$(1).time
 endef
 
-.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place views view picture check \
+.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
+	picture routed_picture check \
 	flow_check flow_check_cases \
 	check_cases osf_quad osf_top clean ci
 
@@ -48,6 +52,9 @@ scan_stitch: $(PLACE_DIR)/7_scan_stitch.odb
 detail_place: $(PLACE_DIR)/8_detail_place.odb
 netlist: $(PLACE_DIR)/8_detail_place.v
 place: detail_place
+cts: $(PLACE_DIR)/9_cts.odb
+route: $(PLACE_DIR)/10_route.odb
+final: $(FINAL_DIR)/$(LEVEL).odb
 
 $(PLACE_DIR)/1_floorplan.odb: flow/floorplan.tcl $(COMMON) $(SYNTH_NETLIST) $(SDC_FILE) $(PARTITION_VIEWS)
 	$(call run_stage,1_floorplan,floorplan)
@@ -77,6 +84,17 @@ $(PLACE_DIR)/8_detail_place.odb: flow/detail_place.tcl $(PLACE_DIR)/7_scan_stitc
 $(PLACE_DIR)/8_detail_place.v: flow/netlist.tcl $(PLACE_DIR)/8_detail_place.odb
 	$(call run_stage,8_netlist,netlist)
 
+$(PLACE_DIR)/9_cts.odb: flow/cts.tcl $(PLACE_DIR)/8_detail_place.odb
+	$(call run_stage,9_cts,cts)
+
+$(PLACE_DIR)/10_route.odb: flow/route.tcl $(PLACE_DIR)/9_cts.odb
+	$(call run_stage,10_route,route)
+
+# final DEF, routed netlist and GDS
+$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds &: flow/final.tcl flow/gds.py \
+  $(PLACE_DIR)/10_route.odb
+	$(call run_stage,11_final,final)
+
 # each timing view in a session of its own, from constraints without the driving cell
 ifeq ($(LEVEL),osf_quad)
 VIEW_SDC = $(VIEWS_DIR)/osf_quad.views.sdc
@@ -87,17 +105,17 @@ $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad.lef &: flow/views.tcl $(PLACE_DIR)/8_detail_place.odb $(VIEW_SDC)
+$(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad.lef &: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
 	$(MAKE) CORNER=SS SDC_FILE=$(VIEW_SDC) view
 
-$(VIEWS_DIR)/osf_quad_typical.lib: flow/views.tcl $(PLACE_DIR)/8_detail_place.odb $(VIEW_SDC)
+$(VIEWS_DIR)/osf_quad_typical.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
 	$(MAKE) CORNER=TT SDC_FILE=$(VIEW_SDC) view
 
-$(VIEWS_DIR)/osf_quad_fast.lib: flow/views.tcl $(PLACE_DIR)/8_detail_place.odb $(VIEW_SDC)
+$(VIEWS_DIR)/osf_quad_fast.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
 	$(MAKE) CORNER=FF SDC_FILE=$(VIEW_SDC) view
 
 view:
-	$(call run_stage,9_views_$(CORNER),views)
+	$(call run_stage,views_$(CORNER),views)
 else
 $(PARTITION_VIEWS):
 	$(MAKE) LEVEL=osf_quad views
@@ -106,8 +124,14 @@ endif
 picture: $(PICTURE)
 
 $(PICTURE): flow/picture.tcl $(PLACE_DIR)/8_detail_place.odb
-	PICTURE=$@ QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(OPENROAD) -exit -no_splash flow/picture.tcl \
-	  > $(PLACE_DIR)/picture.log 2>&1
+	PICTURE=$@ PICTURE_DEF=$(PLACE_DIR)/8_detail_place.def QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(CPUS) $(OPENROAD) -exit -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+routed_picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): flow/picture.tcl $(FINAL_DIR)/$(LEVEL).def
+	PICTURE=$@ PICTURE_DEF=$(FINAL_DIR)/$(LEVEL).def QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(CPUS) $(OPENROAD) -exit -no_splash flow/picture.tcl > $(PLACE_DIR)/routed_picture.log 2>&1
 
 check: $(PLACE_DIR)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) --platform $(PLATFORM_DIR) \

@@ -4,8 +4,15 @@ set platform_dir $::env(PLATFORM_DIR)
 source $::env(FLOW_CONFIG)
 file mkdir $place_dir
 
-proc read_libraries {} {
+# with several corners each library is read once for each, under the corner's name
+proc read_libraries {{corners {}}} {
   global platform_dir
+  if {![llength $corners]} {
+    set corners [list $::env(CORNER)]
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(ASAP7_USE_VT) {
     set tag [dict get {LVT L RVT R SLVT SL} $vt]
@@ -15,14 +22,16 @@ proc read_libraries {} {
     read_lef $lef
   }
 
-  set corner $::env(CORNER)
-  foreach vt $::env(ASAP7_USE_VT) {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $::env(ASAP7_USE_VT) {
+      foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty {*}$scene [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+      }
     }
-  }
-  foreach lib $::env(ADDITIONAL_LIBS_$corner) {
-    read_liberty $lib
+    foreach lib $::env(ADDITIONAL_LIBS_$corner) {
+      read_liberty {*}$scene $lib
+    }
   }
 }
 
@@ -34,9 +43,9 @@ proc read_timing_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
   global place_dir
-  read_libraries
+  read_libraries $corners
   read_db $place_dir/$stage.odb
   read_timing_constraints
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -100,4 +109,83 @@ proc report_stage_timing {stage} {
   report_tns
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $place_dir/$stage.func_paths.rpt
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+
+# worst slack, total negative slack and failing ends of each corner; returns
+# the worst slacks as {corner {setup hold}}
+proc report_corner_slack {corners} {
+  set result {}
+  foreach corner $corners {
+    foreach {side check} {max setup min hold} {
+      with_output_to_variable worst_text {report_checks -path_delay $side -scenes $corner -format slack_only}
+      set worst ""
+      foreach line [split $worst_text "\n"] {
+        if {[regexp {^\S+\s+(-?[0-9.]+)$} [string trim $line] -> slack]} {
+          set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+      }
+      with_output_to_variable ends_text {report_checks -path_delay $side -scenes $corner -format end \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0}
+      set tns 0.0
+      set failing 0
+      foreach line [split $ends_text "\n"] {
+        if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+          set tns [expr {$tns + $slack}]
+          incr failing
+        }
+      }
+      puts [format "timing %s %s: worst %s ps, tns %.1f ps, %d failing ends" $corner $check $worst $tns $failing]
+      dict set result $corner $check $worst
+    }
+  }
+  return $result
+}
+
+# cell area without fillers and taps, and the share of each threshold voltage
+proc report_cell_mix {} {
+  set total 0.0
+  foreach vt {L R SL} { set area($vt) 0.0 }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getName] eq $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    set cell_area [master_area $master]
+    set total [expr {$total + $cell_area}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      set area($vt) [expr {$area($vt) + $cell_area}]
+    }
+  }
+  puts [format "cells: %.1f um2, lvt %.1f%%, rvt %.1f%%, slvt %.1f%%" $total \
+    [expr {100 * $area(L) / $total}] [expr {100 * $area(R) / $total}] [expr {100 * $area(SL) / $total}]]
+}
+
+# insertion delay and skew of each clock at each corner
+proc report_clock_trees {corners} {
+  foreach corner $corners {
+    puts "clock trees at $corner:"
+    report_clock_latency -scenes $corner
+    report_clock_skew -scenes $corner
+  }
+}
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# count and area of the cells that a step added, against the names from before it
+proc report_added_cells {label before} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr count
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  puts [format "%s added %d cells, %.1f um2" $label $count $area]
 }

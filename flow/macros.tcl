@@ -103,6 +103,14 @@ if {[info exists ::env(LANES)]} {
     if {$orientation eq "R0"} {
       set x [expr {$x + $lane_width - $width}]
     }
+    # Memories that stand back to back across an inner lane edge each keep
+    # half a halo from it: abutted on the grid, their obstructions stood
+    # 10 nm apart and broke the metal spacing on M1 to M3.
+    if {$orientation eq "R0" && $lane < $lanes - 1} {
+      set x [expr {$x - $halo / 2}]
+    } elseif {$orientation ne "R0" && $lane > 0} {
+      set x [expr {$x + $halo / 2}]
+    }
     place_fixed $name [snap $x $::env(MACRO_GRID)] $memory_y $orientation
     incr lane
   }

@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 8_detail_place
-estimate_parasitics -placement
+# the routed partition with its tree, extracted
+set ::clock_tree_built 1
+read_libraries
+read_db $::env(FINAL_DIR)/$design.odb
+read_timing_constraints
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 
 set views $::env(VIEWS_DIR)
 file mkdir $views

@@ -84,8 +84,50 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 
+# clock tree: both corners in one session, the leads set at the fast one; the
+# partitions' core_clk pins are sinks with the insertion delay of their views
+set ::env(TREE_CORNERS) {SS FF}
+set ::env(TREE_AIM_CORNER) FF
+set ::env(TREE_ROOT_PORTS) core_clk
+set ::env(TREE_MOVED_ROOTS) {}
+set ::env(TREE_MEMORY) fakeregfile_128x64
+set ::env(TREE_CAPTURE_BUSES) {}
+set ::env(CAPTURE_REGIONS) {}
+set ::env(ROOT_ENABLE_BUFFER) BUFx4f_ASAP7_75t_L
+set ::env(ROOT_ENABLE_INVERTER) INVx4_ASAP7_75t_L
+set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
+set ::env(CTS_MAX_SKEW) 30
+set ::env(CTS_CLUSTER_SIZE) 24
+
+# hung pins: wire delay in ps per um at the aim corner, reach in um, leads in ps
+set ::env(CLOCK_WIRE_DELAY) 0.05
+set ::env(CLOCK_HANG_DISTANCE) 40
+set ::env(HANG_BUFFER) BUFx12f_ASAP7_75t_L
+set ::env(HANG_BUFFER_DELAY) 12
+set ::env(MEMORY_CLOCK_LEAD) 20
+set ::env(CAPTURE_CLOCK_LEAD) 0
+
+# repair after the tree
+set ::env(SETUP_MARGIN) 0
+set ::env(HOLD_MARGIN) 10
+set ::env(HOLD_CELLS) */HB*
+
+# routing stage
+set ::env(ROUTE_LAYER_ADJUSTMENTS) {}
+set ::env(ROUTE_SETUP_CORNER) SS
+set ::env(ROUTE_SETUP_LIMIT) 20
+set ::env(ANTENNA_DIODE) {}
+set ::env(ANTENNA_MARGIN) 10
+set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# final: the partitions' own GDS; the queue memories ship no layout
+set ::env(ADDITIONAL_GDS) [list [file dirname $::env(VIEWS_DIR)]/final/osf_quad.gds]
+set ::env(GDS_ALLOW_EMPTY) fake.*
+
 # picture
 set ::env(PICTURE_RESOLUTION) 0.1
 
 # legal macro orientations, checked after placement
 set ::env(MACRO_ORIENTATIONS) {R0 MY}
+

@@ -1,0 +1,339 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set corners $::env(TREE_CORNERS)
+set aim_corner $::env(TREE_AIM_CORNER)
+load_stage 8_detail_place $corners
+set block [ord::get_db_block]
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr {[llength $cell] && ([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the first cells behind a net that are not buffers
+proc cells_behind {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend cells {*}[cells_behind [output_net $inst]]
+    } else {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc is_clock_gate {inst} {
+  return [get_property [get_cells [$inst getName]] is_clock_gate]
+}
+
+# root multiplexers and root gates, found from the clock ports; partitions
+# behind a root are sinks of their own
+set root_muxes {}
+set gates {}
+set gates_of_port {}
+foreach port $::env(TREE_ROOT_PORTS) {
+  foreach inst [cells_behind [[$block findBTerm $port] getNet]] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_clock_gate $inst]} {
+      dict lappend gates_of_port $port $inst
+      continue
+    }
+    if {[get_property [get_cells [$inst getName]] is_sequential]} {
+      continue
+    }
+    lappend root_muxes $inst
+    foreach gate [cells_behind [output_net $inst]] {
+      if {![[$gate getMaster] isBlock] && [is_clock_gate $gate]} {
+        dict lappend gates_of_port $port $gate
+      }
+    }
+  }
+  lappend gates {*}[dict get $gates_of_port $port]
+}
+set branch_of_net {}
+foreach gate $gates {
+  dict set branch_of_net [[output_net $gate] getName] [$gate getName]
+}
+puts "cts: root multiplexers [lmap mux $root_muxes {$mux getName}], gates [dict values $branch_of_net]"
+
+# The placer drew the quad's rxq root towards its enables at the north edge,
+# far from rxq_clk and from every rxq register: move the multiplexer and its
+# gates to the pin, just above the capture band at the south edge.
+set band_top 0
+foreach region [$block getRegions] {
+  if {[string match $::env(CAPTURE_REGIONS) [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      set band_top [expr {max($band_top, [$box yMax])}]
+    }
+  }
+}
+foreach port $::env(TREE_MOVED_ROOTS) {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach inst [concat [cells_behind [[$block findBTerm $port] getNet]] [dict get $gates_of_port $port]] {
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $band_top
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The root gates take the clock long before the registers, while the scan
+# enable's budget counts from the registers' mean arrival; behind the scan
+# enable's own tree it missed the core free gate by 20 ps. Each gate gets its
+# own cell from the port: scan_en on SE, and ~scan_en on a free gate's ENA.
+set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+foreach gate $gates {
+  foreach {pin master} [list SE $::env(ROOT_ENABLE_BUFFER) ENA $::env(ROOT_ENABLE_INVERTER)] {
+    set iterm [$gate findITerm $pin]
+    set sources [get_fanin -to [sta_pin $iterm] -startpoints_only]
+    if {$pin eq "ENA" && [lmap source $sources {get_full_name $source}] ne [list $::env(SCAN_ENABLE_PORT)]} {
+      continue
+    }
+    set name [string map {. _} [$gate getName]]_[string tolower $pin]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $driver setLocation {*}[$gate getLocation]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $scan_enable
+    [$driver findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# Take the memories' clock pins and the capture band off the clock before
+# the tree: the tree builder would clock the memories on a macro tree of their
+# own and balance the band with the rest. Both are hung on the register tree
+# once it stands.
+proc hold_off {inst kind} {
+  upvar held held branch_of_net branch_of_net
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $branch_of_net [$net getName]]} {
+      lappend held [list $kind $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TREE_MEMORY)} {
+    hold_off $inst memory
+  }
+}
+set pipe_ports {}
+foreach {bus width} $::env(TREE_CAPTURE_BUSES) {
+  lappend pipe_ports {*}[get_ports $bus*]
+}
+if {[llength $pipe_ports]} {
+  foreach register [get_fanout -from $pipe_ports -endpoints_only -only_cells] {
+    if {[get_full_name $register] ne ""} {
+      hold_off [$block findInst [get_full_name $register]] capture
+    }
+  }
+}
+puts "cts: [llength $held] clock pins held off the tree"
+
+# The constraints find the root multiplexer by its kit cell, and every root
+# gate is the same ICG so that the branches match: neither the tree
+# builder nor repair may resize or move them.
+foreach inst [concat $root_muxes $gates] {
+  $inst setDoNotTouch 1
+}
+
+# register trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
+# rising arrival at a pin, midway between early and late
+proc arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc mean_arrival {iterms corner} {
+  set times {}
+  foreach iterm $iterms {
+    set time [arrival [sta_pin $iterm] $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+}
+
+# nets of a branch's tree with the arrival at their drivers, and its sinks
+proc walk_branch {root corner} {
+  set nets {}
+  set sinks {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend nets [list $net [$iterm getInst] [arrival [sta_pin $iterm] $corner]]
+      } elseif {[is_buffer [$iterm getInst]]} {
+        lappend queue [output_net [$iterm getInst]]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# The tree net nearby whose arrival comes nearest the aim, counting the wire
+# to the point. Only the tree's own buffers feed: a root gate is an x2 cell,
+# and a few more loads on it slowed its whole branch by 100 ps.
+proc nearest_net {nets aim x y} {
+  set best ""
+  foreach entry $nets {
+    lassign $entry net driver time
+    lassign [$driver getLocation] dx dy
+    set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
+    if {$time eq "" || ![is_buffer $driver] || $distance > $::env(CLOCK_HANG_DISTANCE)} {
+      continue
+    }
+    set time [expr {$time + $::env(CLOCK_WIRE_DELAY) * $distance}]
+    set cost [expr {abs($time - $aim)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Hang clock pins on a buffer of their own, fed from the tree net that brings
+# them nearest the aim; the second try corrects the buffer's delay by what the
+# first one showed. The buffer keeps their load off the tree.
+proc hang {name iterms nets aim corner} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_BUFFER)] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  lassign [centre_of $iterms] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  set buffer_delay $::env(HANG_BUFFER_DELAY)
+  foreach try {1 2} {
+    set feed [nearest_net $nets [expr {$aim - $buffer_delay}] $x $y]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set reached [mean_arrival $iterms $corner]
+    set buffer_delay [expr {$reached - [lindex [lsearch -inline -index 0 $nets $feed] 2]}]
+  }
+  puts [format "cts: %s, %d pins from %s, %.1f ps at %s against an aim of %.1f" $name [llength $iterms] \
+    [$feed getName] $reached $corner $aim]
+}
+
+# Memory clock pins lead the registers that launch into them by a set time
+# at the fast corner, so that their 50 ps of hold comes from the tree and not
+# from buffers on every input.
+set memory_count 0
+foreach entry [lsearch -all -inline -index 0 $held memory] {
+  lassign $entry kind iterm root
+  lassign [walk_branch [$block findNet $root] $aim_corner] nets sinks
+  set memory [$iterm getInst]
+  set inputs [lmap term [$memory getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [sta_pin $term] : [continue]}}]
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL"} {
+      set launching_inst([$inst getName]) 1
+    }
+  }
+  set launching [lmap sink $sinks {expr {[info exists launching_inst([[$sink getInst] getName])] ? $sink : [continue]}}]
+  array unset launching_inst
+  set aim [expr {[mean_arrival $launching $aim_corner] - $::env(MEMORY_CLOCK_LEAD)}]
+  hang clock_memory[incr memory_count]_[[$iterm getMTerm] getName] [list $iterm] $nets $aim $aim_corner
+}
+
+# The capture band takes the shortest rxq branch, one buffer a lane.
+set lanes {}
+foreach entry [lsearch -all -inline -index 0 $held capture] {
+  lassign $entry kind iterm root
+  set group [[$iterm getInst] getGroup]
+  dict lappend lanes [expr {$group eq "NULL" ? "capture" : [$group getName]}] $iterm
+  set capture_root $root
+}
+if {[dict size $lanes]} {
+  lassign [walk_branch [$block findNet $capture_root] $aim_corner] nets sinks
+  set aim [expr {[mean_arrival $sinks $aim_corner] - $::env(CAPTURE_CLOCK_LEAD)}]
+  dict for {lane iterms} $lanes {
+    hang clock_$lane $iterms $nets $aim $aim_corner
+  }
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_timing_constraints
+report_clock_trees $corners
+report_corner_slack $corners
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The platform's *xp* bar also takes the kit's hold buffers (HB*): free them
+# for hold repair alone.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+set before [instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_added_cells "cts: hold repair" $before
+
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_trees $corners
+report_corner_slack $corners
+report_cell_mix
+report_stage_timing 9_cts
+
+save_stage 9_cts

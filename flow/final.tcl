@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+set ::clock_tree_built 1
+load_stage 10_route
+
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+
+# the routed netlist without taps and fill
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $final_dir/$design.v
+
+# GDS: the kit's cells and the macros' layouts merged into the routed DEF
+set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+set gds {}
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [dict get {LVT L RVT R SLVT SL} $vt]
+  lappend lefs [glob $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_*.lef]
+  lappend gds [glob $platform_dir/gds/asap7sc7p5t_28_${tag}_*.gds]
+}
+lappend lefs {*}$::env(ADDITIONAL_LEFS)
+lappend gds {*}$::env(ADDITIONAL_GDS)
+puts [exec $::env(PYTHON_EXE) [file join [file dirname [info script]] gds.py] --def $final_dir/$design.def \
+  --lyt $platform_dir/KLayout/asap7.lyt --lef {*}$lefs --gds {*}$gds --allow-empty $::env(GDS_ALLOW_EMPTY) \
+  --output $final_dir/$design.gds 2>@1]
