@@ -4,9 +4,10 @@ package osf_model_pkg;
 
   localparam logic [22:0] LFSR_TAPS = 23'h210124;
 
-  // latency from a block's first word on PIPE to its record timestamp, in core cycles
+  // latency from a block's first word on PIPE to its record timestamp, in core cycles; a full lane buffer held
+  // behind a lane without words for a few hundred cycles sets the upper bound
   localparam longint LATENCY_MIN = 2;
-  localparam longint LATENCY_MAX = 160;
+  localparam longint LATENCY_MAX = 320;
 
   // blocks whose first word arrives this long after a disarm may still be captured
   localparam longint DISARM_TAIL = 40;
@@ -69,6 +70,7 @@ package osf_model_pkg;
     int extra_words[16];
     logic [15:0] cut_lanes;
     bit control_skp;
+    logic [15:0] unaligned;
   } link_block_t;
 
   class link_plan;
@@ -87,6 +89,7 @@ package osf_model_pkg;
       b.eidle = 0;
       b.cut_lanes = '0;
       b.control_skp = 0;
+      b.unaligned = '0;
       blocks.push_back(b);
     endfunction
 
@@ -386,7 +389,7 @@ package osf_model_pkg;
       // the design may delete a word of a long SKP on one lane, which leaves the lane a read early until the
       // marker's window has closed, so the next blocks stay out of the timestamp comparison
       if (b.marker && last_kind[lane] == BLOCK_SKP && last_words[lane] >= skp_guard_words) guard_left[lane] = 3;
-      b.guard = guard_left[lane] > 0;
+      b.guard = guard_left[lane] > 0 || p.unaligned[lane];
       if (guard_left[lane] > 0 && !(b.kind inside {BLOCK_SKP})) guard_left[lane]--;
       b.window = -1;
       b.tail = 0;
@@ -569,8 +572,11 @@ package osf_model_pkg;
       int pos = 0;
       int next = -1;
       int last = -1;
+      int loss_low = 0;
+      bit reanchor = 0;
       for (int r = 0; r < got[lane].size(); r++) begin
         logic [31:0] record = got[lane][r].record;
+        int pos_before = pos;
         int q;
         if (got[lane][r].epoch >= ts_base.size() || ts_base[got[lane][r].epoch] < 0) begin
           error($sformatf("%s: no timestamp reference in its reset epoch", describe(lane, r)));
@@ -585,8 +591,20 @@ package osf_model_pkg;
         if (has_flag(record, FLAG_JOIN) && last >= 0 && next >= 0 && !segment_end_ok(lane, last, next))
           error($sformatf("%s: segment ends at block %0d with neither LOSS nor end of stream (next %s)",
                           describe(lane, last), offered[lane][next - 1].block, describe(lane, r)));
-        if (resync_point(lane, r) || has_flag(record, FLAG_JOIN)) begin
-          q = find_anchor(lane, r, pos);
+        if (resync_point(lane, r) || has_flag(record, FLAG_JOIN) || reanchor) begin
+          bit after_loss = reanchor || (r > 0 && has_flag(got[lane][r - 1].record, FLAG_LOSS));
+
+          // words dropped inside a block join its start to the end of a later block, so the LOSS record and the
+          // record after it may match no offered blocks; the lane anchors anew from where the LOSS record began
+          q = find_anchor(lane, r, after_loss ? loss_low : pos);
+          reanchor = 0;
+          if (q < 0 && next >= 0 && (has_flag(record, FLAG_LOSS) ||
+                                     (r > 0 && has_flag(got[lane][r - 1].record, FLAG_LOSS) && !has_flag(record, FLAG_JOIN)))) begin
+            if (has_flag(record, FLAG_LOSS)) loss_low = pos;
+            reanchor = 1;
+            last = r;
+            continue;
+          end
           if (q < 0) begin
             error($sformatf("%s: matches no block sequence offered in an armed window after block index %0d",
                             describe(lane, r), pos));
@@ -612,6 +630,7 @@ package osf_model_pkg;
             !has_flag(got[lane][r + 1].record, FLAG_JOIN))
           error($sformatf("%s: ERROR inside a segment without LOSS", describe(lane, r)));
         got[lane][r].start = q;
+        if (has_flag(record, FLAG_LOSS)) loss_low = pos_before;
         for (int k = 0; k < count_of(record); k++) offered[lane][q + k].covered = 1;
         next = q + count_of(record);
         pos = next;

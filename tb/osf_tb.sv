@@ -135,6 +135,8 @@ module osf_tb;
   } response_t;
   response_t responses[$];
   longint last_response_ts = 0;
+  longint last_response_cycle = 0;
+  longint idle_from = -1;
 
   typedef struct {
     longint cycle;
@@ -148,6 +150,9 @@ module osf_tb;
 
   bit armed = 0;
   logic [15:0] reg_lane_number[4];
+  logic [3:0] reg_lane_enable[4];
+
+  logic [15:0] starved_lanes = '0;
 
   function automatic void fail(string message);
     failures++;
@@ -190,7 +195,7 @@ module osf_tb;
     for (int l = 0; l < 4; l++) begin
       int lane = 4 * quad + l;
       pipe_slot_t slot;
-      if (bubble) begin
+      if (bubble || starved_lanes[lane]) begin
         pipe_valid[quad][l] = 0;
         pipe_start[quad][l] = 0;
         pipe_data[quad][32 * l +: 32] = 32'hB0BB_1E00 | 32'(lane);
@@ -282,6 +287,8 @@ module osf_tb;
       return;
     end
     record_beats++;
+    if (idle_from >= 0)
+      fail($sformatf("record beat at cycle %0d after STATUS reported nothing busy at cycle %0d", cycle, idle_from));
     if (forbid_record_beats) fail($sformatf("record beat at cycle %0d while capture never armed", cycle));
     for (int lane = 0; lane < 16; lane++) begin
       logic [31:0] record = rec_payload[32 * lane +: 32];
@@ -350,11 +357,15 @@ module osf_tb;
     cfg_word({CFG_OP_WRITE, 14'b0, address}, 0, accepted);
     cfg_word(data, 0, accepted);
     if (address == REG_CTRL) begin
-      if (data[0] && !armed) chk.open_window(accepted, epoch);
+      if (data[0] && !armed) begin
+        chk.open_window(accepted, epoch);
+        idle_from = -1;
+      end
       if (!data[0] && armed) chk.close_window(accepted, STOP_DISARM);
       armed = data[0];
     end
     if (quad_address(address, quad) && address[7:0] == QREG_LANE_NUMBER) reg_lane_number[quad] = data[15:0];
+    if (quad_address(address, quad) && address[7:0] == QREG_LANE_ENABLE) reg_lane_enable[quad] = data[3:0];
   endtask
 
   task automatic cfg_read_header(logic [15:0] address);
@@ -377,6 +388,7 @@ module osf_tb;
     data = responses[0].data;
     error = responses[0].error;
     last_response_ts = responses[0].ts;
+    last_response_cycle = responses[0].cycle;
     void'(responses.pop_front());
   endtask
 
@@ -408,7 +420,10 @@ module osf_tb;
 
   function automatic void reset_register_model();
     armed = 0;
-    for (int quad = 0; quad < 4; quad++) reg_lane_number[quad] = 16'h3210;
+    for (int quad = 0; quad < 4; quad++) begin
+      reg_lane_number[quad] = 16'h3210;
+      reg_lane_enable[quad] = 4'hF;
+    end
   endfunction
 
   task automatic power_on_reset();
@@ -447,6 +462,13 @@ module osf_tb;
         return;
       end
     end while (status[1]);
+
+    // with nothing busy, no record may still be on its way out
+    idle_from = last_response_cycle;
+    foreach (beats[i])
+      if (beats[i].record && beats[i].cycle > idle_from)
+        fail($sformatf("record beat at cycle %0d after STATUS reported nothing busy at cycle %0d", beats[i].cycle,
+                       idle_from));
   endtask
 
   task automatic wait_in_step(logic [15:0] lanes, int limit);
@@ -483,6 +505,48 @@ module osf_tb;
     end
   endtask
 
+  task automatic expect_streaming();
+    logic [31:0] status;
+    for (int quad = 0; quad < 4; quad++) begin
+      cfg_read(quad_reg(quad, QREG_LANE_STATUS), status);
+      if (status[15:0] != 16'h000F)
+        fail($sformatf("quad %0d LANE_STATUS %04h while every lane streams in step", quad, status[15:0]));
+    end
+  endtask
+
+  task automatic expect_stopped();
+    logic [31:0] status;
+    for (int quad = 0; quad < 4; quad++) begin
+      cfg_read(quad_reg(quad, QREG_LANE_STATUS), status);
+      if (status[15:12] != reg_lane_enable[quad] || status[3:0] != 0)
+        fail($sformatf("quad %0d LANE_STATUS %04h after the drain, lanes enabled %h", quad, status[15:0],
+                       reg_lane_enable[quad]));
+    end
+  endtask
+
+  // seeking lanes discard a few hundred words at most in these runs
+  task automatic read_discards(output int counts[16]);
+    read_counters(QREG_DISCARDS, counts);
+    foreach (counts[lane])
+      if (counts[lane] >= 1000) fail($sformatf("lane %0d: DISCARDS %0d", lane, counts[lane]));
+  endtask
+
+  // lanes that stay in step consume every word into the folder
+  task automatic expect_discards_unchanged(int earlier[16]);
+    int later[16];
+    read_discards(later);
+    foreach (later[lane])
+      if (later[lane] != earlier[lane])
+        fail($sformatf("lane %0d: DISCARDS grew from %0d to %0d while in step", lane, earlier[lane], later[lane]));
+  endtask
+
+  task automatic expect_no_word_drops();
+    int counts[16];
+    read_counters(QREG_WORD_DROPS, counts);
+    foreach (counts[lane])
+      if (counts[lane] != 0) fail($sformatf("lane %0d: WORD_DROPS %0d where no word could be dropped", lane, counts[lane]));
+  endtask
+
   // only the restart handshake at arm may drop words, and it drops the same words on every lane of a quad
   task automatic expect_restart_drops_only();
     int counts[16];
@@ -497,6 +561,7 @@ module osf_tb;
     if (armed) disarm();
     rec_ready = 1;
     wait_not_busy(3000);
+    expect_stopped();
     tick(20);
   endtask
 
@@ -588,7 +653,7 @@ module osf_tb;
     read_expect(REG_DESKEW_ERRORS, 0, 32'hFFFF);
     wait_block(60 + 4 * 370);
     read_expect(REG_LANE_IN_STEP, 32'hFFFF, 32'hFFFF);
-    expect_no_overflow();
+    expect_streaming();
     expect_restart_drops_only();
     finish_capture();
     chk.check_all();
@@ -611,6 +676,17 @@ module osf_tb;
     read_expect(REG_LANE_IN_STEP, 0, 32'hFFFF);
     tick(200);
     if (record_beats != 0) fail($sformatf("%0d record beats while disarmed and idle", record_beats));
+
+    // armed on an idle link
+    arm();
+    tick(300);
+    read_expect(REG_STATUS, 32'h3, 32'h3);
+    read_expect(REG_LANE_IN_STEP, 0, 32'hFFFF);
+    for (int quad = 0; quad < 4; quad++) read_expect(quad_reg(quad, QREG_LANE_STATUS), 32'hF000, 32'hFFFF);
+    disarm();
+    wait_not_busy(500);
+    read_expect(REG_STATUS, 0, 32'h3);
+    expect_no_word_drops();
     chk.check_all();
   endtask
 
@@ -677,7 +753,7 @@ module osf_tb;
     wait_block(plan.size() - 20);
     read_expect(REG_DESKEW_ERRORS, 0, 32'hFFFF);
     read_expect(REG_LANE_IN_STEP, 32'hFFFF, 32'hFFFF);
-    expect_no_overflow();
+    expect_streaming();
     finish_capture();
     chk.check_all();
     require_joins(0, 16'hFFFF);
@@ -699,12 +775,17 @@ module osf_tb;
 
   task automatic run_l0_ssc();
     real pct;
+    int discards[16];
     power_on_reset();
     configure_lanes();
     arm();
     wait_in_step(16'hFFFF, 2000);
+    tick(100);
+    read_discards(discards);
+    wait_block(plan.size() - 150);
+    expect_streaming();
+    expect_discards_unchanged(discards);
     wait_block(plan.size() - 30);
-    expect_no_overflow();
     expect_restart_drops_only();
     read_expect(REG_DESKEW_ERRORS, 0, 32'hFFFF);
     finish_capture();
@@ -757,6 +838,7 @@ module osf_tb;
     #(phase * period_ns);
     core_rst_n = 0;
     chk.close_window(core_cycle, STOP_RESET);
+    idle_from = -1;
     epoch++;
     reset_register_model();
     #(real'(width) * period_ns);
@@ -786,6 +868,7 @@ module osf_tb;
       end
       core_reset_pulse(widths[i], phases[i]);
       tick(10 + 7 * i);
+      if (i == 5) expect_no_word_drops();
     end
     configure_lanes();
     arm();
@@ -876,6 +959,7 @@ module osf_tb;
     configure_lanes();
     arm();
     wait_in_step(16'hFFFF, 2000);
+    expect_restart_drops_only();
     tick(400);
 
     rec_ready = 0;
@@ -886,12 +970,14 @@ module osf_tb;
     tick(90);
     rec_ready = 1;
     wait_in_step(16'hFFFF, 2000);
+    expect_restart_drops_only();
     tick(300);
 
     disarm();
     tick(131);
     arm();
     wait_in_step(16'hFFFF, 2000);
+    expect_restart_drops_only();
     tick(250);
     finish_capture();
     chk.check_all();
@@ -906,6 +992,7 @@ module osf_tb;
     bit error;
     longint accepted;
     int first_beat;
+    int response_beat;
     power_on_reset();
 
     read_expect(REG_ID, ID_VALUE);
@@ -927,7 +1014,9 @@ module osf_tb;
     configure_lanes();
     for (int quad = 0; quad < 4; quad++) read_expect(quad_reg(quad, QREG_LANE_NUMBER), reg_lane_number[quad], 32'hFFFF);
     cfg_write(quad_reg(1, QREG_LANE_ENABLE), 32'hD);
+    cfg_write(quad_reg(3, QREG_LANE_ENABLE), 32'hD);
     read_expect(quad_reg(1, QREG_LANE_ENABLE), 32'hD, 32'hF);
+    read_expect(quad_reg(3, QREG_LANE_ENABLE), 32'hD, 32'hF);
 
     cfg_write(REG_SCRATCH, 32'h1357_9BDF);
     read_expect(REG_SCRATCH, 32'h1357_9BDF);
@@ -953,10 +1042,10 @@ module osf_tb;
     read_expect(REG_STATUS, 32'h1, 32'h1);
     read_expect(REG_CTRL, 32'h1);
 
-    wait_in_step(16'hFFDF, 3000);
+    wait_in_step(16'hDFDF, 3000);
     read_expect(REG_DESKEW_ERRORS, 0, 32'hFFFF);
     for (int quad = 0; quad < 4; quad++)
-      read_expect(quad_reg(quad, QREG_LANE_STATUS), quad == 1 ? 32'hD : 32'hF, 32'hFF);
+      read_expect(quad_reg(quad, QREG_LANE_STATUS), quad % 2 ? 32'hD : 32'hF, 32'hFFFF);
     cfg_read(REG_TIMESTAMP_LOW, low);
     if (last_response_ts < longint'(low) || last_response_ts - longint'(low) > 16)
       fail($sformatf("TIMESTAMP_LOW %0d against response timestamp %0d", low, last_response_ts));
@@ -971,10 +1060,13 @@ module osf_tb;
     rec_ready = 1;
     wait_response(REG_SCRATCH, data, error);
     if (data != 32'h0F1E_2D3C || error) fail($sformatf("read during stall returned %08h", data));
-    if (beats.size() < first_beat + 3 || (beats[first_beat].record && beats[first_beat + 1].record &&
-                                          beats[first_beat + 2].record))
-      fail("the pending response did not follow the beats already held at the output");
     tick(3);
+    response_beat = -1;
+    for (int b = beats.size() - 1; b >= first_beat; b--)
+      if (!beats[b].record) response_beat = b - first_beat;
+    if (response_beat < 0 || response_beat > 2)
+      fail($sformatf("the pending response left as beat %0d after the stall, behind more than the held beats",
+                     response_beat));
     read_expect(quad_reg(2, QREG_LANE_NUMBER), 32'hBA98, 32'hFFFF);
     tick(100);
 
@@ -987,24 +1079,43 @@ module osf_tb;
     read_expect(REG_STATUS, 32'h3, 32'h3);
     tick(200);
 
+    // the quads drain into the queues while the output stalls
+    rec_ready = 0;
+    disarm();
+    tick(600);
+    cfg_read_header(REG_STATUS);
+    tick(10);
+    rec_ready = 1;
+    wait_response(REG_STATUS, data, error);
+    if (data[1:0] != 2'b10 || error) fail($sformatf("STATUS %08h with records held in the queues", data));
+
     finish_capture();
     read_expect(REG_CTRL, 0);
     read_expect(REG_STATUS, 0, 32'h3);
-    read_counters(QREG_DISCARDS, counts);
+    read_discards(counts);
     foreach (counts[lane])
-      if ((lane == 5) != (counts[lane] == 0))
-        fail($sformatf("lane %0d: DISCARDS %0d with the lane %s", lane, counts[lane], lane == 5 ? "disabled" : "enabled"));
+      if ((lane % 8 == 5) != (counts[lane] == 0))
+        fail($sformatf("lane %0d: DISCARDS %0d with the lane %s", lane, counts[lane],
+                       lane % 8 == 5 ? "disabled" : "enabled"));
     chk.check_all();
-    require_joins(0, 16'hFFDF);
+    require_joins(0, 16'hDFDF);
     expect_no_loss();
-    if (chk.got[5].size() != 0) fail($sformatf("disabled lane 5 sent %0d records", chk.got[5].size()));
+    foreach (chk.got[lane])
+      if (lane % 8 == 5 && chk.got[lane].size() != 0)
+        fail($sformatf("disabled lane %0d sent %0d records", lane, chk.got[lane].size()));
   endtask
 
   int deskew_late_skp;
   int deskew_missing_skp;
+  int deskew_bad_skp;
+  int deskew_eieos_skp;
+  // the window opens at lane 4's report and times out DESKEW_WINDOW reads later, and the report and hold pipelines
+  // add about a block, so lane 4 starts eight blocks early before its hold of four reads lines it up
+  localparam int DESKEW_EARLY_BLOCKS = 8;
 
   task automatic run_deskew();
     logic [31:0] errors;
+    int discards[16];
     power_on_reset();
     configure_lanes();
     arm();
@@ -1014,17 +1125,34 @@ module osf_tb;
     wait_in_step(16'hFFFF, 2000);
     cfg_read(REG_DESKEW_ERRORS, errors);
     if (errors[15:0] != 1) fail($sformatf("DESKEW_ERRORS %0d after one missing marker", errors[15:0]));
-    wait_block(deskew_missing_skp + 4 * 41 + 20);
+    read_discards(discards);
+    wait_block(deskew_bad_skp + 10);
+    expect_discards_unchanged(discards);
+
+    wait_block(deskew_eieos_skp + 40);
+    wait_in_step(16'hFFFF, 2000);
+    cfg_read(REG_DESKEW_ERRORS, errors);
+    if (errors[15:0] != 2) fail($sformatf("DESKEW_ERRORS %0d after two missing markers", errors[15:0]));
     finish_capture();
     chk.check_all();
     require_joins(0, 16'hFFFF);
     for (int lane = 0; lane < 16; lane++) begin
       int losses = chk.flagged(lane, FLAG_LOSS);
       int joins = chk.flagged(lane, FLAG_JOIN);
-      if (lane == 9 && (losses != 1 || joins != 2))
-        fail($sformatf("lane 9: %0d LOSS and %0d JOIN records around its missing SKP", losses, joins));
-      if (lane != 9 && (losses != 0 || joins != 1))
+      if ((lane == 9 || lane == 14) && (losses != 1 || joins != 2))
+        fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records around its missing marker", lane, losses, joins));
+      if (lane != 9 && lane != 14 && (losses != 0 || joins != 1))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records", lane, losses, joins));
+    end
+
+    // lane 4 reads four words ahead until the window times out, then it is held in line
+    for (int n = 2; n < 14; n++) begin
+      int block = deskew_eieos_skp + n;
+      int r = chk.record_at(4, block);
+      int r0 = chk.record_at(0, block);
+      bit aligned = r >= 0 && r0 >= 0 && chk.got[4][r].ts == chk.got[0][r0].ts;
+      if (aligned != (n >= 2 + DESKEW_EARLY_BLOCKS))
+        fail($sformatf("lane 4: record at block %0d %s lane 0", block, aligned ? "already aligned with" : "not aligned with"));
     end
     for (int lane = 0; lane < 16; lane++) begin
       int r = chk.record_at(lane, deskew_late_skp + 4);
@@ -1034,8 +1162,13 @@ module osf_tb;
     end
   endtask
 
+  // not the first lane of its quad, which the drop comparison takes as reference
+  localparam int OVERFLOW_STARVED = 6;
+  int overflow_l0_block;
+
   task automatic run_overflow();
     int drops[16];
+    int restart_drops[16];
     power_on_reset();
     configure_lanes();
     arm();
@@ -1063,6 +1196,52 @@ module osf_tb;
       end else if (drops[lane] != 0 || losses != 0) begin
         fail($sformatf("lane %0d: %0d drops and %0d LOSS records with long runs", lane, drops[lane], losses));
       end
+    end
+
+    // a lane without words stops the common read, and the other lane buffers overflow
+    wait_block(overflow_l0_block);
+    arm();
+    wait_in_step(16'hFFFF, 2000);
+    tick(100);
+    read_counters(QREG_WORD_DROPS, restart_drops);
+
+    // this start makes the last word kept before the dropped stretch end a block, so the first word written after
+    // it, which carries the lost mark, lies inside a block on some lanes
+    tick(2);
+    starved_lanes = 16'h0001 << OVERFLOW_STARVED;
+    tick(100);
+
+    // starving the other lanes as long puts the lanes back in time, so they can line up again
+    starved_lanes = ~starved_lanes;
+    tick(120);
+    starved_lanes = '0;
+    wait_in_step(16'hFFFF, 4000);
+    tick(200);
+    finish_capture();
+    read_counters(QREG_WORD_DROPS, drops);
+    for (int quad = 0; quad < 4; quad++) read_expect(quad_reg(quad, QREG_LANE_STATUS), 32'hF0F0, 32'hFFFF);
+    chk.check_all();
+    require_joins(1, 16'hFFFF);
+    for (int lane = 0; lane < 16; lane++) begin
+      int losses = 0;
+      int overflow = drops[lane] - restart_drops[lane];
+      foreach (chk.got[lane][r])
+        if (chk.got[lane][r].out_cycle > chk.windows[1].arm && chk.got[lane][r].record[24 + FLAG_LOSS]) losses++;
+      if ($test$plusargs("verbose"))
+        $display("lane %0d: restart drops %0d, overflow drops %0d, skew %0d, LOSS %0d", lane, restart_drops[lane],
+                 overflow, skew_words[lane], losses);
+      if (overflow <= 0 || overflow > 120 || losses == 0)
+        fail($sformatf("lane %0d: %0d words dropped and %0d LOSS records at the overflow", lane, overflow, losses));
+    end
+
+    // the lanes of a quad fill at one rate from one read, so a lane that lags by s words drops s words fewer
+    for (int lane = 0; lane < 16; lane++) begin
+      int first = lane & ~3;
+      if (lane == OVERFLOW_STARVED || lane == first) continue;
+      if (drops[lane] - restart_drops[lane] + skew_words[lane] != drops[first] - restart_drops[first] + skew_words[first])
+        fail($sformatf("lane %0d: %0d words dropped with skew %0d, lane %0d %0d with skew %0d", lane,
+                       drops[lane] - restart_drops[lane], skew_words[lane], first, drops[first] - restart_drops[first],
+                       skew_words[first]));
     end
   endtask
 
@@ -1179,12 +1358,29 @@ module osf_tb;
 
           // a control SKP loads no LFSR, so it only comes once every lane's descrambler is in step
           if (skp_seen == 9) plan.blocks[k].control_skp = 1;
-          if (skp_seen == 10) for (int lane = 0; lane < 16; lane++) plan.blocks[k - 1].kind[lane] = BLOCK_BAD;
+          if (skp_seen == 10) begin
+            deskew_bad_skp = k;
+            for (int lane = 0; lane < 16; lane++) plan.blocks[k - 1].kind[lane] = BLOCK_BAD;
+          end
           if (skp_seen == 11) begin
             for (int lane = 0; lane < 16; lane++) begin
               plan.blocks[k - 20].kind[lane] = BLOCK_OTHER_OS;
               plan.blocks[k - 20].info[lane] = 8'h55;
             end
+          end
+
+          // lane 4 sends a 2-word SKP where the others send 6, and lane 14 has neither the SKP nor the EIEOS after it
+          if (skp_seen == 13) begin
+            deskew_eieos_skp = k;
+            plan.blocks[k].words = 6;
+            plan.blocks[k].extra_words[4] = -4;
+            plan.blocks[k].kind[14] = BLOCK_DATA;
+            plan.blocks[k].extra_words[14] = -2;
+            for (int lane = 0; lane < 16; lane++) begin
+              plan.blocks[k + 1].kind[lane] = lane == 14 ? BLOCK_IDLE : BLOCK_EIEOS;
+              for (int n = 2; n < 16; n++) plan.blocks[k + n].kind[lane] = n % 2 ? BLOCK_IDLE : BLOCK_DATA;
+            end
+            for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 2 + DESKEW_EARLY_BLOCKS ? 16'h4010 : 16'h4000;
           end
         end
         watchdog_cycles = 6000;
@@ -1198,7 +1394,9 @@ module osf_tb;
         for (int k = plan.size() - 700; k < plan.size(); k++)
           for (int lane = 0; lane < 16; lane++)
             if (lane != 5) plan.blocks[k].kind[lane] = lane % 3 == 0 ? BLOCK_DATA : BLOCK_IDLE;
-        watchdog_cycles = 6000;
+        overflow_l0_block = plan.size();
+        plan_l0(900, 10, 30, 4);
+        watchdog_cycles = 14000;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
