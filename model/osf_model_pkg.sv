@@ -592,14 +592,14 @@ package osf_model_pkg;
           error($sformatf("%s: segment ends at block %0d with neither LOSS nor end of stream (next %s)",
                           describe(lane, last), offered[lane][next - 1].block, describe(lane, r)));
         if (resync_point(lane, r) || has_flag(record, FLAG_JOIN) || reanchor) begin
-          bit after_loss = reanchor || (r > 0 && has_flag(got[lane][r - 1].record, FLAG_LOSS));
+          bit loss_before = r > 0 && has_flag(got[lane][r - 1].record, FLAG_LOSS);
+          bit after_loss = reanchor || loss_before;
 
           // words dropped inside a block join its start to the end of a later block, so the LOSS record and the
           // record after it may match no offered blocks; the lane anchors anew from where the LOSS record began
           q = find_anchor(lane, r, after_loss ? loss_low : pos);
           reanchor = 0;
-          if (q < 0 && next >= 0 && (has_flag(record, FLAG_LOSS) ||
-                                     (r > 0 && has_flag(got[lane][r - 1].record, FLAG_LOSS) && !has_flag(record, FLAG_JOIN)))) begin
+          if (q < 0 && next >= 0 && (has_flag(record, FLAG_LOSS) || (loss_before && !has_flag(record, FLAG_JOIN)))) begin
             if (has_flag(record, FLAG_LOSS)) loss_low = pos;
             reanchor = 1;
             last = r;
