@@ -13,6 +13,7 @@ proc read_libraries {{corners {}}} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
+  set ::corner_libraries {}
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(ASAP7_USE_VT) {
     set tag [dict get {LVT L RVT R SLVT SL} $vt]
@@ -24,30 +25,53 @@ proc read_libraries {{corners {}}} {
 
   foreach corner $corners {
     set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set files {}
     foreach vt $::env(ASAP7_USE_VT) {
       foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty {*}$scene [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
       }
     }
-    foreach lib $::env(ADDITIONAL_LIBS_$corner) {
-      read_liberty {*}$scene $lib
+    lappend files {*}$::env(ADDITIONAL_LIBS_$corner)
+    foreach file $files {
+      read_liberty {*}$scene $file
     }
+    dict set ::corner_libraries $corner $files
   }
 }
 
-proc read_timing_constraints {} {
+# Several modes give each corner a scene a mode, named CORNER_MODE after the
+# first mode, so that repair holds every mode at once. The first mode takes
+# over the scenes of the corners.
+proc read_timing_constraints {{modes {}}} {
   global platform_dir
-  read_sdc $::env(SDC_FILE)
+  if {[llength $modes] > 1} {
+    foreach mode $modes {
+      # the scenes stand before the constraints, whose port budgets follow
+      # the clock arrivals of the mode's own scenes
+      if {$mode ne [lindex $modes 0]} {
+        set_mode $mode
+        dict for {corner files} $::corner_libraries {
+          define_scene ${corner}_$mode -mode $mode -liberty $files
+        }
+      }
+      set ::SIGNOFF_MODE $mode
+      read_sdc -mode $mode $::env(SDC_FILE)
+    }
+    unset ::SIGNOFF_MODE
+    set_mode [lindex $modes 0]
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc load_stage {stage {corners {}}} {
+proc load_stage {stage {corners {}} {modes {}}} {
   global place_dir
   read_libraries $corners
   read_db $place_dir/$stage.odb
-  read_timing_constraints
+  read_timing_constraints $modes
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
@@ -158,6 +182,17 @@ proc report_cell_mix {} {
   }
   puts [format "cells: %.1f um2, lvt %.1f%%, rvt %.1f%%, slvt %.1f%%" $total \
     [expr {100 * $area(L) / $total}] [expr {100 * $area(R) / $total}] [expr {100 * $area(SL) / $total}]]
+}
+
+# the scenes of the corners in every mode
+proc mode_scenes {corners modes} {
+  set scenes $corners
+  foreach mode [lrange $modes 1 end] {
+    foreach corner $corners {
+      lappend scenes ${corner}_$mode
+    }
+  }
+  return $scenes
 }
 
 # insertion delay and skew of each clock at each corner

@@ -109,7 +109,7 @@ foreach gate $gates {
       continue
     }
     set name [string map {. _} [$gate getName]]_[string tolower $pin]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_driver]
     set net [odb::dbNet_create $block $name]
     $driver setLocation {*}[$gate getLocation]
     $driver setPlacementStatus PLACED
@@ -248,7 +248,7 @@ proc centre_of {iterms} {
 # first one showed. The buffer keeps their load off the tree.
 proc hang {name iterms nets aim corner} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_BUFFER)] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_BUFFER)] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   lassign [centre_of $iterms] x y
@@ -313,9 +313,11 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_timing_constraints
+set modes $::env(REPAIR_MODES)
+read_timing_constraints $modes
+set scenes [mode_scenes $corners $modes]
 report_clock_trees $corners
-report_corner_slack $corners
+report_corner_slack $scenes
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -332,7 +334,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_trees $corners
-report_corner_slack $corners
+report_corner_slack $scenes
 report_cell_mix
 report_stage_timing 9_cts
 

@@ -2,6 +2,17 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 7_scan_stitch
 
+# every port that switches meets a buffer beside its pin; repair may not
+# take them out again
+set before [instance_names]
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+report_added_cells "detail_place: port buffers" $before
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

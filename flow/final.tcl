@@ -4,6 +4,19 @@ set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 set ::clock_tree_built 1
 load_stage 10_route
+set block [ord::get_db_block]
+
+# the sign-off netlist reader refuses a net named like a cell
+set clashes {}
+set cells [instance_names]
+foreach net [$block getNets] {
+  if {[dict exists $cells [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "final: [llength $clashes] nets are named like cells: [lrange $clashes 0 9]"
+}
 
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
@@ -18,6 +31,11 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $final_dir/$design.v
+
+# parasitics of the routed nets for the hand-off; the kit has one set of rules
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $final_dir/$design.spef
 
 # GDS: the kit's cells and the macros' layouts merged into the routed DEF
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]

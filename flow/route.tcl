@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corners $::env(TREE_CORNERS)
+set modes $::env(REPAIR_MODES)
+set scenes [mode_scenes $corners $modes]
 set ::clock_tree_built 1
-load_stage 9_cts $corners
+load_stage 9_cts $corners $modes
 
 # global route; an overflow stops the stage here
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
@@ -10,7 +12,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $place_dir/10_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_corner_slack $corners
+report_corner_slack $scenes
 
 # repair on the global routes
 global_route -start_incremental
@@ -24,7 +26,7 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_trees $corners
-set slack [report_corner_slack $corners]
+set slack [report_corner_slack $scenes]
 report_cell_mix
 
 # Judge here, before the long detailed route: a design that misses setup by
@@ -70,6 +72,6 @@ puts "route: $violations router violations"
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 report_clock_trees $corners
-report_corner_slack $corners
+report_corner_slack $scenes
 report_cell_mix
 report_stage_timing 10_route

@@ -189,7 +189,7 @@ while {1} {
     for {set start 0} {$start < [llength $members]} {incr start $fanout} {
       set group [lrange $members $start [expr {$start + $fanout - 1}]]
       set name scan_enable_${level}_$count
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set x 0
@@ -212,7 +212,7 @@ while {1} {
 }
 
 # the port's weak driver sees one strong buffer beside the pin
-set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root]
+set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root_buffer]
 set trunk [odb::dbNet_create $block scan_enable_root]
 foreach iterm [$root getITerms] {
   $iterm disconnect

@@ -83,6 +83,7 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
+set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
 
 # clock tree: both corners in one session, the leads set at the fast one
 set ::env(TREE_CORNERS) {SS FF}
@@ -107,7 +108,9 @@ set ::env(HANG_BUFFER_DELAY) 12
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 20
 
-# repair after the tree
+# repair after the tree, in both modes: in shift every tree runs on
+# scan_clk, so paths between trees are ordinary hold paths there
+set ::env(REPAIR_MODES) {func shift}
 set ::env(SETUP_MARGIN) 0
 set ::env(HOLD_MARGIN) 10
 set ::env(HOLD_CELLS) */HB*
