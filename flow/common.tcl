@@ -41,10 +41,13 @@ proc read_libraries {{corners {}}} {
 
 # Several modes give each corner a scene a mode, named CORNER_MODE after the
 # first mode, so that repair holds every mode at once. The first mode takes
-# over the scenes of the corners.
+# over the scenes of the corners. Each mode then has sign-off's constraints,
+# with the scan enables of the flip-flops held, since no mode is left to time
+# the functional and shift paths together.
 proc read_timing_constraints {{modes {}}} {
   global platform_dir
   if {[llength $modes] > 1} {
+    set ::SDC_USE signoff
     foreach mode $modes {
       # the scenes stand before the constraints, whose port budgets follow
       # the clock arrivals of the mode's own scenes
@@ -57,7 +60,7 @@ proc read_timing_constraints {{modes {}}} {
       set ::SIGNOFF_MODE $mode
       read_sdc -mode $mode $::env(SDC_FILE)
     }
-    unset ::SIGNOFF_MODE
+    unset ::SIGNOFF_MODE ::SDC_USE
     set_mode [lindex $modes 0]
   } else {
     read_sdc $::env(SDC_FILE)

@@ -119,6 +119,16 @@ foreach gate $gates {
     $iterm connect $net
   }
 }
+
+# repair may not shrink these drivers, which are sized for the long wire
+foreach gate $gates {
+  foreach pin {SE ENA} {
+    set driver [$block findInst [string map {. _} [$gate getName]]_[string tolower $pin]_driver]
+    if {$driver ne "NULL"} {
+      $driver setDoNotTouch 1
+    }
+  }
+}
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # Take the memories' clock pins and the capture band off the clock before

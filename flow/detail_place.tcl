@@ -6,6 +6,14 @@ load_stage 7_scan_stitch
 # take them out again
 set before [instance_names]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports passes over an input that only reaches set or reset pins
+foreach port $::env(RESET_PORTS) {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -location [list [um [$pin_box xMin]] [um [$pin_box yMin]]] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {
     $inst setDoNotTouch 1

@@ -23,9 +23,15 @@ foreach {lower upper cut_pitch} $::env(PDN_CONNECTS) {
   }
 }
 
-# memories: their M4 supply pins meet the M5 straps
+# Memories: their M4 supply pins meet M5 straps of their own, closer than the
+# core's, since a memory draws several times the current of the cells around
+# it and the core's straps cross it only once or twice.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(PDN_MEMORY_CELLS) -halo $::env(MACRO_HALO)
+foreach {layer width spacing pitch offset} $::env(PDN_MEMORY_STRAPS) {
+  add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # partitions: their M6 supply pins meet the top's M7 straps
 if {[info exists ::env(PARTITION_MASTER)]} {

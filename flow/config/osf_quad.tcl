@@ -58,6 +58,8 @@ set ::env(PDN_STRAPS) {
 }
 set ::env(PDN_CONNECTS) {M1 M2 - M2 M5 - M5 M6 -}
 set ::env(PDN_MEMORY_CELLS) fakeregfile_64x64
+# memory straps, clear of the signal pins at the memory's edge
+set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 
 # routing
 set ::env(MIN_ROUTING_LAYER) M1
@@ -84,6 +86,7 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
+set ::env(RESET_PORTS) {core_rst_n rxq_rst_n}
 
 # clock tree: both corners in one session, the leads set at the fast one
 set ::env(TREE_CORNERS) {SS FF}

@@ -55,6 +55,8 @@ set ::env(PDN_STRAPS) {
 }
 set ::env(PDN_CONNECTS) {M1 M2 - M2 M5 - M5 M6 - M6 M7 0.078 M7 M8 - M8 M9 0.114}
 set ::env(PDN_MEMORY_CELLS) fakeregfile_128x64
+# memory straps, clear of the signal pins at the memory's edge
+set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 set ::env(PDN_PARTITION_CUT_PITCH) 0.078
 
 # routing
@@ -84,6 +86,7 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
+set ::env(RESET_PORTS) {core_rst_n rxq_rst_n_0 rxq_rst_n_1 rxq_rst_n_2 rxq_rst_n_3}
 
 # clock tree: both corners in one session, the leads set at the fast one; the
 # partitions' core_clk pins are sinks with the insertion delay of their views
