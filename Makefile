@@ -37,7 +37,7 @@ define run_stage
 	@cat $(PLACE_DIR)/$(1).time
 endef
 
-.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
+.PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
 	check_cases osf_quad osf_top clean ci
@@ -54,6 +54,7 @@ netlist: $(PLACE_DIR)/8_detail_place.v
 place: detail_place
 cts: $(PLACE_DIR)/9_cts.odb
 route: $(PLACE_DIR)/10_route.odb
+eco: $(PLACE_DIR)/11_eco.odb
 final: $(FINAL_DIR)/$(LEVEL).odb
 
 $(PLACE_DIR)/1_floorplan.odb: flow/floorplan.tcl $(COMMON) $(SYNTH_NETLIST) $(SDC_FILE) $(PARTITION_VIEWS)
@@ -90,10 +91,14 @@ $(PLACE_DIR)/9_cts.odb: flow/cts.tcl $(PLACE_DIR)/8_detail_place.odb
 $(PLACE_DIR)/10_route.odb: flow/route.tcl $(PLACE_DIR)/9_cts.odb
 	$(call run_stage,10_route,route)
 
+# repair of the last misses on the extracted routes
+$(PLACE_DIR)/11_eco.odb: flow/eco.tcl $(PLACE_DIR)/10_route.odb
+	$(call run_stage,11_eco,eco)
+
 # final DEF, routed netlist and GDS
 $(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds &: flow/final.tcl flow/gds.py \
-  $(PLACE_DIR)/10_route.odb
-	$(call run_stage,11_final,final)
+  $(PLACE_DIR)/11_eco.odb
+	$(call run_stage,12_final,final)
 
 # each timing view in a session of its own, from constraints without the driving cell
 ifeq ($(LEVEL),osf_quad)

@@ -256,9 +256,9 @@ proc centre_of {iterms} {
 # Hang clock pins on a buffer of their own, fed from the tree net that brings
 # them nearest the aim; the second try corrects the buffer's delay by what the
 # first one showed. The buffer keeps their load off the tree.
-proc hang {name iterms nets aim corner} {
+proc hang {name iterms nets aim corner master} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_BUFFER)] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   lassign [centre_of $iterms] x y
@@ -300,7 +300,8 @@ foreach entry [lsearch -all -inline -index 0 $held memory] {
   set launching [lmap sink $sinks {expr {[info exists launching_inst([[$sink getInst] getName])] ? $sink : [continue]}}]
   array unset launching_inst
   set aim [expr {[mean_arrival $launching $aim_corner] - $::env(MEMORY_CLOCK_LEAD)}]
-  hang clock_memory[incr memory_count]_[[$iterm getMTerm] getName] [list $iterm] $nets $aim $aim_corner
+  hang clock_memory[incr memory_count]_[[$iterm getMTerm] getName] [list $iterm] $nets $aim $aim_corner \
+    $::env(MEMORY_HANG_BUFFER)
 }
 
 # The capture band takes the shortest rxq branch, one buffer a lane.
@@ -315,7 +316,7 @@ if {[dict size $lanes]} {
   lassign [walk_branch [$block findNet $capture_root] $aim_corner] nets sinks
   set aim [expr {[mean_arrival $sinks $aim_corner] - $::env(CAPTURE_CLOCK_LEAD)}]
   dict for {lane iterms} $lanes {
-    hang clock_$lane $iterms $nets $aim $aim_corner
+    hang clock_$lane $iterms $nets $aim $aim_corner $::env(HANG_BUFFER)
   }
 }
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)

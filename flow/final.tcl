@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 set ::clock_tree_built 1
-load_stage 10_route
+load_stage 11_eco
 set block [ord::get_db_block]
 
 # the sign-off netlist reader refuses a net named like a cell

@@ -50,10 +50,12 @@ set ::env(MACRO_GRID) 0.054
 set ::env(WRITE_CLOCK) rxq_clk
 set ::env(CAPTURE_BAND_DENSITY) 0.5
 
-# power grid: layer width spacing pitch offset
+# power grid: layer width spacing pitch offset; M5 at 2.7 um keeps every
+# rail within 1.35 um of a strap, also in the memories' pin channels, where
+# the memory clock buffers draw most
 set ::env(PDN_PIN_LAYER) M6
 set ::env(PDN_STRAPS) {
-  M5 0.12 0.072 5.4 0.3
+  M5 0.12 0.072 2.7 0.3
   M6 0.288 0.096 5.4 0.513
 }
 set ::env(PDN_CONNECTS) {M1 M2 - M2 M5 - M5 M6 -}
@@ -107,6 +109,9 @@ set ::env(CTS_CLUSTER_SIZE) 24
 set ::env(CLOCK_WIRE_DELAY) 0.05
 set ::env(CLOCK_HANG_DISTANCE) 40
 set ::env(HANG_BUFFER) BUFx12f_ASAP7_75t_L
+# a memory clock pin is one load, and a strong buffer beside the memory's
+# pins drew most of the drop in its rail
+set ::env(MEMORY_HANG_BUFFER) BUFx4f_ASAP7_75t_L
 set ::env(HANG_BUFFER_DELAY) 12
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 20
@@ -125,6 +130,10 @@ set ::env(ROUTE_SETUP_LIMIT) 20
 set ::env(ANTENNA_DIODE) {}
 set ::env(ANTENNA_MARGIN) 10
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# repair on the extracted routes
+set ::env(ECO_SETUP_MARGIN) 5
+set ::env(ECO_HOLD_MARGIN) 5
 
 # final: the lane memories ship no layout
 set ::env(ADDITIONAL_GDS) {}

@@ -108,6 +108,9 @@ set ::env(CTS_CLUSTER_SIZE) 24
 set ::env(CLOCK_WIRE_DELAY) 0.05
 set ::env(CLOCK_HANG_DISTANCE) 40
 set ::env(HANG_BUFFER) BUFx12f_ASAP7_75t_L
+# a memory clock pin is one load, and a strong buffer beside the memory's
+# pins drew most of the drop in its rail
+set ::env(MEMORY_HANG_BUFFER) BUFx4f_ASAP7_75t_L
 set ::env(HANG_BUFFER_DELAY) 12
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 0
@@ -126,6 +129,10 @@ set ::env(ROUTE_SETUP_LIMIT) 20
 set ::env(ANTENNA_DIODE) {}
 set ::env(ANTENNA_MARGIN) 10
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# repair on the extracted routes
+set ::env(ECO_SETUP_MARGIN) 5
+set ::env(ECO_HOLD_MARGIN) 5
 
 # final: the partitions' own GDS; the queue memories ship no layout
 set ::env(ADDITIONAL_GDS) [list [file dirname $::env(VIEWS_DIR)]/final/osf_quad.gds]
