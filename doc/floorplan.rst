@@ -60,7 +60,8 @@ Partition placement
      - at the north edge; lane L's ``qrec_data`` slice and ``dsk_`` bits in the L-th quarter,
        ``core_clk`` and ``core_rst_n`` at the centre
    * - Power grid
-     - M5 and M6 straps at 5.4 um, supply pins on M6; signals on M1 to M6
+     - M5 straps at 2.7 um and M6 straps at 5.4 um, M5 straps at 1.08 um over each memory,
+       supply pins on M6; signal wires on M2 to M6, M1 within the cells
 
 Top placement
 -------------

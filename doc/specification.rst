@@ -743,8 +743,8 @@ capture flip-flops stays short. The four lane memories stand in a row above thei
 logic, in R0 or MY orientation, because their pins are all on one edge in M4 and must face the
 lane's logic. The read side, folders and FIFOs lie above the memories, and the packer lies at the
 north edge with the pins to the top (``qrec_``, ``dsk_``, ``ts_``, ``reg_``, ``ctl_``,
-``core_clk``, ``core_rst_n`` and scan). Signals route on M1 to M6, the grid has straps on M5 and
-M6, and the supply pins are on M6.
+``core_clk``, ``core_rst_n`` and scan). Signal wires route on M2 to M6, M1 being left to the
+cells' own pins, the grid has straps on M5 and M6, and the supply pins are on M6.
 
 The top places ``u_quad0`` to ``u_quad3`` from west to east in a row along the south edge, with
 channels of at most 12 um. Above each partition stand its queue's three memories and the payload

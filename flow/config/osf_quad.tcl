@@ -64,7 +64,7 @@ set ::env(PDN_MEMORY_CELLS) fakeregfile_64x64
 set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 
 # routing
-set ::env(MIN_ROUTING_LAYER) M1
+set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M6
 
 # scan
