@@ -30,9 +30,9 @@ module osf_tb;
   // design ports
 
   logic core_clk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic [3:0] rxq_clk = '0;
-  logic [3:0] rxq_rst_n = '0;
+  logic [3:0] rxq_rst_n = '1;
   logic scan_clk = 0;
   logic scan_en = 0;
   logic test_mode = 0;
@@ -426,7 +426,10 @@ module osf_tb;
     end
   endfunction
 
+  // every reset starts released and falls before the first clock edge, so that its assertion reaches each reset
+  // synchronizer from any start state
   task automatic power_on_reset();
+    #0.1;
     core_rst_n = 0;
     rxq_rst_n = '0;
     reset_register_model();
@@ -1432,9 +1435,9 @@ module osf_tb;
     watchdog_cycles = 40000;
     seed = 32'h1234_5678;
     core_clk = 0;
-    core_rst_n = 0;
+    core_rst_n = 1;
     rxq_clk = '0;
-    rxq_rst_n = '0;
+    rxq_rst_n = '1;
     cfg_valid = 0;
     cfg_data = '0;
     rec_ready = 1;
