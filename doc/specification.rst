@@ -837,7 +837,9 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - output stalls of 250 and 512 cycles with lanes changing type every 1, 2, 3 and 4 blocks
    * - training
      - TS1 and TS2 with an EIEOS after every 32, SKP every 370 blocks, ``rxq_clk`` at +300 ppm,
-       the largest lane skew, and one quad becoming active 1, 5 and 20 words after an EIEOS
+       the largest lane skew, and one quad becoming active 1, 5 and 20 words after an EIEOS.
+       The last TS2 before the final SKP is cut after its first word and ends a run whose symbols
+       4 to 13 are 0, so it must extend that run and set ERROR
    * - l0_ssc
      - L0 with spread spectrum and the short SKP interval of separate reference clocks, for 40
        SKP intervals at +300 ppm

@@ -168,7 +168,11 @@ package osf_model_pkg;
     int word;
   } pipe_slot_t;
 
+  // a TS content with this bit sends symbols 5 to 13 as zero
+  localparam int TS_ZERO_BODY = 32'h0001_0000;
+
   function automatic logic [7:0] ts_symbol(int index, int content, int lane, logic [7:0] info, int block);
+    if ((content & TS_ZERO_BODY) != 0 && index >= 5 && index <= 13) return 8'h00;
     case (index)
       1: return content[7:0];
       2: return 8'(lane);
@@ -302,6 +306,8 @@ package osf_model_pkg;
     logic [3:0] kind;
     logic [7:0] info;
     int content;
+    logic [103:0] body;
+    bit cut;
     longint offer;
     int stream;
     bit marker;
@@ -383,6 +389,15 @@ package osf_model_pkg;
       b.kind = p.kind[lane];
       b.info = p.kind[lane] inside {BLOCK_TS1, BLOCK_TS2, BLOCK_OTHER_OS} ? p.info[lane] : 8'h00;
       b.content = p.kind[lane] inside {BLOCK_TS1, BLOCK_TS2} ? p.content[lane] : 0;
+
+      // a TS block cut short compares with symbols 1 to 13 as received, and those not received as zero
+      b.cut = b.kind != BLOCK_SKP && p.words + p.extra_words[lane] < 4;
+      b.body = '0;
+      if (b.kind inside {BLOCK_TS1, BLOCK_TS2}) begin
+        for (int s = 1; s < 14 && s < 4 * (p.words + p.extra_words[lane]); s++)
+          b.body[8 * (s - 1) +: 8] = ts_symbol(s, b.content, lane, b.info, b.block);
+        b.info = b.body[31:24];
+      end
       b.offer = cycle;
       b.stream = stream[lane];
       b.marker = !(b.kind inside {BLOCK_SKP, BLOCK_EIEOS}) && last_kind[lane] inside {BLOCK_SKP, BLOCK_EIEOS};
@@ -449,7 +464,7 @@ package osf_model_pkg;
 
     function bit same_run(int lane, int a, int b);
       return offered[lane][a].kind == offered[lane][b].kind && offered[lane][a].info == offered[lane][b].info &&
-             offered[lane][a].content == offered[lane][b].content &&
+             offered[lane][a].body == offered[lane][b].body &&
              offered[lane][a].stream == offered[lane][b].stream && offered[lane][a].window == offered[lane][b].window;
     endfunction
 
@@ -471,6 +486,12 @@ package osf_model_pkg;
       for (int k = 1; k < c; k++)
         if (!same_run(lane, q, q + k)) return 0;
       return 1;
+    endfunction
+
+    function bit covers_cut(int lane, int q, int count);
+      for (int k = q; k < q + count && k < offered[lane].size(); k++)
+        if (offered[lane][k].cut) return 1;
+      return 0;
     endfunction
 
     function bit resync_point(int lane, int r);
@@ -627,7 +648,7 @@ package osf_model_pkg;
           end
         end
         if (has_flag(record, FLAG_ERROR) && !has_flag(record, FLAG_LOSS) && r + 1 < got[lane].size() &&
-            !has_flag(got[lane][r + 1].record, FLAG_JOIN))
+            !has_flag(got[lane][r + 1].record, FLAG_JOIN) && !covers_cut(lane, q, count_of(record)))
           error($sformatf("%s: ERROR inside a segment without LOSS", describe(lane, r)));
         got[lane][r].start = q;
         if (has_flag(record, FLAG_LOSS)) loss_low = pos_before;
@@ -755,6 +776,17 @@ package osf_model_pkg;
     function int record_at(int lane, int block);
       for (int r = 0; r < got[lane].size(); r++)
         if (got[lane][r].start >= 0 && offered[lane][got[lane][r].start].block == block) return r;
+      return -1;
+    endfunction
+
+    function int record_covering(int lane, int block);
+      for (int r = 0; r < got[lane].size(); r++) begin
+        int q = got[lane][r].start;
+        if (q >= 0 && offered[lane][q].block <= block &&
+            q + count_of(got[lane][r].record) - 1 < offered[lane].size() &&
+            offered[lane][q + count_of(got[lane][r].record) - 1].block >= block)
+          return r;
+      end
       return -1;
     endfunction
 

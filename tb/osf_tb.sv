@@ -747,6 +747,7 @@ module osf_tb;
 
   int training_marker_block;
   int training_content_block;
+  int training_cut_block;
 
   task automatic run_training();
     real pct;
@@ -770,6 +771,15 @@ module osf_tb;
       if (chk.record_at(lane, training_content_block) < 0)
         fail($sformatf("lane %0d: no record starts at the TS1 content change (block %0d)", lane,
                        training_content_block));
+    end
+
+    // the cut TS2 has the type, information byte and symbols of its run, so it extends the run and sets ERROR
+    for (int lane = 0; lane < 16; lane++) begin
+      int r = chk.record_covering(lane, training_cut_block);
+      if (r < 0 || chk.offered[lane][chk.got[lane][r].start].block == training_cut_block ||
+          !chk.got[lane][r].record[24 + FLAG_ERROR])
+        fail($sformatf("lane %0d: the TS2 cut after one word (block %0d) did not extend its run with ERROR%s", lane,
+                       training_cut_block, r < 0 ? "" : $sformatf(", record %08h", chk.got[lane][r].record)));
     end
     pct = figure_block_pct(0);
     $display("FIGURE block_pct %.2f", pct);
@@ -1290,10 +1300,15 @@ module osf_tb;
               since_skp = 0;
             end
             if (k == 6 && n == 13) training_content_block = plan.size();
-            plan.add(kind, 4, 8'h1F, content);
+            if (k == 11) plan.add(kind, 4, 8'h00, 16'h03F7 | TS_ZERO_BODY);
+            else plan.add(kind, 4, 8'h1F, content);
             since_skp++;
           end
         end
+
+        // the last TS2 stops after its first word, and its symbols 1 to 3 match the run
+        training_cut_block = plan.size() - 1;
+        for (int lane = 0; lane < 16; lane++) plan.blocks[$].extra_words[lane] = -3;
         plan.add_skp(4);
         plan.add(BLOCK_SDS);
         plan.add_data(160, seed);
