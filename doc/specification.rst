@@ -857,6 +857,11 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        and in the first cycle after a stall and after each reset
    * - overflow
      - lane FIFO and lane buffer overflow, with drops counted and flagged
+   * - deskew
+     - a long SKP, a control SKP, bad and OTHER_OS blocks, and three markers that one lane
+       misses. At the EIEOS marker and at one SKP marker another lane leads by four words, and
+       it must line up exactly when its window times out ``DESKEW_WINDOW`` reads after its own
+       report, however late the other lanes report
 
 After each reset a PIPE word and a configuration packet are offered in the first cycle after it
 ends. The workload prints ``FIGURE block_pct``, the blocks and ordered sets accounted for in

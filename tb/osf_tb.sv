@@ -1122,6 +1122,7 @@ module osf_tb;
   int deskew_missing_skp;
   int deskew_bad_skp;
   int deskew_eieos_skp;
+  int deskew_early_skp;
   // the window opens at lane 4's report and times out DESKEW_WINDOW reads later, and the report and hold pipelines
   // add about a block, so lane 4 starts eight blocks early before its hold of four reads lines it up
   localparam int DESKEW_EARLY_BLOCKS = 8;
@@ -1146,15 +1147,20 @@ module osf_tb;
     wait_in_step(16'hFFFF, 2000);
     cfg_read(REG_DESKEW_ERRORS, errors);
     if (errors[15:0] != 2) fail($sformatf("DESKEW_ERRORS %0d after two missing markers", errors[15:0]));
+
+    wait_block(deskew_early_skp + 60);
+    wait_in_step(16'hFFFF, 2000);
+    cfg_read(REG_DESKEW_ERRORS, errors);
+    if (errors[15:0] != 3) fail($sformatf("DESKEW_ERRORS %0d after three missing markers", errors[15:0]));
     finish_capture();
     chk.check_all();
     require_joins(0, 16'hFFFF);
     for (int lane = 0; lane < 16; lane++) begin
       int losses = chk.flagged(lane, FLAG_LOSS);
       int joins = chk.flagged(lane, FLAG_JOIN);
-      if ((lane == 9 || lane == 14) && (losses != 1 || joins != 2))
+      if ((lane == 1 || lane == 9 || lane == 14) && (losses != 1 || joins != 2))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records around its missing marker", lane, losses, joins));
-      if (lane != 9 && lane != 14 && (losses != 0 || joins != 1))
+      if (lane != 1 && lane != 9 && lane != 14 && (losses != 0 || joins != 1))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records", lane, losses, joins));
     end
 
@@ -1166,6 +1172,18 @@ module osf_tb;
       bit aligned = r >= 0 && r0 >= 0 && chk.got[4][r].ts == chk.got[0][r0].ts;
       if (aligned != (n >= 2 + DESKEW_EARLY_BLOCKS))
         fail($sformatf("lane 4: record at block %0d %s lane 0", block, aligned ? "already aligned with" : "not aligned with"));
+    end
+
+    // lane 11 leads by four words from the SKP marker, one block earlier than above, and the later reports of the
+    // other lanes do not extend the window
+    for (int n = 1; n < 14; n++) begin
+      int block = deskew_early_skp + n;
+      int r = chk.record_at(11, block);
+      int r0 = chk.record_at(0, block);
+      bit aligned = r >= 0 && r0 >= 0 && chk.got[11][r].ts == chk.got[0][r0].ts;
+      if ($test$plusargs("verbose")) $display("lane 11 block +%0d aligned %0d", n, aligned);
+      if (aligned != (n >= 1 + DESKEW_EARLY_BLOCKS))
+        fail($sformatf("lane 11: record at block %0d %s lane 0", block, aligned ? "already aligned with" : "not aligned with"));
     end
     for (int lane = 0; lane < 16; lane++) begin
       int r = chk.record_at(lane, deskew_late_skp + 4);
@@ -1399,6 +1417,18 @@ module osf_tb;
               for (int n = 2; n < 16; n++) plan.blocks[k + n].kind[lane] = n % 2 ? BLOCK_IDLE : BLOCK_DATA;
             end
             for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 2 + DESKEW_EARLY_BLOCKS ? 16'h4010 : 16'h4000;
+          end
+
+          // the same for the SKP marker alone, with lane 11 early and lane 1 without the SKP
+          if (skp_seen == 15) begin
+            deskew_early_skp = k;
+            plan.blocks[k].words = 6;
+            plan.blocks[k].extra_words[11] = -4;
+            plan.blocks[k].kind[1] = BLOCK_DATA;
+            plan.blocks[k].extra_words[1] = -2;
+            for (int lane = 0; lane < 16; lane++)
+              for (int n = 1; n < 16; n++) plan.blocks[k + n].kind[lane] = n % 2 ? BLOCK_IDLE : BLOCK_DATA;
+            for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 1 + DESKEW_EARLY_BLOCKS ? 16'h0802 : 16'h0002;
           end
         end
         watchdog_cycles = 6000;
