@@ -847,7 +847,8 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
-       odd and even numbers of restarts
+       odd and even numbers of restarts. The first packet after each pulse reads ``LANE_STATUS``
+       of one quad, which must still be 0 because no handshake can have completed its round trip
    * - reset_rxq
      - each ``rxq_rst_n_N`` alone, as for reset_core
    * - rearm

@@ -844,7 +844,7 @@ module osf_tb;
     require_joins(0, 16'hFFFF);
   endtask
 
-  task automatic core_reset_pulse(int width, real phase);
+  task automatic core_reset_pulse(int width, real phase, int quad);
     logic [31:0] data;
     bit error;
     @(posedge core_clk);
@@ -858,6 +858,13 @@ module osf_tb;
     core_rst_n = 1;
     chk.note_reset_release(epoch, core_cycle);
     tick();
+
+    // no handshake can have made its round trip through the synchronizers yet, so every lane is still OFF
+    cfg_read_header(quad_reg(quad, QREG_LANE_STATUS));
+    wait_response(quad_reg(quad, QREG_LANE_STATUS), data, error);
+    if (error || data[15:0] != 0)
+      fail($sformatf("quad %0d LANE_STATUS read right after a %0d-cycle core reset returned %04h", quad, width,
+                     data[15:0]));
     cfg_read_header(REG_ID);
     wait_response(REG_ID, data, error);
     if (error || data != ID_VALUE)
@@ -879,7 +886,7 @@ module osf_tb;
         disarm();
         tick(60 + 29 * i);
       end
-      core_reset_pulse(widths[i], phases[i]);
+      core_reset_pulse(widths[i], phases[i], i % 4);
       tick(10 + 7 * i);
       if (i == 5) expect_no_word_drops();
     end
