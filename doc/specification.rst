@@ -847,10 +847,11 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
-       odd and even numbers of restarts. The first packet after each pulse reads ``LANE_STATUS``
-       of one quad, which must still be 0 because no handshake can have completed its round trip
+       odd and even numbers of restarts. The first packet after each of these pulses reads
+       ``LANE_STATUS`` of one quad, which must still be 0 because no lane handshake can have
+       completed its round trip
    * - reset_rxq
-     - each ``rxq_rst_n_N`` alone, as for reset_core
+     - each ``rxq_rst_n_N`` alone, with pulses as for reset_core
    * - rearm
      - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block
    * - cfg
@@ -864,8 +865,10 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        it must line up exactly when its window times out ``DESKEW_WINDOW`` reads after its own
        report, however late the other lanes report
 
-After each reset a PIPE word and a configuration packet are offered in the first cycle after it
-ends. The workload prints ``FIGURE block_pct``, the blocks and ordered sets accounted for in
-emitted records as a percentage of those offered on all 16 lanes, and a run prints ``FIGURE
-beat_rate_pct``, the output beats per cycle in per cent while the backlog of a stall drains with
-``rec_ready`` high. Both must be 100. The runs last under 40 seconds together.
+Every run starts with its resets released and asserts them 0.1 ns later, before the first clock
+edge, so that each reset synchronizer sees an asserting edge from any start state. After each
+reset a PIPE word and a configuration packet are offered in the first cycle after it ends. The
+workload prints ``FIGURE block_pct``, the blocks and ordered sets accounted for in emitted records
+as a percentage of those offered on all 16 lanes, and a run prints ``FIGURE beat_rate_pct``, the
+output beats per cycle in per cent while the backlog of a stall drains with ``rec_ready`` high.
+Both must be 100. The runs last under 40 seconds together.
