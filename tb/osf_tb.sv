@@ -30,9 +30,9 @@ module osf_tb;
   // design ports
 
   logic core_clk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic [3:0] rxq_clk = '0;
-  logic [3:0] rxq_rst_n = '0;
+  logic [3:0] rxq_rst_n = '1;
   logic scan_clk = 0;
   logic scan_en = 0;
   logic test_mode = 0;
@@ -426,7 +426,10 @@ module osf_tb;
     end
   endfunction
 
+  // every reset starts released and falls before the first clock edge, so that its assertion reaches each reset
+  // synchronizer from any start state
   task automatic power_on_reset();
+    #0.1;
     core_rst_n = 0;
     rxq_rst_n = '0;
     reset_register_model();
@@ -744,6 +747,7 @@ module osf_tb;
 
   int training_marker_block;
   int training_content_block;
+  int training_cut_block;
 
   task automatic run_training();
     real pct;
@@ -767,6 +771,15 @@ module osf_tb;
       if (chk.record_at(lane, training_content_block) < 0)
         fail($sformatf("lane %0d: no record starts at the TS1 content change (block %0d)", lane,
                        training_content_block));
+    end
+
+    // the cut TS2 has the type, information byte and symbols of its run, so it extends the run and sets ERROR
+    for (int lane = 0; lane < 16; lane++) begin
+      int r = chk.record_covering(lane, training_cut_block);
+      if (r < 0 || chk.offered[lane][chk.got[lane][r].start].block == training_cut_block ||
+          !chk.got[lane][r].record[24 + FLAG_ERROR])
+        fail($sformatf("lane %0d: the TS2 cut after one word (block %0d) did not extend its run with ERROR%s", lane,
+                       training_cut_block, r < 0 ? "" : $sformatf(", record %08h", chk.got[lane][r].record)));
     end
     pct = figure_block_pct(0);
     $display("FIGURE block_pct %.2f", pct);
@@ -831,7 +844,7 @@ module osf_tb;
     require_joins(0, 16'hFFFF);
   endtask
 
-  task automatic core_reset_pulse(int width, real phase);
+  task automatic core_reset_pulse(int width, real phase, int quad);
     logic [31:0] data;
     bit error;
     @(posedge core_clk);
@@ -845,6 +858,13 @@ module osf_tb;
     core_rst_n = 1;
     chk.note_reset_release(epoch, core_cycle);
     tick();
+
+    // no handshake can have made its round trip through the synchronizers yet, so every lane is still OFF
+    cfg_read_header(quad_reg(quad, QREG_LANE_STATUS));
+    wait_response(quad_reg(quad, QREG_LANE_STATUS), data, error);
+    if (error || data[15:0] != 0)
+      fail($sformatf("quad %0d LANE_STATUS read right after a %0d-cycle core reset returned %04h", quad, width,
+                     data[15:0]));
     cfg_read_header(REG_ID);
     wait_response(REG_ID, data, error);
     if (error || data != ID_VALUE)
@@ -866,7 +886,7 @@ module osf_tb;
         disarm();
         tick(60 + 29 * i);
       end
-      core_reset_pulse(widths[i], phases[i]);
+      core_reset_pulse(widths[i], phases[i], i % 4);
       tick(10 + 7 * i);
       if (i == 5) expect_no_word_drops();
     end
@@ -1109,6 +1129,7 @@ module osf_tb;
   int deskew_missing_skp;
   int deskew_bad_skp;
   int deskew_eieos_skp;
+  int deskew_early_skp;
   // the window opens at lane 4's report and times out DESKEW_WINDOW reads later, and the report and hold pipelines
   // add about a block, so lane 4 starts eight blocks early before its hold of four reads lines it up
   localparam int DESKEW_EARLY_BLOCKS = 8;
@@ -1133,15 +1154,20 @@ module osf_tb;
     wait_in_step(16'hFFFF, 2000);
     cfg_read(REG_DESKEW_ERRORS, errors);
     if (errors[15:0] != 2) fail($sformatf("DESKEW_ERRORS %0d after two missing markers", errors[15:0]));
+
+    wait_block(deskew_early_skp + 60);
+    wait_in_step(16'hFFFF, 2000);
+    cfg_read(REG_DESKEW_ERRORS, errors);
+    if (errors[15:0] != 3) fail($sformatf("DESKEW_ERRORS %0d after three missing markers", errors[15:0]));
     finish_capture();
     chk.check_all();
     require_joins(0, 16'hFFFF);
     for (int lane = 0; lane < 16; lane++) begin
       int losses = chk.flagged(lane, FLAG_LOSS);
       int joins = chk.flagged(lane, FLAG_JOIN);
-      if ((lane == 9 || lane == 14) && (losses != 1 || joins != 2))
+      if ((lane == 1 || lane == 9 || lane == 14) && (losses != 1 || joins != 2))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records around its missing marker", lane, losses, joins));
-      if (lane != 9 && lane != 14 && (losses != 0 || joins != 1))
+      if (lane != 1 && lane != 9 && lane != 14 && (losses != 0 || joins != 1))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records", lane, losses, joins));
     end
 
@@ -1153,6 +1179,18 @@ module osf_tb;
       bit aligned = r >= 0 && r0 >= 0 && chk.got[4][r].ts == chk.got[0][r0].ts;
       if (aligned != (n >= 2 + DESKEW_EARLY_BLOCKS))
         fail($sformatf("lane 4: record at block %0d %s lane 0", block, aligned ? "already aligned with" : "not aligned with"));
+    end
+
+    // lane 11 leads by four words from the SKP marker, one block earlier than above, and the later reports of the
+    // other lanes do not extend the window
+    for (int n = 1; n < 14; n++) begin
+      int block = deskew_early_skp + n;
+      int r = chk.record_at(11, block);
+      int r0 = chk.record_at(0, block);
+      bit aligned = r >= 0 && r0 >= 0 && chk.got[11][r].ts == chk.got[0][r0].ts;
+      if ($test$plusargs("verbose")) $display("lane 11 block +%0d aligned %0d", n, aligned);
+      if (aligned != (n >= 1 + DESKEW_EARLY_BLOCKS))
+        fail($sformatf("lane 11: record at block %0d %s lane 0", block, aligned ? "already aligned with" : "not aligned with"));
     end
     for (int lane = 0; lane < 16; lane++) begin
       int r = chk.record_at(lane, deskew_late_skp + 4);
@@ -1287,10 +1325,15 @@ module osf_tb;
               since_skp = 0;
             end
             if (k == 6 && n == 13) training_content_block = plan.size();
-            plan.add(kind, 4, 8'h1F, content);
+            if (k == 11) plan.add(kind, 4, 8'h00, 16'h03F7 | TS_ZERO_BODY);
+            else plan.add(kind, 4, 8'h1F, content);
             since_skp++;
           end
         end
+
+        // the last TS2 stops after its first word, and its symbols 1 to 3 match the run
+        training_cut_block = plan.size() - 1;
+        for (int lane = 0; lane < 16; lane++) plan.blocks[$].extra_words[lane] = -3;
         plan.add_skp(4);
         plan.add(BLOCK_SDS);
         plan.add_data(160, seed);
@@ -1382,6 +1425,18 @@ module osf_tb;
             end
             for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 2 + DESKEW_EARLY_BLOCKS ? 16'h4010 : 16'h4000;
           end
+
+          // the same for the SKP marker alone, with lane 11 early and lane 1 without the SKP
+          if (skp_seen == 15) begin
+            deskew_early_skp = k;
+            plan.blocks[k].words = 6;
+            plan.blocks[k].extra_words[11] = -4;
+            plan.blocks[k].kind[1] = BLOCK_DATA;
+            plan.blocks[k].extra_words[1] = -2;
+            for (int lane = 0; lane < 16; lane++)
+              for (int n = 1; n < 16; n++) plan.blocks[k + n].kind[lane] = n % 2 ? BLOCK_IDLE : BLOCK_DATA;
+            for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 1 + DESKEW_EARLY_BLOCKS ? 16'h0802 : 16'h0002;
+          end
         end
         watchdog_cycles = 6000;
       end
@@ -1432,9 +1487,9 @@ module osf_tb;
     watchdog_cycles = 40000;
     seed = 32'h1234_5678;
     core_clk = 0;
-    core_rst_n = 0;
+    core_rst_n = 1;
     rxq_clk = '0;
-    rxq_rst_n = '0;
+    rxq_rst_n = '1;
     cfg_valid = 0;
     cfg_data = '0;
     rec_ready = 1;
