@@ -99,5 +99,16 @@ TEST ?= workload
 sim:
 	$(SIM) $(SIM_FILES) --top osf_tb --seed $(SEED) +test=$(TEST)
 
+# activity of a bench run for power: every signal of the design, arrays
+# included, since the lane record FIFOs are arrays of flip-flops
+ACTIVITY_DIR ?= $(BUILD_DIR)/activity
+
+$(ACTIVITY_DIR)/%.vcd: $(SIM_FILES)
+	mkdir -p $(ACTIVITY_DIR)
+	taskset -c $(CPUS) $(SIM) $(SIM_FILES) --top osf_tb --seed $(SEED) --threads 1 +test=$* \
+		-vcd $(ACTIVITY_DIR)/$*.part.vcd +vcd_arrays > $(ACTIVITY_DIR)/$*.log 2>&1
+	grep -q "^BENCH PASS" $(ACTIVITY_DIR)/$*.log
+	mv $(ACTIVITY_DIR)/$*.part.vcd $@
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL :=
