@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
-	check_cases osf_quad osf_top clean ci
+	check_cases osf_quad osf_top power_report power_cases clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -166,6 +166,66 @@ check_cases:
 	    echo "$$case: refused as expected"; \
 	  else \
 	    echo "$$case: not refused by a failed rule, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# idle against full-load standard-cell power, one corner a session
+POWER_DIR ?= $(BUILD_DIR)/$(LEVEL)/power
+POWER_CORNERS ?= SS TT FF
+POWER_LIMIT_PCT ?= 15
+POWER_MIN_REGISTER_PCT ?= 95
+POWER_SCOPE_osf_quad = osf_tb.dut.u_quad0
+POWER_SCOPE_osf_top = osf_tb.dut
+POWER_SCOPE ?= $(POWER_SCOPE_$(LEVEL))
+POWER_IDLE_LOW_PORTS ?= pipe_rx_valid*
+
+# the top is routed elsewhere, so its report reads the placed database
+ifeq ($(LEVEL),osf_top)
+POWER_DB ?= $(PLACE_DIR)/8_detail_place.odb
+POWER_STAGE ?= placed
+else
+POWER_DB ?= $(FINAL_DIR)/$(LEVEL).odb
+POWER_STAGE ?= routed
+endif
+
+# windows in ns: idle after reset with capture disarmed and no lane active,
+# full load after every lane is in step and before the disarm
+POWER_IDLE_WINDOW ?= 500 3000
+POWER_LOAD_WINDOW ?= 1000 6000
+POWER_RUNS = workload $(ACTIVITY_DIR)/workload.vcd $(POWER_LOAD_WINDOW) load \
+	idle $(ACTIVITY_DIR)/idle.vcd $(POWER_IDLE_WINDOW) idle
+
+export POWER_DIR POWER_LIMIT_PCT POWER_MIN_REGISTER_PCT POWER_SCOPE POWER_IDLE_LOW_PORTS POWER_DB POWER_STAGE POWER_RUNS \
+	PYTHON
+
+power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd scripts/power_report.tcl \
+  scripts/map_activity.py
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/*.result
+	@status=0; \
+	for corner in $(POWER_CORNERS); do \
+	  CORNER=$$corner taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(POWER_DIR)/$$corner.log \
+	    scripts/power_report.tcl > /dev/null || status=1; \
+	  grep -h "^FAULT\|^POWER" $(POWER_DIR)/$$corner.log || status=1; \
+	done; \
+	(printf "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s %s\n" level corner idle_mW leak_mW load_mW leak_mW \
+	   macro_idle macro_load ratio_pct verdict; \
+	 awk 'NF == 12 { printf "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.2f %s\n", \
+	   $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$12 } NF != 12 { print }' \
+	   $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner).result)) | tee $(POWER_DIR)/power.txt; \
+	exit $$status
+
+# each case is a bad activity input that the power report must refuse
+power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
+	@for case in tests/cases/bad_power_*/; do \
+	  name=$$(basename $$case); log=$(BUILD_DIR)/power_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_cases; \
+	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
+	      POWER_DIR=$(BUILD_DIR)/power_cases/$$name power_report > $$log 2>&1; then \
+	    echo "$$case: not refused, see $$log"; exit 1; \
+	  elif grep -q "^FAULT" $$log; then \
+	    grep "^FAULT" $$log | head -3; echo "$$case: refused as expected"; \
+	  else \
+	    echo "$$case: failed without a fault, see $$log"; exit 1; \
 	  fi; \
 	done
 

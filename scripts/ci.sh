@@ -42,6 +42,7 @@ step equivalence_osf_quad make eqcheck-placed
 
 # constraints of every level before routing
 step views_osf_quad make LEVEL=osf_quad views
+step power_cases make LEVEL=osf_quad power_cases
 step synth_osf_top make synth-top
 step early_osf_quad signoff run signoff/osf_quad.toml --early build/osf_quad/place/8_detail_place.def --out "$out/osf_quad.early"
 step early_osf_top signoff run signoff/osf_top.toml --early build/osf_top/synth/osf_top.v --out "$out/osf_top.early"

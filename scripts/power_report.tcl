@@ -1,0 +1,225 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set corner $::env(CORNER)
+set power_dir $::env(POWER_DIR)
+file mkdir $power_dir
+
+# A placed database keeps ideal clocks, since propagated ones would give its
+# untreed clock nets slews of nanoseconds. It has no tree buffers to count.
+set routed [expr {$::env(POWER_STAGE) eq "routed"}]
+set ::clock_tree_built $routed
+read_libraries
+read_db $::env(POWER_DB)
+read_timing_constraints
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+set faults {}
+proc fault {text} {
+  global faults
+  lappend faults $text
+  puts "FAULT $text"
+}
+
+proc activity {pin} {
+  return [get_property $pin activity]
+}
+
+# ports and the output pins of every cell, for the renaming of the dump
+set block [ord::get_db_block]
+set pins_file $power_dir/pins.txt
+set stream [open $pins_file w]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  puts $stream "port [$bterm getName]"
+}
+set sequential {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set is_register [expr {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [[$iterm getMTerm] getName]
+      puts $stream "pin [$inst getName] $pin $is_register"
+      if {$is_register} {
+        lappend sequential [get_pins [$inst getName]/$pin]
+      }
+    }
+  }
+}
+close $stream
+
+# clock pins behind a clock net, through the tree's buffers and inverters
+proc clock_sinks {pin} {
+  set sinks {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend sinks {*}[clock_sinks $output]
+      }
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+# root gates that capture and drain open, told from the free ones, whose
+# enables come from ports alone
+set gated {}
+foreach cell [get_cells -quiet -filter "is_clock_gate" *] {
+  set name [get_full_name $cell]
+  set sinks [clock_sinks [get_pins $name/GCLK]]
+  set registers 0
+  foreach start [get_fanin -to [get_pins $name/ENA] -startpoints_only] {
+    if {![llength [get_ports -quiet [get_full_name $start]]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    dict set gated $name $sinks
+    puts "gated branch $name: [llength $sinks] clock pins"
+  } else {
+    puts "free branch $name: [llength $sinks] clock pins"
+  }
+}
+if {![dict size $gated]} {
+  fault "no root clock gate with a functional enable in $design"
+}
+
+proc group_power {} {
+  with_output_to_variable text {report_power -digits 4}
+  set groups {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group \
+        internal switching leakage total]} {
+      dict set groups $group [list $internal $switching $leakage $total]
+    }
+  }
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![dict exists $groups $group]} {
+      error "report_power gave no $group line"
+    }
+  }
+  return $groups
+}
+
+set min_register_pct $::env(POWER_MIN_REGISTER_PCT)
+set results {}
+foreach {run vcd begin end kind} $::env(POWER_RUNS) {
+  puts "run $run, $kind, $begin to $end ns of $vcd"
+  set mapped $power_dir/$run.netlist.vcd
+  if {[catch {exec $::env(PYTHON) [file join [file dirname [info script]] map_activity.py] --vcd $vcd \
+      --scope $::env(POWER_SCOPE) --pins $pins_file --output $mapped} message]} {
+    fault "$run: the dump could not be mapped: $message"
+    continue
+  }
+  puts $message
+  read_vcd -scope design -begin_time [expr {round($begin * 1000)}] -end_time [expr {round($end * 1000)}] $mapped
+
+  # register outputs from the dump
+  set annotated 0
+  set missing {}
+  foreach pin $sequential {
+    if {[lindex [activity $pin] 2] eq "vcd"} {
+      incr annotated
+    } else {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  set share [expr {[llength $sequential] ? 100.0 * $annotated / [llength $sequential] : 0.0}]
+  puts [format "%s: %d of %d register outputs from the dump (%.1f%%)" $run $annotated [llength $sequential] $share]
+  if {[llength $missing]} {
+    puts "$run: not in the dump: [lrange $missing 0 4][expr {[llength $missing] > 5 ? " ..." : ""}]"
+  }
+  if {$share < $min_register_pct} {
+    fault [format "%s: %.1f%% of register outputs from the dump, below %s%%" $run $share $min_register_pct]
+  }
+
+  # The clock ports take their toggles from the dump and each gate passes them
+  # as its enable did, so a closed gate leaves its whole branch without
+  # activity. An idle run must show exactly that.
+  dict for {gate sinks} $gated {
+    set source [lindex [activity [get_pins $gate/CLK]] 0]
+    set output [lindex [activity [get_pins $gate/GCLK]] 0]
+    set enable [activity [get_pins $gate/ENA]]
+    set running 0
+    foreach sink $sinks {
+      if {[lindex [activity $sink] 0] > 0} {
+        incr running
+      }
+    }
+    set passed [expr {$source > 0 ? $output / $source : 0.0}]
+    puts [format "%s: gate %s, enable high %.3f, passes %.3f of its clock, %d of %d clock pins toggle" $run $gate \
+      [lindex $enable 1] $passed $running [llength $sinks]]
+    if {$kind eq "idle" && ($output > 0 || $running > 0)} {
+      fault "$run: gate $gate is open in the idle window ($running clock pins toggle)"
+    }
+    # a full-load window must lie where the gates stay open
+    if {$kind eq "load" && $passed < 0.9} {
+      fault [format "%s: gate %s passes %.3f of its clock in the full-load window" $run $gate $passed]
+    }
+  }
+
+  # the link in electrical idle
+  if {$kind eq "idle"} {
+    foreach port [get_ports -quiet $::env(POWER_IDLE_LOW_PORTS)] {
+      lassign [activity $port] density duty
+      if {$density > 0 || $duty > 0} {
+        fault "$run: [get_full_name $port] is not held low in the idle window"
+      }
+    }
+  }
+
+  set groups [group_power]
+  set cells 0.0
+  set leakage 0.0
+  foreach group {Sequential Combinational Clock Pad} {
+    set cells [expr {$cells + [lindex [dict get $groups $group] 3]}]
+    set leakage [expr {$leakage + [lindex [dict get $groups $group] 2]}]
+  }
+  set macros [lindex [dict get $groups Macro] 3]
+  puts [format "%s: standard cells %.4f mW (sequential %.4f, combinational %.4f, clock %.4f, leakage %.4f), macros %.4f mW" \
+    $run [expr {$cells * 1e3}] [expr {[lindex [dict get $groups Sequential] 3] * 1e3}] \
+    [expr {[lindex [dict get $groups Combinational] 3] * 1e3}] [expr {[lindex [dict get $groups Clock] 3] * 1e3}] \
+    [expr {$leakage * 1e3}] [expr {$macros * 1e3}]]
+  dict set results $kind [list $cells $leakage $macros $share]
+}
+
+set limit $::env(POWER_LIMIT_PCT)
+set result_file [open $power_dir/$corner.result w]
+if {[dict exists $results idle] && [dict exists $results load]} {
+  lassign [dict get $results idle] idle idle_leakage idle_macros idle_share
+  lassign [dict get $results load] load load_leakage load_macros load_share
+  set ratio [expr {$load > 0 ? 100.0 * $idle / $load : 100.0}]
+  set verdict [expr {$ratio <= $limit && ![llength $faults] ? "PASS" : "FAIL"}]
+  puts $result_file [format "%s %s %.4f %.4f %.4f %.4f %.4f %.4f %.2f %.1f %.1f %s" $design $corner \
+    [expr {$idle * 1e3}] [expr {$idle_leakage * 1e3}] [expr {$load * 1e3}] [expr {$load_leakage * 1e3}] \
+    [expr {$idle_macros * 1e3}] [expr {$load_macros * 1e3}] $ratio $idle_share $load_share $verdict]
+  puts [format "POWER %s %s: idle %.4f mW, full load %.4f mW, ratio %.2f%%, limit %s%%: %s" $design $corner \
+    [expr {$idle * 1e3}] [expr {$load * 1e3}] $ratio $limit $verdict]
+} else {
+  fault "an idle and a full-load run are both needed"
+  set verdict FAIL
+  puts $result_file "$design $corner FAIL"
+}
+close $result_file
+if {[llength $faults]} {
+  puts "POWER $design $corner: FAIL, [llength $faults] faults"
+}
+if {$verdict ne "PASS"} {
+  exit 1
+}
