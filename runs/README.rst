@@ -69,3 +69,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 2,341 at start
      - :doc:`placement`
+   * - power-1
+     - osf_quad
+     - routed, power report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power`
+   * - power-1
+     - osf_top
+     - detailed placement, power report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power`

@@ -1,0 +1,211 @@
+Idle and full-load power
+========================
+
+The standard-cell power of both levels was measured idle and at full load with ``make
+LEVEL=osf_quad power_report`` and ``make LEVEL=osf_top power_report`` at commit 44edf67, at SS,
+TT and FF, one corner a session on one thread. The partition was read from its routed database
+(``make LEVEL=osf_quad final``) with extracted parasitics and propagated clocks. The top is not
+routed yet, so its report reads the placed database with estimated parasitics and ideal clocks,
+and it counts no clock tree buffers. The partition meets the 15% target at every corner. The top
+misses it at every corner.
+
+Results
+-------
+
+Power is in mW. The memories and, at the top, the partitions are macros and are left out of the
+ratio. The partitions' timing views carry no power, so the top's macro figure is its twelve
+queue memories alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Idle
+     - Idle leakage
+     - Full load
+     - Ratio
+     - Verdict
+     - Macros idle / full load
+   * - osf_quad
+     - SS
+     - 1.636
+     - 0.377
+     - 15.029
+     - 10.88%
+     - pass
+     - 0.52 / 22.09
+   * - osf_quad
+     - TT
+     - 1.599
+     - 0.047
+     - 18.256
+     - 8.76%
+     - pass
+     - 0.52 / 22.09
+   * - osf_quad
+     - FF
+     - 2.056
+     - 0.028
+     - 23.881
+     - 8.61%
+     - pass
+     - 0.52 / 22.09
+   * - osf_top, placed
+     - SS
+     - 2.024
+     - 0.309
+     - 6.453
+     - 31.37%
+     - fail
+     - 1.55 / 66.15
+   * - osf_top, placed
+     - TT
+     - 2.173
+     - 0.040
+     - 7.644
+     - 28.42%
+     - fail
+     - 1.55 / 66.15
+   * - osf_top, placed
+     - FF
+     - 2.758
+     - 0.024
+     - 9.724
+     - 28.36%
+     - fail
+     - 1.55 / 66.15
+
+The memories' Liberty views are typical-only, so the macro figures are estimates. They give
+about 5.5 mW for each memory at full load, well above the 1.2 mW and 1.8 mW that IR analysis
+takes.
+
+Leakage is 23% of the partition's idle power at SS and under 3% at TT and FF. The rest of the
+idle power is the clock of the free branches (678 core and 77 rxq clock pins in a partition)
+and their flip-flops' internal power, so free-branch clocking, not leakage, sets the idle
+figure.
+
+Activity
+--------
+
+The activity comes from the simulator's dump of two testbench runs with seed 1, read at
+``osf_tb.dut.u_quad0`` for the partition and at ``osf_tb.dut`` for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window (ns)
+     - State in the window
+   * - ``workload``
+     - 1,000 to 6,000
+     - capture armed, all 16 lanes in step from 281 ns to 6,453 ns, root gates open
+   * - ``idle``
+     - 500 to 3,000
+     - after reset, capture disarmed, every ``pipe_rx_valid`` low, root gates closed from 33 ns
+
+Synthesis keeps the register names only inside flattened instance names such as
+``g_lane[1].u_read.rptr[0]$_SDFF_PP0_``, and it leaves the register outputs on unnamed nets.
+Read directly, the RTL dump annotated the 543 ports of the partition and none of its 6,632
+flip-flops. ``scripts/map_activity.py`` therefore writes the dump again with the netlist's ports
+and output pins as its signals. Each flip-flop takes its RTL register bit, inverted on a QN pin,
+and each kit cell or memory that the RTL instantiates takes its own output pins. The rest of the
+logic takes activity propagated from these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flip-flops and latches
+     - Output from the dump
+     - Not from the dump
+   * - osf_quad
+     - 6,632
+     - 6,628 (99.9%)
+     - 4 scan lockup latches
+   * - osf_top
+     - 4,577
+     - 4,561 (99.7%)
+     - 16 scan lockup latches
+
+The report fails below 95%. The clock ports take their toggles from the dump. Each root gate
+passes its input clock for the share of the window in which its enable was high, and the tree
+carries the gate's output activity to the clock pins behind it. The report finds the gated root
+gates by query, as the gates whose enable comes from a register, and fails an idle window in
+which any of them or any clock pin behind it toggles. The partition at SS printed::
+
+    idle: 6628 of 6632 register outputs from the dump (99.9%)
+    idle: gate u_core_gated_gate.u_icg, enable high 0.000, passes 0.000 of its clock, 0 of 4965 clock pins toggle
+    idle: gate u_rxq_gated_gate.u_icg, enable high 0.000, passes 0.000 of its clock, 0 of 920 clock pins toggle
+    idle: standard cells 1.6358 mW (sequential 0.9360, combinational 0.2004, clock 0.4993, leakage 0.3766), macros 0.5156 mW
+    POWER osf_quad SS: idle 1.6358 mW, full load 15.0288 mW, ratio 10.88%, limit 15%: PASS
+
+Quads 1 to 3, each read at its own scope on the same partition database, gave the same idle
+power and a full load within 0.1% of quad 0.
+
+The top's miss
+--------------
+
+The top's own full load is small, and its free branch holds 1,485 of its 4,585 clock pins. Among
+them are the 768 ``qrec_data_q`` registers that take the quad records from the partitions and
+the 128 ``reg_rdata_q`` registers of the register read data. The branch table of the
+specification puts neither on the top's free branch. Grouped by unit, the top at SS gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Idle (mW)
+     - Full load (mW)
+   * - ``qrec_data_q``
+     - 0.658
+     - 0.818
+   * - root clock gates
+     - 0.274
+     - 0.971
+   * - ``u_timestamp``
+     - 0.270
+     - 0.270
+   * - ``u_cfg_decoder``
+     - 0.250
+     - 0.246
+   * - ``reg_rdata_q``
+     - 0.110
+     - 0.110
+   * - ``u_merge``
+     - 0.032
+     - 1.358
+   * - ``u_deskew_ctrl``
+     - 0.026
+     - 1.173
+   * - queues without their memories
+     - 0.025
+     - 0.876
+
+With ``qrec_data_q`` and ``reg_rdata_q`` on the gated branch, the top would idle at about
+1.26 mW, which is 19.5% of its full load and still above the limit, because the timestamp, the
+configuration decoder and the free root must keep running. The fix belongs to the RTL and to a
+review of the top's idle budget against its own small full load, and neither is made here. The
+miss stands in ``signoff/pending``.
+
+For the block as a whole (the top and its four partitions, each partition with its own
+activity) the idle power is 12.9% of full load at SS, 10.6% at TT and 10.4% at FF.
+
+Refused inputs
+--------------
+
+``make power_cases`` runs the partition's report at SS on two bad inputs, and both are refused::
+
+    FAULT idle: gate u_core_gated_gate.u_icg is open in the idle window (4965 clock pins toggle)
+    FAULT idle: gate u_rxq_gated_gate.u_icg is open in the idle window (920 clock pins toggle)
+    tests/cases/bad_power_gates_open/: refused as expected
+    FAULT workload: 0.1% of register outputs from the dump, below 95%
+    FAULT idle: 0.1% of register outputs from the dump, below 95%
+    tests/cases/bad_power_scope/: refused as expected
+
+Not checked
+-----------
+
+The top's figures have no clock tree, so its tree buffers are missing from both runs, and they
+must be taken again on the routed top. Combinational activity is propagated from zero-delay RTL
+activity, so glitches are not counted. Only seed 1 and one window of each run were used.

@@ -24,7 +24,7 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Hold buffers | <= 8% of cell area | open | open | |
 | rxq_clk insertion / skew | <= 350 / 80 ps | open | | |
 | core_clk insertion / skew across levels | <= 590 / 100 ps | open | open | |
-| Idle standard-cell power | <= 15% of full load | open | open | |
+| Idle standard-cell power | <= 15% of full load | 10.9% SS, 8.8% TT, 8.6% FF, routed | 31.4% SS, 28.4% TT, 28.4% FF, placed | runs/power.rst, 44edf67 |
 | SLVT share | <= 25% of cells | 4.3%, placed | 6.3%, placed | runs/placement.rst, f2f4241 |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
 | Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
@@ -34,8 +34,9 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Placed netlist equal to RTL | proof | pass | | `make eqcheck-placed`, 6d5aae6 |
 
 Closed: the RTL and bench of both levels, constraints of both modes, the flow through detailed
-placement with scan, early sign-off of constraints. Open: clock trees, hold, routing, GDS and the
-full sign-off of both levels, and the mutant bar, each listed in `signoff/pending`.
+placement with scan, early sign-off of constraints, the partition's idle power. Open: clock trees,
+hold, routing, GDS and the full sign-off of both levels, the mutant bar and the top's idle power,
+each listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -60,8 +61,10 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
 The test command is `make ci`. It runs the bench, coverage and mutants of both levels through
 `signoff`, the partition's synthesis and placement with the flow check and the floorplan check
 (each also refused on a bad input from `tests/cases/`), equivalence of the placed partition with
-its RTL, and early sign-off of the constraints of both levels, and ends with a count of passed
-and failed steps.
+its RTL, early sign-off of the constraints of both levels, and the power report's refusal of two
+bad activity inputs (`make power_cases`), and ends with a count of passed and failed steps.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
-check`, `make osf_top` (partition, its views, then the top), and `make sim TEST=workload`.
+check`, `make osf_top` (partition, its views, then the top), `make sim TEST=workload`, and `make
+LEVEL=osf_quad power_report` (idle against full-load power at SS, TT and FF, from the bench's
+`idle` and `workload` runs).
