@@ -522,9 +522,10 @@ reset to 1, so that synchronous resets reach the gated flip-flops. Both gated ro
 stay open while either of its domains or any of its handshakes is in reset.
 
 With capture disarmed and every lane in electrical idle, the standard-cell power must be at most
-15% of the full-load workload at every corner. Only the free branches toggle then, so leakage
-sets most of the idle figure. LVT is the base flavour, SLVT is kept to paths that need it and
-to at most 25% of cells, and RVT is used where slack allows.
+15% of the full-load workload at every corner. Only the free branches are clocked then, and
+their clock and flip-flops take most of the idle power, with leakage next at SS. LVT is the base
+flavour, SLVT is kept to paths that need it and to at most 25% of cells, and RVT is used where
+slack allows.
 
 Synchronizers
 -------------

@@ -2,8 +2,9 @@ Idle and full-load power
 ========================
 
 The standard-cell power of both levels was measured idle and at full load with ``make
-LEVEL=osf_quad power_report`` and ``make LEVEL=osf_top power_report`` at commit 44edf67, at SS,
-TT and FF, one corner a session on one thread. The partition was read from its routed database
+LEVEL=osf_quad power_report`` and ``make LEVEL=osf_top power_report`` at commit a51cad9 (the
+report of 44edf67 with the hold repair and port buffers of the flow merged in), at SS, TT and FF,
+one corner a session on one thread. The partition was read from its routed database
 (``make LEVEL=osf_quad final``) with extracted parasitics and propagated clocks. The top is not
 routed yet, so its report reads the placed database with estimated parasitics and ideal clocks,
 and it counts no clock tree buffers. The partition meets the 15% target at every corner. The top
@@ -29,50 +30,50 @@ queue memories alone.
      - Macros idle / full load
    * - osf_quad
      - SS
-     - 1.636
-     - 0.377
-     - 15.029
-     - 10.88%
+     - 1.599
+     - 0.332
+     - 15.076
+     - 10.61%
      - pass
      - 0.52 / 22.09
    * - osf_quad
      - TT
-     - 1.599
-     - 0.047
-     - 18.256
-     - 8.76%
+     - 1.605
+     - 0.041
+     - 18.354
+     - 8.75%
      - pass
      - 0.52 / 22.09
    * - osf_quad
      - FF
-     - 2.056
-     - 0.028
-     - 23.881
+     - 2.067
+     - 0.024
+     - 24.000
      - 8.61%
      - pass
-     - 0.52 / 22.09
+     - 0.52 / 22.10
    * - osf_top, placed
      - SS
-     - 2.024
-     - 0.309
-     - 6.453
-     - 31.37%
+     - 2.086
+     - 0.312
+     - 8.425
+     - 24.76%
      - fail
-     - 1.55 / 66.15
+     - 1.55 / 66.14
    * - osf_top, placed
      - TT
-     - 2.173
-     - 0.040
-     - 7.644
-     - 28.42%
+     - 2.243
+     - 0.038
+     - 10.094
+     - 22.22%
      - fail
      - 1.55 / 66.15
    * - osf_top, placed
      - FF
-     - 2.758
-     - 0.024
-     - 9.724
-     - 28.36%
+     - 2.850
+     - 0.022
+     - 12.902
+     - 22.09%
      - fail
      - 1.55 / 66.15
 
@@ -80,7 +81,7 @@ The memories' Liberty views are typical-only, so the macro figures are estimates
 about 5.5 mW for each memory at full load, well above the 1.2 mW and 1.8 mW that IR analysis
 takes.
 
-Leakage is 23% of the partition's idle power at SS and under 3% at TT and FF. The rest of the
+Leakage is 21% of the partition's idle power at SS and under 3% at TT and FF. The rest of the
 idle power is the clock of the free branches (678 core and 77 rxq clock pins in a partition)
 and their flip-flops' internal power, so free-branch clocking, not leakage, sets the idle
 figure.
@@ -137,8 +138,8 @@ which any of them or any clock pin behind it toggles. The partition at SS printe
     idle: 6628 of 6632 register outputs from the dump (99.9%)
     idle: gate u_core_gated_gate.u_icg, enable high 0.000, passes 0.000 of its clock, 0 of 4965 clock pins toggle
     idle: gate u_rxq_gated_gate.u_icg, enable high 0.000, passes 0.000 of its clock, 0 of 920 clock pins toggle
-    idle: standard cells 1.6358 mW (sequential 0.9360, combinational 0.2004, clock 0.4993, leakage 0.3766), macros 0.5156 mW
-    POWER osf_quad SS: idle 1.6358 mW, full load 15.0288 mW, ratio 10.88%, limit 15%: PASS
+    idle: standard cells 1.5989 mW (sequential 0.9353, combinational 0.1596, clock 0.5040, leakage 0.3318), macros 0.5156 mW
+    POWER osf_quad SS: idle 1.5989 mW, full load 15.0761 mW, ratio 10.61%, limit 15%: PASS
 
 Quads 1 to 3, each read at its own scope on the same partition database, gave the same idle
 power and a full load within 0.1% of quad 0.
@@ -164,32 +165,36 @@ specification puts neither on the top's free branch. Grouped by unit, the top at
      - 0.274
      - 0.971
    * - ``u_timestamp``
-     - 0.270
-     - 0.270
+     - 0.269
+     - 0.269
    * - ``u_cfg_decoder``
      - 0.250
      - 0.246
    * - ``reg_rdata_q``
      - 0.110
      - 0.110
+   * - port buffers
+     - 0.094
+     - 2.019
    * - ``u_merge``
      - 0.032
-     - 1.358
+     - 1.359
    * - ``u_deskew_ctrl``
      - 0.026
      - 1.173
    * - queues without their memories
      - 0.025
-     - 0.876
+     - 0.878
 
 With ``qrec_data_q`` and ``reg_rdata_q`` on the gated branch, the top would idle at about
-1.26 mW, which is 19.5% of its full load and still above the limit, because the timestamp, the
-configuration decoder and the free root must keep running. The fix belongs to the RTL and to a
-review of the top's idle budget against its own small full load, and neither is made here. The
-miss stands in ``signoff/pending``.
+1.32 mW, which is 15.6% of its full load and still above the limit, because the timestamp, the
+configuration decoder and the free root must keep running. About a quarter of the top's full
+load is the port buffers of the 576-bit output beat, which drive the ports' load from the
+constraints. The fix belongs to the RTL and to a review of the top's idle budget against its own
+small full load, and neither is made here. The miss stands in ``signoff/pending``.
 
 For the block as a whole (the top and its four partitions, each partition with its own
-activity) the idle power is 12.9% of full load at SS, 10.6% at TT and 10.4% at FF.
+activity) the idle power is 12.3% of full load at SS, 10.4% at TT and 10.2% at FF.
 
 Refused inputs
 --------------

@@ -24,7 +24,7 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Hold buffers | <= 8% of cell area | open | open | |
 | rxq_clk insertion / skew | <= 350 / 80 ps | open | | |
 | core_clk insertion / skew across levels | <= 590 / 100 ps | open | open | |
-| Idle standard-cell power | <= 15% of full load | 10.9% SS, 8.8% TT, 8.6% FF, routed | 31.4% SS, 28.4% TT, 28.4% FF, placed | runs/power.rst, 44edf67 |
+| Idle standard-cell power | <= 15% of full load | 10.6% SS, 8.8% TT, 8.6% FF, routed | 24.8% SS, 22.2% TT, 22.1% FF, placed | runs/power.rst, a51cad9 |
 | SLVT share | <= 25% of cells | 4.3%, placed | 6.3%, placed | runs/placement.rst, f2f4241 |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
 | Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
