@@ -215,8 +215,9 @@ power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd 
 	   $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner).result)) | tee $(POWER_DIR)/power.txt; \
 	exit $$status
 
-# each case is a bad activity input that the power report must refuse
+# each case is a bad activity input that the partition's power report must refuse
 power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
+	@test "$(LEVEL)" = osf_quad || { echo "power_cases: the cases are the partition's, run with LEVEL=osf_quad"; exit 1; }
 	@for case in tests/cases/bad_power_*/; do \
 	  name=$$(basename $$case); log=$(BUILD_DIR)/power_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_cases; \
 	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
