@@ -141,6 +141,30 @@ which any of them or any clock pin behind it toggles. The partition at SS printe
     idle: standard cells 1.5989 mW (sequential 0.9353, combinational 0.1596, clock 0.5040, leakage 0.3318), macros 0.5156 mW
     POWER osf_quad SS: idle 1.5989 mW, full load 15.0761 mW, ratio 10.61%, limit 15%: PASS
 
+Three registers of the partition were checked by hand against the RTL dump over the workload
+window. The power tool's activity matched the toggle counts, and the QN pins carry the
+complement of the RTL duty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Toggles in the RTL dump
+     - RTL duty
+     - QN pin in the power tool
+   * - ``ts_value_q[0]``
+     - 5,000
+     - 0.500
+     - 1.000e9 per s, duty 0.500
+   * - ``g_lane[2].u_write.wptr[3]``
+     - 615
+     - 0.492
+     - 1.230e8 per s, duty 0.508
+   * - ``g_lane[1].u_fifo.stamps[2][5]``
+     - 0
+     - 0.000
+     - 0, duty 1.000
+
 Quads 1 to 3, each read at its own scope on the same partition database, gave the same idle
 power and a full load within 0.1% of quad 0.
 
