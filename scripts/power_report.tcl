@@ -128,7 +128,18 @@ foreach {run vcd begin end kind} $::env(POWER_RUNS) {
     continue
   }
   puts $message
-  read_vcd -scope design -begin_time [expr {round($begin * 1000)}] -end_time [expr {round($end * 1000)}] $mapped
+
+  # the window in the dump's own time steps
+  set stream [open $mapped]
+  set header [read $stream 200]
+  close $stream
+  if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $header -> step unit]} {
+    fault "$run: no time scale in $mapped"
+    continue
+  }
+  set steps_per_ns [expr {1e-9 / ($step * [dict get {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit])}]
+  read_vcd -scope design -begin_time [expr {round($begin * $steps_per_ns)}] -end_time [expr {round($end * $steps_per_ns)}] \
+    $mapped
 
   # register outputs from the dump
   set annotated 0
