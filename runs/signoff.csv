@@ -1,0 +1,17 @@
+name,figure,value
+osf_quad,bench_beat_rate_pct,100
+osf_quad,bench_block_pct,100
+osf_quad,bench_cycles,6555
+osf_quad,cell_area_um2,4641.46
+osf_quad,core_area_um2,8658.77
+osf_quad,die_area_um2,9131.16
+osf_quad,excepted_endpoints,266
+osf_quad,exceptions,18
+osf_quad,hold_slack_ns,0.008084
+osf_quad,max_delays_ns,1
+osf_quad,period_ns,1
+osf_quad,power_mw,42.0109
+osf_quad,setup_slack_ns,0.023944
+osf_quad,synth_cells,23911
+osf_quad,timed_endpoints,27320
+osf_quad,wire_length_um,146234
