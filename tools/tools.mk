@@ -99,5 +99,10 @@ TEST ?= workload
 sim:
 	$(SIM) $(SIM_FILES) --top osf_tb --seed $(SEED) +test=$(TEST)
 
+# the simulator on a testbench top followed by its sources; netlists run
+# without specify blocks
+SIM_NETLIST = $(SIM) -nospecify --threads $(THREADS) --top
+SIM_RTL = $(SIM) --threads $(THREADS) --top
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL :=
