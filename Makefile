@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
-	check_cases osf_quad osf_top clean ci
+	check_cases osf_quad osf_top scan_sim clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -91,7 +91,7 @@ $(PLACE_DIR)/10_route.odb: flow/route.tcl $(PLACE_DIR)/9_cts.odb
 	$(call run_stage,10_route,route)
 
 # final DEF, routed netlist and GDS
-$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds &: flow/final.tcl flow/gds.py \
+$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds $(FINAL_DIR)/$(LEVEL).v &: flow/final.tcl flow/gds.py \
   $(PLACE_DIR)/10_route.odb
 	$(call run_stage,11_final,final)
 
@@ -168,6 +168,36 @@ check_cases:
 	    echo "$$case: not refused by a failed rule, see $$log"; exit 1; \
 	  fi; \
 	done
+
+# gate-level scan shift and capture; the top takes its routed
+# netlist once there is one, with the partition's routed netlist inside
+GATE_SIM_DIR = $(BUILD_DIR)/$(LEVEL)/sim
+CELL_MODELS = $(BUILD_DIR)/sim/asap7_cells.v
+KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS = $(wildcard rtl/models/*.v)
+
+ifeq ($(LEVEL),osf_top)
+GATE_NETLIST = $(if $(wildcard $(FINAL_DIR)/osf_top.v),$(FINAL_DIR)/osf_top.v,$(PLACE_DIR)/8_detail_place.v)
+GATE_PARTITION = $(BUILD_DIR)/osf_quad/final/osf_quad.v
+SCAN_OPTIONS = --chains 16 --partition u_quad:4
+else
+GATE_NETLIST = $(FINAL_DIR)/osf_quad.v
+GATE_PARTITION =
+SCAN_OPTIONS = --chains 4 --drive core_clk=scan_clk
+endif
+
+# the kit's models carry the RVT names only; the LVT and SLVT cells have the same function
+$(CELL_MODELS): $(KIT_MODELS)
+	@[ -n "$(KIT_MODELS)" ] || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	for flavor in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_MODELS); done > $@
+
+scan_sim: $(CELL_MODELS) $(GATE_NETLIST)
+	SIM_NETLIST="$(SIM_NETLIST)" SIM_RTL="$(SIM_RTL)" PYTHON=$(PYTHON) SCAN_OPTIONS="$(SCAN_OPTIONS)" \
+	  CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+	  RTL_SOURCES="$(RTL) $(MACRO_MODELS) $(wildcard tb/cells/*.sv)" \
+	  taskset -c $(CPUS) bash scripts/gate_sim.sh $(@:_sim=) $(LEVEL) $(GATE_SIM_DIR)/$(@:_sim=) \
+	  $(GATE_NETLIST) $(GATE_PARTITION)
 
 clean:
 	rm -rf $(PLACE_DIR)
