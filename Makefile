@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
-	check_cases osf_quad osf_top scan_sim clean ci
+	check_cases osf_quad osf_top scan_sim xprop_sim clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -169,7 +169,7 @@ check_cases:
 	  fi; \
 	done
 
-# gate-level scan shift and capture; the top takes its routed
+# gate-level scan shift and capture, and the four-state reset run; the top takes its routed
 # netlist once there is one, with the partition's routed netlist inside
 GATE_SIM_DIR = $(BUILD_DIR)/$(LEVEL)/sim
 CELL_MODELS = $(BUILD_DIR)/sim/asap7_cells.v
@@ -192,7 +192,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 	mkdir -p $(@D)
 	for flavor in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_MODELS); done > $@
 
-scan_sim: $(CELL_MODELS) $(GATE_NETLIST)
+scan_sim xprop_sim: $(CELL_MODELS) $(GATE_NETLIST)
 	SIM_NETLIST="$(SIM_NETLIST)" SIM_RTL="$(SIM_RTL)" PYTHON=$(PYTHON) SCAN_OPTIONS="$(SCAN_OPTIONS)" \
 	  CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
 	  RTL_SOURCES="$(RTL) $(MACRO_MODELS) $(wildcard tb/cells/*.sv)" \
