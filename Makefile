@@ -176,14 +176,24 @@ CELL_MODELS = $(BUILD_DIR)/sim/asap7_cells.v
 KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS = $(wildcard rtl/models/*.v)
 
+SCAN_GROUPS = --group synchronizers=*sync*.stage* --group gate_enables=*gate_enable*,*gate_ran* \
+  --group configuration=*lane_enable*,*lane_number*,*scratch*,*cfg_decoder.arm* --group timestamp=u_timestamp.*
+
+# the loads before the two capture pulses put a register write in flight, so that configuration
+# registers take new values: LANE_ENABLE then LANE_NUMBER in a quad, SCRATCH then CTRL at the top
+quad_writes = $(foreach load,0 1,--preset $(load):$(1)reg_valid_q=1 --preset $(load):$(1)reg_write_q=1) \
+  --preset 0:$(1)reg_addr_q=0x00 --preset 1:$(1)reg_addr_q=0x01
+top_writes = $(foreach load,0 1,--preset $(load):u_cfg_decoder.word_valid=1 --preset $(load):u_cfg_decoder.word_is_data=1) \
+  --preset 0:u_cfg_decoder.write_address=0x0006 --preset 1:u_cfg_decoder.write_address=0x0000
+
 ifeq ($(LEVEL),osf_top)
 GATE_NETLIST = $(if $(wildcard $(FINAL_DIR)/osf_top.v),$(FINAL_DIR)/osf_top.v,$(PLACE_DIR)/8_detail_place.v)
 GATE_PARTITION = $(BUILD_DIR)/osf_quad/final/osf_quad.v
-SCAN_OPTIONS = --chains 16 --partition u_quad:4
+SCAN_OPTIONS = --chains 16 --partition u_quad:4 $(SCAN_GROUPS) $(call quad_writes,u_quad?/) $(top_writes)
 else
 GATE_NETLIST = $(FINAL_DIR)/osf_quad.v
 GATE_PARTITION =
-SCAN_OPTIONS = --chains 4 --drive core_clk=scan_clk
+SCAN_OPTIONS = --chains 4 --drive core_clk=scan_clk $(SCAN_GROUPS) $(call quad_writes,)
 endif
 
 # the kit's models carry the RVT names only; the LVT and SLVT cells have the same function

@@ -15,14 +15,16 @@ run_netlist() {
   local dir=$1
   shift
   local sources=()
+  local options=()
   for netlist in "$@"; do
     sources+=(--netlist "$netlist")
   done
+  read -ra options <<< "$SCAN_OPTIONS"
   mkdir -p "$dir"
   rm -f "$dir/trace.log" "$dir/sim.log"
   if [ "$check" = scan ]; then
     "$PYTHON" scripts/scan_chains.py --top "$level" "${sources[@]}" --models $CELL_MODELS $MACRO_MODELS \
-      $SCAN_OPTIONS --out "$dir" > "$dir/trace.log" 2>&1 || return 1
+      "${options[@]}" --out "$dir" > "$dir/trace.log" 2>&1 || return 1
     $SIM_NETLIST scan_tb "$dir/scan_design_pkg.sv" $CELL_MODELS $MACRO_MODELS "$@" "$dir/scan_dut.sv" \
       tests/gate/scan_tb.sv > "$dir/sim.log" 2>&1 || return 1
     grep -q "^PASS scan" "$dir/sim.log"

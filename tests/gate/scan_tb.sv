@@ -41,14 +41,18 @@ module scan_tb
     return 1'(((cycle - MARKER_BITS) >> 1) & 1);
   endfunction
 
-  // inputs change and outputs are sampled at the falling edge
-  task automatic shift(int cycles, logic complement);
+  // inputs change and outputs are sampled at the falling edge; a load for a capture also
+  // places the preset bits, the bit at position P of a chain going in P cycles before the end
+  task automatic shift(int cycles, logic complement, int load = -1);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle < CYCLES)
           observed[chain][cycle] = scan_out[chain];
         scan_in[chain] = stimulus(chain, cycle) ^ complement;
+        for (int preset = 0; preset < PRESETS; preset++)
+          if (PRESET_LOAD[preset] == load && PRESET_CHAIN[preset] == chain && PRESET_POSITION[preset] == cycles - cycle)
+            scan_in[chain] = 1'(PRESET_BIT[preset]);
       end
     end
   endtask
@@ -80,13 +84,14 @@ module scan_tb
   endtask
 
   // one capture edge with scan_en low; every ungated register with a known D must take it
-  task automatic capture(logic complement);
+  task automatic capture(int load);
+    logic complement = 1'(load);
     logic [FREE-1:0] d_before;
     logic [FREE-1:0] q_before;
     int known = 0;
     int moved = 0;
     int wrong = 0;
-    shift(longest(), complement);
+    shift(longest(), complement, load);
     @(negedge scan_clk);
     scan_en = 1'b0;
     #4;
@@ -119,8 +124,8 @@ module scan_tb
 
     // two loads and captures, the second load inverted, resets released
     reset_n = 1'b1;
-    capture(1'b0);
-    capture(1'b1);
+    capture(0);
+    capture(1);
     for (int branch = 0; branch < BRANCHES; branch++) begin
       int members;
       int changed;
@@ -133,6 +138,34 @@ module scan_tb
         end
       $display("scan capture branch %s: %0d of %0d registers took a new value", BRANCH_NAME[branch], changed, members);
       if (changed == 0)
+        errors++;
+    end
+
+    begin
+      bit shown [LEAVES];
+      int leaves_shown;
+      leaves_shown = 0;
+      for (int index = 0; index < FREE; index++)
+        if (took[index] && !shown[LEAF[index]]) begin
+          shown[LEAF[index]] = 1'b1;
+          leaves_shown++;
+        end
+      $display("scan capture: %0d of %0d clock nets of the ungated branches clocked a register to a new value",
+               leaves_shown, LEAVES);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      int members;
+      int changed;
+      members = 0;
+      changed = 0;
+      for (int index = 0; index < FREE; index++)
+        if (GROUP[index] == group) begin
+          members++;
+          changed += took[index];
+        end
+      if (members > 0)
+        $display("scan capture group %s: %0d of %0d registers took a new value", GROUP_NAME[group], changed, members);
+      if (members > 0 && changed == 0)
         errors++;
     end
 
