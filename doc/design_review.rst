@@ -146,4 +146,5 @@ fixes are part of this specification. Tests are runs of the top-level testbench,
      - The free branches' gates take ``~scan_en`` as enable.
      - ``tests/unit/scan_capture_tb.sv``: register writes and reads of a partition clocked only
        by ``scan_clk`` with ``test_mode`` 1 and ``scan_en`` 0 (it fails with ``~test_mode`` as
-       the enable); the gate-level scan simulation with a capture pulse is not written yet
+       the enable), and ``make scan_sim`` on the netlists of both levels, whose capture pulse
+       must reach every ungated branch (it fails with the free gate's enable tied low)

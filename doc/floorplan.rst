@@ -88,3 +88,10 @@ of synchronizers and the samplers of held configuration) stay plain flip-flops a
 through about 285 top flip-flops to ``scan_out[C]``, with a lockup latch on the partition's
 ``core_clk`` net where it leaves the partition. ``scan_en`` is buffered as a tree of BUFx12f
 cells with at most 32 loads each.
+
+The chains are checked on the netlist of each level by ``make scan_sim``. It traces every chain
+from ``scan_in[C]`` to ``scan_out[C]`` and requires every scan flip-flop to lie on exactly one
+chain. It then shifts a marker through every chain, which must arrive after exactly the traced
+length, and gives capture pulses after which every register of the ungated branches holds its
+D input. Because ``SDFHx*`` has only an inverted output, a chain inverts at every flip-flop, and
+the trace gives the polarity that ``scan_out`` must show.

@@ -69,3 +69,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 2,341 at start
      - :doc:`placement`
+   * - gate-sims
+     - osf_quad
+     - routed, scan and reset simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`gate_sims`
+   * - gate-sims
+     - osf_top
+     - detailed placement, scan and reset simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`gate_sims`

@@ -1,0 +1,125 @@
+Scan and reset simulations of both levels
+=========================================
+
+The scan shift and capture simulation and the four-state reset simulation were run on both
+levels at commit a247800 with one thread (``make LEVEL=osf_quad scan_sim xprop_sim`` and the
+same for ``osf_top``). The partition's netlist is its routed netlist from ``make LEVEL=osf_quad
+final``, and the top's is its placed netlist with stitched chains, because the top is not routed
+yet. The top's runs place the partition's routed netlist in all four quads. Cells are the kit's
+zero-delay models, so these runs check connectivity and logic, not timing.
+
+Scan chains
+-----------
+
+The chains are traced in the netlist from ``scan_in`` through buffers, inverters, lockup latches
+and the partition's ports to ``scan_out``. Every chain ended at its own output, no chain forked,
+and every scan flip-flop of each level lies on exactly one chain. A marker and a 0011 pattern
+arrived at every ``scan_out`` after exactly the traced length, with the polarity that the trace
+gave, and the 72 or 73 bits that follow the marker matched.
+
+=========  ======  ==============  ==============  ===============  =====
+level      chains  length          lockup latches  buffers a chain  shift
+=========  ======  ==============  ==============  ===============  =====
+osf_quad   4       1,624 to 1,625  1 a chain       201 to 322       pass
+osf_top    16      1,909 to 1,910  2 a chain       206 to 328       pass
+=========  ======  ==============  ==============  ===============  =====
+
+The partition's lockup latch sits where a chain passes from the rxq tree to the core tree, and
+the top adds one where the chain leaves the partition.
+
+At the top, chain C enters quad C/4 at ``scan_in[C mod 4]``, leaves it at the same index after
+234 or 235 rxq and 1,390 or 1,391 core flip-flops, and passes 284 or 285 top flip-flops.
+
+::
+
+    0  1910  2  219  0  u_quad0.scan_in[0]; 235 flops, lockup u_quad0/scan_lockup_0_0;
+                        1390 flops, u_quad0.scan_out[0]; lockup scan_lockup_0_0; 285 flops, scan_out[0]
+    scan shift chain 0: length 1910, marker after 1910 cycles, 72 bits compared, pass
+
+Capture
+-------
+
+After the shift, the resets are released, the chains are loaded twice, the second time
+inverted, and each load is followed by one ``scan_clk`` pulse with ``scan_en`` at 0 and
+``test_mode`` at 1. Every register on an ungated branch whose D input was known before the pulse
+must hold that value after it. The loads put a register write in flight (``LANE_ENABLE`` and then
+``LANE_NUMBER`` in each quad, ``SCRATCH`` and then ``CTRL`` at the top), so that configuration
+registers take new values too. Every branch and every kind of register must show at least one
+register that took a new value.
+
+=====================================  ==============  ===============
+figure                                 osf_quad        osf_top
+=====================================  ==============  ===============
+ungated registers with a known D       755 of 755      4,505 of 4,505
+registers wrong after a pulse          0               0
+synchronizer stages, new value         108 of 222      432 of 890
+gate-enable registers, new value       2 of 3          13 of 14
+configuration registers, new value     11 of 20        71 of 113
+timestamp registers, new value                         97 of 241
+clock nets that showed an edge         33 of 33        120 of 133
+=====================================  ==============  ===============
+
+Reset
+-----
+
+Each level starts with every register unknown and every reset asserted. The core reset is
+released after 20 core cycles and the rxq resets 4 cycles later. The bench then reads a register
+(``LANE_ENABLE`` of the quad, ``ID`` at the top), arms capture for 64 cycles with idle lanes and
+disarms it. From the release of the core reset pin to the end, no control output was unknown at
+any falling core edge, in the RTL and in the netlist of either level. The control outputs were
+known from the second core cycle on, during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs checked
+     - result
+   * - osf_quad
+     - ``reg_rvalid``, ``ctl_busy``, ``qrec_valid``, ``dsk_fill_ok``, ``dsk_marker``,
+       ``dsk_marker_kind``, ``dsk_parked``, ``dsk_parked_kind``, ``dsk_leave``
+     - pass in RTL and netlist
+   * - osf_top
+     - ``cfg_ready``, ``rec_valid``, and at each quad's pins its control outputs as above and
+       ``reg_valid``, ``reg_write``, ``ctl_arm``, ``qrec_ready``, ``dsk_read``, ``dsk_hold``,
+       ``dsk_release``, ``dsk_drop``
+     - pass in RTL and netlist
+
+Data outputs are not checked. At the end of the run all 192 bits of the quad's ``qrec_data``
+were still unknown, since that register has no reset and is qualified by ``qrec_valid``. The
+top's ``rec_header`` and ``rec_payload`` were known after the read responses.
+
+Refused inputs
+--------------
+
+Each target edits the level's own netlist with the sed scripts in ``tests/cases`` and must see
+the check fail.
+
+=========================  ============================================  ===========================
+case                       edit                                          refused by
+=========================  ============================================  ===========================
+scan_enable_lost           the flip-flop after chain 2's lockup latch    chain 2, 36 (quad) and 38
+                           has its scan enable tied low                  (top) of 72 bits wrong
+scan_chain_open            chain 1 is cut behind its lockup latch        the trace, chain 1 open
+scan_capture_clock_lost    the core free branch's gate has no enable     196 and 331 wrong registers
+                                                                         in the quad
+xprop_reset_lost           the core reset synchronizer ignores its pin   ``qrec_valid`` and
+                                                                         ``cfg_ready`` unknown
+=========================  ============================================  ===========================
+
+Runtimes on one core were 26 s for the partition's scan run, 79 s for the top's, and 6 s and
+52 s for the reset runs, each with its refused cases.
+
+Not checked
+-----------
+
+Shift timing is not simulated. The partition's sign-off found hold misses in shift between the
+rxq and core trees (First route and sign-off of the partition, section Sign-off), which a
+zero-delay run cannot show. The top was
+simulated placed, before its clock tree and hold repair, so its scan run must be repeated on the
+routed netlist, which the target takes once it exists. The capture checks one pulse after two
+loads; 13 clock nets of the quads' ungated branches showed no new value at the top, though every
+one did in the partition's own run. Synchronizer first stages stay off the chains by design and
+are checked only as ungated registers in capture. The reset run covers idle lanes and a
+simultaneous reset of all domains. A reset of one domain alone and resets in mid-traffic are left
+to the bench.
