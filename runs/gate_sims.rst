@@ -2,10 +2,10 @@ Scan and reset simulations of both levels
 =========================================
 
 The scan shift and capture simulation and the four-state reset simulation were run on both
-levels at commit a247800 with one thread (``make LEVEL=osf_quad scan_sim xprop_sim`` and the
-same for ``osf_top``). The partition's netlist is its routed netlist from ``make LEVEL=osf_quad
-final``, and the top's is its placed netlist with stitched chains, because the top is not routed
-yet. The top's runs place the partition's routed netlist in all four quads. Cells are the kit's
+levels at commit fa5159f with one thread (``make LEVEL=osf_quad scan_sim xprop_sim`` and the
+same for ``osf_top``), with the flow that repairs hold in both modes. The partition's netlist is
+its routed netlist from ``make LEVEL=osf_quad final``, and the top's is its placed netlist with
+stitched chains, because the top is not routed yet. The top's runs place the partition's routed netlist in all four quads. Cells are the kit's
 zero-delay models, so these runs check connectivity and logic, not timing.
 
 Scan chains
@@ -20,8 +20,8 @@ gave, and the 72 or 73 bits that follow the marker matched.
 =========  ======  ==============  ==============  ===============  =====
 level      chains  length          lockup latches  buffers a chain  shift
 =========  ======  ==============  ==============  ===============  =====
-osf_quad   4       1,624 to 1,625  1 a chain       201 to 322       pass
-osf_top    16      1,909 to 1,910  2 a chain       206 to 328       pass
+osf_quad   4       1,624 to 1,625  1 a chain       171 to 346       pass
+osf_top    16      1,909 to 1,910  2 a chain       177 to 352       pass
 =========  ======  ==============  ==============  ===============  =====
 
 The partition's lockup latch sits where a chain passes from the rxq tree to the core tree, and
@@ -32,7 +32,7 @@ At the top, chain C enters quad C/4 at ``scan_in[C mod 4]``, leaves it at the sa
 
 ::
 
-    0  1910  2  219  0  u_quad0.scan_in[0]; 235 flops, lockup u_quad0/scan_lockup_0_0;
+    0  1910  2  234  0  u_quad0.scan_in[0]; 235 flops, lockup u_quad0/scan_lockup_0_0;
                         1390 flops, u_quad0.scan_out[0]; lockup scan_lockup_0_0; 285 flops, scan_out[0]
     scan shift chain 0: length 1910, marker after 1910 cycles, 72 bits compared, pass
 
@@ -54,9 +54,9 @@ ungated registers with a known D       755 of 755      4,505 of 4,505
 registers wrong after a pulse          0               0
 synchronizer stages, new value         108 of 222      432 of 890
 gate-enable registers, new value       2 of 3          13 of 14
-configuration registers, new value     11 of 20        71 of 113
-timestamp registers, new value                         97 of 241
-clock nets that showed an edge         33 of 33        120 of 133
+configuration registers, new value     11 of 20        68 of 113
+timestamp registers, new value                         110 of 241
+clock nets that showed an edge         33 of 33        121 of 133
 =====================================  ==============  ===============
 
 Reset
@@ -98,28 +98,34 @@ the check fail.
 =========================  ============================================  ===========================
 case                       edit                                          refused by
 =========================  ============================================  ===========================
-scan_enable_lost           the flip-flop after chain 2's lockup latch    chain 2, 36 (quad) and 38
+scan_enable_lost           the flip-flop after chain 2's lockup latch    chain 2, 36 (quad) and 68
                            has its scan enable tied low                  (top) of 72 bits wrong
 scan_chain_open            chain 1 is cut behind its lockup latch        the trace, chain 1 open
-scan_capture_clock_lost    the core free branch's gate has no enable     196 and 331 wrong registers
-                                                                         in the quad
+scan_capture_clock_lost    the core free branch's gate has no enable     198 and 322 wrong registers
+                                                                         (quad), 644 and 626 (top)
 xprop_reset_lost           the core reset synchronizer ignores its pin   ``qrec_valid`` and
                                                                          ``cfg_ready`` unknown
 =========================  ============================================  ===========================
 
-Runtimes on one core were 26 s for the partition's scan run, 79 s for the top's, and 6 s and
-52 s for the reset runs, each with its refused cases.
+Runtimes on one core were 44 s for the partition's scan run (beside the top's placement on the
+same core), 77 s for the top's, and 12 s and 43 s for the reset runs, each with its refused
+cases. The commit before the merge (a247800, before hold repair in shift) gave the same verdicts
+with 201 to 322 buffers a chain in the partition.
 
 Not checked
 -----------
 
-Shift timing is not simulated. The partition's sign-off found hold misses in shift between the
-rxq and core trees (First route and sign-off of the partition, section Sign-off), which a
-zero-delay run cannot show. The top was
-simulated placed, before its clock tree and hold repair, so its scan run must be repeated on the
-routed netlist, which the target takes once it exists. The capture checks one pulse after two
-loads; 13 clock nets of the quads' ungated branches showed no new value at the top, though every
-one did in the partition's own run. Synchronizer first stages stay off the chains by design and
-are checked only as ungated registers in capture. The reset run covers idle lanes and a
-simultaneous reset of all domains. A reset of one domain alone and resets in mid-traffic are left
-to the bench.
+Shift timing is not simulated, so hold between the rxq and core trees in shift rests on the
+sign-off's timing check alone. The first route of the partition missed it (First route and
+sign-off of the partition, section Sign-off), and a zero-delay run could not have shown that.
+
+The top was simulated placed, before its clock tree and hold repair, so its runs must be repeated
+on the routed netlist, which the targets take once it exists.
+
+Each capture is one pulse after a load. At the top, 12 clock nets of the quads' ungated branches
+clocked no register to a new value, though every one did in the partition's own run.
+Synchronizer first stages stay off the chains by design and are checked only as ungated
+registers in capture.
+
+The reset run covers idle lanes and a simultaneous reset of all domains. A reset of one domain
+alone and resets in mid-traffic are left to the bench.
