@@ -104,5 +104,11 @@ sim:
 SIM_NETLIST = $(SIM) -nospecify --threads $(THREADS) --top
 SIM_RTL = $(SIM) --threads $(THREADS) --top
 
+# a netlist with the minimum delays of an SDF file on one instance, and its
+# timing-check violations listed: $(call sim_netlist_sdf,INSTANCE,FILE,LIST);
+# the hook passes a log only if every cell was annotated and no check fired
+sim_netlist_sdf = $(SIM) --threads $(THREADS) -sdf min:$(1)=$(2) -tchk_report $(3) --top
+SIM_SDF_CHECK = bash tools/sdf_annotated.sh
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL :=
