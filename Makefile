@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
-	check_cases osf_quad osf_top scan_sim xprop_sim clean ci
+	check_cases osf_quad osf_top scan_sim xprop_sim scan_sim_timed clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -208,6 +208,27 @@ scan_sim xprop_sim: $(CELL_MODELS) $(GATE_NETLIST)
 	  RTL_SOURCES="$(RTL) $(MACRO_MODELS) $(wildcard tb/cells/*.sv)" \
 	  taskset -c $(CPUS) bash scripts/gate_sim.sh $(@:_sim=) $(LEVEL) $(GATE_SIM_DIR)/$(@:_sim=) \
 	  $(GATE_NETLIST) $(GATE_PARTITION)
+
+# the partition's shift with its routed delays, the minimum ones of the fast corner, where the
+# chains come closest to hold
+TIMED_DIR = $(GATE_SIM_DIR)/timed
+TIMED_SDF = $(TIMED_DIR)/$(LEVEL)_shift_ff.sdf
+
+$(TIMED_SDF): scripts/write_sdf.tcl $(FINAL_DIR)/$(LEVEL).odb $(SDC_FILE)
+	mkdir -p $(@D)
+	SDF_FILE=$@ CORNER=FF taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) \
+	  -log $(TIMED_DIR)/write_sdf.log scripts/write_sdf.tcl > /dev/null
+
+ifeq ($(LEVEL),osf_quad)
+scan_sim_timed: $(CELL_MODELS) $(GATE_NETLIST) $(TIMED_SDF)
+	SIM_NETLIST="$(call sim_netlist_sdf,scan_tb.dut.dut,$(TIMED_DIR)/current.sdf,$(TIMED_DIR)/violations.txt)" \
+	  SIM_SDF_CHECK="$(SIM_SDF_CHECK)" SDF_FILE=$(TIMED_SDF) SDF_CURRENT=$(TIMED_DIR)/current.sdf \
+	  PYTHON=$(PYTHON) SCAN_OPTIONS="$(SCAN_OPTIONS)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+	  taskset -c $(CPUS) bash scripts/gate_sim.sh timed $(LEVEL) $(TIMED_DIR) $(GATE_NETLIST)
+else
+scan_sim_timed:
+	@echo "scan_sim_timed: the partition only, the top has no routed delays yet"; exit 1
+endif
 
 clean:
 	rm -rf $(PLACE_DIR)
