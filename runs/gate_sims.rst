@@ -59,6 +59,16 @@ timestamp registers, new value                         110 of 241
 clock nets that showed an edge         33 of 33        121 of 133
 =====================================  ==============  ===============
 
+Timed shift of the partition
+----------------------------
+
+``make LEVEL=osf_quad scan_sim_timed`` (commit 9897c17) writes the partition's SDF at the fast
+corner in shift from the routed database and the final stage's parasitics, and runs the same scan
+testbench with its minimum delays, where the chains come closest to hold. The timer gave a worst
+hold slack of +9.6 ps and a worst setup slack of +924.9 ps in shift at that corner. All 29,075
+cells were annotated, no timing check fired, and every shift and capture figure matched the
+zero-delay run. The run took 3 minutes with its refused case.
+
 Reset
 -----
 
@@ -92,8 +102,8 @@ top's ``rec_header`` and ``rec_payload`` were known after the read responses.
 Refused inputs
 --------------
 
-Each target edits the level's own netlist with the sed scripts in ``tests/cases`` and must see
-the check fail.
+Each target edits the level's own netlist, or the timed run its delays, with the sed scripts in
+``tests/cases`` and must see the check fail.
 
 =========================  ============================================  ===========================
 case                       edit                                          refused by
@@ -105,6 +115,8 @@ scan_capture_clock_lost    the core free branch's gate has no enable     198 and
                                                                          (quad), 644 and 626 (top)
 xprop_reset_lost           the core reset synchronizer ignores its pin   ``qrec_valid`` and
                                                                          ``cfg_ready`` unknown
+timed_late_scan_input      the delays give the wire behind chain 2's     chain 2, 34 of 72 bits
+                           lockup latch 12 ns (an edit of the SDF file)  wrong
 =========================  ============================================  ===========================
 
 Runtimes on one core were 44 s for the partition's scan run (beside the top's placement on the
@@ -115,12 +127,13 @@ with 201 to 322 buffers a chain in the partition.
 Not checked
 -----------
 
-Shift timing is not simulated, so hold between the rxq and core trees in shift rests on the
-sign-off's timing check alone. The first route of the partition missed it (First route and
-sign-off of the partition, section Sign-off), and a zero-delay run could not have shown that.
+Shift timing is simulated for the partition alone, at the fast corner with minimum delays and
+without the 10 ps hold uncertainty of the constraints. Setup at the slow corner was not
+simulated, since the timer gives it 925 ps of margin in shift.
 
 The top was simulated placed, before its clock tree and hold repair, so its runs must be repeated
-on the routed netlist, which the targets take once it exists.
+on the routed netlist, which the untimed targets take once it exists. The timed target refuses
+the top until then.
 
 Each capture is one pulse after a load. At the top, 12 clock nets of the quads' ungated branches
 clocked no register to a new value, though every one did in the partition's own run.

@@ -33,6 +33,7 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Mutants caught | 26 of 30 | 22 | 24 | sign-off mutants, 8139aa4 |
 | Placed netlist equal to RTL | proof | pass | | `make eqcheck-placed`, 6d5aae6 |
 | Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625, routed | pass, 16 chains of 1,909 to 1,910, placed | runs/gate_sims.rst, fa5159f |
+| Scan shift with routed delays, FF corner | pass | pass, no timing check fired | open | runs/gate_sims.rst, 9897c17 |
 | Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and placed | runs/gate_sims.rst, fa5159f |
 
 Closed: the RTL and bench of both levels, constraints of both modes, the flow through detailed
@@ -70,4 +71,5 @@ check`, `make osf_top` (partition, its views, then the top), and `make sim TEST=
 `make LEVEL=osf_quad scan_sim xprop_sim` runs the gate-level scan shift and capture simulation
 and the four-state reset simulation of a level, each followed by the bad inputs in `tests/cases`
 that it must refuse. At the top they take the routed netlist once there is one, and the placed
-netlist until then.
+netlist until then. `make LEVEL=osf_quad scan_sim_timed` runs the scan simulation of the routed
+partition with its delays at the fast corner in shift.
