@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: gate_sim.sh scan|timed|xprop LEVEL OUT NETLIST...
 # SIM_NETLIST and SIM_RTL come from the make include and take the testbench top, then the sources.
-# A timed run reads its delays from SDF_CURRENT, a link to SDF_FILE or to a case's edited copy.
+# a timed run reads its delays from SDF_CURRENT, a link to SDF_FILE or to a case's edited copy.
 set -u
 
 check=$1

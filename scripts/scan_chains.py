@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a netlist and write the scan testbench's design files."""
 
 import argparse
 import fnmatch
@@ -90,7 +89,7 @@ class Parser:
         return (msb, lsb)
 
     def expression(self, module):
-        """Bits of an expression, most significant first."""
+        # bits, most significant first
         kind, text = self.peek()
         if text == "{":
             self.take()
@@ -190,8 +189,8 @@ class Parser:
         module.instances.append((cell, name, pins))
 
 
+# output pins of each cell and macro model
 def model_outputs(paths):
-    """Output pins of each cell and macro model."""
     outputs = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
@@ -275,8 +274,8 @@ class ChainError(Exception):
     pass
 
 
+# scan loads reachable through buffers and inverters, with their inversions
 def scan_successors(design, module, net, scan_in, scan_out):
-    """Scan loads reachable from a net through buffers and inverters, with their inversion."""
     found = []
     pending = [(net, 0, 0)]
     seen = set()
@@ -307,7 +306,6 @@ def scan_successors(design, module, net, scan_in, scan_out):
 
 
 def trace(design, top, chain, scan_in, scan_out):
-    """Follow one chain from its scan input to its scan output."""
     stack = []
     module = top
     net = design.net(top, f"{scan_in}[{chain}]")
@@ -379,8 +377,8 @@ def contexts(design, module, prefix=()):
             yield from contexts(design, cell, prefix + (name,))
 
 
+# the clock gate, port or cell behind a register's clock
 def clock_branch(design, module, net):
-    """The clock gate, port or cell that a register's clock comes from."""
     for _ in range(64):
         source = design.driver[module].get(net)
         if source is None:
@@ -398,14 +396,13 @@ def clock_branch(design, module, net):
 
 
 def reference(prefix, name):
-    """A hierarchical reference from the wrapper, escaping flattened names."""
     parts = ["dut"] + list(prefix)
     escaped = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
     return ".".join(parts + [escaped])
 
 
+# scan input bits that load given values before a capture
 def preset_bits(items, placement):
-    """Stream bits that load registers of the chains with given values before a capture."""
     presets = []
     unmatched = []
     for item in items:
@@ -494,7 +491,7 @@ def write_design(out, top, design, chains, free, drive, groups, presets):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="trace the scan chains of a netlist and write the scan bench's design files")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--models", nargs="+", required=True)
