@@ -2,11 +2,13 @@ Scan and reset simulations of both levels
 =========================================
 
 The scan shift and capture simulation and the four-state reset simulation were run on both
-levels at commit fa5159f with one thread (``make LEVEL=osf_quad scan_sim xprop_sim`` and the
-same for ``osf_top``), with the flow that repairs hold in both modes. The partition's netlist is
-its routed netlist from ``make LEVEL=osf_quad final``, and the top's is its placed netlist with
-stitched chains, because the top is not routed yet. The top's runs place the partition's routed netlist in all four quads. Cells are the kit's
-zero-delay models, so these runs check connectivity and logic, not timing.
+levels with one thread (``make LEVEL=osf_quad scan_sim xprop_sim scan_sim_timed`` and ``make
+LEVEL=osf_top scan_sim xprop_sim``). The figures below are from commit 5dab9b6, whose flow
+repairs hold in both modes and again on the extracted routes. The partition's netlist is its
+routed netlist from ``make LEVEL=osf_quad final``. The top's is its placed netlist with stitched
+chains, because the top is not routed yet, and its runs place the partition's routed netlist in
+all four quads. The untimed runs use the kit's zero-delay cell models, so they check
+connectivity and logic, not timing.
 
 Scan chains
 -----------
@@ -20,19 +22,18 @@ gave, and the 72 or 73 bits that follow the marker matched.
 =========  ======  ==============  ==============  ===============  =====
 level      chains  length          lockup latches  buffers a chain  shift
 =========  ======  ==============  ==============  ===============  =====
-osf_quad   4       1,624 to 1,625  1 a chain       171 to 346       pass
-osf_top    16      1,909 to 1,910  2 a chain       177 to 352       pass
+osf_quad   4       1,624 to 1,625  1 a chain       173 to 343       pass
+osf_top    16      1,909 to 1,910  2 a chain       179 to 355       pass
 =========  ======  ==============  ==============  ===============  =====
 
 The partition's lockup latch sits where a chain passes from the rxq tree to the core tree, and
-the top adds one where the chain leaves the partition.
-
-At the top, chain C enters quad C/4 at ``scan_in[C mod 4]``, leaves it at the same index after
-234 or 235 rxq and 1,390 or 1,391 core flip-flops, and passes 284 or 285 top flip-flops.
+the top adds one where the chain leaves the partition. At the top, chain C enters quad C/4 at
+``scan_in[C mod 4]``, leaves it at the same index after 234 or 235 rxq and 1,390 or 1,391 core
+flip-flops, and passes 284 or 285 top flip-flops.
 
 ::
 
-    0  1910  2  234  0  u_quad0.scan_in[0]; 235 flops, lockup u_quad0/scan_lockup_0_0;
+    0  1910  2  218  0  u_quad0.scan_in[0]; 235 flops, lockup u_quad0/scan_lockup_0_0;
                         1390 flops, u_quad0.scan_out[0]; lockup scan_lockup_0_0; 285 flops, scan_out[0]
     scan shift chain 0: length 1910, marker after 1910 cycles, 72 bits compared, pass
 
@@ -53,21 +54,20 @@ figure                                 osf_quad        osf_top
 ungated registers with a known D       755 of 755      4,505 of 4,505
 registers wrong after a pulse          0               0
 synchronizer stages, new value         108 of 222      432 of 890
-gate-enable registers, new value       2 of 3          13 of 14
-configuration registers, new value     11 of 20        68 of 113
-timestamp registers, new value                         110 of 241
+gate-enable registers, new value       2 of 3          14 of 14
+configuration registers, new value     11 of 20        73 of 113
+timestamp registers, new value                         117 of 241
 clock nets that showed an edge         33 of 33        121 of 133
 =====================================  ==============  ===============
 
 Timed shift of the partition
 ----------------------------
 
-``make LEVEL=osf_quad scan_sim_timed`` (commit 9897c17) writes the partition's SDF at the fast
-corner in shift from the routed database and the final stage's parasitics, and runs the same scan
-testbench with its minimum delays, where the chains come closest to hold. The timer gave a worst
-hold slack of +9.6 ps and a worst setup slack of +924.9 ps in shift at that corner. All 29,075
-cells were annotated, no timing check fired, and every shift and capture figure matched the
-zero-delay run. The run took 3 minutes with its refused case.
+``make LEVEL=osf_quad scan_sim_timed`` writes the partition's SDF at the fast corner in shift from
+the routed database and the final stage's parasitics, and runs the same scan testbench with its
+minimum delays, where the chains come closest to hold. The timer gave a worst hold slack of
++9.5 ps and a worst setup slack of +926.9 ps in shift at that corner. All 29,052 cells were
+annotated, no timing check fired, and every shift and capture figure matched the zero-delay run.
 
 Reset
 -----
@@ -108,28 +108,40 @@ Each target edits the level's own netlist, or the timed run its delays, with the
 =========================  ============================================  ===========================
 case                       edit                                          refused by
 =========================  ============================================  ===========================
-scan_enable_lost           the flip-flop after chain 2's lockup latch    chain 2, 36 (quad) and 68
+scan_enable_lost           the flip-flop after chain 2's lockup latch    chain 2, 36 (quad) and 34
                            has its scan enable tied low                  (top) of 72 bits wrong
 scan_chain_open            chain 1 is cut behind its lockup latch        the trace, chain 1 open
 scan_capture_clock_lost    the core free branch's gate has no enable     198 and 322 wrong registers
-                                                                         (quad), 644 and 626 (top)
+                                                                         (quad), 648 and 630 (top)
 xprop_reset_lost           the core reset synchronizer ignores its pin   ``qrec_valid`` and
                                                                          ``cfg_ready`` unknown
 timed_late_scan_input      the delays give the wire behind chain 2's     chain 2, 34 of 72 bits
                            lockup latch 12 ns (an edit of the SDF file)  wrong
 =========================  ============================================  ===========================
 
-Runtimes on one core were 44 s for the partition's scan run (beside the top's placement on the
-same core), 77 s for the top's, and 12 s and 43 s for the reset runs, each with its refused
-cases. The commit before the merge (a247800, before hold repair in shift) gave the same verdicts
-with 201 to 322 buffers a chain in the partition.
+Runs
+----
+
+The same verdicts came from three flows. Hold repair in shift added buffers to the chains.
+
+=======  ================================  ====================  ====================  =======
+commit   flow                              buffers a chain,      buffers a chain,      verdict
+                                           osf_quad              osf_top
+=======  ================================  ====================  ====================  =======
+a247800  hold repaired in func only        201 to 322            206 to 328            pass
+fa5159f  hold repaired in func and shift   171 to 346            177 to 352            pass
+5dab9b6  and repaired again after routing  173 to 343            179 to 355            pass
+=======  ================================  ====================  ====================  =======
+
+At 5dab9b6 the runs took 12 s (partition scan), 2 s (partition reset), 137 s (partition timed
+scan), 36 s (top scan) and 23 s (top reset) on one core, each with its refused cases.
 
 Not checked
 -----------
 
 Shift timing is simulated for the partition alone, at the fast corner with minimum delays and
 without the 10 ps hold uncertainty of the constraints. Setup at the slow corner was not
-simulated, since the timer gives it 925 ps of margin in shift.
+simulated, since the timer gives it 927 ps of margin in shift.
 
 The top was simulated placed, before its clock tree and hold repair, so its runs must be repeated
 on the routed netlist, which the untimed targets take once it exists. The timed target refuses

@@ -32,9 +32,9 @@ Figures are from the run and commit named; "open" means not measured yet.
 | RTL coverage, lines and branches | >= 90% | pass | pass | sign-off coverage, 8139aa4 |
 | Mutants caught | 26 of 30 | 22 | 24 | sign-off mutants, 8139aa4 |
 | Placed netlist equal to RTL | proof | pass | | `make eqcheck-placed`, 6d5aae6 |
-| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625, routed | pass, 16 chains of 1,909 to 1,910, placed | runs/gate_sims.rst, fa5159f |
-| Scan shift with routed delays, FF corner | pass | pass, no timing check fired | open | runs/gate_sims.rst, 9897c17 |
-| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and placed | runs/gate_sims.rst, fa5159f |
+| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625, routed | pass, 16 chains of 1,909 to 1,910, placed | runs/gate_sims.rst, 5dab9b6 |
+| Scan shift with routed delays, FF corner | pass | pass, no timing check fired | open | runs/gate_sims.rst, 5dab9b6 |
+| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and placed | runs/gate_sims.rst, 5dab9b6 |
 
 Closed: the RTL and bench of both levels, constraints of both modes, the flow through detailed
 placement with scan, early sign-off of constraints. Open: clock trees, hold, routing, GDS and the
