@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
-	check_cases osf_quad osf_top power_report power_cases clean ci
+	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -96,7 +96,7 @@ $(PLACE_DIR)/11_eco.odb: flow/eco.tcl $(PLACE_DIR)/10_route.odb
 	$(call run_stage,11_eco,eco)
 
 # final DEF, routed netlist and GDS
-$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds &: flow/final.tcl flow/gds.py \
+$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds $(FINAL_DIR)/$(LEVEL).v &: flow/final.tcl flow/gds.py \
   $(PLACE_DIR)/11_eco.odb
 	$(call run_stage,12_final,final)
 
@@ -234,6 +234,66 @@ power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
 	    echo "$$case: failed without a fault, see $$log"; exit 1; \
 	  fi; \
 	done
+# gate-level scan shift and capture, and the four-state reset run; the top takes its routed
+# netlist once there is one, with the partition's routed netlist inside
+GATE_SIM_DIR = $(BUILD_DIR)/$(LEVEL)/sim
+CELL_MODELS = $(BUILD_DIR)/sim/asap7_cells.v
+KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS = $(wildcard rtl/models/*.v)
+
+SCAN_GROUPS = --group synchronizers=*sync*.stage* --group gate_enables=*gate_enable*,*gate_ran* \
+  --group configuration=*lane_enable*,*lane_number*,*scratch*,*cfg_decoder.arm* --group timestamp=u_timestamp.*
+
+# the loads before the two capture pulses put a register write in flight, so that configuration
+# registers take new values: LANE_ENABLE then LANE_NUMBER in a quad, SCRATCH then CTRL at the top
+quad_writes = $(foreach load,0 1,--preset $(load):$(1)reg_valid_q=1 --preset $(load):$(1)reg_write_q=1) \
+  --preset 0:$(1)reg_addr_q=0x00 --preset 1:$(1)reg_addr_q=0x01
+top_writes = $(foreach load,0 1,--preset $(load):u_cfg_decoder.word_valid=1 --preset $(load):u_cfg_decoder.word_is_data=1) \
+  --preset 0:u_cfg_decoder.write_address=0x0006 --preset 1:u_cfg_decoder.write_address=0x0000
+
+ifeq ($(LEVEL),osf_top)
+GATE_NETLIST = $(if $(wildcard $(FINAL_DIR)/osf_top.v),$(FINAL_DIR)/osf_top.v,$(PLACE_DIR)/8_detail_place.v)
+GATE_PARTITION = $(BUILD_DIR)/osf_quad/final/osf_quad.v
+SCAN_OPTIONS = --chains 16 --partition u_quad:4 $(SCAN_GROUPS) $(call quad_writes,u_quad?/) $(top_writes)
+else
+GATE_NETLIST = $(FINAL_DIR)/osf_quad.v
+GATE_PARTITION =
+SCAN_OPTIONS = --chains 4 --drive core_clk=scan_clk $(SCAN_GROUPS) $(call quad_writes,)
+endif
+
+# the kit's models carry the RVT names only; the LVT and SLVT cells have the same function
+$(CELL_MODELS): $(KIT_MODELS)
+	@[ -n "$(KIT_MODELS)" ] || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	for flavor in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_MODELS); done > $@
+
+scan_sim xprop_sim: $(CELL_MODELS) $(GATE_NETLIST)
+	SIM_NETLIST="$(SIM_NETLIST)" SIM_RTL="$(SIM_RTL)" PYTHON=$(PYTHON) SCAN_OPTIONS="$(SCAN_OPTIONS)" \
+	  CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+	  RTL_SOURCES="$(RTL) $(MACRO_MODELS) $(wildcard tb/cells/*.sv)" \
+	  taskset -c $(CPUS) bash scripts/gate_sim.sh $(@:_sim=) $(LEVEL) $(GATE_SIM_DIR)/$(@:_sim=) \
+	  $(GATE_NETLIST) $(GATE_PARTITION)
+
+# the partition's shift with its routed delays, the minimum ones of the fast corner, where the
+# chains come closest to hold
+TIMED_DIR = $(GATE_SIM_DIR)/timed
+TIMED_SDF = $(TIMED_DIR)/$(LEVEL)_shift_ff.sdf
+
+$(TIMED_SDF): scripts/write_sdf.tcl $(FINAL_DIR)/$(LEVEL).odb $(SDC_FILE)
+	mkdir -p $(@D)
+	SDF_FILE=$@ CORNER=FF taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) \
+	  -log $(TIMED_DIR)/write_sdf.log scripts/write_sdf.tcl > /dev/null
+
+ifeq ($(LEVEL),osf_quad)
+scan_sim_timed: $(CELL_MODELS) $(GATE_NETLIST) $(TIMED_SDF)
+	SIM_NETLIST="$(call sim_netlist_sdf,scan_tb.dut.dut,$(TIMED_DIR)/current.sdf,$(TIMED_DIR)/violations.txt)" \
+	  SIM_SDF_CHECK="$(SIM_SDF_CHECK)" SDF_FILE=$(TIMED_SDF) SDF_CURRENT=$(TIMED_DIR)/current.sdf \
+	  PYTHON=$(PYTHON) SCAN_OPTIONS="$(SCAN_OPTIONS)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+	  taskset -c $(CPUS) bash scripts/gate_sim.sh timed $(LEVEL) $(TIMED_DIR) $(GATE_NETLIST)
+else
+scan_sim_timed:
+	@echo "scan_sim_timed: the partition only, the top has no routed delays yet"; exit 1
+endif
 
 clean:
 	rm -rf $(PLACE_DIR)
