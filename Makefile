@@ -40,6 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
+	spef clock_report hold_report vt_report flat_timing report_cases \
 	check_cases osf_quad osf_top clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
@@ -166,6 +167,80 @@ check_cases:
 	    echo "$$case: refused as expected"; \
 	  else \
 	    echo "$$case: not refused by a failed rule, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# parasitics of the final database for flat timing
+spef: $(FINAL_DIR)/$(LEVEL)_SS.spef
+
+$(FINAL_DIR)/$(LEVEL)_SS.spef: scripts/write_spef.tcl $(FINAL_DIR)/$(LEVEL).odb
+	$(REPORT) -log $(PLACE_DIR)/spef.log scripts/write_spef.tcl > /dev/null
+
+# targets that sign-off does not measure, one corner a session; each session
+# prints its result lines, and an error without one still fails
+REPORT_CORNERS ?= SS TT FF
+REPORT_MODES ?= func shift
+REPORT_DIR = $(BUILD_DIR)/$(LEVEL)/reports
+REPORT = taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS)
+TARGETS ?= scripts/targets.tcl
+REPORT_DB ?= $(FINAL_DIR)/$(LEVEL).odb
+FLOORPLAN_LOG ?= $(PLACE_DIR)/1_floorplan.log
+FLAT_TOP ?= $(BUILD_DIR)/osf_top/final/osf_top
+FLAT_PARTITION ?= $(BUILD_DIR)/osf_quad/final/osf_quad
+export TARGETS REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION
+RESULT_LINES = grep -E "^(PASS|FAIL|Error|hold )"
+
+clock_report:
+	@mkdir -p $(REPORT_DIR); status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  log=$(REPORT_DIR)/clock_$$corner.log; \
+	  CORNER=$$corner SDC_USE=signoff SIGNOFF_MODE=func $(REPORT) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	  $(RESULT_LINES) $$log; \
+	done; exit $$status
+
+# hold cells are judged under the constraints that repair ran with
+hold_report:
+	@mkdir -p $(REPORT_DIR); status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  log=$(REPORT_DIR)/hold_$$corner.log; \
+	  CORNER=$$corner SDC_USE=flow SIGNOFF_MODE=func $(REPORT) scripts/hold_report.tcl > $$log 2>&1 || status=1; \
+	  $(RESULT_LINES) $$log; \
+	done; exit $$status
+
+vt_report:
+	@mkdir -p $(REPORT_DIR)
+	@$(REPORT) scripts/vt_report.tcl > $(REPORT_DIR)/vt.log 2>&1; status=$$?; \
+	  $(RESULT_LINES) $(REPORT_DIR)/vt.log; exit $$status
+
+# the top and its partitions, read flat; the top's settings are given here,
+# since a sub-make would keep this level's exported paths
+FLAT_ENV = DESIGN_NAME=osf_top FLOW_CONFIG=flow/config/osf_top.tcl SDC_FILE=sdc/osf_top.sdc \
+	PLACE_DIR=$(BUILD_DIR)/osf_top/place FINAL_DIR=$(BUILD_DIR)/osf_top/final
+FLAT_DIR = $(BUILD_DIR)/osf_top/reports
+
+flat_timing:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  for mode in $(REPORT_MODES); do \
+	    log=$(FLAT_DIR)/flat_$${corner}_$$mode.log; \
+	    $(FLAT_ENV) CORNER=$$corner SDC_USE=signoff SIGNOFF_MODE=$$mode $(REPORT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    $(RESULT_LINES) $$log; \
+	  done; \
+	done; exit $$status
+
+# each case holds an input that its report must refuse: the file case names
+# the make target and its variables, then the reason that must be printed
+report_cases:
+	@mkdir -p $(BUILD_DIR)/report_cases
+	@for case in tests/cases/report_*/; do \
+	  name=$$(basename $$case); log=$(BUILD_DIR)/report_cases/$$name.log; \
+	  command=$$(sed -n 1p $$case/case); reason=$$(sed -n 2p $$case/case); \
+	  if $(MAKE) --no-print-directory $$command > $$log 2>&1; then \
+	    echo "$$case: not refused, see $$log"; exit 1; \
+	  elif grep "^FAIL" $$log | grep -qF "$$reason"; then \
+	    grep "^FAIL" $$log | grep -F "$$reason" | head -1; echo "$$case: refused as expected"; \
+	  else \
+	    echo "$$case: not refused for its reason ($$reason), see $$log"; exit 1; \
 	  fi; \
 	done
 

@@ -1,0 +1,113 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+source $::env(TARGETS)
+set limits [dict get $targets $design]
+set corner $::env(CORNER)
+set failures 0
+
+proc result {name ok text} {
+  global failures
+  if {!$ok} {
+    incr failures
+  }
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $text"
+}
+
+proc need {name path} {
+  if {![file readable $path]} {
+    result $name 0 "missing $path"
+    exit 1
+  }
+}
+
+proc finish {} {
+  global failures
+  exit [expr {$failures > 0}]
+}
+
+# a corner that the kit doesn't ship is refused before any library is read
+proc need_corner {name} {
+  global corner platform_dir
+  if {![llength [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_*_${corner}_nldm_*]]} {
+    result $name 0 "no standard-cell library at corner $corner"
+    exit 1
+  }
+}
+
+# The SPEF of the corner beside the database where one was written, else
+# extraction; ASAP7 has one set of extraction rules for every corner.
+proc load_final {name} {
+  global corner platform_dir
+  set db $::env(REPORT_DB)
+  need_corner $name
+  need $name $db
+  set ::clock_tree_built 1
+  read_libraries
+  read_db $db
+  read_timing_constraints
+  set_propagated_clock [all_clocks]
+  set spef [file rootname $db]_$corner.spef
+  if {[file readable $spef]} {
+    read_spef $spef
+    puts "parasitics: $spef"
+  } else {
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing
+    puts "parasitics: extracted from $db"
+  }
+}
+
+proc cell_area {inst} {
+  return [master_area [$inst getMaster]]
+}
+
+# standard cells of the level, without fill, taps, memories and partitions
+proc standard_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" ||
+        [$master getName] eq $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# The top's netlist with the partition's own netlist in each of its places,
+# both memories by their Liberty, and the parasitics of every level. A
+# missing SPEF fails the session, but the rest is still timed.
+proc load_flat {name} {
+  global corner platform_dir
+  set top $::env(FLAT_TOP)
+  set partition $::env(FLAT_PARTITION)
+  need_corner $name
+  need $name $top.v
+  need $name $partition.v
+
+  set memories {fakeregfile_64x64 fakeregfile_128x64}
+  set ::env(ADDITIONAL_LEFS) [lmap memory $memories {format %s/lef/%s.lef $platform_dir $memory}]
+  set ::env(ADDITIONAL_LIBS_$corner) [lmap memory $memories {format %s/lib/NLDM/%s.lib $platform_dir $memory}]
+  set ::clock_tree_built 1
+  read_libraries
+  read_verilog $partition.v
+  read_verilog $top.v
+  link_design -hier $::env(DESIGN_NAME)
+  read_timing_constraints
+  set_propagated_clock [all_clocks]
+
+  set spefs [list "" ${top}_$corner.spef]
+  for {set index 0} {$index < $::env(TOP_PARTITIONS)} {incr index} {
+    lappend spefs $::env(PARTITION_INSTANCE)$index ${partition}_$corner.spef
+  }
+  foreach {instance spef} $spefs {
+    if {![file readable $spef]} {
+      result "$name parasitics" 0 "missing $spef[expr {$instance eq "" ? "" : " for $instance"}]"
+    } elseif {$instance eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $instance $spef
+    }
+  }
+}
