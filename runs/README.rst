@@ -69,3 +69,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 2,341 at start
      - :doc:`placement`
+   * - reports-1
+     - osf_quad
+     - final, routed and extracted
+     - +14.1
+     - 0
+     - +22.1 (FF +5.0)
+     - 0
+     - 0
+     - 4,564
+     - :doc:`own_reports`
+   * - reports-1
+     - osf_top
+     - clock tree, then global routing stopped on congestion after the route stage's hold repair
+     - +50.6 (clock tree)
+     - 0
+     - -140.8 (clock tree)
+     - 6,634 (incremental global route)
+     - 
+     - 3,110 at clock tree
+     - :doc:`own_reports`
