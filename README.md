@@ -21,11 +21,11 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | bench `test=stall`, 8139aa4 |
 | Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +82.1 ps, placed, ideal clocks | +69.8 ps, placed, ideal clocks | runs/placement.rst, f2f4241 |
 | Hold, 10 ps uncertainty, SS/TT/FF, both modes | >= 0 ps | open | open | |
-| Hold buffers | <= 8% of cell area | open | open | |
-| rxq_clk insertion / skew | <= 350 / 80 ps | open | | |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | open | open | |
+| Hold buffers | <= 8% of cell area | 3.06%, all corners | 5.30% at clock tree, estimate | `make hold_report`, runs/own_reports.rst, 186831f |
+| rxq_clk insertion / skew | <= 350 / 80 ps | 232.9 / 79.5 ps at SS | open | `make clock_report`, runs/own_reports.rst, 186831f |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | 244.8 / 54.0 ps at SS, partition alone (250 ps budget) | open | `make clock_report`, runs/own_reports.rst, 186831f |
 | Idle standard-cell power | <= 15% of full load | open | open | |
-| SLVT share | <= 25% of cells | 4.3%, placed | 6.3%, placed | runs/placement.rst, f2f4241 |
+| SLVT share | <= 25% of cells | 3.9%, routed | 2.6% at clock tree | `make vt_report`, runs/own_reports.rst, 186831f |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
 | Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
 | Cells at synthesis | about 25,000 / 14,000 | 23,915 | 15,956 (own logic) | `make counts`, d7f13fd |
@@ -65,3 +65,8 @@ and failed steps.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
 check`, `make osf_top` (partition, its views, then the top), and `make sim TEST=workload`.
+
+The targets that sign-off does not measure are judged from a level's final database by `make
+LEVEL=... clock_report hold_report vt_report`, and across the hierarchy by `make flat_timing`,
+which reads the parasitics that `make spef` writes. Their limits are in `scripts/targets.tcl`,
+and `make report_cases` shows each of them refusing a bad input.
