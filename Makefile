@@ -176,8 +176,7 @@ spef: $(FINAL_DIR)/$(LEVEL)_SS.spef
 $(FINAL_DIR)/$(LEVEL)_SS.spef: scripts/write_spef.tcl $(FINAL_DIR)/$(LEVEL).odb
 	$(REPORT) -log $(PLACE_DIR)/spef.log scripts/write_spef.tcl > /dev/null
 
-# targets that sign-off does not measure, one corner a session; each session
-# prints its result lines, and an error without one still fails
+# reports of the targets that sign-off does not measure, one corner a session
 REPORT_CORNERS ?= SS TT FF
 REPORT_MODES ?= func shift
 REPORT_DIR = $(BUILD_DIR)/$(LEVEL)/reports
@@ -212,8 +211,9 @@ vt_report:
 	@$(REPORT) scripts/vt_report.tcl > $(REPORT_DIR)/vt.log 2>&1; status=$$?; \
 	  $(RESULT_LINES) $(REPORT_DIR)/vt.log; exit $$status
 
-# the top and its partitions, read flat; the top's settings are given here,
-# since a sub-make would keep this level's exported paths
+# the top and its partitions, read flat
+# The top's paths are given here, because a sub-make would keep the exported
+# paths of the level it was called from.
 FLAT_ENV = DESIGN_NAME=osf_top FLOW_CONFIG=flow/config/osf_top.tcl SDC_FILE=sdc/osf_top.sdc \
 	PLACE_DIR=$(BUILD_DIR)/osf_top/place FINAL_DIR=$(BUILD_DIR)/osf_top/final
 FLAT_DIR = $(BUILD_DIR)/osf_top/reports
@@ -228,8 +228,8 @@ flat_timing:
 	  done; \
 	done; exit $$status
 
-# each case holds an input that its report must refuse: the file case names
-# the make target and its variables, then the reason that must be printed
+# Each case holds an input that its report must refuse. Its file case gives
+# the make target with its variables, and then the reason that must be printed.
 report_cases:
 	@mkdir -p $(BUILD_DIR)/report_cases
 	@for case in tests/cases/report_*/; do \

@@ -85,8 +85,8 @@ proc cause_of {hold_cell} {
   return other
 }
 
-# hold repair names its cells hold<N> and takes buffers and delay cells; a
-# later resize keeps the name
+# Hold repair names its cells hold<N> and takes buffers and delay cells. A
+# later resize keeps the name.
 set causes {pipe memory branches boundary scan other untimed}
 foreach cause $causes {
   set count($cause) 0

@@ -34,8 +34,9 @@ proc need_corner {name} {
   }
 }
 
-# The SPEF of the corner beside the database where one was written, else
-# extraction; ASAP7 has one set of extraction rules for every corner.
+# The SPEF of the corner is read where one lies beside the database, and the
+# database is extracted where none does. ASAP7 has one set of extraction
+# rules for every corner.
 proc load_final {name} {
   global corner platform_dir
   set db $::env(REPORT_DB)
