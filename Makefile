@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route final views view \
 	picture routed_picture check \
 	flow_check flow_check_cases \
-	spef clock_report hold_report vt_report flat_timing report_cases \
+	clock_report hold_report vt_report flat_timing report_cases \
 	check_cases osf_quad osf_top clean ci
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
@@ -169,12 +169,6 @@ check_cases:
 	    echo "$$case: not refused by a failed rule, see $$log"; exit 1; \
 	  fi; \
 	done
-
-# parasitics of the final database for flat timing
-spef: $(FINAL_DIR)/$(LEVEL)_SS.spef
-
-$(FINAL_DIR)/$(LEVEL)_SS.spef: scripts/write_spef.tcl $(FINAL_DIR)/$(LEVEL).odb
-	$(REPORT) -log $(PLACE_DIR)/spef.log scripts/write_spef.tcl > /dev/null
 
 # reports of the targets that sign-off does not measure, one corner a session
 REPORT_CORNERS ?= SS TT FF

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] report_common.tcl]
 
-load_final "hold_area $corner"
+set modes $::env(REPAIR_MODES)
+load_final "hold_area $corner" $modes
+set scenes [mode_scenes [list $corner] $modes]
 
 set partition ""
 if {[info exists ::env(PARTITION_MASTER)]} {
@@ -52,10 +54,18 @@ proc branch_of {cell} {
 }
 
 # The cause is read off the worst hold path through the cell at this corner,
-# and the first rule that fits decides.
+# over the modes that repair held, and the first rule that fits decides.
 proc cause_of {hold_cell} {
-  global partition
-  set path [lindex [find_timing_paths -path_delay min -through [get_pins $hold_cell/A] -group_path_count 1] 0]
+  global partition scenes
+  set path ""
+  foreach scene $scenes {
+    set candidate [lindex [find_timing_paths -path_delay min -through [get_pins $hold_cell/A] -scenes $scene \
+      -group_path_count 1] 0]
+    if {$candidate ne "" && ($path eq "" || [get_property $candidate slack] < [get_property $path slack])} {
+      set path $candidate
+      set path_scene $scene
+    }
+  }
   if {$path eq ""} {
     return untimed
   }
@@ -79,6 +89,9 @@ proc cause_of {hold_cell} {
   if {$start_master in [list "" $partition] || $end_master in [list "" $partition]} {
     return boundary
   }
+  if {$path_scene ne [lindex $scenes 0]} {
+    return shift
+  }
   if {[branch_of [get_cells -of_objects $start]] ne [branch_of [get_cells -of_objects $end]]} {
     return branches
   }
@@ -87,7 +100,7 @@ proc cause_of {hold_cell} {
 
 # Hold repair names its cells hold<N> and takes buffers and delay cells. A
 # later resize keeps the name.
-set causes {pipe memory branches boundary scan other untimed}
+set causes {pipe memory branches boundary scan shift other untimed}
 foreach cause $causes {
   set count($cause) 0
   set area($cause) 0.0

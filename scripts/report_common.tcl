@@ -34,10 +34,26 @@ proc need_corner {name} {
   }
 }
 
-# The SPEF of the corner is read where one lies beside the database, and the
-# database is extracted where none does. ASAP7 has one set of extraction
-# rules for every corner.
-proc load_final {name} {
+# the SPEF of the corner, else the one of every corner, where it is newer
+# than its layout
+proc spef_of {name prefix layout} {
+  global corner
+  foreach spef [list ${prefix}_$corner.spef $prefix.spef] {
+    if {![file readable $spef]} {
+      continue
+    }
+    if {[file mtime $spef] < [file mtime $layout]} {
+      result "$name parasitics" 0 "$spef is older than $layout"
+      return ""
+    }
+    return $spef
+  }
+  return ""
+}
+
+# A database without a SPEF beside it is extracted here. ASAP7 has one set of
+# extraction rules for every corner.
+proc load_final {name {modes {}}} {
   global corner platform_dir
   set db $::env(REPORT_DB)
   need_corner $name
@@ -45,10 +61,15 @@ proc load_final {name} {
   set ::clock_tree_built 1
   read_libraries
   read_db $db
-  read_timing_constraints
+  # with one corner the first mode has no scene of its own until it is given one
+  if {[llength $modes] > 1} {
+    set_mode [lindex $modes 0]
+    define_scene $corner -mode [lindex $modes 0] -liberty [dict get $::corner_libraries $corner]
+  }
+  read_timing_constraints $modes
   set_propagated_clock [all_clocks]
-  set spef [file rootname $db]_$corner.spef
-  if {[file readable $spef]} {
+  set spef [spef_of $name [file rootname $db] $db]
+  if {$spef ne ""} {
     read_spef $spef
     puts "parasitics: $spef"
   } else {
@@ -98,13 +119,14 @@ proc load_flat {name} {
   read_timing_constraints
   set_propagated_clock [all_clocks]
 
-  set spefs [list "" ${top}_$corner.spef]
+  set spefs [list "" [spef_of $name $top $top.v]]
+  set partition_spef [spef_of $name $partition $partition.v]
   for {set index 0} {$index < $::env(TOP_PARTITIONS)} {incr index} {
-    lappend spefs $::env(PARTITION_INSTANCE)$index ${partition}_$corner.spef
+    lappend spefs $::env(PARTITION_INSTANCE)$index $partition_spef
   }
   foreach {instance spef} $spefs {
-    if {![file readable $spef]} {
-      result "$name parasitics" 0 "missing $spef[expr {$instance eq "" ? "" : " for $instance"}]"
+    if {$spef eq ""} {
+      result "$name parasitics" 0 "no SPEF[expr {$instance eq "" ? " of the top" : " for $instance"}]"
     } elseif {$instance eq ""} {
       read_spef $spef
     } else {

@@ -1,7 +1,8 @@
-# an rxq_clk skew and insertion below what the routed partition reaches
+# a core_clk skew limit below what the routed partition reaches, where the
+# real targets pass
 dict set targets osf_quad {
-  rxq_insertion 150
-  rxq_skew 40
-  core_insertion 250
-  core_skew 100
+  rxq_insertion 350
+  rxq_skew 80
+  core_insertion 590
+  core_skew 40
 }

@@ -68,5 +68,5 @@ check`, `make osf_top` (partition, its views, then the top), and `make sim TEST=
 
 The targets that sign-off does not measure are judged from a level's final database by `make
 LEVEL=... clock_report hold_report vt_report`, and across the hierarchy by `make flat_timing`,
-which reads the parasitics that `make spef` writes. Their limits are in `scripts/targets.tcl`,
+which reads the SPEF that the final stage writes. Their limits are in `scripts/targets.tcl`,
 and `make report_cases` shows each of them refusing a bad input.
