@@ -21,13 +21,13 @@ proc is_macro {master} {
   return [expr {$master ne "" && [[[ord::get_db] findMaster $master] isBlock]}]
 }
 
-# the clock gate ahead of a register, through the tree's buffers, names its
-# branch of the tree
+# the clock gate ahead of a register and the root behind it (the clock
+# multiplexer or the port), followed through the tree's buffers
 proc branch_of {cell} {
   global branches
   set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
   if {$clock_pin eq ""} {
-    return ""
+    return {}
   }
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
   set net [[$inst findITerm [get_property $clock_pin lib_pin_name]] getNet]
@@ -35,35 +35,48 @@ proc branch_of {cell} {
   if {[info exists branches($start)]} {
     return $branches($start)
   }
-  set branch ""
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+  set gate ""
+  set root ""
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set root [$net getName]
+      break
+    }
     set inst [$driver getInst]
     set cell [get_cells [$inst getName]]
-    if {[get_property $cell is_clock_gate]} {
-      set branch [$inst getName]
-      break
-    }
     set lib_cell [get_lib_cells -of_objects $cell]
-    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+    if {[get_property $cell is_clock_gate] && $gate eq ""} {
+      set gate [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set root [$inst getName]
       break
     }
-    set net [[$inst findITerm A] getNet]
   }
-  set branches($start) $branch
-  return $branch
+  set branches($start) [list $gate $root]
+  return $branches($start)
 }
 
 # The cause is read off the worst hold path through the cell at this corner,
-# over the modes that repair held, and the first rule that fits decides.
+# over the modes that repair held, and the first rule that fits decides. A
+# path that both modes time keeps its cause in either, so that the split does
+# not change with the mode that happens to be worse.
 proc cause_of {hold_cell} {
   global partition scenes
   set path ""
+  set timed_scenes {}
   foreach scene $scenes {
     set candidate [lindex [find_timing_paths -path_delay min -through [get_pins $hold_cell/A] -scenes $scene \
       -group_path_count 1] 0]
-    if {$candidate ne "" && ($path eq "" || [get_property $candidate slack] < [get_property $path slack])} {
+    if {$candidate eq ""} {
+      continue
+    }
+    lappend timed_scenes $scene
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
       set path $candidate
-      set path_scene $scene
     }
   }
   if {$path eq ""} {
@@ -89,11 +102,14 @@ proc cause_of {hold_cell} {
   if {$start_master in [list "" $partition] || $end_master in [list "" $partition]} {
     return boundary
   }
-  if {$path_scene ne [lindex $scenes 0]} {
-    return shift
-  }
-  if {[branch_of [get_cells -of_objects $start]] ne [branch_of [get_cells -of_objects $end]]} {
+  lassign [branch_of [get_cells -of_objects $start]] start_gate start_root
+  lassign [branch_of [get_cells -of_objects $end]] end_gate end_root
+  if {$start_root eq $end_root && $start_gate ne $end_gate} {
     return branches
+  }
+  # a path between roots, or one that only the shift scene times
+  if {$start_root ne $end_root || [lindex $scenes 0] ni $timed_scenes} {
+    return shift
   }
   return other
 }
