@@ -89,3 +89,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 3,110 at clock tree
      - :doc:`own_reports`
+   * - reports-2
+     - osf_quad
+     - final, routed and extracted, hold repaired in func and shift
+     - +14.7
+     - 0
+     - +27.7 (FF +9.4, both modes)
+     - 0
+     - 0
+     - 4,630
+     - :doc:`own_reports`
+   * - reports-2
+     - osf_top
+     - clock tree, then the first global route stopped on congestion
+     - -134.3 (clock tree)
+     - -440.9
+     - +29.7 (clock tree)
+     - 2 / 3 / 11 gcell edges over
+     - 
+     - 3,562 at clock tree
+     - :doc:`own_reports`
