@@ -173,9 +173,10 @@ On the clock tree netlist the flat read runs, and each session fails on the top'
 Its worst setup is +10.2 ps at SS in func (``pipe_rx_data_valid_1[0]`` into quad 1's capture
 band). Its worst hold misses come from the top's constraints, not from the layout:
 
-* In the flat read the timer finds no fan-in at the pins of the partitions' rxq clock
-  multiplexers, so the top's constraints, which find each multiplexer's select pin by its fan-in
-  from ``test_mode``, set no case analysis on them. The timer then checks ``test_mode`` as a
+* The top's constraints find each clock multiplexer's select pin by its fan-in from
+  ``test_mode``. In the flat read, ``get_fanin`` without ``-flat`` returns nothing at pins inside
+  a partition instance (with ``-flat`` it returns ``test_mode``), so the partitions' rxq
+  multiplexers get no case analysis. The timer then checks ``test_mode`` as a
   clock gate at each multiplexer, which misses hold by 195.5 ps at ``u_quad0/u_rxq_mux.u_mux``
   in func at SS and by 4.7 ns at quad 2's in shift.
 * The top's constraints carry no exceptions for the crossings inside the partitions. In the
