@@ -145,6 +145,13 @@ foreach cause $causes {
   puts [format "hold %-3s %-10s %6d %10.1f %8.2f" $corner $cause $count($cause) $area($cause) [expr {100 * $area($cause) / $total_area}]]
 }
 
+# Every level repairs hold at its PIPE inputs, memories or chains, so a
+# database without a single hold cell means that their naming changed.
+if {!$hold_count} {
+  result "hold_area $corner" 0 "no cell named by hold repair in $::env(REPORT_DB)"
+  finish
+}
+
 set share [expr {100 * $hold_area / $total_area}]
 set limit [dict get $limits hold_area]
 result "hold_area $corner" [expr {$share <= $limit}] [format "%d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells, limit %s%%" \
