@@ -196,7 +196,7 @@ hold_report:
 	@mkdir -p $(REPORT_DIR); status=0; \
 	for corner in $(REPORT_CORNERS); do \
 	  log=$(REPORT_DIR)/hold_$$corner.log; \
-	  CORNER=$$corner SDC_USE=flow SIGNOFF_MODE=func $(REPORT) scripts/hold_report.tcl > $$log 2>&1 || status=1; \
+	  CORNER=$$corner $(REPORT) scripts/hold_report.tcl > $$log 2>&1 || status=1; \
 	  $(RESULT_LINES) $$log; \
 	done; exit $$status
 
