@@ -109,3 +109,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 3,562 at clock tree
      - :doc:`own_reports`
+   * - reports-3
+     - osf_quad
+     - final, routed and extracted, memory straps and buffered reset ports
+     - +28.0
+     - 0
+     - +29.7 (FF +9.6, both modes)
+     - 0
+     - 0
+     - 4,625
+     - :doc:`own_reports`
+   * - reports-3
+     - osf_top
+     - clock tree, then the first global route stopped on congestion
+     - -295.3 (clock tree)
+     - -2,424.7
+     - +28.3 (clock tree)
+     - 1 / 1 / 7 gcell edges over
+     - 
+     - 3,528 at clock tree
+     - :doc:`own_reports`
