@@ -129,3 +129,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 3,528 at clock tree
      - :doc:`own_reports`
+   * - reports-4
+     - osf_quad
+     - final, with the repair stage on the extracted routes
+     - +6.6
+     - 0
+     - +30.2 (FF +9.5, both modes)
+     - 0
+     - 0
+     - 4,620
+     - :doc:`own_reports`
+   * - reports-4
+     - osf_top
+     - clock tree, then the first global route stopped on congestion
+     - -342.7 (clock tree)
+     - -3,302.8
+     - +29.8 (clock tree)
+     - 3 / 2 / 13 gcell edges over
+     - 
+     - 3,559 at clock tree
+     - :doc:`own_reports`
