@@ -522,9 +522,10 @@ reset to 1, so that synchronous resets reach the gated flip-flops. Both gated ro
 stay open while either of its domains or any of its handshakes is in reset.
 
 With capture disarmed and every lane in electrical idle, the standard-cell power must be at most
-15% of the full-load workload at every corner. Only the free branches toggle then, so leakage
-sets most of the idle figure. LVT is the base flavour, SLVT is kept to paths that need it and
-to at most 25% of cells, and RVT is used where slack allows.
+15% of the full-load workload at every corner. Only the free branches are clocked then, and
+their clock and flip-flops take most of the idle power, with leakage next at SS. LVT is the base
+flavour, SLVT is kept to paths that need it and to at most 25% of cells, and RVT is used where
+slack allows.
 
 Synchronizers
 -------------
@@ -743,8 +744,8 @@ capture flip-flops stays short. The four lane memories stand in a row above thei
 logic, in R0 or MY orientation, because their pins are all on one edge in M4 and must face the
 lane's logic. The read side, folders and FIFOs lie above the memories, and the packer lies at the
 north edge with the pins to the top (``qrec_``, ``dsk_``, ``ts_``, ``reg_``, ``ctl_``,
-``core_clk``, ``core_rst_n`` and scan). Signals route on M1 to M6, the grid has straps on M5 and
-M6, and the supply pins are on M6.
+``core_clk``, ``core_rst_n`` and scan). Signal wires route on M2 to M6, M1 being left to the
+cells' own pins, the grid has straps on M5 and M6, and the supply pins are on M6.
 
 The top places ``u_quad0`` to ``u_quad3`` from west to east in a row along the south edge, with
 channels of at most 12 um. Above each partition stand its queue's three memories and the payload
@@ -837,7 +838,9 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - output stalls of 250 and 512 cycles with lanes changing type every 1, 2, 3 and 4 blocks
    * - training
      - TS1 and TS2 with an EIEOS after every 32, SKP every 370 blocks, ``rxq_clk`` at +300 ppm,
-       the largest lane skew, and one quad becoming active 1, 5 and 20 words after an EIEOS
+       the largest lane skew, and one quad becoming active 1, 5 and 20 words after an EIEOS.
+       The last TS2 before the final SKP is cut after its first word and ends a run whose symbols
+       4 to 13 are 0, so it must extend that run and set ERROR
    * - l0_ssc
      - L0 with spread spectrum and the short SKP interval of separate reference clocks, for 40
        SKP intervals at +300 ppm
@@ -845,9 +848,11 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
-       odd and even numbers of restarts
+       odd and even numbers of restarts. The first packet after each of these pulses reads
+       ``LANE_STATUS`` of one quad, which must still be 0 because no lane handshake can have
+       completed its round trip
    * - reset_rxq
-     - each ``rxq_rst_n_N`` alone, as for reset_core
+     - each ``rxq_rst_n_N`` alone, with pulses as for reset_core
    * - rearm
      - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block
    * - cfg
@@ -855,9 +860,16 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        and in the first cycle after a stall and after each reset
    * - overflow
      - lane FIFO and lane buffer overflow, with drops counted and flagged
+   * - deskew
+     - a long SKP, a control SKP, bad and OTHER_OS blocks, and three markers that one lane
+       misses. At the EIEOS marker and at one SKP marker another lane leads by four words, and
+       it must line up exactly when its window times out ``DESKEW_WINDOW`` reads after its own
+       report, however late the other lanes report
 
-After each reset a PIPE word and a configuration packet are offered in the first cycle after it
-ends. The workload prints ``FIGURE block_pct``, the blocks and ordered sets accounted for in
-emitted records as a percentage of those offered on all 16 lanes, and a run prints ``FIGURE
-beat_rate_pct``, the output beats per cycle in per cent while the backlog of a stall drains with
-``rec_ready`` high. Both must be 100. The runs last under 40 seconds together.
+Every run starts with its resets released and asserts them 0.1 ns later, before the first clock
+edge, so that each reset synchronizer sees an asserting edge from any start state. After each
+reset a PIPE word and a configuration packet are offered in the first cycle after it ends. The
+workload prints ``FIGURE block_pct``, the blocks and ordered sets accounted for in emitted records
+as a percentage of those offered on all 16 lanes, and a run prints ``FIGURE beat_rate_pct``, the
+output beats per cycle in per cent while the backlog of a stall drains with ``rec_ready`` high.
+Both must be 100. The runs last under 40 seconds together.

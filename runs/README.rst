@@ -149,3 +149,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 3,559 at clock tree
      - :doc:`own_reports`
+   * - power-1
+     - osf_quad
+     - routed, power report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power`
+   * - power-1
+     - osf_top
+     - detailed placement, power report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power`

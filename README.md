@@ -24,7 +24,7 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Hold buffers | <= 8% of cell area | 3.41%, all corners | 5.91% at clock tree, estimate | `make hold_report`, runs/own_reports.rst, f9f056b |
 | rxq_clk insertion / skew | <= 350 / 80 ps | 236.2 / 83.1 ps at SS, fails | 253.9 / 85.8 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, f9f056b |
 | core_clk insertion / skew across levels | <= 590 / 100 ps | 249.0 / 61.9 ps at SS, partition alone (250 ps share) | 350.4 / 142.1 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, f9f056b |
-| Idle standard-cell power | <= 15% of full load | open | open | |
+| Idle standard-cell power | <= 15% of full load | 10.6% SS, 8.8% TT, 8.6% FF, routed | 24.8% SS, 22.2% TT, 22.1% FF, placed | runs/power.rst, a51cad9 |
 | SLVT share | <= 25% of cells | 3.4%, routed | 9.4% at clock tree | `make vt_report`, runs/own_reports.rst, f9f056b |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
 | Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
@@ -34,8 +34,9 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Placed netlist equal to RTL | proof | pass | | `make eqcheck-placed`, 6d5aae6 |
 
 Closed: the RTL and bench of both levels, constraints of both modes, the flow through detailed
-placement with scan, early sign-off of constraints. Open: clock trees, hold, routing, GDS and the
-full sign-off of both levels, and the mutant bar, each listed in `signoff/pending`.
+placement with scan, early sign-off of constraints, the partition's idle power. Open: clock trees,
+hold, routing, GDS and the full sign-off of both levels, the mutant bar and the top's idle power,
+each listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -60,11 +61,13 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
 The test command is `make ci`. It runs the bench, coverage and mutants of both levels through
 `signoff`, the partition's synthesis and placement with the flow check and the floorplan check
 (each also refused on a bad input from `tests/cases/`), equivalence of the placed partition with
-its RTL, and early sign-off of the constraints of both levels, and ends with a count of passed
-and failed steps.
+its RTL, early sign-off of the constraints of both levels, and the power report's refusal of two
+bad activity inputs (`make power_cases`), and ends with a count of passed and failed steps.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
-check`, `make osf_top` (partition, its views, then the top), and `make sim TEST=workload`.
+check`, `make osf_top` (partition, its views, then the top), `make sim TEST=workload`, and `make
+LEVEL=osf_quad power_report` (idle against full-load power at SS, TT and FF, from the bench's
+`idle` and `workload` runs).
 
 The targets that sign-off does not measure are judged from a level's final database by `make
 LEVEL=... clock_report hold_report vt_report`, and across the hierarchy by `make flat_timing`,
