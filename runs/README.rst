@@ -149,6 +149,16 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 3,559 at clock tree
      - :doc:`own_reports`
+   * - reports-5
+     - osf_quad
+     - final, signal wires from M2 up
+     - +19.4
+     - 0
+     - +28.2 (FF +8.9, both modes)
+     - 0
+     - 0
+     - 4,642
+     - :doc:`own_reports`
    * - power-1
      - osf_quad
      - routed, power report

@@ -8,15 +8,15 @@ project: ``make clock_report``, ``make hold_report`` and ``make vt_report`` for 
 miss or on an input that it cannot read. ``make report_cases`` shows each report refusing a bad
 input from ``tests/cases/report_*``.
 
-The partition was built from RTL to GDS and views on one thread four times: at commit 10297c8,
-and after each of three merges of main's flow, which brought hold repair in func and shift
+The partition was built from RTL to GDS and views on one thread five times: at commit 10297c8,
+and after each of four merges of main's flow, which brought hold repair in func and shift
 together with buffered ports (dda7fe9), memory straps and the sign-off constraints in repair
-(2e3959d), and a repair stage on the extracted routes with smaller memory clock buffers
-(f9f056b). The figures below are from the fourth build unless marked, made by the reports as
-they stand at f9f056b. The top was placed and taken through ``make LEVEL=osf_top final`` with
-the same flow. Its clock tree stage finished and its first global route stopped on congestion,
-so the top has no final database, and its figures come from the clock tree database and are
-estimates.
+(2e3959d), a repair stage on the extracted routes with smaller memory clock buffers (f9f056b),
+and signal wires from M2 up (8bbcde5). The partition's figures below are from the fifth build
+unless marked, made by the reports as they stand at 8bbcde5. The top was placed and taken
+through ``make LEVEL=osf_top final`` with the flow of f9f056b. Its clock tree stage finished
+and its first global route stopped on congestion, so the top has no final database, and its
+figures come from the clock tree database and are estimates.
 
 How the figures are taken
 -------------------------
@@ -57,65 +57,67 @@ the top's final netlist with the partition's final netlist in each of ``u_quad0`
 Partition
 ---------
 
-=====================================  ============  ============  ============  ============
-figure                                 10297c8       dda7fe9       2e3959d       f9f056b
-=====================================  ============  ============  ============  ============
-rxq_clk insertion / skew at SS (ps)    232.9 / 79.5  234.3 / 84.7  238.5 / 85.4  236.2 / 83.1
-core_clk insertion / skew at SS (ps)   244.8 / 54.0  253.6 / 80.2  254.1 / 84.3  249.0 / 61.9
-hold cells                             2,022         2,185         2,225         2,190
-hold-cell area (um2)                   139.6         153.2         155.8         157.7
-hold-cell share of cell area           3.06%         3.31%         3.37%         3.41%
-SLVT share of cells                    3.9%          5.1%          3.4%          3.4%
-=====================================  ============  ============  ============  ============
+=====================================  ============  ============  ============  ============  ============
+figure                                 10297c8       dda7fe9       2e3959d       f9f056b       8bbcde5
+=====================================  ============  ============  ============  ============  ============
+rxq_clk insertion / skew at SS (ps)    232.9 / 79.5  234.3 / 84.7  238.5 / 85.4  236.2 / 83.1  233.5 / 80.9
+core_clk insertion / skew at SS (ps)   244.8 / 54.0  253.6 / 80.2  254.1 / 84.3  249.0 / 61.9  249.6 / 58.0
+hold cells                             2,022         2,185         2,225         2,190         2,408
+hold-cell area (um2)                   139.6         153.2         155.8         157.7         172.8
+hold-cell share of cell area           3.06%         3.31%         3.37%         3.41%         3.72%
+SLVT share of cells                    3.9%          5.1%          3.4%          3.4%          3.9%
+=====================================  ============  ============  ============  ============  ============
 
-The first build repaired hold in func alone, and its hold cells were judged in func alone. Since
-the second, the partition misses the rxq_clk skew at SS, and the second and third also exceeded
-the partition's 250 ps share of core_clk insertion, which the fourth meets by 1 ps::
+The first build repaired hold in func alone, and its hold cells were judged in func alone. Every
+later build misses the rxq_clk skew at SS, and the second and third also exceeded the
+partition's 250 ps share of core_clk insertion::
 
-    FAIL rxq_clk skew SS: 83.1 ps (153.1 to 236.2), limit 80 ps, earliest at g_lane[2].u_capture.word_data[28]$_SDFF_PP0_/CLK
+    FAIL rxq_clk skew SS: 80.9 ps (152.5 to 233.5), limit 80 ps, earliest at g_lane[1].u_capture.word_data[25]$_SDFF_PP0_/CLK
 
 =========  ======  ==============  ===================================
 clock      corner  insertion (ps)  skew (ps), earliest to latest
 =========  ======  ==============  ===================================
-rxq_clk    SS      236.2           83.1, 153.1 to 236.2
-rxq_clk    TT      168.4           59.4, 109.0 to 168.4
-rxq_clk    FF      131.0           46.5, 84.6 to 131.0
-core_clk   SS      249.0           61.9, 187.0 to 249.0
-core_clk   TT      185.3           48.6, 136.8 to 185.3
-core_clk   FF      149.9           41.1, 108.7 to 149.9
+rxq_clk    SS      233.5           80.9, 152.5 to 233.5
+rxq_clk    TT      166.7           58.2, 108.4 to 166.7
+rxq_clk    FF      129.1           45.1, 84.1 to 129.1
+core_clk   SS      249.6           58.0, 191.6 to 249.6
+core_clk   TT      187.1           46.6, 140.5 to 187.1
+core_clk   FF      152.0           39.5, 112.5 to 152.0
 =========  ======  ==============  ===================================
 
 The rxq_clk skew runs from the capture band, which the tree hangs 20 ps early on purpose, to the
 write side, and the 5% derates add about 19 ps to it. Without derates the same database gives
-63.8 ps of rxq_clk skew at SS, inside the limit, and 237.1 ps of core_clk insertion. The
+61.8 ps of rxq_clk skew at SS, inside the limit, and 237.7 ps of core_clk insertion. The
 earliest core_clk pin is a lane memory's read clock (``g_lane[1].u_ram.u_macro/rclk``), which
 the tree schedules ahead. The 250 ps is the partition's share of the 590 ps from the top root,
-so a miss there only binds once the flat figure misses too.
+so a miss there only binds once the flat figure misses too, and the fifth build meets it by
+0.4 ps.
 
-Hold cells by cause, the same at every corner but for one or two cells that FF counts apart:
+Hold cells by cause at SS. TT and FF differ by up to five cells a row (FF counts 368 memory
+cells and 61 between branches):
 
 =========  =====  ==========  ==================
 cause      cells  area (um2)  share of cells (%)
 =========  =====  ==========  ==================
-pipe       617    46.9        1.01
-memory     283    25.2        0.55
-branches   53     3.2         0.07
-boundary   131    11.2        0.24
-scan       907    55.3        1.20
-shift      141    12.5        0.27
-other      58     3.4         0.07
+pipe       533    42.0        0.91
+memory     363    29.9        0.64
+branches   62     3.8         0.08
+boundary   127    9.7         0.21
+scan       1,025  63.5        1.37
+shift      218    19.0        0.41
+other      80     4.8         0.10
 untimed    0      0           0
-total      2,190  157.7       3.41
+total      2,408  172.8       3.72
 =========  =====  ==========  ==================
 
 The total is within the 8% at every corner. Scan chain links take the largest share, since a
 link from one flip-flop's output to the next one's scan input has almost no delay, and the PIPE
 inputs the second. The shift row is the paths between the rxq and core trees, which only shift
-times. The repair stage on the extracted routes added no cell.
+times.
 
 ::
 
-    PASS slvt_cells: 3.4% (992 of 29355 cells, 2.0% of cell area), limit 25%
+    PASS slvt_cells: 3.9% (1138 of 29329 cells, 2.6% of cell area), limit 25%
     PASS start_utilization: 54.0%, target 54% +- 1
 
 Top, estimates from the clock tree database

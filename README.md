@@ -21,11 +21,11 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | bench `test=stall`, 8139aa4 |
 | Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +82.1 ps, placed, ideal clocks | +69.8 ps, placed, ideal clocks | runs/placement.rst, f2f4241 |
 | Hold, 10 ps uncertainty, SS/TT/FF, both modes | >= 0 ps | open | open | |
-| Hold buffers | <= 8% of cell area | 3.41%, all corners | 5.91% at clock tree, estimate | `make hold_report`, runs/own_reports.rst, f9f056b |
-| rxq_clk insertion / skew | <= 350 / 80 ps | 236.2 / 83.1 ps at SS, fails | 253.9 / 85.8 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, f9f056b |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.0 / 61.9 ps at SS, partition alone (250 ps share) | 350.4 / 142.1 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, f9f056b |
+| Hold buffers | <= 8% of cell area | 3.72%, all corners | 5.91% at clock tree, estimate | `make hold_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
+| rxq_clk insertion / skew | <= 350 / 80 ps | 233.5 / 80.9 ps at SS, fails | 253.9 / 85.8 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.6 / 58.0 ps at SS, partition alone (250 ps share) | 350.4 / 142.1 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
 | Idle standard-cell power | <= 15% of full load | 10.6% SS, 8.8% TT, 8.6% FF, routed | 24.8% SS, 22.2% TT, 22.1% FF, placed | runs/power.rst, a51cad9 |
-| SLVT share | <= 25% of cells | 3.4%, routed | 9.4% at clock tree | `make vt_report`, runs/own_reports.rst, f9f056b |
+| SLVT share | <= 25% of cells | 3.9%, routed | 9.4% at clock tree | `make vt_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
 | Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
 | Cells at synthesis | about 25,000 / 14,000 | 23,915 | 15,956 (own logic) | `make counts`, d7f13fd |
