@@ -69,6 +69,96 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 2,341 at start
      - :doc:`placement`
+   * - reports-1
+     - osf_quad
+     - final, routed and extracted
+     - +14.1
+     - 0
+     - +22.1 (FF +5.0)
+     - 0
+     - 0
+     - 4,564
+     - :doc:`own_reports`
+   * - reports-1
+     - osf_top
+     - clock tree, then global routing stopped on congestion after the route stage's hold repair
+     - +50.6 (clock tree)
+     - 0
+     - -140.8 (clock tree)
+     - 6,634 (incremental global route)
+     - 
+     - 3,110 at clock tree
+     - :doc:`own_reports`
+   * - reports-2
+     - osf_quad
+     - final, routed and extracted, hold repaired in func and shift
+     - +14.7
+     - 0
+     - +27.7 (FF +9.4, both modes)
+     - 0
+     - 0
+     - 4,630
+     - :doc:`own_reports`
+   * - reports-2
+     - osf_top
+     - clock tree, then the first global route stopped on congestion
+     - -134.3 (clock tree)
+     - -440.9
+     - +29.7 (clock tree)
+     - 2 / 3 / 11 gcell edges over
+     - 
+     - 3,562 at clock tree
+     - :doc:`own_reports`
+   * - reports-3
+     - osf_quad
+     - final, routed and extracted, memory straps and buffered reset ports
+     - +28.0
+     - 0
+     - +29.7 (FF +9.6, both modes)
+     - 0
+     - 0
+     - 4,625
+     - :doc:`own_reports`
+   * - reports-3
+     - osf_top
+     - clock tree, then the first global route stopped on congestion
+     - -295.3 (clock tree)
+     - -2,424.7
+     - +28.3 (clock tree)
+     - 1 / 1 / 7 gcell edges over
+     - 
+     - 3,528 at clock tree
+     - :doc:`own_reports`
+   * - reports-4
+     - osf_quad
+     - final, with the repair stage on the extracted routes
+     - +6.6
+     - 0
+     - +30.2 (FF +9.5, both modes)
+     - 0
+     - 0
+     - 4,620
+     - :doc:`own_reports`
+   * - reports-4
+     - osf_top
+     - clock tree, then the first global route stopped on congestion
+     - -342.7 (clock tree)
+     - -3,302.8
+     - +29.8 (clock tree)
+     - 3 / 2 / 13 gcell edges over
+     - 
+     - 3,559 at clock tree
+     - :doc:`own_reports`
+   * - reports-5
+     - osf_quad
+     - final, signal wires from M2 up
+     - +19.4
+     - 0
+     - +28.2 (FF +8.9, both modes)
+     - 0
+     - 0
+     - 4,642
+     - :doc:`own_reports`
    * - power-1
      - osf_quad
      - routed, power report
