@@ -4,13 +4,13 @@ CPUS ?= 0-3
 
 include tools/tools.mk
 
-SYNTH_NETLIST ?= $(BUILD_DIR)/$(LEVEL)/synth/$(LEVEL).v
-SDC_FILE ?= sdc/$(LEVEL).sdc
-PLACE_DIR ?= $(BUILD_DIR)/$(LEVEL)/place
+SYNTH_NETLIST = $(BUILD_DIR)/$(LEVEL)/synth/$(LEVEL).v
+SDC_FILE = sdc/$(LEVEL).sdc
+PLACE_DIR = $(BUILD_DIR)/$(LEVEL)/place
 VIEWS_DIR ?= $(BUILD_DIR)/osf_quad/views
-FINAL_DIR ?= $(BUILD_DIR)/$(LEVEL)/final
-PICTURE ?= $(PLACE_DIR)/$(LEVEL).png
-ROUTED_PICTURE ?= $(FINAL_DIR)/$(LEVEL)_routed.png
+FINAL_DIR = $(BUILD_DIR)/$(LEVEL)/final
+PICTURE = $(PLACE_DIR)/$(LEVEL).png
+ROUTED_PICTURE = $(FINAL_DIR)/$(LEVEL)_routed.png
 OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
