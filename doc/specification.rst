@@ -808,9 +808,12 @@ crossings in shift. Counted with buffers alone, the 832 timed input pins of the 
 would take the whole 8% of the top, and the PIPE inputs and lane memories most of a
 partition's. Each is addressed by the clock plan first. Memory clock pins are scheduled ahead of
 their launching registers by a stated offset (about 40 ps at the fast corner) that keeps every
-sink within the skew limit, gated and free branches are balanced, the capture band has the
-shortest branch of ``rxq_clk``, lockup latches cover tree crossings in the chains, and the
-remaining PIPE hold is met with the kit's delay cells (``HB*``).
+sink within the skew limit, gated and free branches are balanced, the capture band is clocked
+from its own buffer a lane at the mean arrival of the ``rxq_clk`` registers, lockup latches
+cover tree crossings in the chains, and the remaining PIPE hold is met with the kit's delay
+cells (``HB*``). A capture band on the shortest branch, 20 ps ahead at the fast corner, put the
+``rxq_clk`` skew at 81 to 84 ps at the slow corner with the 5% derates, over the 80 ps limit;
+at the mean arrival the skew is 51 ps and the hold cells take no more area.
 
 ``LANE_FIFO_DEPTH`` is planned at 4 and is set within 2 to 8 after the first synthesis to come
 nearest 25,000 cells in a partition. Throughput does not depend on it.

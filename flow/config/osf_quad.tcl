@@ -114,7 +114,8 @@ set ::env(HANG_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(MEMORY_HANG_BUFFER) BUFx4f_ASAP7_75t_L
 set ::env(HANG_BUFFER_DELAY) 12
 set ::env(MEMORY_CLOCK_LEAD) 20
-set ::env(CAPTURE_CLOCK_LEAD) 20
+# the capture band at the mean: a lead of 20 ps broke the rxq skew limit at SS
+set ::env(CAPTURE_CLOCK_LEAD) 0
 
 # repair after the tree, in both modes: in shift every tree runs on
 # scan_clk, so paths between trees are ordinary hold paths there
