@@ -41,7 +41,7 @@ endef
 	picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases \
-	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci
+	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -370,3 +370,7 @@ clean:
 # continuous integration, the project's test command
 ci:
 	bash scripts/ci.sh
+
+# every level from the checkout to GDS, its sign-off and the project's own checks
+signoff:
+	bash scripts/signoff.sh

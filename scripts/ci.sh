@@ -26,10 +26,10 @@ step() {
   fi
 }
 
-# function of both levels: bench and mutants
+# function of both levels: bench, coverage and mutants
 step lock signoff lock
-step function_osf_quad signoff run signoff/osf_quad.toml --only lock,design,bench,mutants --out "$out/osf_quad.function"
-step function_osf_top signoff run signoff/osf_top.toml --only lock,design,bench,mutants --out "$out/osf_top.function"
+step function_osf_quad signoff run signoff/osf_quad.toml --only lock,design,bench,coverage,mutants --out "$out/osf_quad.function"
+step function_osf_top signoff run signoff/osf_top.toml --only lock,design,bench,coverage,mutants --out "$out/osf_top.function"
 
 # the partition's flow through placement
 step synth_osf_quad make synth-quad
@@ -43,6 +43,11 @@ step equivalence_osf_quad make eqcheck-placed
 # constraints of every level before routing
 step views_osf_quad make LEVEL=osf_quad views
 step power_cases make LEVEL=osf_quad power_cases
+
+# the project's own checks on the routed partition, each with its bad inputs
+step report_cases make LEVEL=osf_quad report_cases
+step scan_sim_osf_quad make LEVEL=osf_quad scan_sim
+step xprop_sim_osf_quad make LEVEL=osf_quad xprop_sim
 step synth_osf_top make synth-top
 step early_osf_quad signoff run signoff/osf_quad.toml --early build/osf_quad/place/8_detail_place.def --out "$out/osf_quad.early"
 step early_osf_top signoff run signoff/osf_top.toml --early build/osf_top/synth/osf_top.v --out "$out/osf_top.early"

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# full sign-off: both levels from the checkout to GDS, the sign-off command on
+# each level, then the project's own checks; every step runs, and the summary
+# line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff_run
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  $((SECONDS - start)) s, see $out/$name.log"
+  fi
+  grep -E "^(PASS|FAIL|SIGNOFF|POWER|FAULT)" "$out/$name.log" | sed 's/^/      /' | head -n 40
+}
+
+# layouts
+step build_osf_quad make LEVEL=osf_quad final views
+step build_osf_top make LEVEL=osf_top final
+
+# the sign-off command, one level at a time
+step signoff_osf_quad signoff run signoff/osf_quad.toml --out build/signoff/osf_quad
+step signoff_osf_top signoff run signoff/osf_top.toml --out build/signoff/osf_top
+
+# the project's own checks of each level
+for level in osf_quad osf_top; do
+  step clock_$level make LEVEL=$level clock_report
+  step hold_$level make LEVEL=$level hold_report
+  step vt_$level make LEVEL=$level vt_report
+  step power_$level make LEVEL=$level power_report
+  step scan_$level make LEVEL=$level scan_sim
+  step xprop_$level make LEVEL=$level xprop_sim
+done
+step scan_timed_osf_quad make LEVEL=osf_quad scan_sim_timed
+step flat_timing make flat_timing
+
+echo
+[ -z "$failures" ] || echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
