@@ -199,3 +199,43 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 
      - :doc:`gate_sims`
+   * - route-1
+     - osf_quad
+     - final, first route
+     - +14.1
+     - 0
+     - +5.0 (FF, func only)
+     - 0
+     - 0
+     - 4,564
+     - :doc:`route_quad`
+   * - closure-1
+     - osf_quad
+     - final, both modes in repair
+     - +14.7
+     - 0
+     - +9.4 (FF, both modes)
+     - 0
+     - 0
+     - 4,630
+     - :doc:`closure_quad`
+   * - closure-2
+     - osf_quad
+     - final, eco stage
+     - +6.2
+     - 0
+     - +9.6 (FF, both modes)
+     - 0
+     - 0
+     - 4,632
+     - :doc:`closure_quad`
+   * - closure-3
+     - osf_quad
+     - sign-off, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +5.3 (FF, shift)
+     - 0
+     - 0
+     - 4,595
+     - :doc:`closure_quad`
