@@ -128,6 +128,13 @@ set_input_delay {*}$core -max $through_budget $test_in
 set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max $through_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+if {$mode eq "func"} {
+  # the test inputs also reach the partitions' rxq side, whose clocks are
+  # asynchronous to core_clk and which sees them only static in func: the
+  # wire is bounded to one period and has no hold check, as for the resets
+  set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -through $test_in -to [get_clocks rxq_clk_*]
+  set_false_path -hold -from [get_clocks core_clk] -through $test_in -to [get_clocks rxq_clk_*]
+}
 
 # resets
 set resets [get_ports {core_rst_n rxq_rst_n_*}]
