@@ -77,8 +77,10 @@ foreach gate $gates {
 puts "cts: root multiplexers [lmap mux $root_muxes {$mux getName}], gates [dict values $branch_of_net]"
 
 # The placer drew the quad's rxq root towards its enables at the north edge,
-# far from rxq_clk and from every rxq register: move the multiplexer and its
-# gates to the pin, just above the capture band at the south edge.
+# far from rxq_clk and from every rxq register, and the top's core root to
+# test_mode on the west edge, 200 um from the east end of its tree. Move the
+# multiplexer and its gates to the pin: just above the capture band where
+# there is one, else into the core beside the pin.
 set band_top 0
 foreach region [$block getRegions] {
   if {[string match $::env(CAPTURE_REGIONS) [$region getName]]} {
@@ -87,11 +89,17 @@ foreach region [$block getRegions] {
     }
   }
 }
+set core [$block getCoreArea]
 foreach port $::env(TREE_MOVED_ROOTS) {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   foreach inst [concat [cells_behind [[$block findBTerm $port] getNet]] [dict get $gates_of_port $port]] {
-    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $band_top
+    set y $band_top
+    if {$band_top == 0} {
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    }
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
   }
 }
@@ -166,6 +174,29 @@ foreach inst [concat $root_muxes $gates] {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# A port listed here feeds one partition pin straight above it. The tree
+# builder still gave it a root buffer, which found its first free row beyond
+# the partition and came 130 ps late at the pin, all of it PIPE hold at the
+# top: take such buffers out again.
+set direct_buffers {}
+foreach port $::env(TREE_DIRECT_PORTS) {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend direct_buffers [[$iterm getInst] getName]
+        lappend queue [output_net [$iterm getInst]]
+      }
+    }
+  }
+}
+if {[llength $direct_buffers]} {
+  remove_buffers {*}$direct_buffers
+  puts "cts: removed [llength $direct_buffers] buffers behind $::env(TREE_DIRECT_PORTS)"
+}
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
