@@ -150,7 +150,18 @@ if {[info exists ::env(LANES)]} {
     place_fixed $name [snap $x $::env(MACRO_GRID)] $memory_y R0
   }
 
-  # beat payload slices above their queues, the deskew controller at the centre above the memories
+  # The queue memory's M4 supply rails begin 24 nm behind its pins, so a via
+  # that the router dropped from M5 onto a pin shorted them. M5 is blocked
+  # along the pin edge: every pin is entered on M4 from the channel.
+  set blocked_layer [[ord::get_db_tech] findLayer $::env(QUEUE_PIN_BLOCKAGE_LAYER)]
+  set reach $::env(QUEUE_PIN_BLOCKAGE)
+  foreach name $memories {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $blocked_layer [expr {[$box xMin] - [dbu $reach]}] [$box yMin] \
+      [expr {[$box xMin] + [dbu $reach]}] [$box yMax]
+  }
+
+  # beat payload slices above their queues
   set slice_y [expr {$memory_y + $height + $halo}]
   for {set quad 0} {$quad < $quads} {incr quad} {
     set ports [get_ports [bus_bits rec_payload 128 $quad]]
@@ -158,14 +169,20 @@ if {[info exists ::env(LANES)]} {
     set x [lindex [partition_origin $quad] 0]
     make_region payload_slice$quad $cells [list $x $slice_y [expr {min($x + $pitch, $core_x1)}] $core_y1]
   }
+
+  # The deskew controller talks to the dsk_ pins of all 16 lanes on the
+  # partitions' north edges. Fenced above the memories, its wires crossed the
+  # memory row, where M6 is the only free horizontal layer, and overflowed
+  # beside the centre memories: it stands in the port band below them.
   set centre_cells {}
   foreach pattern $::env(TOP_CENTRE_CELLS) {
     lappend centre_cells {*}[get_cells -quiet $pattern]
   }
   if {[llength $centre_cells]} {
-    set width [expr {[cell_area $centre_cells] / $::env(TOP_CENTRE_DENSITY) / ($core_y1 - $slice_y)}]
+    set band_height [expr {$memory_y - $halo - $partition_top}]
+    set width [expr {[cell_area $centre_cells] / $::env(TOP_CENTRE_DENSITY) / $band_height}]
     set x [expr {($core_x0 + $core_x1) / 2}]
-    make_region centre $centre_cells [list [expr {$x - $width / 2}] $slice_y [expr {$x + $width / 2}] $core_y1]
+    make_region centre $centre_cells [list [expr {$x - $width / 2}] $partition_top [expr {$x + $width / 2}] [expr {$memory_y - $halo}]]
   }
 }
 

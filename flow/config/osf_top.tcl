@@ -37,9 +37,11 @@ set ::env(WEST_PINS) {cfg_* scan_clk scan_en test_mode scan_in* scan_out*}
 # macros
 set ::env(QUEUE_MACRO) fakeregfile_128x64
 set ::env(QUEUE_PIN_CHANNEL) 12.0
+set ::env(QUEUE_PIN_BLOCKAGE_LAYER) M5
+set ::env(QUEUE_PIN_BLOCKAGE) 0.144
 set ::env(MACRO_HALO) 1.08
 set ::env(MACRO_GRID) 0.054
-set ::env(TOP_PORT_BAND) 4.32
+set ::env(TOP_PORT_BAND) 10.8
 set ::env(TOP_CENTRE_CELLS) {u_deskew_ctrl.*}
 set ::env(TOP_CENTRE_DENSITY) 0.5
 
