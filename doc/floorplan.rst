@@ -65,12 +65,16 @@ Partition placement
 Top placement
 -------------
 
-The top's core is 253.58 x 223.02 um. The partitions fill its south part. Above each partition
-stand its queue's three memories, and above them the payload slice of the output register, fenced
-to its quad's slice with its north pins. The deskew controller is fenced at the centre above the
-memories. The merge's selection is spread across the slices, since every lane's payload bits are
-muxed only within their slice, and placing the whole merge at the centre gave a routing estimate
-with 19% of the die above capacity. The configuration stream and the test pins are on the west
+The top's core is 253.58 x 223.02 um. The partitions fill its south part. A port band 10.8 um
+high lies along their north edges, and above it each partition's queue memories stand in a row,
+and above them the payload slice of the output register, fenced to its quad's slice with its
+north pins. The deskew controller is fenced at the centre of the port band, below the memories,
+because its wires reach the ``dsk_`` pins of all 16 lanes and the memory row leaves them only M6
+to cross it horizontally. The merge's selection is spread across the slices, since every lane's
+payload bits are muxed only within their slice, and placing the whole merge at the centre gave a
+routing estimate with 19% of the die above capacity. M5 is blocked for 0.144 um on each side of
+every queue memory's pin edge, so that the router enters the pins on M4: the memory's M4 supply
+rails begin 24 nm behind its pins, and a via dropped from M5 onto a pin shorts them. The configuration stream and the test pins are on the west
 edge, beside the band above the partitions. The band's cells use 40% of its rows at the start.
 The top routes signals on M1 to M7. M7 straps at 10.8 um join the partitions' M6 straps, and M8
 and M9 straps of 1.6 um at a 20 um pitch carry power, with the supply pins on M9.

@@ -69,3 +69,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 2,341 at start
      - :doc:`placement`
+   * - route-1
+     - osf_top
+     - global route, stopped by overflow after hold repair
+     - -112.7 (global route)
+     - -1,761
+     - -98.9
+     - 6,634 tracks
+     - 
+     - 
+     - :doc:`route_top`
+   * - route-2
+     - osf_top
+     - final, GDS
+     - +4.3
+     - 0
+     - +26.0
+     - 0
+     - 0
+     - 3,453
+     - :doc:`route_top`
