@@ -104,6 +104,31 @@ foreach port $::env(TREE_MOVED_ROOTS) {
   }
 }
 
+# The moved root multiplexer left the test clock's arm 120 um from its pin,
+# and repair strung small buffers along that wire. In shift, the early and
+# late derates on it are not taken back against an input's reference
+# register, which cost rec_ready its hold. One strong buffer at the pin
+# drives the arm instead.
+foreach port $::env(TREE_TEST_CLOCK_PORTS) {
+  set port_net [[$block findBTerm $port] getNet]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  set name [string map {. _} $port]_root
+  set driver [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $driver setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $net
+  foreach iterm [$port_net getITerms] {
+    if {[lsearch -exact $root_muxes [$iterm getInst]] >= 0} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
 # The root gates take the clock long before the registers, while the scan
 # enable's budget counts from the registers' mean arrival; behind the scan
 # enable's own tree it missed the core free gate by 20 ps. Each gate gets its

@@ -89,6 +89,7 @@ set ::env(TREE_CORNERS) {SS FF}
 set ::env(TREE_AIM_CORNER) FF
 set ::env(TREE_ROOT_PORTS) {rxq_clk core_clk}
 set ::env(TREE_DIRECT_PORTS) {}
+set ::env(TREE_TEST_CLOCK_PORTS) {}
 set ::env(TREE_MOVED_ROOTS) rxq_clk
 set ::env(TREE_MEMORY) fakeregfile_64x64
 set ::env(TREE_CAPTURE_BUSES) $::env(SOUTH_LANE_BUSES)

@@ -92,6 +92,7 @@ set ::env(TREE_CORNERS) {SS FF}
 set ::env(TREE_AIM_CORNER) FF
 set ::env(TREE_ROOT_PORTS) core_clk
 set ::env(TREE_DIRECT_PORTS) {rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3}
+set ::env(TREE_TEST_CLOCK_PORTS) scan_clk
 set ::env(TREE_MOVED_ROOTS) core_clk
 set ::env(TREE_MEMORY) fakeregfile_128x64
 set ::env(TREE_CAPTURE_BUSES) {}
