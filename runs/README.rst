@@ -89,3 +89,13 @@ partitions. A dash means the figure does not exist at that stage.
      - 0
      - 3,453
      - :doc:`route_top`
+   * - route-3
+     - osf_top
+     - final, GDS
+     - +11.7
+     - 0
+     - +18.4
+     - 0
+     - 0
+     - 3,446
+     - :doc:`route_top`

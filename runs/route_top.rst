@@ -4,7 +4,7 @@ First route of the top
 The top was taken through clock tree, routing and GDS (``make LEVEL=osf_top route final``, 4
 threads) on the partition's final views, and ``signoff run signoff/osf_top.toml --only
 slack,electrical`` was then run on its final DEF. The flow stopped at global route at first, and
-four faults were found and fixed in turn. Every figure below is the flow's own timing at SS and
+four faults were found and fixed in turn; a fifth came from sign-off. Every figure below is the flow's own timing at SS and
 FF with the SDC's derates, unless it names sign-off.
 
 Late recovered clock at the PIPE pins
@@ -46,7 +46,7 @@ repair at global route, SS setup went from -64 to -2 ps and the FF hold misses f
 
 The tree builder takes the partitions' ``core_clk`` pins as sinks that carry the view's insertion
 delay. It balances the top's flip-flops against the partitions' flip-flops, not against their
-pins: the pins are reached 190 ps after the root at SS, and the top's flip-flops 415 to 439 ps,
+pins: the pins are reached 190 ps after the root at SS, and the top's flip-flops 412 to 441 ps,
 close to the pin arrival plus the partition's own 194 to 223 ps.
 
 Overflow at the centre
@@ -93,42 +93,60 @@ stage reached                     global route, GRT-0232  final, GDS
 global route overflow             6,634 after repair      0
 share of die above capacity       4.3%                    2.8%
 router violations                 not routed              0
-SS setup WNS / TNS, routed        -113 / -1,761 ps (GR)   +4.3 / 0 ps
-SS hold, routed                   -98.9 ps (GR)           +26.0 ps
-FF setup, routed                  +212 ps (GR)            +244 ps
-FF hold, routed                   -48.4 ps (GR)           +7.4 ps
-hold cells (CTS + route)          21 + 4,109              1,810 + 3,359
-hold cell area                    not reached             350 um2, 10.1%
-cell area                         not reached             3,453 um2
-SLVT share of cell area           not reached             7.2%
-core_clk root to partition pins   150 to 187 ps (CTS)     188 to 191 ps
-core_clk root to partition flops  not measured            382 to 414 ps
-core_clk top flip-flops           418 to 446 ps (CTS)     415 to 439 ps
+SS setup WNS / TNS, routed        -113 / -1,761 ps (GR)   +11.7 / 0 ps
+SS hold, routed                   -98.9 ps (GR)           +18.4 ps
+FF setup, routed                  +212 ps (GR)            +235 ps
+FF hold, routed                   -48.4 ps (GR)           +7.7 ps
+hold cells (CTS + route)          21 + 4,109              1,814 + 3,840
+hold cell area                    not reached             372 um2, 10.8%
+cell area                         not reached             3,446 um2
+SLVT share of cell area           not reached             5.4%
+core_clk root to partition pins   150 to 187 ps (CTS)     187 to 190 ps
+core_clk root to partition flops  not measured            380 to 412 ps
+core_clk top flip-flops           418 to 446 ps (CTS)     412 to 441 ps
 ================================  ======================  ==============
 
-Clock figures are late arrivals at SS, routed and extracted (before the fix, on placement
-estimates after the tree). For the top's 4,580 register clock pins they run from the fifth to the
-hundredth percentile, and for the partitions' flip-flops they are the pin arrival plus the view's
-clock tree path at the pin's 24 ps slew (194 to 223 ps). At FF the partition pins are reached at
-107 to 110 ps, their flip-flops at 224 to 246 ps, and the top's flip-flops at 239 to 258 ps. The
-queue memories lead their registers on purpose, and reach down to 354 ps at SS and 202 ps at FF.
-Without them the spread of register arrivals across both levels is 57 ps at SS and 34 ps at FF,
-and with them 90 and 58 ps. Insertion from the root to any sink stays under 445 ps at SS.
+The after column is the final database of commit 7173fcc. Clock figures are late arrivals at SS,
+routed and extracted (before the fix, on placement estimates after the tree). For the top's 4,580
+register clock pins they run from the fifth to the hundredth percentile, and for the partitions'
+flip-flops they are the pin arrival plus the view's clock tree path at the pin's 24 ps slew (194
+to 223 ps). At FF the partition pins are reached at 106 to 110 ps, their flip-flops at 223 to
+246 ps, and the top's flip-flops at 236 to 260 ps. The queue memories lead their registers on
+purpose, and reach down to 354 ps at SS and 204 ps at FF. Without them the spread of register
+arrivals across both levels is 61 ps at SS and 37 ps at FF, and with them 89 and 57 ps.
+Insertion from the root to any sink stays under 445 ps at SS.
 
 Sign-off
 --------
 
-``slack`` passed every func item: setup +20.0 ps at SS, +197 ps at TT and +247 ps at FF, hold
-+26.0, +13.1 and +6.1 ps. It failed in shift, at one end::
+The first run, on the database of commit ef6c4b9, passed every func item of ``slack`` and failed
+in shift, at one end::
 
     fail hold/shift/FF: -0.006767 ns (at least 0), rec_ready to u_merge.skid_valid$_SDFFE_PP0P_/D
 
-``scan_clk`` enters on the west edge and now travels 120 um to the root multiplexer through four
-buffers, and the early and late derates on that stretch are not taken back between the input's
-reference register and the capturing register. ``electrical`` failed on eight pins at SS whose
-slew reached 363 ps against 320 (hold cells that drive long wires, worst ``hold9526/Y``), and on
-633 ports without a buffer: the PIPE ports and ``rxq_rst_n_N``, which run straight to the
-partitions' pins, and the configuration ports.
+With the root multiplexer at the ``core_clk`` pin, ``scan_clk`` ran 120 um from the west edge
+through four small buffers that repair had strung along the wire, and the early and late derates
+on that stretch are not taken back between the input's reference register and the capturing
+register. A BUFx16f at the pin now drives the multiplexer's scan arm (``TREE_TEST_CLOCK_PORTS``).
+On the final database of commit 7173fcc every item of ``slack`` passes:
+
+=======  ============  ===========  ============  ===========
+corner   func setup    func hold    shift setup   shift hold
+=======  ============  ===========  ============  ===========
+SS       +19.0 ps      +19.9 ps     +710 ps       +19.9 ps
+TT       +185 ps       +12.1 ps     +811 ps       +12.1 ps
+FF       +238 ps       +7.7 ps      +861 ps       +7.7 ps
+=======  ============  ===========  ============  ===========
+
+``electrical`` still fails, and stands in the pending list. Three pins at SS reach a slew of
+334 ps against 320 (``_23423_/A2``; in the first run eight pins behind hold cells on long wires,
+up to 363 ps), and 632 ports meet logic without a buffer: the PIPE ports and ``rxq_rst_n_N``,
+which run straight to the partitions' pins, and the configuration ports.
+
+``signoff run --only clocks`` on the database of commit ef6c4b9 passed all ten items: mean clock
+arrival at the top's registers 392 ps at SS and 228 ps at FF, skew 32 ps, port-register skew 12.8
+ps, clock slew 28.7 ps at TT. Sign-off counts the partitions by their views, so its skew covers
+the top's registers alone.
 
 Tried and not kept
 ------------------

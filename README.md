@@ -19,11 +19,11 @@ Figures are from the run and commit named; "open" means not measured yet.
 |---|---|---|---|---|
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | bench `test=workload`, 8139aa4 |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | bench `test=stall`, 8139aa4 |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +82.1 ps, placed, ideal clocks | +20.0 ps func, routed | sign-off slack, runs/route_top.rst, ef6c4b9 |
-| Hold, 10 ps uncertainty, SS/TT/FF, both modes | >= 0 ps | open | func +26.0/+13.1/+6.1 ps; shift -6.8 ps at one end | sign-off slack, runs/route_top.rst, ef6c4b9 |
-| Hold buffers | <= 8% of cell area | open | 10.1%, routed | runs/route_top.rst, ef6c4b9 |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +82.1 ps, placed, ideal clocks | +19.0 ps func, routed | sign-off slack, runs/route_top.rst, 7173fcc |
+| Hold, 10 ps uncertainty, SS/TT/FF, both modes | >= 0 ps | open | +19.9/+12.1/+7.7 ps, func and shift | sign-off slack, runs/route_top.rst, 7173fcc |
+| Hold buffers | <= 8% of cell area | open | 10.8%, routed | runs/route_top.rst, 7173fcc |
 | rxq_clk insertion / skew | <= 350 / 80 ps | open | | |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | open | 445 / 90 ps at SS, routed, flow's measure | runs/route_top.rst, ef6c4b9 |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | open | 443 / 89 ps at SS, routed, flow's measure | runs/route_top.rst, 7173fcc |
 | Idle standard-cell power | <= 15% of full load | open | open | |
 | SLVT share | <= 25% of cells | 4.3%, placed | 6.3%, placed | runs/placement.rst, f2f4241 |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
@@ -35,8 +35,8 @@ Figures are from the run and commit named; "open" means not measured yet.
 
 Closed: the RTL and bench of both levels, constraints of both modes, the flow through detailed
 placement with scan, early sign-off of constraints, and the top routed to GDS with setup and hold
-met in func. Open: the full sign-off of both levels, hold in shift and the electrical check at the
-top, the top's hold-buffer share, and the mutant bar, each listed in `signoff/pending` or in
+met in both modes. Open: the full sign-off of both levels, the electrical check at the top, the
+top's hold-buffer share, and the mutant bar, each listed in `signoff/pending` or in
 `runs/route_top.rst`.
 
 ## Layout of the repository
