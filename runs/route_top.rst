@@ -4,8 +4,8 @@ First route of the top
 The top was taken through clock tree, routing and GDS (``make LEVEL=osf_top route final``, 4
 threads) on the partition's final views, and ``signoff run signoff/osf_top.toml --only
 slack,electrical`` was then run on its final DEF. The flow stopped at global route at first, and
-four faults were found and fixed in turn; a fifth came from sign-off. Every figure below is the flow's own timing at SS and
-FF with the SDC's derates, unless it names sign-off.
+four faults were found and fixed in turn; a fifth came from sign-off. Every figure below is the
+flow's own timing at SS and FF with the SDC's derates, unless it names sign-off.
 
 Late recovered clock at the PIPE pins
 -------------------------------------
@@ -21,11 +21,11 @@ at FF. The path shows where the clock went::
     library hold time                    -7.00
     slack (VIOLATED)                          -140.76
 
-The tree builder had given each ``rxq_clk_N`` port a root buffer. The port stands right under
-the partition's pin, but the first free row was above the partition, 168 um away, so the clock
-went up and back down. The partition's own insertion delay (148 to 185 ps at SS in its view) is
-not in the clock path: the view's hold constraint of -7 ps holds it already, and it is counted
-once. The suspected double count is therefore not real. The fix takes out every tree buffer
+The tree builder had given each ``rxq_clk_N`` port a root buffer. The port stands right under the
+partition's pin, but the first free row was above the partition, 168 um away, so the clock went up
+and back down. The partition's own insertion delay (148 to 185 ps at SS in its view) is not in the
+clock path. It is counted once, in the view's hold constraint of -7 ps, which is taken against the
+pin. Hold at these pins thus counts that delay once, not twice. The fix takes out every tree buffer
 behind a port listed in ``TREE_DIRECT_PORTS``, and the port then drives its pin alone. The worst
 PIPE hold slack became +63 ps at SS and +48 ps at FF at global route.
 
@@ -38,9 +38,9 @@ Root of the core tree
 ---------------------
 
 The placer had put the core root multiplexer and its three root gates beside ``test_mode`` on
-the west edge, so every branch of the tree ran from x = 42 um across the 254 um band, and a register's
-insertion at SS reached 560 ps at global route. They are now moved to the
-``core_clk`` pin at the north centre, as the partition moves its rxq root to its pin. Before
+the west edge, so every branch of the tree ran from x = 42 um across the 254 um band, and a
+register's insertion at SS reached 560 ps at global route. They are now moved to the ``core_clk``
+pin at the north centre, as the partition moves its rxq root to its pin. Before
 repair at global route, SS setup went from -64 to -2 ps and the FF hold misses from 174 ends to
 34.
 
@@ -154,9 +154,9 @@ Tried and not kept
 * Hold repair on global routes only, since the top's hold cells added after the tree left 28 ps
   at ``qrec_data_q`` and 26 ps at the memory inputs at FF once routed: repair reached its buffer
   limit at 4,797 cells and SS setup missed by 50 ps at global route.
-* ``MEMORY_CLOCK_LEAD`` of 40 ps, as the plan asks: half the memories came out 40 to 50 ps off
-  their aim, since no tree net within reach arrives early enough, and the hold cells fell by 7%
-  while routed setup fell to +0.5 ps.
+* ``MEMORY_CLOCK_LEAD`` of 40 ps, as the plan asks: ten of the 24 memory clock pins came out 46
+  to 50 ps later than their aim, since no tree net within reach arrives early enough, and the hold
+  cells fell by 7% while routed setup fell to +0.5 ps.
 * Port buffers on every port but the PIPE ports, ``rxq_rst_n_N`` and the inverter-driven beat
   outputs (55 cells). Alone, the router left 75 violations in the deskew fence and routed setup
   missed by 80 ps. With slews also repaired at a 20% margin after hold repair, 81 violations and a
