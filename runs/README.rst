@@ -239,3 +239,33 @@ partitions. A dash means the figure does not exist at that stage.
      - 0
      - 4,595
      - :doc:`closure_quad`
+   * - route-1
+     - osf_top
+     - global route, stopped by overflow after hold repair
+     - -112.7 (global route)
+     - -1,761
+     - -98.9
+     - 6,634 tracks
+     - 
+     - 
+     - :doc:`route_top`
+   * - route-2
+     - osf_top
+     - final, GDS
+     - +4.3
+     - 0
+     - +26.0
+     - 0
+     - 0
+     - 3,453
+     - :doc:`route_top`
+   * - route-3
+     - osf_top
+     - final, GDS
+     - +11.7
+     - 0
+     - +18.4
+     - 0
+     - 0
+     - 3,446
+     - :doc:`route_top`

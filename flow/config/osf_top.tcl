@@ -37,9 +37,11 @@ set ::env(WEST_PINS) {cfg_* scan_clk scan_en test_mode scan_in* scan_out*}
 # macros
 set ::env(QUEUE_MACRO) fakeregfile_128x64
 set ::env(QUEUE_PIN_CHANNEL) 12.0
+set ::env(QUEUE_PIN_BLOCKAGE_LAYER) M5
+set ::env(QUEUE_PIN_BLOCKAGE) 0.144
 set ::env(MACRO_HALO) 1.08
 set ::env(MACRO_GRID) 0.054
-set ::env(TOP_PORT_BAND) 4.32
+set ::env(TOP_PORT_BAND) 10.8
 set ::env(TOP_CENTRE_CELLS) {u_deskew_ctrl.*}
 set ::env(TOP_CENTRE_DENSITY) 0.5
 
@@ -93,7 +95,9 @@ set ::env(RESET_PORTS) {core_rst_n rxq_rst_n_0 rxq_rst_n_1 rxq_rst_n_2 rxq_rst_n
 set ::env(TREE_CORNERS) {SS FF}
 set ::env(TREE_AIM_CORNER) FF
 set ::env(TREE_ROOT_PORTS) core_clk
-set ::env(TREE_MOVED_ROOTS) {}
+set ::env(TREE_DIRECT_PORTS) {rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3}
+set ::env(TREE_TEST_CLOCK_PORTS) scan_clk
+set ::env(TREE_MOVED_ROOTS) core_clk
 set ::env(TREE_MEMORY) fakeregfile_128x64
 set ::env(TREE_CAPTURE_BUSES) {}
 set ::env(CAPTURE_REGIONS) {}

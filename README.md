@@ -9,7 +9,7 @@ one 576-bit beat per cycle. It is built as two levels: `osf_quad`, a hardened pa
 lane memories that is placed four times, and `osf_top`, with the deskew controller, the timestamp,
 twelve queue memories, the merge and the configuration decoder. The design is not signed off.
 
-![Placed top with its four partitions](doc/images/osf_top_placed.png)
+![Routed top with its four partitions](doc/images/osf_top_routed.png)
 
 ## Targets and results
 
