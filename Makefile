@@ -112,13 +112,13 @@ $(VIEW_SDC): $(SDC_FILE)
 	grep -v set_driving_cell $< > $@
 
 $(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad.lef &: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
-	$(MAKE) CORNER=SS SDC_FILE=$(VIEW_SDC) view
+	$(MAKE) CORNER=SS SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
 $(VIEWS_DIR)/osf_quad_typical.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
-	$(MAKE) CORNER=TT SDC_FILE=$(VIEW_SDC) view
+	$(MAKE) CORNER=TT SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
 $(VIEWS_DIR)/osf_quad_fast.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
-	$(MAKE) CORNER=FF SDC_FILE=$(VIEW_SDC) view
+	$(MAKE) CORNER=FF SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
 view:
 	$(call run_stage,views_$(CORNER),views)

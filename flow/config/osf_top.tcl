@@ -62,7 +62,7 @@ set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 set ::env(PDN_PARTITION_CUT_PITCH) 0.078
 
 # routing
-set ::env(MIN_ROUTING_LAYER) M1
+set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 
 # scan: chain 4N+C runs through chain C of quad N, then through top flops
