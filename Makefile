@@ -253,12 +253,22 @@ POWER_SCOPE_osf_top = osf_tb.dut
 POWER_SCOPE ?= $(POWER_SCOPE_$(LEVEL))
 POWER_IDLE_LOW_PORTS ?= pipe_rx_valid*
 
-# the top is routed elsewhere, so its report reads the placed database
+# a level summed into the block gives its ratio without a verdict
+POWER_JUDGE_LEVEL ?= 1
+
+# The top reads its placed database until its final stage can be built. Set
+# routed then, and its power reports read osf_top/final.
+POWER_TOP_STAGE ?= placed
+ifeq ($(filter placed routed,$(POWER_TOP_STAGE)),)
+$(error POWER_TOP_STAGE is placed or routed, not $(POWER_TOP_STAGE))
+endif
+POWER_TOP_DB = $(if $(filter routed,$(POWER_TOP_STAGE)),$(BUILD_DIR)/osf_top/final/osf_top.odb,$(BUILD_DIR)/osf_top/place/8_detail_place.odb)
+POWER_PARTITION_DB = $(BUILD_DIR)/osf_quad/final/osf_quad.odb
 ifeq ($(LEVEL),osf_top)
-POWER_DB ?= $(PLACE_DIR)/8_detail_place.odb
-POWER_STAGE ?= placed
+POWER_DB ?= $(POWER_TOP_DB)
+POWER_STAGE ?= $(POWER_TOP_STAGE)
 else
-POWER_DB ?= $(FINAL_DIR)/$(LEVEL).odb
+POWER_DB ?= $(POWER_PARTITION_DB)
 POWER_STAGE ?= routed
 endif
 
@@ -270,7 +280,7 @@ POWER_RUNS = workload $(ACTIVITY_DIR)/workload.vcd $(POWER_LOAD_WINDOW) load \
 	idle $(ACTIVITY_DIR)/idle.vcd $(POWER_IDLE_WINDOW) idle
 
 export POWER_DIR POWER_LIMIT_PCT POWER_MIN_REGISTER_PCT POWER_SCOPE POWER_IDLE_LOW_PORTS POWER_DB POWER_STAGE POWER_RUNS \
-	PYTHON
+	POWER_JUDGE_LEVEL PYTHON
 
 power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd scripts/power_report.tcl \
   scripts/map_activity.py
@@ -284,8 +294,8 @@ power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd 
 	done; \
 	(printf "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s %s\n" level corner idle_mW leak_mW load_mW leak_mW \
 	   macro_idle macro_load ratio_pct verdict; \
-	 awk 'NF == 12 { printf "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.2f %s\n", \
-	   $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$12 } NF != 12 { print }' \
+	 awk 'NF >= 12 { printf "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.2f %s\n", \
+	   $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$12 } NF < 12 { print }' \
 	   $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner).result)) | tee $(POWER_DIR)/power.txt; \
 	exit $$status
 

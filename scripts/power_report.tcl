@@ -10,6 +10,7 @@ set routed [expr {$::env(POWER_STAGE) eq "routed"}]
 set ::clock_tree_built $routed
 read_libraries
 read_db $::env(POWER_DB)
+puts "database $::env(POWER_DB), $::env(POWER_STAGE), activity at $::env(POWER_SCOPE)"
 read_timing_constraints
 if {$routed} {
   set_propagated_clock [all_clocks]
@@ -56,6 +57,15 @@ foreach inst [$block getInsts] {
         lappend sequential [get_pins [$inst getName]/$pin]
       }
     }
+  }
+}
+close $stream
+
+# macros and partitions, for the block's sum
+set stream [open $power_dir/macros.txt w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $stream "[$inst getName] [[$inst getMaster] getName]"
   }
 }
 close $stream
@@ -210,18 +220,28 @@ foreach {run vcd begin end kind} $::env(POWER_RUNS) {
   dict set results $kind [list $cells $leakage $macros $share]
 }
 
+# A level that is summed into the block only reports its ratio, and fails on
+# faults alone.
 set limit $::env(POWER_LIMIT_PCT)
+set judged $::env(POWER_JUDGE_LEVEL)
 set result_file [open $power_dir/$corner.result w]
 if {[dict exists $results idle] && [dict exists $results load]} {
   lassign [dict get $results idle] idle idle_leakage idle_macros idle_share
   lassign [dict get $results load] load load_leakage load_macros load_share
   set ratio [expr {$load > 0 ? 100.0 * $idle / $load : 100.0}]
-  set verdict [expr {$ratio <= $limit && ![llength $faults] ? "PASS" : "FAIL"}]
-  puts $result_file [format "%s %s %.4f %.4f %.4f %.4f %.4f %.4f %.2f %.1f %.1f %s" $design $corner \
+  if {[llength $faults]} {
+    set verdict FAIL
+  } elseif {!$judged} {
+    set verdict INFO
+  } else {
+    set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+  }
+  puts $result_file [format "%s %s %.4f %.4f %.4f %.4f %.4f %.4f %.2f %.1f %.1f %s %d %s %s %s" $design $corner \
     [expr {$idle * 1e3}] [expr {$idle_leakage * 1e3}] [expr {$load * 1e3}] [expr {$load_leakage * 1e3}] \
-    [expr {$idle_macros * 1e3}] [expr {$load_macros * 1e3}] $ratio $idle_share $load_share $verdict]
-  puts [format "POWER %s %s: idle %.4f mW, full load %.4f mW, ratio %.2f%%, limit %s%%: %s" $design $corner \
-    [expr {$idle * 1e3}] [expr {$load * 1e3}] $ratio $limit $verdict]
+    [expr {$idle_macros * 1e3}] [expr {$load_macros * 1e3}] $ratio $idle_share $load_share $verdict \
+    [llength $faults] $::env(POWER_SCOPE) $::env(POWER_STAGE) $::env(POWER_DB)]
+  puts [format "POWER %s %s: idle %.4f mW, full load %.4f mW, ratio %.2f%%, %s: %s" $design $corner \
+    [expr {$idle * 1e3}] [expr {$load * 1e3}] $ratio [expr {$judged ? "limit $limit%" : "not judged alone"}] $verdict]
 } else {
   fault "an idle and a full-load run are both needed"
   set verdict FAIL
@@ -231,6 +251,6 @@ close $result_file
 if {[llength $faults]} {
   puts "POWER $design $corner: FAIL, [llength $faults] faults"
 }
-if {$verdict ne "PASS"} {
+if {$verdict ni {PASS INFO}} {
   exit 1
 }
