@@ -313,6 +313,57 @@ power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
 	    echo "$$case: failed without a fault, see $$log"; exit 1; \
 	  fi; \
 	done
+
+# The block's idle power is the top's own cells and the four partitions, each
+# read onto the partition's database with its own activity, summed per corner.
+# The levels' reports run side by side under make -j.
+POWER_BLOCK_DIR ?= $(BUILD_DIR)/power_block
+POWER_PARTITIONS ?= u_quad0 u_quad1 u_quad2 u_quad3
+POWER_BLOCK_LEVELS = osf_top $(POWER_PARTITIONS)
+power_scope = $(or $(POWER_SCOPE_$(1)),$(POWER_SCOPE_osf_top).$(1))
+power_level_settings = POWER_CORNERS="$(POWER_CORNERS)" POWER_JUDGE_LEVEL=0 POWER_DIR=$(POWER_BLOCK_DIR)/$(1)
+
+.PHONY: power_block power_block_inputs power_block_cases $(addprefix power_block_,$(POWER_BLOCK_LEVELS))
+
+# the shared inputs first, so that no two levels build them at once
+power_block_inputs:
+	@$(MAKE) --no-print-directory LEVEL=osf_quad $(POWER_PARTITION_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
+	@$(MAKE) --no-print-directory LEVEL=osf_top POWER_TOP_STAGE=$(POWER_TOP_STAGE) $(POWER_TOP_DB)
+	@rm -rf $(POWER_BLOCK_DIR)
+
+# a level's status is kept for the sum, which refuses a level that did not end cleanly
+power_block_osf_top: power_block_inputs
+	@mkdir -p $(POWER_BLOCK_DIR)/osf_top
+	@$(MAKE) --no-print-directory LEVEL=osf_top $(call power_level_settings,osf_top) POWER_SCOPE=$(POWER_SCOPE_osf_top) \
+	  POWER_STAGE=$(POWER_TOP_STAGE) POWER_DB=$(POWER_TOP_DB) power_report > $(POWER_BLOCK_DIR)/osf_top.log 2>&1; \
+	  echo $$? > $(POWER_BLOCK_DIR)/osf_top/status
+
+$(addprefix power_block_,$(POWER_PARTITIONS)): power_block_%: power_block_inputs
+	@mkdir -p $(POWER_BLOCK_DIR)/$*
+	@$(MAKE) --no-print-directory LEVEL=osf_quad $(call power_level_settings,$*) POWER_SCOPE=$(call power_scope,$*) \
+	  POWER_STAGE=routed POWER_DB=$(POWER_PARTITION_DB) power_report > $(POWER_BLOCK_DIR)/$*.log 2>&1; \
+	  echo $$? > $(POWER_BLOCK_DIR)/$*/status
+
+power_block: $(addprefix power_block_,$(POWER_BLOCK_LEVELS))
+	@$(PYTHON) scripts/power_block.py --folder $(POWER_BLOCK_DIR) --top osf_top --top-scope $(POWER_SCOPE_osf_top) \
+	  --partition osf_quad --corners $(POWER_CORNERS) --limit $(POWER_LIMIT_PCT) $(POWER_PARTITIONS) \
+	  > $(POWER_BLOCK_DIR)/power_block.txt; status=$$?; cat $(POWER_BLOCK_DIR)/power_block.txt; exit $$status
+
+# each case is a bad input of the block's sum, refused with the reason in its file reason
+power_block_cases:
+	@for case in tests/cases/bad_block_power_*/; do \
+	  name=$$(basename $$case); log=$(BUILD_DIR)/power_block_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_block_cases; \
+	  reason=$$(cat $$case/reason); \
+	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
+	      POWER_BLOCK_DIR=$(BUILD_DIR)/power_block_cases/$$name power_block > $$log 2>&1; then \
+	    echo "$$case: not refused, see $$log"; exit 1; \
+	  elif grep "^FAULT" $$log | grep -qF "$$reason"; then \
+	    grep "^FAULT" $$log | grep -F "$$reason" | head -1; echo "$$case: refused as expected"; \
+	  else \
+	    echo "$$case: not refused for its reason ($$reason), see $$log"; exit 1; \
+	  fi; \
+	done
+
 # gate-level scan shift and capture, and the four-state reset run; the top takes its routed
 # netlist once there is one, with the partition's routed netlist inside
 GATE_SIM_DIR = $(BUILD_DIR)/$(LEVEL)/sim
