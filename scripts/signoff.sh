@@ -40,12 +40,14 @@ for level in osf_quad osf_top; do
   step clock_$level make LEVEL=$level clock_report
   step hold_$level make LEVEL=$level hold_report
   step vt_$level make LEVEL=$level vt_report
-  step power_$level make LEVEL=$level power_report
   step scan_$level make LEVEL=$level scan_sim
   step xprop_$level make LEVEL=$level xprop_sim
 done
 step scan_timed_osf_quad make LEVEL=osf_quad scan_sim_timed
 step flat_timing make flat_timing
+
+# idle power is a target of the whole block, read on the routed top
+step power_block make -j 3 power_block POWER_TOP_STAGE=routed
 
 echo
 [ -z "$failures" ] || echo "failed:$failures"
