@@ -179,6 +179,16 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 
      - :doc:`power`
+   * - power-2
+     - block
+     - top placed, partitions routed, block power report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power`
    * - gate-sims
      - osf_quad
      - routed, scan and reset simulation

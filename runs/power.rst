@@ -10,6 +10,9 @@ routed yet, so its report reads the placed database with estimated parasitics an
 and it counts no clock tree buffers. The partition meets the 15% target at every corner. The top
 misses it at every corner.
 
+The target is the block's, so it is judged on the sum of the top's own cells and its four
+partitions (``make power_block``). The block meets it at every corner, with 12.42% at SS.
+
 Results
 -------
 
@@ -85,6 +88,62 @@ Leakage is 21% of the partition's idle power at SS and under 3% at TT and FF. Th
 idle power is the clock of the free branches (678 core and 77 rxq clock pins in a partition)
 and their flip-flops' internal power, so free-branch clocking, not leakage, sets the idle
 figure.
+
+The block
+---------
+
+``make -j 3 power_block`` runs the report of each level without a verdict of its own: the top at
+``osf_tb.dut``, and each of ``u_quad0`` to ``u_quad3`` at its own scope, read onto the
+partition's routed database. It sums their idle and full-load standard-cell power per corner and
+judges the sum against 15%. The partitions are taken from the top's database, and a partition
+that is missing, read at another partition's scope or reported with faults fails the sum.
+
+The run at commit fbece95 read the top's placed database (``build/osf_top/place/8_detail_place.odb``,
+estimated parasitics, ideal clocks) and the partition's final one, both built from the flow of that
+commit.
+``POWER_TOP_STAGE=routed`` switches the top to ``build/osf_top/final/osf_top.odb`` once its final
+stage can be built, and ``make signoff`` sets it. Power is in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top idle / full load
+     - Each partition idle / full load
+     - Block idle
+     - Block full load
+     - Ratio
+     - Verdict
+   * - SS
+     - 2.112 / 8.458 (24.97%)
+     - 1.604 to 1.605 / 15.054 to 15.067 (10.65 to 10.66%)
+     - 8.530
+     - 68.706
+     - 12.42%
+     - pass
+   * - TT
+     - 2.247 / 10.107 (22.24%)
+     - 1.622 to 1.623 / 18.340 to 18.357 (8.84 to 8.85%)
+     - 8.738
+     - 83.507
+     - 10.46%
+     - pass
+   * - FF
+     - 2.854 / 12.917 (22.09%)
+     - 2.090 to 2.091 / 23.982 to 24.003 (8.71%)
+     - 11.215
+     - 108.898
+     - 10.30%
+     - pass
+
+The partitions take 88% of the block's full load at SS and 75% of its idle power, so their
+margin carries the top's miss. The levels' own figures differ from the table above by under
+0.3 points, because the partition was built again with the repair stage on extracted routes and
+the top was placed again on its new views. The run printed::
+
+    POWER block SS: idle 8.5303 mW, full load 68.7063 mW, ratio 12.42%, limit 15%: PASS
+    POWER block TT: idle 8.7384 mW, full load 83.5067 mW, ratio 10.46%, limit 15%: PASS
+    POWER block FF: idle 11.2152 mW, full load 108.8983 mW, ratio 10.30%, limit 15%: PASS
 
 Activity
 --------
@@ -217,8 +276,8 @@ load is the port buffers of the 576-bit output beat, which drive the ports' load
 constraints. The fix belongs to the RTL and to a review of the top's idle budget against its own
 small full load, and neither is made here. The miss stands in ``signoff/pending``.
 
-For the block as a whole (the top and its four partitions, each partition with its own
-activity) the idle power is 12.3% of full load at SS, 10.4% at TT and 10.2% at FF.
+The top's miss does not fail the block. The block keeps 2.6 points of margin at SS, before the
+top's clock tree is counted.
 
 Refused inputs
 --------------
@@ -232,9 +291,20 @@ Refused inputs
     FAULT idle: 0.1% of register outputs from the dump, below 95%
     tests/cases/bad_power_scope/: refused as expected
 
+``make -j 3 power_block_cases`` runs the block's sum at SS with quad 3 left out and with quad 2
+read at the scope of quad 1. Both are refused for their reason::
+
+    FAULT u_quad3: a partition of osf_top with no report
+    tests/cases/bad_block_power_missing/: refused as expected
+    FAULT u_quad2 SS: activity read at osf_tb.dut.u_quad1, not at osf_tb.dut.u_quad2
+    tests/cases/bad_block_power_scope/: refused as expected
+
 Not checked
 -----------
 
 The top's figures have no clock tree, so its tree buffers are missing from both runs, and they
 must be taken again on the routed top. Combinational activity is propagated from zero-delay RTL
-activity, so glitches are not counted. Only seed 1 and one window of each run were used.
+activity, so glitches are not counted. Only seed 1 and one window of each run were used. In the
+block's sum each partition is read alone with its own constraints, so its ports see the
+constraints' drive and load, not the top's cells. The top's final database was not read, because
+the top has not been routed yet.

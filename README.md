@@ -24,7 +24,7 @@ Figures are from the run and commit named; "open" means not measured yet.
 | Hold buffers | <= 8% of cell area | 3.72%, all corners | 5.91% at clock tree, estimate | `make hold_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
 | rxq_clk insertion / skew | <= 350 / 80 ps | 233.5 / 80.9 ps at SS, fails | 253.9 / 85.8 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
 | core_clk insertion / skew across levels | <= 590 / 100 ps | 249.6 / 58.0 ps at SS, partition alone (250 ps share) | 350.4 / 142.1 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
-| Idle standard-cell power | <= 15% of full load | 10.6% SS, 8.8% TT, 8.6% FF, routed | 24.8% SS, 22.2% TT, 22.1% FF, placed | runs/power.rst, a51cad9 |
+| Idle standard-cell power of the block (top and four partitions) | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF, routed | block 12.4% SS, 10.5% TT, 10.3% FF, passes (top alone 25.0% SS, placed, no clock tree) | `make power_block`, runs/power.rst, fbece95 |
 | SLVT share | <= 25% of cells | 3.9%, routed | 9.4% at clock tree | `make vt_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
 | Static IR drop | <= 0.5% / 2.5% | open | open | |
 | Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
