@@ -118,7 +118,7 @@ proc partition_pitch {} {
 proc partition_origin {index} {
   set grid $::env(TOP_PARTITION_GRID)
   set x0 [expr {ceil($::env(CORE_MARGIN) / $grid) * $grid}]
-  return [list [expr {$x0 + $index * [partition_pitch]}] $::env(CORE_MARGIN)]
+  return [list [expr {$x0 + $index * [partition_pitch]}] [expr {$::env(CORE_MARGIN) + $::env(PARTITION_PORT_BAND)}]]
 }
 
 proc report_stage_timing {stage} {

@@ -5,14 +5,22 @@ load_stage 7_scan_stitch
 # every port that switches meets a buffer beside its pin; repair may not
 # take them out again
 set before [instance_names]
-buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set listed {}
+if {$::env(PORT_BUFFER_PORTS) eq "*"} {
+  buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+} else {
+  foreach pattern $::env(PORT_BUFFER_PORTS) {
+    lappend listed {*}[lmap port [get_ports $pattern] {get_full_name $port}]
+  }
+}
 
 # buffer_ports passes over an input that only reaches set or reset pins
-foreach port $::env(RESET_PORTS) {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-    -location [list [um [$pin_box xMin]] [um [$pin_box yMin]]] -buffer_name ${port}_buffer -net_name ${port}_buffered
+foreach port [concat $::env(RESET_PORTS) $listed] {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set name [string map {[ _ ] _} $port]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [um [$pin_box xMin]] [um [$pin_box yMin]]] -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {

@@ -65,7 +65,7 @@ set fixed_area 0.0
 set fixed_height 0.0
 if {[info exists ::env(PARTITION_MASTER)]} {
   set fixed_area [expr {$parts * $partition_width * $partition_height}]
-  set fixed_height $partition_height
+  set fixed_height [expr {$partition_height + $::env(PARTITION_PORT_BAND)}]
 }
 
 proc core_height {tap_share} {

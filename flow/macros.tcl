@@ -122,7 +122,7 @@ if {[info exists ::env(LANES)]} {
     place_fixed $::env(PARTITION_INSTANCE)$quad $x $y R0
   }
   set partition [[$block findInst $::env(PARTITION_INSTANCE)0] getMaster]
-  set partition_top [expr {$core_y0 + [um [$partition getHeight]]}]
+  set partition_top [expr {$core_y0 + $::env(PARTITION_PORT_BAND) + [um [$partition getHeight]]}]
 
   # keep-outs beside the partitions: the channels carry the grid, and logic
   # there would sit far from everything it talks to

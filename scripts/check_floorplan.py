@@ -252,9 +252,11 @@ def check_layers(check, settings, limits, placed):
     layers = [f"M{i}" for i in range(1, 10)]
     top = limits["routing"]["top_layer"]
     supply = limits["routing"]["top_supply_layer"]
-    # M1 carries the cells' own pins; signal wires start on M2
-    check.rule("routing layers", settings["MIN_ROUTING_LAYER"] == "M2" and settings["MAX_ROUTING_LAYER"] == top,
-               f"{settings['MIN_ROUTING_LAYER']}-{settings['MAX_ROUTING_LAYER']}, planned M2-{top}")
+    # the partition leaves M1 to its cells' pins and starts signal wires on M2;
+    # the top, whose channels need every layer, routes from M1
+    low = "M1" if settings.get("PARTITION_MASTER") else "M2"
+    check.rule("routing layers", settings["MIN_ROUTING_LAYER"] == low and settings["MAX_ROUTING_LAYER"] == top,
+               f"{settings['MIN_ROUTING_LAYER']}-{settings['MAX_ROUTING_LAYER']}, planned {low}-{top}")
     high = [n for n, p in placed["pins"].items()
             if p["use"] not in ("POWER", "GROUND") and p["layer"] and layers.index(p["layer"]) > layers.index(top)]
     check.rule("pin layers", not high, f"signal pins up to {top}" + (f", above it: {high[:3]}" if high else ""))

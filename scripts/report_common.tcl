@@ -62,7 +62,7 @@ proc load_final {name {modes {}}} {
   read_libraries
   read_db $db
   # with one corner the first mode has no scene of its own until it is given one
-  if {[llength $modes] > 1} {
+  if {[llength $modes] > 0} {
     set_mode [lindex $modes 0]
     define_scene $corner -mode [lindex $modes 0] -liberty [dict get $::corner_libraries $corner]
   }

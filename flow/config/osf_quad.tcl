@@ -88,6 +88,7 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
+set ::env(PORT_BUFFER_PORTS) *
 set ::env(RESET_PORTS) {core_rst_n rxq_rst_n}
 
 # clock tree: both corners in one session, the leads set at the fast one

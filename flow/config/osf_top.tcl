@@ -25,6 +25,8 @@ set ::env(PARTITION_INSTANCE) u_quad
 set ::env(TOP_PARTITIONS) 4
 set ::env(TOP_PARTITION_CHANNEL) 8.0
 set ::env(TOP_PARTITION_GRID) 1.728
+# no rows under the partitions: their PIPE pins face the top's ports
+set ::env(PARTITION_PORT_BAND) 0
 
 # pins
 set ::env(IO_PLACER_H) {M4 M6}
@@ -62,7 +64,7 @@ set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 set ::env(PDN_PARTITION_CUT_PITCH) 0.078
 
 # routing
-set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_ROUTING_LAYER) M1
 set ::env(MAX_ROUTING_LAYER) M7
 
 # scan: chain 4N+C runs through chain C of quad N, then through top flops
@@ -88,6 +90,11 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
+# Buffers on every port crowded the deskew fence: the router left 75
+# violations there and setup missed by 80 to 280 ps. Buffers on the PIPE
+# ports alone, in a band under the partitions, still missed by 146 ps at
+# global route: only the resets get one.
+set ::env(PORT_BUFFER_PORTS) {}
 set ::env(RESET_PORTS) {core_rst_n rxq_rst_n_0 rxq_rst_n_1 rxq_rst_n_2 rxq_rst_n_3}
 
 # clock tree: both corners in one session, the leads set at the fast one; the
@@ -119,9 +126,9 @@ set ::env(HANG_BUFFER_DELAY) 12
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 0
 
-# repair after the tree, in both modes: in shift every tree runs on
-# scan_clk, so paths between trees are ordinary hold paths there
-set ::env(REPAIR_MODES) {func shift}
+# repair after the tree in func: at the top, repair in shift too doubled
+# the hold cells (3,910 at the tree against 1,814) and broke setup
+set ::env(REPAIR_MODES) {func}
 set ::env(SETUP_MARGIN) 0
 set ::env(HOLD_MARGIN) 10
 set ::env(HOLD_CELLS) */HB*
