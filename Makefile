@@ -213,7 +213,7 @@ vt_report:
 # the top and its partitions, read flat
 # The top's paths are given here, because a sub-make would keep the exported
 # paths of the level it was called from.
-FLAT_ENV = DESIGN_NAME=osf_top FLOW_CONFIG=flow/config/osf_top.tcl SDC_FILE=sdc/osf_top.sdc \
+FLAT_ENV = DESIGN_NAME=osf_top FLOW_CONFIG=flow/config/osf_top.tcl SDC_FILE=sdc/osf_top.sdc FLAT_SDC=sdc/osf_top_flat.sdc \
 	PLACE_DIR=$(BUILD_DIR)/osf_top/place FINAL_DIR=$(BUILD_DIR)/osf_top/final
 FLAT_DIR = $(BUILD_DIR)/osf_top/reports
 

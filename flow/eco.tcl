@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corners $::env(TREE_CORNERS)
-set modes $::env(REPAIR_MODES)
+set modes $::env(ECO_MODES)
 set scenes [mode_scenes $corners $modes]
 set ::clock_tree_built 1
 load_stage 10_route $corners $modes

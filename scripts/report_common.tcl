@@ -117,6 +117,7 @@ proc load_flat {name} {
   read_verilog $top.v
   link_design -hier $::env(DESIGN_NAME)
   read_timing_constraints
+  read_sdc $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
 
   set spefs [list "" [spef_of $name $top $top.v]]

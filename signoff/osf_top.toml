@@ -63,3 +63,30 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a partition's tree to the top's"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous reset, asserted at once and released through the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rxq_rst_n_*"]
+to = ["u_quad*.core_rst_n", "u_quad*.rxq_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets into the partitions, each released by the partition's own reset synchronizer, which the partition's sign-off lists as a reset crossing"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_quad*.scan_in"]
+reason = "scan inputs, used in shift only; in func the scan enable holds every flip-flop on its functional input"

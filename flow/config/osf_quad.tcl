@@ -136,6 +136,7 @@ set ::env(ANTENNA_MARGIN) 10
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # repair on the extracted routes
+set ::env(ECO_MODES) {func shift}
 set ::env(ECO_SETUP_MARGIN) 5
 set ::env(ECO_HOLD_MARGIN) 5
 

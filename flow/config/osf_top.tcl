@@ -142,6 +142,8 @@ set ::env(ANTENNA_MARGIN) 10
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # repair on the extracted routes
+# the few shift hold misses that func repair leaves are mended on the routes
+set ::env(ECO_MODES) {func shift}
 set ::env(ECO_SETUP_MARGIN) 5
 set ::env(ECO_HOLD_MARGIN) 5
 
