@@ -141,7 +141,8 @@ FF       +238 ps       +7.7 ps      +861 ps       +7.7 ps
 ``electrical`` still fails, and stands in the pending list. Three pins at SS reach a slew of
 334 ps against 320 (``_23423_/A2``; in the first run eight pins behind hold cells on long wires,
 up to 363 ps), and 632 ports meet logic without a buffer: the PIPE ports and ``rxq_rst_n_N``,
-which run straight to the partitions' pins, and the configuration ports.
+which run straight to the partitions' pins, and the configuration ports. With that row pending,
+the last run ends ``SIGNOFF PARTIAL``: ``slack`` passes 42 of 42 items and ``electrical`` is open.
 
 ``signoff run --only clocks`` on the database of commit ef6c4b9 passed all ten items: mean clock
 arrival at the top's registers 392 ps at SS and 228 ps at FF, skew 32 ps, port-register skew 12.8
