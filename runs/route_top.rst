@@ -144,10 +144,11 @@ up to 363 ps), and 632 ports meet logic without a buffer: the PIPE ports and ``r
 which run straight to the partitions' pins, and the configuration ports. With that row pending,
 the last run ends ``SIGNOFF PARTIAL``: ``slack`` passes 42 of 42 items and ``electrical`` is open.
 
-``signoff run --only clocks`` on the database of commit ef6c4b9 passed all ten items: mean clock
-arrival at the top's registers 392 ps at SS and 228 ps at FF, skew 32 ps, port-register skew 12.8
-ps, clock slew 28.7 ps at TT. Sign-off counts the partitions by their views, so its skew covers
-the top's registers alone.
+``signoff run --only clocks`` on the final database passed all ten items: mean clock arrival at the
+top's registers 392 ps at SS and 228 ps at FF, skew 37 ps, port-register skew 13.1 ps, clock slew
+28.3 ps at TT. In shift, ``scan_clk`` reaches the registers at 545 ps at SS on the mean, against
+645 ps before its buffer at the pin. Sign-off counts the partitions by their views, so its skew
+covers the top's registers alone.
 
 Tried and not kept
 ------------------
