@@ -159,6 +159,6 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   # every root multiplexer selects scan_clk in shift, so the recovered clocks
   # reach no register and are held like quiet data pins of the shift clock
-  set_input_delay -clock scan_clk -max [expr {0.6 * $scan_period}] [get_ports rxq_clk_*]
-  set_input_delay -clock scan_clk -min 0 [get_ports rxq_clk_*]
+  set_input_delay {*}$core -max [expr {0.6 * $scan_period}] [get_ports rxq_clk_*]
+  set_input_delay {*}$core -min 0 [get_ports rxq_clk_*]
 }
