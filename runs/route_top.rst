@@ -150,6 +150,13 @@ top's registers 392 ps at SS and 228 ps at FF, skew 37 ps, port-register skew 13
 645 ps before its buffer at the pin. Sign-off counts the partitions by their views, so its skew
 covers the top's registers alone.
 
+``signoff run --only sdc,constrained,exceptions`` on the final database passed ``constrained`` (19
+items) and ``exceptions`` (3 items), with the new bound on the test inputs among them, and failed
+``sdc`` on the idle ``rxq_clk_N`` pins in shift, whose budget counted from the ideal ``scan_clk``
+and read [-0.545, 5.455] ns against the mean arrival. They now count from the mean arrival like
+every other port in shift, and ``sdc`` then passed its 25 items. The flow times func only, so that
+change leaves the database as it was.
+
 Tried and not kept
 ------------------
 
@@ -168,5 +175,6 @@ Tried and not kept
 The routed picture of the top in the documentation is the one of ``make LEVEL=osf_top
 routed_picture``, reduced to 640 pixels wide in 64 colours (ImageMagick).
 
-Not checked here: the rest of sign-off, the shift mode in the flow's own timing, and flat timing
+Not checked here: the rest of sign-off (bench, equivalence, crossings, grid, IR drop, DRC, LVS and
+the others), the shift mode in the flow's own timing, and flat timing
 across the hierarchy.
