@@ -141,12 +141,21 @@ FF       +238 ps       +7.7 ps      +861 ps       +7.7 ps
 ``electrical`` still fails, and stands in the pending list. Three pins at SS reach a slew of
 334 ps against 320 (``_23423_/A2``; in the first run eight pins behind hold cells on long wires,
 up to 363 ps), and 632 ports meet logic without a buffer: the PIPE ports and ``rxq_rst_n_N``,
-which run straight to the partitions' pins, and the configuration ports.
+which run straight to the partitions' pins, and the configuration ports. With that row pending,
+the last run ends ``SIGNOFF PARTIAL``: ``slack`` passes 42 of 42 items and ``electrical`` is open.
 
-``signoff run --only clocks`` on the database of commit ef6c4b9 passed all ten items: mean clock
-arrival at the top's registers 392 ps at SS and 228 ps at FF, skew 32 ps, port-register skew 12.8
-ps, clock slew 28.7 ps at TT. Sign-off counts the partitions by their views, so its skew covers
-the top's registers alone.
+``signoff run --only clocks`` on the final database passed all ten items: mean clock arrival at the
+top's registers 392 ps at SS and 228 ps at FF, skew 37 ps, port-register skew 13.1 ps, clock slew
+28.3 ps at TT. In shift, ``scan_clk`` reaches the registers at 545 ps at SS on the mean, against
+645 ps before its buffer at the pin. Sign-off counts the partitions by their views, so its skew
+covers the top's registers alone.
+
+``signoff run --only sdc,constrained,exceptions`` on the final database passed ``constrained`` (19
+items) and ``exceptions`` (3 items), with the new bound on the test inputs among them, and failed
+``sdc`` on the idle ``rxq_clk_N`` pins in shift, whose budget counted from the ideal ``scan_clk``
+and read [-0.545, 5.455] ns against the mean arrival. They now count from the mean arrival like
+every other port in shift, and ``sdc`` then passed its 25 items. The flow times func only, so that
+change leaves the database as it was.
 
 Tried and not kept
 ------------------
@@ -166,5 +175,6 @@ Tried and not kept
 The routed picture of the top in the documentation is the one of ``make LEVEL=osf_top
 routed_picture``, reduced to 640 pixels wide in 64 colours (ImageMagick).
 
-Not checked here: the rest of sign-off, the shift mode in the flow's own timing, and flat timing
+Not checked here: the rest of sign-off (bench, equivalence, crossings, grid, IR drop, DRC, LVS and
+the others), the shift mode in the flow's own timing, and flat timing
 across the hierarchy.
