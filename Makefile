@@ -185,7 +185,9 @@ REPORT_DB ?= $(FINAL_DIR)/$(LEVEL).odb
 FLOORPLAN_LOG ?= $(PLACE_DIR)/1_floorplan.log
 FLAT_TOP ?= $(BUILD_DIR)/osf_top/final/osf_top
 FLAT_PARTITION ?= $(BUILD_DIR)/osf_quad/final/osf_quad
-export TARGETS REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION
+# the partitions' own constraints for a flat read of the top
+FLAT_SDC ?= sdc/osf_top_flat.sdc
+export TARGETS REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION FLAT_SDC
 RESULT_LINES = grep -E "^(PASS|FAIL|Error|hold )"
 
 clock_report:
@@ -213,7 +215,7 @@ vt_report:
 # the top and its partitions, read flat
 # The top's paths are given here, because a sub-make would keep the exported
 # paths of the level it was called from.
-FLAT_ENV = DESIGN_NAME=osf_top FLOW_CONFIG=flow/config/osf_top.tcl SDC_FILE=sdc/osf_top.sdc FLAT_SDC=sdc/osf_top_flat.sdc \
+FLAT_ENV = DESIGN_NAME=osf_top FLOW_CONFIG=flow/config/osf_top.tcl SDC_FILE=sdc/osf_top.sdc \
 	PLACE_DIR=$(BUILD_DIR)/osf_top/place FINAL_DIR=$(BUILD_DIR)/osf_top/final
 FLAT_DIR = $(BUILD_DIR)/osf_top/reports
 

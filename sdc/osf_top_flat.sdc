@@ -68,3 +68,9 @@ if {$mode eq "shift"} {
   # here the top's core tree lies between them.
   set_false_path -hold -to $first
 }
+
+if {$mode eq "func"} {
+  # The scan inputs reach only the scan inputs of flip-flops and lockup
+  # latches, which the scan enables, held at 0 in func, leave unused.
+  set_false_path -from [get_ports scan_in*]
+}
