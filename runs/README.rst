@@ -279,3 +279,43 @@ partitions. A dash means the figure does not exist at that stage.
      - 0
      - 3,446
      - :doc:`route_top`
+   * - top-1
+     - osf_top
+     - clock tree, every port buffered
+     - -341 (after tree)
+     - -42,420
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route_top_2`
+   * - top-2
+     - osf_top
+     - global route, PIPE ports buffered
+     - -146 (global route)
+     - -4,654
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route_top_2`
+   * - top-3
+     - osf_top
+     - final, func repair, eco in both modes
+     - +19.9
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 3,456
+     - :doc:`route_top_2`
+   * - top-4
+     - osf_top
+     - global route, signal wires from M2
+     - -48.8 (global route)
+     - -1,254
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route_top_2`

@@ -11,7 +11,8 @@ and it counts no clock tree buffers. The partition meets the 15% target at every
 misses it at every corner.
 
 The target is the block's, so it is judged on the sum of the top's own cells and its four
-partitions (``make power_block``). The block meets it at every corner, with 12.42% at SS.
+partitions (``make power_block``). The block meets it at every corner, with 13.48% at SS on the
+routed top.
 
 Results
 -------
@@ -144,6 +145,20 @@ the top was placed again on its new views. The run printed::
     POWER block SS: idle 8.5303 mW, full load 68.7063 mW, ratio 12.42%, limit 15%: PASS
     POWER block TT: idle 8.7384 mW, full load 83.5067 mW, ratio 10.46%, limit 15%: PASS
     POWER block FF: idle 11.2152 mW, full load 108.8983 mW, ratio 10.30%, limit 15%: PASS
+
+On the routed top
+~~~~~~~~~~~~~~~~~
+
+``make -j 3 power_block POWER_TOP_STAGE=routed`` on the routed top of :doc:`route_top_2` and the
+partition of :doc:`closure_quad` (builds of commit 38178f6). The top's clock tree adds to both
+of its figures, and more to idle, since the free root and its branches run while the gated ones
+stop::
+
+    osf_top   SS         2.853     8.520     33.49
+    block     SS         9.271    68.768     13.48
+    POWER block SS: idle 9.2713 mW, full load 68.7679 mW, ratio 13.48%, limit 15%: PASS
+    POWER block TT: idle 9.5665 mW, full load 83.4829 mW, ratio 11.46%, limit 15%: PASS
+    POWER block FF: idle 12.3345 mW, full load 109.0813 mW, ratio 11.31%, limit 15%: PASS
 
 Activity
 --------

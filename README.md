@@ -11,35 +11,44 @@ twelve queue memories, the merge and the configuration decoder. The design is no
 
 ![Routed top with its four partitions](doc/images/osf_top_routed.png)
 
+The routed partition alone is in `doc/images/osf_quad_routed.png`; both pictures come from
+`make LEVEL=... routed_picture`, reduced to 640 pixels in 64 colours.
+
 ## Targets and results
 
-Figures are from the run and commit named; "open" means not measured yet.
+Figures are from the run and commit named. The partition's sign-off passes; the top's does not,
+so the design is not signed off, and each miss stands in `signoff/pending` with its figure and
+cause.
 
 | Target | Limit | osf_quad | osf_top | Run, commit |
 |---|---|---|---|---|
-| Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | bench `test=workload`, 8139aa4 |
-| Output beats while draining (`beat_rate_pct`) | 100 | | 100 | bench `test=stall`, 8139aa4 |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +82.1 ps, placed, ideal clocks | +69.8 ps, placed, ideal clocks | runs/placement.rst, f2f4241 |
-| Hold, 10 ps uncertainty, SS/TT/FF, both modes | >= 0 ps | open | open | |
-| Hold buffers | <= 8% of cell area | 3.72%, all corners | 5.91% at clock tree, estimate | `make hold_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
-| rxq_clk insertion / skew | <= 350 / 80 ps | 233.5 / 80.9 ps at SS, fails | 253.9 / 85.8 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.6 / 58.0 ps at SS, partition alone (250 ps share) | 350.4 / 142.1 ps at SS, flat at clock tree, estimate, fails | `make clock_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
-| Idle standard-cell power of the block (top and four partitions) | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF, routed | block 12.4% SS, 10.5% TT, 10.3% FF, passes (top alone 25.0% SS, placed, no clock tree) | `make power_block`, runs/power.rst, fbece95 |
-| SLVT share | <= 25% of cells | 3.9%, routed | 9.4% at clock tree | `make vt_report`, runs/own_reports.rst, 8bbcde5 and f9f056b |
-| Static IR drop | <= 0.5% / 2.5% | open | open | |
-| Starting utilization | 54% | 54.0% | | `make check`, f2f4241 |
-| Cells at synthesis | about 25,000 / 14,000 | 23,915 | 15,956 (own logic) | `make counts`, d7f13fd |
-| RTL coverage, lines and branches | >= 90% | pass | pass | sign-off coverage, 8139aa4 |
-| Mutants caught | 26 of 30 | 22 | 24 | sign-off mutants, 8139aa4 |
-| Placed netlist equal to RTL | proof | pass | | `make eqcheck-placed`, 6d5aae6 |
-| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625, routed | pass, 16 chains of 1,909 to 1,910, placed | runs/gate_sims.rst, 5dab9b6 |
-| Scan shift with routed delays, FF corner | pass | pass, no timing check fired | open | runs/gate_sims.rst, 5dab9b6 |
-| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and placed | runs/gate_sims.rst, 5dab9b6 |
+| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, 28 checks | FAIL: 27 pass, drc fails (one marker), electrical open (port buffers) | runs/closure_quad.rst, runs/route_top_2.rst, 38178f6 |
+| Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench, 96bcef0 |
+| Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench, 96bcef0 |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +26.7 ps | +14.9 ps | sign-off slack, 96bcef0 and 38178f6 |
+| Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +5.3 ps worst (FF, shift) | +4.3 ps worst (FF, shift) | sign-off slack, 96bcef0 and 38178f6 |
+| Flat timing of the top with its partitions | >= 0 ps | | setup -61.8 ps func SS, hold -3.1 ps shift SS, misses | `make flat_timing`, 38178f6 |
+| Hold buffers | <= 8% of cell area | 3.29% | 11.56%, misses | `make hold_report`, 96bcef0 and 38178f6 |
+| rxq_clk insertion / skew | <= 350 / 80 ps | 229.0 / 51.1 ps at SS | 229.6 / 51.1 ps at SS, read flat | `make clock_report`, 96bcef0 and 38178f6 |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.9 / 58.2 ps at SS (partition's 250 ps share) | 457.7 / 130.3 ps at SS, skew misses (96.1 at TT, 78.0 at FF) | `make clock_report`, 38178f6 |
+| Idle standard-cell power | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF | block (top and four partitions): 13.5% SS, 11.5% TT, 11.3% FF | `make power_block`, runs/power.rst, 38178f6 |
+| SLVT share | <= 25% of cells | 3.2% | 10.2% | `make vt_report`, 96bcef0 and 38178f6 |
+| Static IR drop | <= 0.5% / 2.5% | 0.44% | 1.91% (VDD) | sign-off ir, 96bcef0 and 38178f6 |
+| Starting utilization | 54% | 54.0% | 40% (planned for the top) | `make check`, 96bcef0 |
+| Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,944 (own logic) | sign-off size, 96bcef0 |
+| RTL coverage, lines and branches | >= 90% | 97.4% / 95.4% | 97.8% / 95.9% | sign-off coverage, 96bcef0 and 38178f6 |
+| Mutants caught | >= 85% | 26 of 30 | 28 of 30 | sign-off mutants, 96bcef0 and 38178f6 |
+| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625 | pass, 16 chains | `make scan_sim`, runs/gate_sims.rst, 42d8eb6 |
+| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and placed | `make xprop_sim`, runs/gate_sims.rst, 42d8eb6 |
 
-Closed: the RTL and bench of both levels, constraints of both modes, the flow through detailed
-placement with scan, early sign-off of constraints, the partition's idle power. Open: clock trees,
-hold, routing, GDS and the full sign-off of both levels, the mutant bar and the top's idle power,
-each listed in `signoff/pending`.
+The memories' views are typical only, so every figure that rests on them (their paths, power
+and IR drop) is an estimate. The idle power target is judged for the block as a whole, because
+it comes from the probe pod's cooling: the top alone idles at 33% of its own small full load,
+since the timestamp, the configuration decoder and the free clock root run while its queues and
+merge stop (runs/power.rst).
+
+RTL freeze: the RTL is frozen at commit 8139aa4, the last commit that changed `rtl/`. A later
+change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -61,23 +70,20 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci`. It runs the bench, coverage and mutants of both levels through
-`signoff`, the partition's synthesis and placement with the flow check and the floorplan check
-(each also refused on a bad input from `tests/cases/`), equivalence of the placed partition with
-its RTL, early sign-off of the constraints of both levels, and the power report's refusal of two
-bad activity inputs (`make power_cases`), and ends with a count of passed and failed steps.
+The test command is `make ci` (about 13 minutes on six cores). It runs the bench, coverage and
+mutants of both levels through `signoff`, the partition's synthesis and placement with the flow
+check and the floorplan check, equivalence of the placed partition with its RTL, the partition's
+route to its views, the power, clock, hold-cell and Vt reports' refusal of bad inputs, the
+partition's gate-level scan and four-state reset simulations with their bad inputs, and early
+sign-off of the constraints of both levels, and ends with a count of passed and failed steps.
+
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on `osf_quad`
+and then on `osf_top`, and then the project's own checks: `clock_report`, `hold_report`,
+`vt_report`, `scan_sim` and `xprop_sim` of each level, `scan_sim_timed` of the partition,
+`power_block` and `flat_timing`. Their limits are in `scripts/targets.tcl` and in the
+Makefile; `make report_cases`, `make power_cases` and `make power_block_cases` show the reports
+refusing bad inputs.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
-check`, `make osf_top` (partition, its views, then the top), `make sim TEST=workload`, and `make
-LEVEL=osf_quad power_report` (idle against full-load power at SS, TT and FF, from the bench's
-`idle` and `workload` runs).
-`make LEVEL=osf_quad scan_sim xprop_sim` runs the gate-level scan shift and capture simulation
-and the four-state reset simulation of a level, each followed by the bad inputs in `tests/cases`
-that it must refuse. At the top they take the routed netlist once there is one, and the placed
-netlist until then. `make LEVEL=osf_quad scan_sim_timed` runs the scan simulation of the routed
-partition with its delays at the fast corner in shift.
-
-The targets that sign-off does not measure are judged from a level's final database by `make
-LEVEL=... clock_report hold_report vt_report`, and across the hierarchy by `make flat_timing`,
-which reads the SPEF that the final stage writes. Their limits are in `scripts/targets.tcl`,
-and `make report_cases` shows each of them refusing a bad input.
+check`, `make LEVEL=osf_top final` (the partition's views first, then the top), `make sim
+TEST=workload`, and `make LEVEL=... power_report` for one level's idle and full-load power.
