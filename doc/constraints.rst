@@ -130,3 +130,25 @@ LANE_ENABLE, LANE_NUMBER (held data)   core, rxq   registers of ``u_regs`` to ``
 
 The top has no crossing of its own: its logic runs on ``core_clk`` alone, and
 the rxq clocks only reach the quads.
+
+Use in the layout flow
+----------------------
+
+Synthesis and placement read the flow's use in func. The clock tree, route and eco stages read
+sign-off's use of each mode named in the level's settings into one session, a scene for each
+corner and mode, so that repair holds every mode at once: the partition repairs func and shift
+throughout, the top repairs func until the eco stage, which repairs both. The partition's timing
+views are written from sign-off's use in func, one corner a session, from a copy of the file
+without ``set_driving_cell``.
+
+Flat reading
+------------
+
+``sdc/osf_top_flat.sdc`` is read after ``sdc/osf_top.sdc`` when the top is timed flat with its
+partitions' netlists (``make flat_timing`` and the clock report of the top). It gives the
+partitions' own root multiplexer cases and crossing bounds, which the top's file cannot name on
+the partitions' views. It also takes the hold check off the first stages of synchronizers in
+shift: those stages are on no chain, and their only load, the next stage, takes its scan input
+in shift, so their value is never read there. In func it removes the paths from ``scan_in``,
+which reach only scan inputs that the held scan enables leave unused. Sign-off never reads this
+file.
