@@ -72,6 +72,9 @@ their aim for ten of the 24 pins. The boundary hold cells sit on the 768 ``qrec_
 other partition outputs, whose launching flip-flops inside the partition are clocked about as
 late as the top's capturing ones; a lead on the top's input registers, as the partition gives its
 memories, is the next step and was not tried.
+A reach of 80 um instead of 40 for the memory clock buffers (``CLOCK_HANG_DISTANCE``) was tried
+to the clock tree stage: the memory clock pins still came at 185 to 260 ps at FF against aims of
+213 to 241 ps (172 to 250 ps with 40 um), so it was not kept.
 
 Flat timing
 -----------
