@@ -76,6 +76,17 @@ A reach of 80 um instead of 40 for the memory clock buffers (``CLOCK_HANG_DISTAN
 to the clock tree stage: the memory clock pins still came at 185 to 260 ps at FF against aims of
 213 to 241 ps (172 to 250 ps with 40 um), so it was not kept.
 
+Simulations of the routed top
+-----------------------------
+
+``make LEVEL=osf_top scan_sim xprop_sim`` on the routed netlist of run 6::
+
+    PASS scan shift of 16 chains and capture of 4505 ungated registers
+    PASS xprop osf_top: no control output unknown after reset
+
+Each chain's marker came out after its traced length, 1,909 or 1,910 flip-flops, and each bad
+input in ``tests/cases`` was refused.
+
 Flat timing
 -----------
 

@@ -38,8 +38,8 @@ cause.
 | Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,944 (own logic) | sign-off size, 96bcef0 |
 | RTL coverage, lines and branches | >= 90% | 97.4% / 95.4% | 97.8% / 95.9% | sign-off coverage, 96bcef0 and 38178f6 |
 | Mutants caught | >= 85% | 26 of 30 | 28 of 30 | sign-off mutants, 96bcef0 and 38178f6 |
-| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625 | pass, 16 chains | `make scan_sim`, runs/gate_sims.rst, 42d8eb6 |
-| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and placed | `make xprop_sim`, runs/gate_sims.rst, 42d8eb6 |
+| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625 | pass, routed, 16 chains of 1,909 to 1,910, 4,505 ungated registers captured | `make scan_sim`, runs/gate_sims.rst, 42d8eb6 and 38178f6 |
+| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `make xprop_sim`, runs/gate_sims.rst, 42d8eb6 and 38178f6 |
 
 The memories' views are typical only, so every figure that rests on them (their paths, power
 and IR drop) is an estimate. The idle power target is judged for the block as a whole, because
