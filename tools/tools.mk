@@ -6,6 +6,9 @@ EQ = eqcheck
 TCLSH = tclsh
 
 THREADS ?= 4
+
+# the layout tool's own commands, which the flow calls through procedures
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 BUILD_DIR ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
