@@ -35,7 +35,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(RTL)" SYNTH_SDC=sdc/$(1
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(3)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$(4)" SYNTH_THREADS=$(THREADS) SIGNOFF_MODE=func SDC_USE=flow
 
-.PHONY: synth synth-quad synth-top counts eqcheck-quad eqcheck-top eqcheck-placed sim
+.PHONY: synth synth-quad synth-top counts equivalence-quad equivalence-top equivalence-placed sim
 
 synth: synth-quad synth-top
 synth-quad: $(QUAD_SYNTH)/osf_quad.v
@@ -70,11 +70,11 @@ counts: $(QUAD_SYNTH)/osf_quad.v $(TOP_SYNTH)/osf_top.v
 		> $(BUILD_DIR)/counts.txt
 
 # equivalence of each netlist with its RTL, the top with its quads as boxes
-eqcheck-quad: $(QUAD_SYNTH)/osf_quad.v
+equivalence-quad: $(QUAD_SYNTH)/osf_quad.v
 	EQ="$(EQ)" $(TCLSH) tools/eqcheck.tcl $(QUAD_SYNTH) osf_quad "rxq_clk core_clk scan_clk" \
 		"$(SYNTH_LIBS) $(QUAD_MACRO_LIBS)" $(THREADS)
 
-eqcheck-top: $(TOP_SYNTH)/osf_top.v
+equivalence-top: $(TOP_SYNTH)/osf_top.v
 	EQ="$(EQ)" $(TCLSH) tools/eqcheck.tcl $(TOP_SYNTH) osf_top "core_clk rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3 scan_clk" \
 		"$(SYNTH_LIBS) $(TOP_MACRO_LIBS)" $(THREADS)
 
@@ -85,7 +85,7 @@ PLACED_NETLIST = $(BUILD_DIR)/osf_quad/place/8_detail_place.v
 PLACED_CHECK = $(BUILD_DIR)/osf_quad/placed
 PLACED_LIBS = $(SYNTH_LIBS) $(call kit_libs,SLVT) $(QUAD_MACRO_LIBS)
 
-eqcheck-placed: $(PLACED_NETLIST) $(QUAD_SYNTH)/osf_quad.v
+equivalence-placed: $(PLACED_NETLIST) $(QUAD_SYNTH)/osf_quad.v
 	mkdir -p $(PLACED_CHECK)
 	$(SYNTH) ref --top osf_quad $(foreach lib,$(SYNTH_LIBS) $(QUAD_MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 		--threads $(THREADS) --findings $(PLACED_CHECK)/reference.findings -o $(PLACED_CHECK)/reference.v $(RTL) \
