@@ -2,6 +2,7 @@ set design $::env(DESIGN_NAME)
 set place_dir $::env(PLACE_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source $::env(FLOW_CONFIG)
+source $::env(LAYOUT_HOOKS)
 file mkdir $place_dir
 
 # with several corners each library is read once for each, under the corner's name

@@ -208,7 +208,7 @@ foreach inst [concat $root_muxes $gates] {
 # register trees
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[tree_options $::env(CTS_MAX_SKEW)]
 
 # A port listed here feeds one partition pin straight above it. The tree
 # builder still gave it a root buffer, which found its first free row beyond
@@ -276,26 +276,44 @@ proc walk_branch {root corner} {
   return [list $nets $sinks]
 }
 
-# The tree net nearby whose arrival comes nearest the aim, counting the wire
-# to the point. Only the tree's own buffers feed: a root gate is an x2 cell,
-# and a few more loads on it slowed its whole branch by 100 ps.
+# The tree net that reaches the aim, counting the wire to the point: the
+# latest one nearby that is not late, else the latest such one further off,
+# else the one nearby nearest the aim. Only the tree's own buffers feed: a
+# root gate is an x2 cell, and a few more loads on it slowed its whole branch
+# by 100 ps. Other hung pins' buffers are left out, so that each hang stays
+# one branch of the tree.
 proc nearest_net {nets aim x y} {
-  set best ""
+  set nearest ""
+  set early {}
   foreach entry $nets {
     lassign $entry net driver time
+    if {$time eq "" || ![is_buffer $driver] || [string match clock_* [$driver getName]]} {
+      continue
+    }
     lassign [$driver getLocation] dx dy
     set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
-    if {$time eq "" || ![is_buffer $driver] || $distance > $::env(CLOCK_HANG_DISTANCE)} {
+    if {$distance > $::env(CLOCK_HANG_FAR_DISTANCE)} {
       continue
     }
     set time [expr {$time + $::env(CLOCK_WIRE_DELAY) * $distance}]
-    set cost [expr {abs($time - $aim)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
+    set near [expr {$distance <= $::env(CLOCK_HANG_DISTANCE)}]
+    if {$time <= $aim} {
+      set reach [expr {$near ? "near" : "far"}]
+      if {![dict exists $early $reach] || $time > [lindex [dict get $early $reach] 1]} {
+        dict set early $reach [list $net $time]
+      }
+    }
+    if {$near && ($nearest eq "" || abs($time - $aim) < $nearest_cost)} {
+      set nearest $net
+      set nearest_cost [expr {abs($time - $aim)}]
     }
   }
-  return $best
+  foreach reach {near far} {
+    if {[dict exists $early $reach]} {
+      return [lindex [dict get $early $reach] 0]
+    }
+  }
+  return $nearest
 }
 
 proc centre_of {iterms} {
@@ -309,9 +327,39 @@ proc centre_of {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# one small buffer ahead of a hang buffer, between it and its feed
+proc add_pad {buffer name} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_PAD_BUFFER)] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $pad setLocation {*}[$buffer getLocation]
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  return $pad
+}
+
+proc remove_pad {buffer pad} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set feed [[$pad findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+}
+
 # Hang clock pins on a buffer of their own, fed from the tree net that brings
-# them nearest the aim; the second try corrects the buffer's delay by what the
-# first one showed. The buffer keeps their load off the tree.
+# them nearest the aim without passing it; the second try corrects the
+# buffer's delay by what the first one showed. The tree has few levels, so
+# the best net can still come tens of picoseconds early: small buffers ahead
+# of the hang buffer then make up the rest. The buffer keeps their load off
+# the tree.
 proc hang {name iterms nets aim corner master} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -325,17 +373,48 @@ proc hang {name iterms nets aim corner master} {
     $iterm connect $net
   }
 
-  set buffer_delay $::env(HANG_BUFFER_DELAY)
+  # a second try one net earlier, where the buffer and its wire took longer
+  # than allowed for; pads can only make up for a feed that comes early
+  set target [expr {$aim - $::env(HANG_BUFFER_DELAY)}]
+  set feed ""
   foreach try {1 2} {
-    set feed [nearest_net $nets [expr {$aim - $buffer_delay}] $x $y]
+    set candidate [nearest_net $nets $target $x $y]
+    if {$candidate eq "" || $candidate eq $feed} {
+      break
+    }
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $candidate
     estimate_parasitics -placement
-    set reached [mean_arrival $iterms $corner]
-    set buffer_delay [expr {$reached - [lindex [lsearch -inline -index 0 $nets $feed] 2]}]
+    set arrived [mean_arrival $iterms $corner]
+    if {$feed ne "" && max($arrived - $aim, 0) >= max($reached - $aim, 0)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $candidate
+    set reached $arrived
+    if {$reached <= $aim + $::env(HANG_TOLERANCE)} {
+      break
+    }
+    set target [expr {$target - ($reached - $aim)}]
   }
-  puts [format "cts: %s, %d pins from %s, %.1f ps at %s against an aim of %.1f" $name [llength $iterms] \
-    [$feed getName] $reached $corner $aim]
+
+  set pads 0
+  while {$pads < $::env(HANG_PAD_LIMIT) && $reached < $aim - $::env(HANG_TOLERANCE)} {
+    set pad [add_pad $buffer ${name}_pad[incr pads]]
+    estimate_parasitics -placement
+    set padded [mean_arrival $iterms $corner]
+    if {abs($padded - $aim) >= abs($reached - $aim)} {
+      remove_pad $buffer $pad
+      incr pads -1
+      estimate_parasitics -placement
+      break
+    }
+    set reached $padded
+  }
+  puts [format "cts: %s, %d pins from %s with %d pads, %.1f ps at %s against an aim of %.1f" $name \
+    [llength $iterms] [$feed getName] $pads $reached $corner $aim]
 }
 
 # Memory clock pins lead the registers that launch into them by a set time
@@ -393,7 +472,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # for hold repair alone.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 report_added_cells "cts: hold repair" $before
 
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)

@@ -39,7 +39,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_timing 8_detail_place
-report_failing_paths -max_count $::env(REPORT_PATHS) -file $place_dir/8_detail_place.failing.json
-check_routability -allow_congestion -report_file $place_dir/8_detail_place.congestion.rpt
+report_failing_ends $::env(REPORT_PATHS) $place_dir/8_detail_place.failing.json
+report_routability $place_dir/8_detail_place.congestion.rpt
 
 save_stage 8_detail_place

@@ -15,8 +15,7 @@ remove_fillers
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set before [instance_names]
 file delete -force $place_dir/11_eco.drc.rpt
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -route_args [list -output_drc $place_dir/11_eco.drc.rpt]
+repair_on_routes $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $place_dir/11_eco.drc.rpt
 report_added_cells "eco: routed repair" $before
 
 filler_placement $::env(FILL_CELLS)

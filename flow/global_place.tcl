@@ -22,6 +22,6 @@ global_placement -timing_driven -routability_driven -density $density
 
 estimate_parasitics -placement
 report_stage_timing 6_global_place
-check_routability -allow_congestion -report_file $place_dir/6_global_place.congestion.rpt
+report_routability $place_dir/6_global_place.congestion.rpt
 
 save_stage 6_global_place

@@ -20,7 +20,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 report_added_cells "route: hold repair" $before
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental

@@ -38,7 +38,7 @@ step flow_check_osf_quad make LEVEL=osf_quad flow_check
 step flow_check_cases make LEVEL=osf_quad flow_check_cases
 step floorplan_check_osf_quad make LEVEL=osf_quad check
 step floorplan_check_cases make check_cases
-step equivalence_osf_quad make eqcheck-placed
+step equivalence_osf_quad make equivalence-placed
 
 # constraints of every level before routing
 step views_osf_quad make LEVEL=osf_quad views

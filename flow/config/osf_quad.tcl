@@ -111,11 +111,19 @@ set ::env(CTS_CLUSTER_SIZE) 24
 # hung pins: wire delay in ps per um at the aim corner, reach in um, leads in ps
 set ::env(CLOCK_WIRE_DELAY) 0.05
 set ::env(CLOCK_HANG_DISTANCE) 40
+# A far feed for the read clocks loaded the upper tree with 100 um of wire
+# and took the core insertion past its share: the partition hangs its pins
+# on nets nearby only.
+set ::env(CLOCK_HANG_FAR_DISTANCE) 40
 set ::env(HANG_BUFFER) BUFx12f_ASAP7_75t_L
 # a memory clock pin is one load, and a strong buffer beside the memory's
 # pins drew most of the drop in its rail
 set ::env(MEMORY_HANG_BUFFER) BUFx4f_ASAP7_75t_L
 set ::env(HANG_BUFFER_DELAY) 12
+# small buffers that bring a hung pin up to its aim, each about 8 ps at FF
+set ::env(HANG_PAD_BUFFER) BUFx2_ASAP7_75t_L
+set ::env(HANG_PAD_LIMIT) 10
+set ::env(HANG_TOLERANCE) 4
 set ::env(MEMORY_CLOCK_LEAD) 20
 # the capture band at the mean: a lead of 20 ps broke the rxq skew limit at SS
 set ::env(CAPTURE_CLOCK_LEAD) 0
