@@ -129,7 +129,13 @@ LANE_ENABLE, LANE_NUMBER (held data)   core, rxq   registers of ``u_regs`` to ``
 =====================================  ==========  ==========================================
 
 The top has no crossing of its own: its logic runs on ``core_clk`` alone, and
-the rxq clocks only reach the quads.
+the rxq clocks only reach the quads. Its scan and test inputs also reach each
+quad's rxq side, where they are static in func. They are bounded without a
+hold check, as the resets are, to one and a half periods: their input delay
+counts from the core registers' mean clock arrival, about half a period at SS,
+and ``-ignore_clock_latency`` does not take that back, so the bound is one
+period from the port. With one period the bound left the top about 100 ps from
+``scan_en`` to the far quad's pin.
 
 Use in the layout flow
 ----------------------

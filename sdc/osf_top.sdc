@@ -129,10 +129,13 @@ set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max $through_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$mode eq "func"} {
-  # the test inputs also reach the partitions' rxq side, whose clocks are
+  # The test inputs also reach the partitions' rxq side, whose clocks are
   # asynchronous to core_clk and which sees them only static in func: the
-  # wire is bounded to one period and has no hold check, as for the resets
-  set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -through $test_in -to [get_clocks rxq_clk_*]
+  # wire is bounded and has no hold check, as for the resets. The input delay
+  # counts from the core registers' mean clock arrival, up to half a period
+  # at SS, which the bound does not take back: one period from the port is
+  # therefore a bound of one and a half periods here.
+  set_max_delay [expr {1.5 * $period}] -ignore_clock_latency -from [get_clocks core_clk] -through $test_in -to [get_clocks rxq_clk_*]
   set_false_path -hold -from [get_clocks core_clk] -through $test_in -to [get_clocks rxq_clk_*]
 }
 

@@ -90,11 +90,11 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
-# Buffers on every port crowded the deskew fence: the router left 75
-# violations there and setup missed by 80 to 280 ps. Buffers on the PIPE
-# ports alone, in a band under the partitions, still missed by 146 ps at
-# global route: only the resets get one.
-set ::env(PORT_BUFFER_PORTS) {}
+# Every port but the PIPE ports gets a buffer beside its pin. A band of rows
+# under the partitions for the PIPE ports' buffers drew the deskew loop's
+# registers into it, and once blocked until detailed placement it still left
+# the router 155 violations: those ports run straight to the partitions' pins.
+set ::env(PORT_BUFFER_PORTS) {cfg_* rec_* scan_en scan_in* scan_out* test_mode}
 set ::env(RESET_PORTS) {core_rst_n rxq_rst_n_0 rxq_rst_n_1 rxq_rst_n_2 rxq_rst_n_3}
 
 # clock tree: both corners in one session, the leads set at the fast one; the
@@ -118,11 +118,17 @@ set ::env(CTS_CLUSTER_SIZE) 24
 # hung pins: wire delay in ps per um at the aim corner, reach in um, leads in ps
 set ::env(CLOCK_WIRE_DELAY) 0.05
 set ::env(CLOCK_HANG_DISTANCE) 40
+# where no tree net nearby comes early enough, one this far off feeds the pads
+set ::env(CLOCK_HANG_FAR_DISTANCE) 160
 set ::env(HANG_BUFFER) BUFx12f_ASAP7_75t_L
 # a memory clock pin is one load, and a strong buffer beside the memory's
 # pins drew most of the drop in its rail
 set ::env(MEMORY_HANG_BUFFER) BUFx4f_ASAP7_75t_L
 set ::env(HANG_BUFFER_DELAY) 12
+# small buffers that bring a hung pin up to its aim, each about 8 ps at FF
+set ::env(HANG_PAD_BUFFER) BUFx2_ASAP7_75t_L
+set ::env(HANG_PAD_LIMIT) 10
+set ::env(HANG_TOLERANCE) 4
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 0
 
@@ -136,7 +142,9 @@ set ::env(HOLD_CELLS) */HB*
 # routing stage
 set ::env(ROUTE_LAYER_ADJUSTMENTS) {}
 set ::env(ROUTE_SETUP_CORNER) SS
-set ::env(ROUTE_SETUP_LIMIT) 20
+# a miss of a few ends here is left to the eco stage, which met a 40 ps
+# miss of the merge's output gate enable after detailed routing
+set ::env(ROUTE_SETUP_LIMIT) 50
 set ::env(ANTENNA_DIODE) {}
 set ::env(ANTENNA_MARGIN) 10
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
