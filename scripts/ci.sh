@@ -4,6 +4,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# make exports the flow's constraint settings; the sign-off command reads each
+# mode with sign-off's own, which hold the flip-flops' scan enables
+unset SDC_USE SIGNOFF_MODE CORNER
+
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"

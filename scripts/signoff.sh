@@ -5,6 +5,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# make exports the flow's constraint settings; the sign-off command reads each
+# mode with sign-off's own, which hold the flip-flops' scan enables
+unset SDC_USE SIGNOFF_MODE CORNER
+
 out=build/signoff_run
 rm -rf "$out"
 mkdir -p "$out"
