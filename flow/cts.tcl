@@ -105,10 +105,31 @@ foreach port $::env(TREE_MOVED_ROOTS) {
 }
 
 # The moved root multiplexer left the test clock's arm 120 um from its pin,
-# and repair strung small buffers along that wire. In shift, the early and
-# late derates on it are not taken back against an input's reference
-# register, which cost rec_ready its hold. One strong buffer at the pin
-# drives the arm instead.
+# and repair before the tree strung small buffers along it and along the
+# wires to the partitions' pins, 570 ps to the far partition at SS. In
+# shift, the derates on the arm are not taken back against an input's
+# reference register, which cost rec_ready its hold, and the far
+# partition's rxq side took the shift clock so late that PIPE hold in shift
+# missed by 18 ps in the flat reading. The small buffers are taken out, and
+# one strong buffer at the pin drives the arm and the partitions' pins.
+foreach port $::env(TREE_TEST_CLOCK_PORTS) {
+  set test_buffers {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend test_buffers [[$iterm getInst] getName]
+        lappend queue [output_net [$iterm getInst]]
+      }
+    }
+  }
+  if {[llength $test_buffers]} {
+    remove_buffers {*}$test_buffers
+    puts "cts: removed [llength $test_buffers] buffers behind $port"
+  }
+}
 foreach port $::env(TREE_TEST_CLOCK_PORTS) {
   set port_net [[$block findBTerm $port] getNet]
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -122,7 +143,7 @@ foreach port $::env(TREE_TEST_CLOCK_PORTS) {
   [$driver findITerm A] connect $port_net
   [$driver findITerm Y] connect $net
   foreach iterm [$port_net getITerms] {
-    if {[lsearch -exact $root_muxes [$iterm getInst]] >= 0} {
+    if {[lsearch -exact $root_muxes [$iterm getInst]] >= 0 || [[[$iterm getInst] getMaster] isBlock]} {
       $iterm disconnect
       $iterm connect $net
     }

@@ -153,7 +153,11 @@ set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # the few shift hold misses that func repair leaves are mended on the routes
 set ::env(ECO_MODES) {func shift}
 set ::env(ECO_SETUP_MARGIN) 5
-set ::env(ECO_HOLD_MARGIN) 5
+# The flat reading of the top with its partitions puts the mean clock
+# arrival, from which port budgets count, elsewhere than the top alone, and
+# read shift hold from cfg_data 10 ps worse: the eco keeps 10 ps in hand
+# (15 ps took 1,617 cells and 8.0% of cell area in hold cells).
+set ::env(ECO_HOLD_MARGIN) 10
 
 # final: the partitions' own GDS; the queue memories ship no layout
 set ::env(ADDITIONAL_GDS) [list [file dirname $::env(VIEWS_DIR)]/final/osf_quad.gds]
