@@ -18,16 +18,16 @@ osf_quad,wire_length_um,146234
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
-osf_top,cell_area_um2,3456.52
+osf_top,cell_area_um2,3285.85
 osf_top,core_area_um2,14515.1
 osf_top,die_area_um2,57588.4
 osf_top,excepted_endpoints,80
 osf_top,exceptions,6
-osf_top,hold_slack_ns,0.00425
-osf_top,max_delays_ns,1
+osf_top,hold_slack_ns,0.009604
+osf_top,max_delays_ns,2.5
 osf_top,period_ns,1
-osf_top,power_mw,265.37
-osf_top,setup_slack_ns,0.014916
-osf_top,synth_cells,15944
+osf_top,power_mw,265.428
+osf_top,setup_slack_ns,0.00715
+osf_top,synth_cells,15941
 osf_top,timed_endpoints,22894
-osf_top,wire_length_um,349582
+osf_top,wire_length_um,352070

@@ -5,9 +5,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# make exports the flow's constraint settings; the sign-off command reads each
-# mode with sign-off's own, which hold the flip-flops' scan enables
-unset SDC_USE SIGNOFF_MODE CORNER
+# make exports the settings of the level that it was called for: the
+# sign-off command reads each mode with sign-off's own constraints, which
+# hold the flip-flops' scan enables, and each step's make call sets the
+# report and power settings again for its own level
+unset SDC_USE SIGNOFF_MODE CORNER TARGETS REPORT_DB FLOORPLAN_LOG
+unset $(compgen -e | grep -E '^(FLAT|POWER)_')
 
 out=build/signoff_run
 rm -rf "$out"
