@@ -807,8 +807,8 @@ gated and free branches, between partitions whose core clock latencies differ, a
 crossings in shift. Counted with buffers alone, the 832 timed input pins of the queue memories
 would take the whole 8% of the top, and the PIPE inputs and lane memories most of a
 partition's. Each is addressed by the clock plan first. Memory clock pins are scheduled ahead of
-their launching registers by a stated offset (about 40 ps at the fast corner) that keeps every
-sink within the skew limit, gated and free branches are balanced, the capture band is clocked
+their launching registers by a stated offset (20 ps at the fast corner, ``MEMORY_CLOCK_LEAD``)
+that keeps every sink within the skew limit, gated and free branches are balanced, the capture band is clocked
 from its own buffer a lane at the mean arrival of the ``rxq_clk`` registers, lockup latches
 cover tree crossings in the chains, and the remaining PIPE hold is met with the kit's delay
 cells (``HB*``). A capture band on the shortest branch, 20 ps ahead at the fast corner, put the

@@ -319,3 +319,93 @@ partitions. A dash means the figure does not exist at that stage.
      - 
      - 
      - :doc:`route_top_2`
+   * - top-5
+     - osf_top
+     - final, memory clock pads
+     - +48.5
+     - 0
+     - 
+     - 0
+     - 0
+     - 3,476
+     - :doc:`route_top_3`
+   * - top-6
+     - osf_top
+     - global route, hold repair of missing ends, every port buffered, PIPE band
+     - -68.1 (global route)
+     - -951
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route_top_3`
+   * - top-7
+     - osf_top
+     - detailed placement, PIPE ports buffered in the band
+     - -533 (placed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route_top_3`
+   * - top-8
+     - osf_top
+     - final, every port but PIPE buffered
+     - -2.7
+     - -2.7
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 3,263
+     - :doc:`route_top_3`
+   * - top-9
+     - osf_top
+     - final, signal wires from M2
+     - -92.9
+     - -3,370
+     - -6.2 (FF)
+     - 0
+     - 1,499
+     - 
+     - :doc:`route_top_3`
+   * - top-10
+     - osf_top
+     - global route, PIPE band blocked until detailed placement
+     - -112.9 (global route)
+     - -1,390
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route_top_3`
+   * - top-11
+     - osf_top
+     - final, test inputs bounded from the port
+     - +3.7
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 3,251
+     - :doc:`route_top_3`
+   * - top-12
+     - osf_top
+     - detailed route stopped, PIPE band and test input bound
+     - -42.7 (global route)
+     - -654
+     - 
+     - 
+     - 155
+     - 
+     - :doc:`route_top_3`
+   * - top-13
+     - osf_top
+     - final and sign-off, strong shift clock, eco hold margin 10 ps
+     - +7.2 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 2 (V0.M1.AUX.3)
+     - 3,286
+     - :doc:`route_top_3`

@@ -22,24 +22,24 @@ cause.
 
 | Target | Limit | osf_quad | osf_top | Run, commit |
 |---|---|---|---|---|
-| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, 28 checks | FAIL: 27 pass, drc fails (one marker), electrical open (port buffers) | runs/closure_quad.rst, runs/route_top_2.rst, 38178f6 |
+| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, 28 checks | OPEN, 28 checks pass; drc (two V0.M1.AUX.3 markers) and electrical (592 PIPE ports without a buffer at the top) open | `make signoff`, runs/route_top_3.rst, 8dd3afd |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench, 96bcef0 |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench, 96bcef0 |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +26.7 ps | +14.9 ps | sign-off slack, 96bcef0 and 38178f6 |
-| Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +5.3 ps worst (FF, shift) | +4.3 ps worst (FF, shift) | sign-off slack, 96bcef0 and 38178f6 |
-| Flat timing of the top with its partitions | >= 0 ps | | setup -61.8 ps func SS, hold -3.1 ps shift SS, misses | `make flat_timing`, 38178f6 |
-| Hold buffers | <= 8% of cell area | 3.29% | 11.56%, misses | `make hold_report`, 96bcef0 and 38178f6 |
-| rxq_clk insertion / skew | <= 350 / 80 ps | 229.0 / 51.1 ps at SS | 229.6 / 51.1 ps at SS, read flat | `make clock_report`, 96bcef0 and 38178f6 |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.9 / 58.2 ps at SS (partition's 250 ps share) | 457.7 / 130.3 ps at SS, skew misses (96.1 at TT, 78.0 at FF) | `make clock_report`, 38178f6 |
-| Idle standard-cell power | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF | block (top and four partitions): 13.5% SS, 11.5% TT, 11.3% FF | `make power_block`, runs/power.rst, 38178f6 |
-| SLVT share | <= 25% of cells | 3.2% | 10.2% | `make vt_report`, 96bcef0 and 38178f6 |
-| Static IR drop | <= 0.5% / 2.5% | 0.44% | 1.91% (VDD) | sign-off ir, 96bcef0 and 38178f6 |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +31.4 ps | +7.2 ps | `make signoff`, 8dd3afd |
+| Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +2.6 ps worst (FF) | +9.6 ps worst (FF) | `make signoff`, 8dd3afd |
+| Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +9.0 ps (func SS), hold +2.1 ps (shift FF) | `make signoff` (`flat_timing`), 8dd3afd |
+| Hold buffers | <= 8% of cell area | 3.25% | 5.46% (memory 2.90%, scan 1.42%, boundary 0.89%) | `make hold_report`, 8dd3afd |
+| rxq_clk insertion / skew | <= 350 / 80 ps | 233.5 / 57.4 ps at SS | 234.0 / 57.5 ps at SS, read flat | `make signoff` (`clock_report`), 8dd3afd |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.4 / 58.0 ps at SS (partition's 250 ps share) | 463.9 / 128.4 ps at SS, skew misses (98.0 at TT, 82.1 at FF) | `make signoff` (`clock_report`), 8dd3afd |
+| Idle standard-cell power | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF (96bcef0) | block (top and four partitions): 13.6% SS, 11.5% TT, 11.4% FF | `make power_block`, runs/power.rst, 8dd3afd |
+| SLVT share | <= 25% of cells | 3.4% | 9.6% | `make vt_report`, 8dd3afd |
+| Static IR drop | <= 0.5% / 2.5% | 0.44% | 1.67% (VDD) | sign-off ir, 8dd3afd |
 | Starting utilization | 54% | 54.0% | 40% (planned for the top) | `make check`, 96bcef0 |
-| Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,944 (own logic) | sign-off size, 96bcef0 |
-| RTL coverage, lines and branches | >= 90% | 97.4% / 95.4% | 97.8% / 95.9% | sign-off coverage, 96bcef0 and 38178f6 |
-| Mutants caught | >= 85% | 26 of 30 | 28 of 30 | sign-off mutants, 96bcef0 and 38178f6 |
-| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625 | pass, routed, 16 chains of 1,909 to 1,910, 4,505 ungated registers captured | `make scan_sim`, runs/gate_sims.rst, 42d8eb6 and 38178f6 |
-| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `make xprop_sim`, runs/gate_sims.rst, 42d8eb6 and 38178f6 |
+| Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,941 (own logic) | sign-off size, 8dd3afd |
+| RTL coverage, lines and branches | >= 90% | 97.4% / 95.4% | 97.8% / 95.9% | sign-off coverage, 8dd3afd |
+| Mutants caught | >= 85% | 26 of 30 | 28 of 30 | sign-off mutants, 8dd3afd |
+| Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625 | pass, routed, 16 chains of 1,909 to 1,910, 4,505 ungated registers captured | `make scan_sim`, runs/gate_sims.rst, 8dd3afd |
+| Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `make xprop_sim`, runs/gate_sims.rst, 8dd3afd |
 
 The memories' views are typical only, so every figure that rests on them (their paths, power
 and IR drop) is an estimate. The idle power target is judged for the block as a whole, because
