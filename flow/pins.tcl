@@ -36,8 +36,27 @@ proc constrain_centre {edge patterns centre span} {
 }
 
 if {[info exists ::env(LANES)]} {
-  # serdes edge south, one quarter a lane; the top-facing pins north
-  constrain_slices bottom $::env(SOUTH_LANE_BUSES) $::env(LANES) 0 $die_width
+  # Serdes edge south: each lane's pipe pins stand at an even pitch on one
+  # layer, centred in the lane's quarter, so that the top buffers every bit
+  # on its own column between its port and this pin.
+  set layer [[ord::get_db_tech] findLayer $::env(PIPE_PIN_LAYER)]
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] track_offset tracks track_pitch
+  set track_offset [um $track_offset]
+  set track_pitch [um $track_pitch]
+  set lane_width [expr {$die_width / $::env(LANES)}]
+  for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+    set names {}
+    foreach {bus width} $::env(SOUTH_LANE_BUSES) {
+      lappend names {*}[bus_bits $bus $width $lane]
+    }
+    set span [expr {([llength $names] - 1) * $::env(PIPE_PIN_PITCH)}]
+    set first [expr {$lane * $lane_width + ($lane_width - $span) / 2}]
+    set x [expr {$track_offset + round(($first - $track_offset) / $track_pitch) * $track_pitch}]
+    foreach name $names {
+      place_pin -pin_name $name -layer $::env(PIPE_PIN_LAYER) -location [list $x 0] -force_to_die_boundary
+      set x [expr {$x + $::env(PIPE_PIN_PITCH)}]
+    }
+  }
   constrain_centre bottom $::env(SOUTH_CENTRE_PINS) [expr {$die_width / 2}] 2.0
   constrain_slices top $::env(NORTH_LANE_BUSES) $::env(LANES) 0 $die_width
   constrain_centre top $::env(NORTH_CENTRE_PINS) [expr {$die_width / 2}] 2.0

@@ -90,9 +90,9 @@ set budget [expr {0.6 * $clock_period}]
 # pipe receive
 set pipe [get_ports pipe_*]
 if {$mode eq "func"} {
-  # 20 ps tighter than the chip's 450 ps, for the top's short route from its
-  # pipe pins down to the partition's pins below them
-  set_input_delay -clock rxq_clk -max 470 $pipe
+  # 30 ps tighter than the chip's 450 ps, for the top's port buffer and its
+  # short wires in the band under the partition
+  set_input_delay -clock rxq_clk -max 480 $pipe
   set_input_delay -clock rxq_clk -min 60 $pipe
 } else {
   set_input_delay {*}$rxq -max $budget $pipe

@@ -38,6 +38,10 @@ set ::env(IO_PLACER_V) {M3 M5}
 set ::env(PIN_MIN_DISTANCE) 2
 set ::env(SOUTH_LANE_BUSES) {pipe_rx_data 32 pipe_rx_data_valid 1 pipe_rx_start_block 1 pipe_rx_sync_header 2 pipe_rx_valid 1}
 set ::env(SOUTH_CENTRE_PINS) {rxq_clk rxq_rst_n}
+# nine M3 tracks a bit: the top's buffer for each bit fits under its own
+# column, and the columns of its neighbours pass clear of its pins
+set ::env(PIPE_PIN_LAYER) M3
+set ::env(PIPE_PIN_PITCH) 0.324
 set ::env(NORTH_LANE_BUSES) {qrec_data 32 dsk_hold 1 dsk_release 1 dsk_skip 6 dsk_drop 1 dsk_fill_ok 1 dsk_marker 1
   dsk_marker_kind 1 dsk_parked 1 dsk_parked_kind 1 dsk_leave 1}
 set ::env(NORTH_CENTRE_PINS) {core_clk core_rst_n}
@@ -146,7 +150,9 @@ set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # repair on the extracted routes
 set ::env(ECO_MODES) {func shift}
 set ::env(ECO_SETUP_MARGIN) 5
-set ::env(ECO_HOLD_MARGIN) 5
+# sign-off read FF hold 2.4 ps below the eco stage's own figure: keep 10 ps
+# in hand so that a rebuild does not tip it
+set ::env(ECO_HOLD_MARGIN) 10
 
 # final: the lane memories ship no layout
 set ::env(ADDITIONAL_GDS) {}
