@@ -48,7 +48,9 @@ Partition placement
    * - Object
      - Placement
    * - PIPE pins of lane L
-     - L-th quarter of the south edge, on M4, with ``rxq_clk`` and ``rxq_rst_n`` at the centre
+     - L-th quarter of the south edge, on M3 at a pitch of 0.324 um (nine tracks) in the order
+       data, sync header, block start, data valid and ``rx_valid``, centred in the quarter, with
+       ``rxq_clk`` and ``rxq_rst_n`` at the centre of the edge
    * - Capture registers of lane L
      - a region 1.89 um high directly behind the lane's pins
    * - Lane memories
@@ -66,12 +68,17 @@ Partition placement
 Top placement
 -------------
 
-The top's core is 253.58 x 223.02 um. The partitions fill its south part. A port band 10.8 um
-high lies along their north edges, and above it each partition's queue memories stand in a row,
+The top's core is 253.58 x 224.37 um and its die 255.74 x 226.53 um (57,933 um2, within the
+outline of 58,400 um2). The partitions fill its south part, above the PIPE port band described
+below. A port band 10.8 um high lies along their north edges, and above it each partition's queue memories stand in a row,
 and above them the payload slice of the output register, fenced to its quad's slice with its
 north pins. The deskew controller is fenced at the centre of the port band, below the memories,
 because its wires reach the ``dsk_`` pins of all 16 lanes and the memory row leaves them only M6
-to cross it horizontally. The merge's selection is spread across the slices, since every lane's
+to cross it horizontally. The fence takes the controller's registers, found by name, and the
+4,438 gates between them, found as the combinational fan-in of the registers' data pins, at a
+density of 0.55 (x from 56.9 to 198.8 um). With the registers alone in it, the placer put about
+three quarters of those gates into the queue memories' pin channels and along the fence's edges,
+where the router did not converge (:doc:`../runs/port_band`). The merge's selection is spread across the slices, since every lane's
 payload bits are muxed only within their slice, and placing the whole merge at the centre gave a
 routing estimate with 19% of the die above capacity. M5 is blocked for 0.144 um on each side of
 every queue memory's pin edge, so that the router enters the pins on M4: the memory's M4 supply
@@ -79,6 +86,62 @@ rails begin 24 nm behind its pins, and a via dropped from M5 onto a pin shorts t
 edge, beside the band above the partitions. The band's cells use 40% of its rows at the start.
 The top routes signals on M1 to M7. M7 straps at 10.8 um join the partitions' M6 straps, and M8
 and M9 straps of 1.6 um at a 20 um pitch carry power, with the supply pins on M9.
+
+PIPE port band
+--------------
+
+Every top port that switches has a buffer at the top, because a partition's own input buffers do
+not serve the top's ports. The 592 PIPE ports and the four ``rxq_rst_n`` ports each drive one
+BUFx2_ASAP7_75t_L in a band of four rows between the core's south edge and the partitions. The
+floorplan script (``flow/macros.tcl``) lays the band's rows across the core with their own taps,
+places each buffer on its bit's column, so that the port, the buffer and the partition pin stand
+in line, and fixes it before global placement. A placement blockage over the whole band keeps
+every other cell out of it.
+
+===================================================  ===================================
+item                                                 value
+===================================================  ===================================
+PIPE pins of a lane (32 data, 2 sync header, block   37
+start, data valid, ``rx_valid``)
+partition pin pitch on M3                            0.324 um (9 tracks of 0.036 um)
+span of a lane's pins in its 13.77 um quarter        11.66 um
+buffer width                                         0.27 um (5 sites)
+rows, one bit in four on each                        4
+distance between buffers in one row                  1.296 um
+free sites beside each buffer in its row             19
+rows of the band                                     4 of 0.27 um, 1.08 um
+clearance to the partitions, no row                  0.27 um
+partition above the core's edge                      1.35 um
+PIPE port to partition pin                           2.43 um, all on M3
+===================================================  ===================================
+
+The columns of a row's neighbours pass 0.324 um and more from a buffer's centre, outside its
+0.27 um width, so each buffer reaches its two pins on M2 and M3 within its own width and no
+column crosses it. Two rows would keep the columns clear of the cells; four leave each buffer 19
+free sites in its row, so that the band's taps, one every 25 um in each row and offset by half
+that in alternate rows, never push a buffer off its column. Each net runs straight up on M3
+from its port to its buffer and on to the partition pin, and no net of the band turns
+horizontally beyond its buffer's pins.
+
+An earlier band of four rows (:doc:`../runs/route_top_3`, runs 2 to 8) had neither the columns
+nor the fixed buffers. The partition's PIPE pins then stood in clusters, for example 20 pins of
+lane 0 within 2 um and some 12 nm apart on M3 and M5, because the pin placer had drawn them
+towards their logic. A 0.27 um buffer could not stand under its own pin, so the detailed
+placer put the buffers where sites were free, up to several micrometres aside, and every net
+turned twice in the band. Run 3 left the band open to global placement, which filled it with
+the deskew loop's registers; runs 6 and 8 blocked it only until detailed placement, and the
+route left 155 violations after 13 passes, 54 of them shorts on M6. That run's database is no
+longer at hand, so this cause is read from its record and from the partition's pin map of the
+time, and not from the router's own report. The evenly spaced pins, the buffers fixed on their
+columns before placement and the blockage over the band answer each part of it.
+
+The band's top rail runs along its upper edge, half its width beyond the last row, and the
+first route of the band shorted it to the partitions' obstructions on M1 and M2 (eight
+violations, one a layer and partition). The partitions therefore stand one row's height above
+the band, with no row in between. The band adds 1.35 um to the die's height. It adds the buffer's delay to every PIPE input,
+about 15 ps at SS, for which the partition's own PIPE budget is 480 ps against the chip's 450
+ps. The minimum input delay at the partition stays at the chip's 60 ps, since the buffer only
+adds delay there.
 
 Scan
 ----

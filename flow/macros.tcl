@@ -122,10 +122,12 @@ if {[info exists ::env(LANES)]} {
     place_fixed $::env(PARTITION_INSTANCE)$quad $x $y R0
   }
   set partition [[$block findInst $::env(PARTITION_INSTANCE)0] getMaster]
-  set partition_top [expr {$core_y0 + $::env(PARTITION_PORT_BAND) + [um [$partition getHeight]]}]
+  set band_top [expr {$core_y0 + $::env(PARTITION_PORT_BAND)}]
+  set partition_top [expr {$band_top + [um [$partition getHeight]]}]
 
   # keep-outs beside the partitions: the channels carry the grid, and logic
-  # there would sit far from everything it talks to
+  # there would sit far from everything it talks to; the port band's rows
+  # under them stay
   set edges [list $core_x0]
   for {set quad 0} {$quad < $quads} {incr quad} {
     set x [lindex [partition_origin $quad] 0]
@@ -133,7 +135,7 @@ if {[info exists ::env(LANES)]} {
   }
   lappend edges $core_x1
   foreach {left right} $edges {
-    lappend keepouts [list [dbu $left] [dbu $core_y0] [dbu $right] [dbu $partition_top]]
+    lappend keepouts [list [dbu $left] [dbu $band_top] [dbu $right] [dbu $partition_top]]
   }
 
   # queue memories above their partitions, pins west, a channel in front of each
@@ -178,6 +180,29 @@ if {[info exists ::env(LANES)]} {
   foreach pattern $::env(TOP_CENTRE_CELLS) {
     lappend centre_cells {*}[get_cells -quiet $pattern]
   }
+
+  # The names of the controller's registers find only the registers. With
+  # those alone in the region, the placer put three quarters of the 4,400
+  # gates between them into the queue memories' pin channels and along the
+  # region's edges, where the router failed: the region takes those gates too.
+  set data_pins {}
+  foreach pin [get_pins -quiet -of_objects $centre_cells -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} {
+      lappend data_pins $pin
+    }
+  }
+  set gates 0
+  if {[llength $data_pins]} {
+    foreach cell [real_cells [get_fanin -to $data_pins -only_cells -flat]] {
+      set inst [$block findInst [get_full_name $cell]]
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![$master isSequential] && ![$inst isDoNotTouch]} {
+        lappend centre_cells $cell
+        incr gates
+      }
+    }
+  }
+  puts "macros: deskew controller region takes $gates gates between its registers"
   if {[llength $centre_cells]} {
     set band_height [expr {$memory_y - $halo - $partition_top}]
     set width [expr {[cell_area $centre_cells] / $::env(TOP_CENTRE_DENSITY) / $band_height}]
@@ -212,5 +237,150 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macros: $removed rows removed in keep-outs"
+
+# Port band: every pipe port's buffer stands on its bit's column, between
+# the port and the partition pin straight above it, staggered over the
+# band's rows. The buffers and their nets are fixed before placement, so
+# that no repair buffers them again, and a blockage keeps every other cell
+# out of the band.
+if {[info exists ::env(BAND_PORTS)] && $::env(PARTITION_PORT_BAND) > 0} {
+  set buffer_master [[ord::get_db] findMaster $::env(BAND_BUFFER)]
+  set buffer_width [um [$buffer_master getWidth]]
+
+  # The partitions' halo cut the band's rows under them: lay the rows anew
+  # across the core, with their own taps at the tap distance.
+  set reference [lindex [$block getRows] end]
+  set site [$reference getSite]
+  set site_width [um [$site getWidth]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < [dbu $band_top]} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [[$inst getBBox] yMin] < [dbu $band_top]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+  set tap_width [um [$tap_master getWidth]]
+  set sites [expr {int(round(($core_x1 - $core_x0) / $site_width))}]
+  set band_rows {}
+  set taken {}
+  for {set index 0} {$index < $::env(PORT_BAND_ROWS)} {incr index} {
+    set y [dbu [expr {$core_y0 + $index * $row_height}]]
+    set flips [expr {round(double([[$reference getBBox] yMin] - $y) / [dbu $row_height])}]
+    set orient [$reference getOrient]
+    if {$flips % 2} {
+      set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+    }
+    set row [odb::dbRow_create $block port_band_row_$index $site [dbu $core_x0] $y $orient HORIZONTAL $sites [$site getWidth]]
+    lappend band_rows $row
+
+    set offset [expr {$index % 2 ? $::env(TAP_DISTANCE) / 2.0 : 0.0}]
+    set xs [list $core_x0 [expr {$core_x1 - $tap_width}]]
+    for {set x [expr {$core_x0 + $offset + $::env(TAP_DISTANCE)}]} {$x < $core_x1 - $tap_width - $::env(TAP_DISTANCE) / 4.0} {set x [expr {$x + $::env(TAP_DISTANCE)}]} {
+      lappend xs [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    }
+    set tap_index 0
+    foreach x $xs {
+      set tap [odb::dbInst_create $block $tap_master port_band_tap_${index}_$tap_index]
+      $tap setOrient $orient
+      $tap setLocation [dbu $x] $y
+      $tap setPlacementStatus FIRM
+      lappend taken [list [dbu $x] $y [expr {[dbu $x] + [$tap_master getWidth]}]]
+      incr tap_index
+    }
+  }
+
+  proc free_in_row {row x0 x1 taken} {
+    set box [$row getBBox]
+    if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
+      return 0
+    }
+    foreach other $taken {
+      lassign $other left bottom right
+      if {$bottom == [$box yMin] && $left < $x1 && $right > $x0} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set band_ports {}
+  foreach pattern $::env(BAND_PORTS) {
+    foreach port [get_ports $pattern] {
+      lappend band_ports [get_full_name $port]
+    }
+  }
+  set placed 0
+  foreach port $band_ports {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set column [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set x0 [dbu [expr {round(($column - $buffer_width / 2) / $site_width) * $site_width}]]
+    set x1 [expr {$x0 + [$buffer_master getWidth]}]
+
+    # the bit's own row first, then the others of the band
+    set index [expr {round($column / $::env(PIPE_PIN_PITCH))}]
+    set count [llength $band_rows]
+    set row NULL
+    for {set try 0} {$try < $count} {incr try} {
+      set candidate [lindex $band_rows [expr {($index + $try) % $count}]]
+      if {[free_in_row $candidate $x0 $x1 $taken]} {
+        set row $candidate
+        break
+      }
+    }
+    if {$row eq "NULL"} {
+      error "macros: no free site in the port band for $port at x $column"
+    }
+
+    set y0 [[$row getBBox] yMin]
+    set name [string map {[ _ ] _} $port]
+    insert_buffer -buffer_cell $::env(BAND_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [um $x0] [um $y0]] -buffer_name ${name}_buffer -net_name ${name}_buffered
+    set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    lappend taken [list $x0 $y0 $x1]
+    incr placed
+  }
+
+  # the blockage covers every free site of the band, since the detailed
+  # placer refuses fixed cells under a blockage
+  set blockages 0
+  foreach row $band_rows {
+    set box [$row getBBox]
+    set edges {}
+    foreach other $taken {
+      lassign $other left bottom right
+      if {$bottom == [$box yMin]} {
+        lappend edges [list $left $right]
+      }
+    }
+    set x [$box xMin]
+    foreach edge [lsort -integer -index 0 $edges] {
+      lassign $edge left right
+      if {$left > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] $left [$box yMax]
+        incr blockages
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+      incr blockages
+    }
+  }
+  puts "macros: $placed port buffers in the band of [llength $band_rows] rows, $blockages blockages over its free sites"
+}
 
 save_stage 3_macros

@@ -25,8 +25,17 @@ set ::env(PARTITION_INSTANCE) u_quad
 set ::env(TOP_PARTITIONS) 4
 set ::env(TOP_PARTITION_CHANNEL) 8.0
 set ::env(TOP_PARTITION_GRID) 1.728
-# no rows under the partitions: their PIPE pins face the top's ports
-set ::env(PARTITION_PORT_BAND) 0
+# Port band: four rows between the south edge and the partitions that hold
+# only the buffers of the pipe and rxq reset ports, each on its bit's column
+# (the partition's pipe pins stand 0.324 um apart on M3), staggered over the
+# four rows so that the columns of the other rows pass clear of each cell.
+# A fifth row's height without a row keeps the band's top rail clear of the
+# partitions' obstructions, which the rail shorted on the partitions' edge.
+set ::env(PORT_BAND_ROWS) 4
+set ::env(PARTITION_PORT_BAND) 1.35
+set ::env(BAND_PORTS) {pipe_rx_* rxq_rst_n_*}
+set ::env(BAND_BUFFER) BUFx2_ASAP7_75t_L
+set ::env(PIPE_PIN_PITCH) 0.324
 
 # pins
 set ::env(IO_PLACER_H) {M4 M6}
@@ -45,7 +54,7 @@ set ::env(MACRO_HALO) 1.08
 set ::env(MACRO_GRID) 0.054
 set ::env(TOP_PORT_BAND) 10.8
 set ::env(TOP_CENTRE_CELLS) {u_deskew_ctrl.*}
-set ::env(TOP_CENTRE_DENSITY) 0.5
+set ::env(TOP_CENTRE_DENSITY) 0.55
 
 # power grid: layer width spacing pitch offset; M8 and M9 carry power only,
 # fed at bumps on M9
@@ -90,12 +99,10 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
-# Every port but the PIPE ports gets a buffer beside its pin. A band of rows
-# under the partitions for the PIPE ports' buffers drew the deskew loop's
-# registers into it, and once blocked until detailed placement it still left
-# the router 155 violations: those ports run straight to the partitions' pins.
+# every other port that switches gets a buffer beside its pin here; the
+# band's buffers stand since the floorplan
 set ::env(PORT_BUFFER_PORTS) {cfg_* rec_* scan_en scan_in* scan_out* test_mode}
-set ::env(RESET_PORTS) {core_rst_n rxq_rst_n_0 rxq_rst_n_1 rxq_rst_n_2 rxq_rst_n_3}
+set ::env(RESET_PORTS) {core_rst_n}
 
 # clock tree: both corners in one session, the leads set at the fast one; the
 # partitions' core_clk pins are sinks with the insertion delay of their views
