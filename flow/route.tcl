@@ -25,6 +25,18 @@ report_added_cells "route: hold repair" $before
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental
 estimate_parasitics -global_routing
+set slack [report_corner_slack $scenes]
+
+# Hold cells in the memories' pin channels sent a few nets nearby around
+# them (at the top, an 8 um net of the deskew loop took a 100 um detour and
+# missed setup by 64 ps): repair setup once more on the new routes.
+if {[dict get $slack $::env(ROUTE_SETUP_CORNER) setup] < $::env(SETUP_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_clock_trees $corners
 set slack [report_corner_slack $scenes]
 report_cell_mix
