@@ -4,7 +4,8 @@ Design review
 Each row is a case that the plan, as first written, failed, together with its fix and the test
 or run that covers it. DR-1 to DR-11 come from the review of the plan against the requirements.
 DR-12 to DR-16 come from a second reading of the plan against the detailed design, and their
-fixes are part of this specification. Tests are runs of the top-level testbench, named by their
+fixes are part of this specification. DR-17 to DR-22 come from a review of the PIPE port band
+(:doc:`floorplan`), held on the changed plan and the requirements alone. Tests are runs of the top-level testbench, named by their
 ``test=`` argument.
 
 .. list-table::
@@ -148,3 +149,50 @@ fixes are part of this specification. Tests are runs of the top-level testbench,
        by ``scan_clk`` with ``test_mode`` 1 and ``scan_en`` 0 (it fails with ``~test_mode`` as
        the enable), and ``make scan_sim`` on the netlists of both levels, whose capture pulse
        must reach every ungated branch (it fails with the free gate's enable tied low)
+   * - DR-17
+     - serious
+     - The grid's via stacks from the M2 rails to the M5 straps stand in the band at every strap
+       pair. A stack blocks about 0.37 um of M3, more than the 0.324 um column pitch, so about 35
+       of the 592 columns meet one and must leave their track.
+     - None in the plan. The stacks stay, and a column that meets one steps aside on M2 within
+       its buffer's width.
+     - route of run 2 in :doc:`../runs/port_band`: no router violation, every band net has two
+       terminals and none runs more than 0.144 um sideways
+   * - DR-18
+     - serious
+     - Only the buffers' placement was protected. Repair or the tree builder could buffer a band
+       net again, and a new cell, barred from the band, would land in a channel 27 um or more
+       away.
+     - The band's buffers and both nets of each are set dont-touch in the floorplan script, and
+       the PIPE ports are left out of the later port buffering.
+     - route of run 2 in :doc:`../runs/port_band`: 596 buffers in place and 1,192 nets of two
+       terminals in the final database
+   * - DR-19
+     - moderate
+     - The band's taps are placed before the buffers, one every 25 um in each row, and a tap
+       blocks the column of about one buffer in five that fall on it.
+     - A buffer whose own row is taken at its column stands in another row of the band, on the
+       same column.
+     - floorplan log of every run: 596 buffers, each within 18 nm (site rounding) of its column
+   * - DR-20
+     - moderate
+     - The cause given for the earlier band's failure (turns of the nets in the band) would show
+       on M2 to M4, yet 54 of its violations were shorts on M6.
+     - The band's M6 straps stand 0.31 um clear of the partitions. The M6 shorts of the earlier
+       runs stay unexplained, because their database is gone.
+     - route of run 2 in :doc:`../runs/port_band`: no violation in the band on any layer
+   * - DR-21
+     - minor
+     - The partitions' halo of 1.08 um covers the band exactly, so cutting the rows around the
+       partitions removes the band's rows under them.
+     - The floorplan script lays the band's four rows anew across the core after the taps, with
+       taps of their own.
+     - floorplan log of every run: four rows of 4,696 sites in the band
+   * - DR-22
+     - minor
+     - A lane's first pin at its computed centre is off the M3 track grid, so port, buffer and
+       pin would not share a track.
+     - Each lane's first pin is snapped to the M3 tracks (0.009 um offset, 0.036 um pitch), and
+       the port and buffer take their x from the placed pin.
+     - pins stage of the partition: all 148 PIPE pins on M3 tracks; the top's ports at their
+       pins' x
