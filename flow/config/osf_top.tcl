@@ -72,8 +72,11 @@ set ::env(PDN_MEMORY_CELLS) fakeregfile_128x64
 set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 set ::env(PDN_PARTITION_CUT_PITCH) 0.078
 
-# routing
-set ::env(MIN_ROUTING_LAYER) M1
+# Signal wires from M2, as in the partition: the router's M1 wires and
+# patches at cell pins broke V0.M1.AUX.3. M2 left 2,217 violations while the
+# deskew controller's gates filled the memories' pin channels; with those
+# gates in the controller's fence it routes clean.
+set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 
 # scan: chain 4N+C runs through chain C of quad N, then through top flops
