@@ -146,8 +146,17 @@ def check_utilization(check, settings, macros, start):
     check.rule("utilization", abs(util - target) <= 1.0, f"{util:.1f}% at start, target {target:.0f} +-1")
 
 
+def band_box(settings, placed):
+    band = float(settings.get("PARTITION_PORT_BAND", "0"))
+    if band <= 0 or "BAND_PORTS" not in settings:
+        return None
+    y0 = placed["die"][1] + float(settings["CORE_MARGIN"])
+    return (y0, y0 + band)
+
+
 def check_halos(check, settings, macros, placed):
     halo = float(settings["MACRO_HALO"])
+    band = band_box(settings, placed)
     blocks = []
     for name, component in placed["components"].items():
         if macros[component["master"]]["class"].startswith("BLOCK"):
@@ -161,11 +170,49 @@ def check_halos(check, settings, macros, placed):
             continue
         x, y = component["location"]
         width, height = info["size"]
+        # the port band lies in the partitions' halo by design
+        if band and y >= band[0] - 1e-6 and y + height <= band[1] + 1e-6:
+            continue
         for block in blocks:
             if x < block[3] - 1e-6 and x + width > block[1] + 1e-6 and y < block[4] - 1e-6 and y + height > block[2] + 1e-6:
                 intruders.append(f"{name} in the halo of {block[0]}")
     check.rule("halos", not intruders, f"{len(intruders)} cells within {halo} um of a macro" +
                (f", first {intruders[0]}" if intruders else ""))
+
+
+def check_band(check, settings, macros, placed):
+    band = band_box(settings, placed)
+    if not band:
+        return
+    patterns = [re.compile(p.replace("*", ".*")) for p in tcl_list(settings["BAND_PORTS"])]
+    buffer_master = settings["BAND_BUFFER"]
+    pins = placed["pins"]
+    buffers = set()
+    faults = []
+    ports = [name for name in pins if any(p.fullmatch(name) for p in patterns)]
+    for name in ports:
+        loads = [c for n, c in placed["nets"].items() if ("PIN", name) in c]
+        others = [c for c in (loads[0] if len(loads) == 1 else []) if c[0] != "PIN"]
+        if len(others) != 1 or placed["components"][others[0][0]]["master"] != buffer_master:
+            faults.append(f"{name} does not drive one {buffer_master}")
+            continue
+        inst = others[0][0]
+        buffers.add(inst)
+        x, y = placed["components"][inst]["location"]
+        width, height = macros[buffer_master]["size"]
+        column = pins[name]["location"][0]
+        if not (band[0] - 1e-6 <= y and y + height <= band[1] + 1e-6) or abs(x + width / 2 - column) > 0.054 + 1e-6:
+            faults.append(f"{inst} at ({x:.3f}, {y:.3f}) off the band column {column:.3f} of {name}")
+    tap = settings.get("TAP_CELL_NAME", "")
+    for inst, component in placed["components"].items():
+        location = component["location"]
+        if location is None or inst in buffers or component["master"] == tap:
+            continue
+        height = macros[component["master"]]["size"][1]
+        if location[1] < band[1] - 1e-6 and location[1] + height > band[0] + 1e-6:
+            faults.append(f"{inst} ({component['master']}) in the band")
+    check.rule("port band", not faults, f"{len(ports)} ports, {len(buffers)} buffers found" +
+               (f", {len(faults)} faults, first {faults[:3]}" if faults else ""))
 
 
 def check_macros(check, macros, placed):
@@ -252,9 +299,8 @@ def check_layers(check, settings, limits, placed):
     layers = [f"M{i}" for i in range(1, 10)]
     top = limits["routing"]["top_layer"]
     supply = limits["routing"]["top_supply_layer"]
-    # the partition leaves M1 to its cells' pins and starts signal wires on M2;
-    # the top, whose channels need every layer, routes from M1
-    low = "M1" if settings.get("PARTITION_MASTER") else "M2"
+    # both levels leave M1 to the cells' pins and start signal wires on M2
+    low = "M2"
     check.rule("routing layers", settings["MIN_ROUTING_LAYER"] == low and settings["MAX_ROUTING_LAYER"] == top,
                f"{settings['MIN_ROUTING_LAYER']}-{settings['MAX_ROUTING_LAYER']}, planned {low}-{top}")
     high = [n for n, p in placed["pins"].items()
@@ -427,6 +473,7 @@ def main():
     check = Check()
     check_utilization(check, settings, macros, start)
     check_halos(check, settings, macros, placed)
+    check_band(check, settings, macros, placed)
     check_macros(check, macros, placed)
     check_pins(check, settings, placed)
     check_layers(check, settings, limits, placed)

@@ -44,6 +44,7 @@ step signoff_osf_top signoff run signoff/osf_top.toml --out build/signoff/osf_to
 
 # the project's own checks of each level
 for level in osf_quad osf_top; do
+  step floorplan_$level make LEVEL=$level check
   step clock_$level make LEVEL=$level clock_report
   step hold_$level make LEVEL=$level hold_report
   step vt_$level make LEVEL=$level vt_report
