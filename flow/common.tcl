@@ -228,3 +228,54 @@ proc report_added_cells {label before} {
   }
   puts [format "%s added %d cells, %.1f um2" $label $count $area]
 }
+
+# Blockages over every free site of the port band's rows keep other cells
+# out of it; the detailed placer refuses fixed cells under a blockage, so
+# none covers the band's own cells. Fill must reach the band, whose wells
+# need it to reach the taps: the blockages go before fill and come back
+# when fill is taken out.
+proc block_band {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach row [$block getRows] {
+    if {![string match port_band_row_* [$row getName]]} {
+      continue
+    }
+    set box [$row getBBox]
+    set edges {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$inst isPlaced] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        lappend edges [list [$other xMin] [$other xMax]]
+      }
+    }
+    set x [$box xMin]
+    foreach edge [lsort -integer -index 0 $edges] {
+      lassign $edge left right
+      if {$left > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] $left [$box yMax]
+        incr count
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc unblock_band {} {
+  set block [ord::get_db_block]
+  set rows [lmap row [$block getRows] {expr {[string match port_band_row_* [$row getName]] ? [$row getBBox] : [continue]}}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row $rows {
+      if {[$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+  }
+}

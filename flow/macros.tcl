@@ -354,32 +354,7 @@ if {[info exists ::env(BAND_PORTS)] && $::env(PARTITION_PORT_BAND) > 0} {
     incr placed
   }
 
-  # the blockage covers every free site of the band, since the detailed
-  # placer refuses fixed cells under a blockage
-  set blockages 0
-  foreach row $band_rows {
-    set box [$row getBBox]
-    set edges {}
-    foreach other $taken {
-      lassign $other left bottom right
-      if {$bottom == [$box yMin]} {
-        lappend edges [list $left $right]
-      }
-    }
-    set x [$box xMin]
-    foreach edge [lsort -integer -index 0 $edges] {
-      lassign $edge left right
-      if {$left > $x} {
-        odb::dbBlockage_create $block $x [$box yMin] $left [$box yMax]
-        incr blockages
-      }
-      set x [expr {max($x, $right)}]
-    }
-    if {$x < [$box xMax]} {
-      odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
-      incr blockages
-    }
-  }
+  set blockages [block_band]
   puts "macros: $placed port buffers in the band of [llength $band_rows] rows, $blockages blockages over its free sites"
 }
 
