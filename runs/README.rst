@@ -409,3 +409,83 @@ partitions. A dash means the figure does not exist at that stage.
      - 2 (V0.M1.AUX.3)
      - 3,286
      - :doc:`route_top_3`
+   * - quad-pins
+     - osf_quad
+     - final, PIPE pins on M3 at nine tracks, PIPE budget 480 ps
+     - +26.0
+     - 0
+     - +10.05 (FF)
+     - 0
+     - 0
+     - 4,617
+     - :doc:`port_band`
+   * - top-14
+     - osf_top
+     - global route stopped, port band
+     - -64.2 (global route)
+     - -66
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`port_band`
+   * - top-15
+     - osf_top
+     - detailed route not converging, setup repaired after hold repair
+     - +8.9 (global route)
+     - 0
+     - 
+     - 0
+     - 2,513
+     - 
+     - :doc:`port_band`
+   * - top-16
+     - osf_top
+     - global route stopped, deskew fence at density 0.4
+     - -84.9 (global route)
+     - -201
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`port_band`
+   * - top-17
+     - osf_top
+     - routed, deskew fence with its gates
+     - +40.9
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 8
+     - 
+     - :doc:`port_band`
+   * - top-18
+     - osf_top
+     - final, partitions a row above the band
+     - +45.9
+     - 0
+     - +10.05 (FF)
+     - 0
+     - 0
+     - 3,218
+     - :doc:`port_band`
+   * - top-19
+     - osf_top
+     - final and sign-off, signal wires from M2
+     - +53.1 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 3,221
+     - :doc:`port_band`
+   * - top-20
+     - osf_top
+     - final, fill in the band
+     - +42.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 3,221
+     - :doc:`port_band`
