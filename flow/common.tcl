@@ -229,24 +229,44 @@ proc report_added_cells {label before} {
   puts [format "%s added %d cells, %.1f um2" $label $count $area]
 }
 
-# Blockages over every free site of the port band's rows keep other cells
-# out of it; the detailed placer refuses fixed cells under a blockage, so
-# none covers the band's own cells. Fill must reach the band, whose wells
-# need it to reach the taps: the blockages go before fill and come back
-# when fill is taken out.
-proc block_band {} {
+# Rows beside and under the partitions (the channels and the port band)
+# hold no logic: blockages over every free site keep other cells out. The
+# detailed placer refuses fixed cells under a blockage, so none covers the
+# band's own cells. Fill must reach these rows, whose wells need it to reach
+# the taps: the blockages go before fill and come back when fill is taken out.
+proc reserved_rows {} {
+  set block [ord::get_db_block]
+  if {![info exists ::env(PARTITION_INSTANCE)]} {
+    return {}
+  }
+  set top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $::env(PARTITION_INSTANCE)* [$inst getName]]} {
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+  }
+  return [lmap row [$block getRows] {expr {[[$row getBBox] yMax] <= $top ? $row : [continue]}}]
+}
+
+proc block_reserved_rows {} {
   set block [ord::get_db_block]
   set count 0
-  foreach row [$block getRows] {
-    if {![string match port_band_row_* [$row getName]]} {
-      continue
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
     }
+  }
+  foreach row [reserved_rows] {
     set box [$row getBBox]
     set edges {}
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$inst isPlaced] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-        lappend edges [list [$other xMin] [$other xMax]]
+    if {[dict exists $cells [$box yMin]]} {
+      foreach edge [dict get $cells [$box yMin]] {
+        lassign $edge left right
+        if {$left < [$box xMax] && $right > [$box xMin]} {
+          lappend edges $edge
+        }
       }
     }
     set x [$box xMin]
@@ -266,16 +286,100 @@ proc block_band {} {
   return $count
 }
 
-proc unblock_band {} {
+proc unblock_reserved_rows {} {
   set block [ord::get_db_block]
-  set rows [lmap row [$block getRows] {expr {[string match port_band_row_* [$row getName]] ? [$row getBBox] : [continue]}}]
+  set rows [dict create]
+  foreach row [reserved_rows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    foreach row $rows {
-      if {[$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach row [dict get $rows [$box yMin]] {
+      lassign $row left right top
+      if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] <= $top} {
         odb::dbBlockage_destroy $blockage
         break
       }
     }
   }
+}
+
+# The channels' rows get the grid's rails, for the fill that they take at
+# the end. During placement they drew the placer's cells apart even while
+# blocked (1,219 failing ends at detailed placement against 7 without them),
+# so they are set aside with their taps after the grid and laid again
+# before fill. The block keeps them as properties in between.
+proc set_aside_channel_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  set boxes {}
+  foreach row [reserved_rows] {
+    if {[string match port_band_row_* [$row getName]]} {
+      continue
+    }
+    set box [$row getBBox]
+    lappend rows [list [$row getName] [[$row getSite] getName] [$box xMin] [$box yMin] [$row getOrient] [$row getSiteCount]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbRow_destroy $row
+  }
+  proc in_boxes {box boxes} {
+    foreach other $boxes {
+      lassign $other x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [in_boxes [$inst getBBox] $boxes]} {
+      lappend taps [list [$inst getName] [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[in_boxes [$blockage getBBox] $boxes]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  if {![llength $rows]} {
+    return
+  }
+  odb::dbStringProperty_create $block channel_rows $rows
+  odb::dbStringProperty_create $block channel_taps $taps
+  puts "channel rows: [llength $rows] rows and [llength $taps] taps set aside"
+}
+
+proc restore_channel_rows {} {
+  set block [ord::get_db_block]
+  set rows [odb::dbStringProperty_find $block channel_rows]
+  set taps [odb::dbStringProperty_find $block channel_taps]
+  if {$rows eq "NULL"} {
+    return
+  }
+  foreach row [$rows getValue] {
+    lassign $row name site_name x y orient count
+    foreach lib [[ord::get_db] getLibs] {
+      if {[$lib findSite $site_name] ne "NULL"} {
+        set site [$lib findSite $site_name]
+      }
+    }
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count [$site getWidth]
+  }
+  set master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+  foreach tap [$taps getValue] {
+    lassign $tap name x y orient
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  puts "channel rows: [llength [$rows getValue]] rows and [llength [$taps getValue]] taps laid again"
+  odb::dbProperty_destroy $rows
+  odb::dbProperty_destroy $taps
 }

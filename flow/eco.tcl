@@ -12,14 +12,14 @@ report_corner_slack $scenes
 # Hold buffers sized on global routes can end on a longer wire after the
 # detailed route; the last misses are mended on the extracted routes.
 remove_fillers
-block_band
+block_reserved_rows
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set before [instance_names]
 file delete -force $place_dir/11_eco.drc.rpt
 repair_on_routes $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $place_dir/11_eco.drc.rpt
 report_added_cells "eco: routed repair" $before
 
-unblock_band
+unblock_reserved_rows
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -2,16 +2,20 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_scan_swap
 
-# target density a little above what the cells need in the rows
+# target density a little above what the cells need in the rows that
+# take logic
 set block [ord::get_db_block]
+set reserved [reserved_rows]
 set free_area 0.0
 foreach row [$block getRows] {
-  set free_area [expr {$free_area + [um [[$row getBBox] dx]] * [um [[$row getBBox] dy]]}]
+  if {$row ni $reserved} {
+    set free_area [expr {$free_area + [um [[$row getBBox] dx]] * [um [[$row getBBox] dy]]}]
+  }
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && ![$inst isFixed]} {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }

@@ -125,18 +125,10 @@ if {[info exists ::env(LANES)]} {
   set band_top [expr {$core_y0 + $::env(PARTITION_PORT_BAND)}]
   set partition_top [expr {$band_top + [um [$partition getHeight]]}]
 
-  # keep-outs beside the partitions: the channels carry the grid, and logic
-  # there would sit far from everything it talks to; the port band's rows
-  # under them stay
-  set edges [list $core_x0]
-  for {set quad 0} {$quad < $quads} {incr quad} {
-    set x [lindex [partition_origin $quad] 0]
-    lappend edges $x [expr {$x + [um [$partition getWidth]]}]
-  }
-  lappend edges $core_x1
-  foreach {left right} $edges {
-    lappend keepouts [list [dbu $left] [dbu $band_top] [dbu $right] [dbu $partition_top]]
-  }
+  # The channels beside the partitions carry the grid, and logic there would
+  # sit far from everything it talks to. Their rows stay, blocked like the
+  # port band's: the sign-off placement check indexes rows by height from the
+  # lowest, and stopped on the gap that rows only in the band left.
 
   # queue memories above their partitions, pins west, a channel in front of each
   set memories [instances_of $::env(QUEUE_MACRO)]
@@ -214,29 +206,6 @@ if {[info exists ::env(LANES)]} {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo -halo_width_y $halo
 
-# rows in the keep-outs go, with their taps
-proc inside {box keepouts} {
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-set removed 0
-foreach row [$block getRows] {
-  if {[inside [$row getBBox] $keepouts]} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [inside [$inst getBBox] $keepouts]} {
-    odb::dbInst_destroy $inst
-  }
-}
-puts "macros: $removed rows removed in keep-outs"
 
 # Port band: every pipe port's buffer stands on its bit's column, between
 # the port and the partition pin straight above it, staggered over the
@@ -252,13 +221,14 @@ if {[info exists ::env(BAND_PORTS)] && $::env(PARTITION_PORT_BAND) > 0} {
   set reference [lindex [$block getRows] end]
   set site [$reference getSite]
   set site_width [um [$site getWidth]]
+  set rows_top [dbu [expr {$core_y0 + $::env(PORT_BAND_ROWS) * $row_height}]]
   foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < [dbu $band_top]} {
+    if {[[$row getBBox] yMin] < $rows_top} {
       odb::dbRow_destroy $row
     }
   }
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [[$inst getBBox] yMin] < [dbu $band_top]} {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [[$inst getBBox] yMin] < $rows_top} {
       odb::dbInst_destroy $inst
     }
   }
@@ -354,8 +324,10 @@ if {[info exists ::env(BAND_PORTS)] && $::env(PARTITION_PORT_BAND) > 0} {
     incr placed
   }
 
-  set blockages [block_band]
-  puts "macros: $placed port buffers in the band of [llength $band_rows] rows, $blockages blockages over its free sites"
+  puts "macros: $placed port buffers in the band of [llength $band_rows] rows"
 }
+
+set blockages [block_reserved_rows]
+puts "macros: $blockages blockages over the free sites of the rows beside and under the partitions"
 
 save_stage 3_macros

@@ -40,5 +40,6 @@ if {[info exists ::env(PARTITION_MASTER)]} {
 }
 
 pdngen
+set_aside_channel_rows
 
 save_stage 4_pdn

@@ -65,7 +65,8 @@ detailed_route -output_drc $place_dir/10_route.drc.rpt -verbose 1
 
 # Fill after routing takes plain fillers only: decap cells placed now can
 # break spacing to the wires.
-unblock_band
+restore_channel_rows
+unblock_reserved_rows
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
