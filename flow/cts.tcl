@@ -188,7 +188,7 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 # Take the memories' clock pins and the capture band off the clock before
 # the tree: the tree builder would clock the memories on a macro tree of their
 # own and balance the band with the rest. Both are hung on the register tree
-# once it stands.
+# once it stands, or the memories get a tree of their own.
 proc hold_off {inst kind} {
   upvar held held branch_of_net branch_of_net
   foreach iterm [$inst getITerms] {
@@ -230,6 +230,55 @@ foreach inst [concat $root_muxes $gates] {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[tree_options $::env(CTS_MAX_SKEW)]
+
+# Where memory trees are set, the memories of each branch get a tree of
+# their own, built once the registers' tree stands and started at the
+# branch's gate. Hung singly from the gated branch's upper nets, up to 160 um
+# away, the top's queue memories put their wire on those nets after the tree
+# was balanced, and every register below them came 27 ps late at SS.
+set memory_trees {}
+if {[info exists ::env(TREE_MEMORY_TREES)] && $::env(TREE_MEMORY_TREES)} {
+  foreach entry [lsearch -all -inline -index 0 $held memory] {
+    lassign $entry kind iterm root
+    if {![dict exists $memory_trees $root]} {
+      set gate_output [$block findNet $root]
+      set name clock_memories_[dict size $memory_trees]
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach term [$gate_output getITerms] {
+        if {[$term isOutputSignal]} {
+          $driver setLocation {*}[[$term getInst] getLocation]
+        }
+      }
+      $driver setPlacementStatus PLACED
+      [$driver findITerm A] connect $gate_output
+      [$driver findITerm Y] connect $net
+      dict set memory_trees $root $name
+    }
+    $iterm connect [$block findNet [dict get $memory_trees $root]]
+  }
+  set memory_roots {}
+  dict for {root name} $memory_trees {
+    clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -clk_nets $name \
+      {*}[tree_options $::env(CTS_MAX_SKEW)]
+
+    # where the tree builder put a root buffer of its own behind this one,
+    # that one starts at the gate
+    set loads {}
+    foreach term [[$block findNet $name] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
+      remove_buffers ${name}_buffer
+      dict set memory_roots $root [[lindex $loads 0] getName]
+    } else {
+      dict set memory_roots $root ${name}_buffer
+    }
+  }
+}
 
 # A port listed here feeds one partition pin straight above it. The tree
 # builder still gave it a root buffer, which found its first free row beyond
@@ -375,12 +424,31 @@ proc remove_pad {buffer pad} {
   odb::dbNet_destroy $net
 }
 
+# Small buffers ahead of a buffer that drives clock pins bring them up to
+# their aim; returns how many and the arrival reached.
+proc pad_to_aim {name buffer iterms aim corner} {
+  set reached [mean_arrival $iterms $corner]
+  set pads 0
+  while {$pads < $::env(HANG_PAD_LIMIT) && $reached < $aim - $::env(HANG_TOLERANCE)} {
+    set pad [add_pad $buffer ${name}_pad[incr pads]]
+    estimate_parasitics -placement
+    set padded [mean_arrival $iterms $corner]
+    if {abs($padded - $aim) >= abs($reached - $aim)} {
+      remove_pad $buffer $pad
+      incr pads -1
+      estimate_parasitics -placement
+      break
+    }
+    set reached $padded
+  }
+  return [list $pads $reached]
+}
+
 # Hang clock pins on a buffer of their own, fed from the tree net that brings
 # them nearest the aim without passing it; the second try corrects the
 # buffer's delay by what the first one showed. The tree has few levels, so
-# the best net can still come tens of picoseconds early: small buffers ahead
-# of the hang buffer then make up the rest. The buffer keeps their load off
-# the tree.
+# the best net can still come tens of picoseconds early: pads then make up
+# the rest. The buffer keeps their load off the tree.
 proc hang {name iterms nets aim corner master} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -421,19 +489,7 @@ proc hang {name iterms nets aim corner master} {
     set target [expr {$target - ($reached - $aim)}]
   }
 
-  set pads 0
-  while {$pads < $::env(HANG_PAD_LIMIT) && $reached < $aim - $::env(HANG_TOLERANCE)} {
-    set pad [add_pad $buffer ${name}_pad[incr pads]]
-    estimate_parasitics -placement
-    set padded [mean_arrival $iterms $corner]
-    if {abs($padded - $aim) >= abs($reached - $aim)} {
-      remove_pad $buffer $pad
-      incr pads -1
-      estimate_parasitics -placement
-      break
-    }
-    set reached $padded
-  }
+  lassign [pad_to_aim $name $buffer $iterms $aim $corner] pads reached
   puts [format "cts: %s, %d pins from %s with %d pads, %.1f ps at %s against an aim of %.1f" $name \
     [llength $iterms] [$feed getName] $pads $reached $corner $aim]
 }
@@ -441,12 +497,16 @@ proc hang {name iterms nets aim corner master} {
 # Memory clock pins lead the registers that launch into them by a set time
 # at the fast corner, so that their 50 ps of hold comes from the tree and not
 # from buffers on every input.
-set memory_count 0
-foreach entry [lsearch -all -inline -index 0 $held memory] {
-  lassign $entry kind iterm root
-  lassign [walk_branch [$block findNet $root] $aim_corner] nets sinks
-  set memory [$iterm getInst]
-  set inputs [lmap term [$memory getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [sta_pin $term] : [continue]}}]
+proc launch_aim {iterms sinks corner} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach iterm $iterms {
+    foreach term [[$iterm getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs [sta_pin $term]
+      }
+    }
+  }
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst ne "NULL"} {
@@ -454,10 +514,32 @@ foreach entry [lsearch -all -inline -index 0 $held memory] {
     }
   }
   set launching [lmap sink $sinks {expr {[info exists launching_inst([[$sink getInst] getName])] ? $sink : [continue]}}]
-  array unset launching_inst
-  set aim [expr {[mean_arrival $launching $aim_corner] - $::env(MEMORY_CLOCK_LEAD)}]
+  return [expr {[mean_arrival $launching $corner] - $::env(MEMORY_CLOCK_LEAD)}]
+}
+
+set memory_count 0
+foreach entry [lsearch -all -inline -index 0 $held memory] {
+  lassign $entry kind iterm root
+  if {[dict exists $memory_trees $root]} {
+    continue
+  }
+  lassign [walk_branch [$block findNet $root] $aim_corner] nets sinks
+  set aim [launch_aim [list $iterm] $sinks $aim_corner]
   hang clock_memory[incr memory_count]_[[$iterm getMTerm] getName] [list $iterm] $nets $aim $aim_corner \
     $::env(MEMORY_HANG_BUFFER)
+}
+
+# a memory tree starts at its gate, and pads at its root make up the rest of
+# the lead
+dict for {root name} $memory_trees {
+  lassign [walk_branch [$block findNet $root] $aim_corner] nets sinks
+  set pins [lsearch -all -inline -index 0 $held memory]
+  set pins [lmap entry $pins {expr {[lindex $entry 2] eq $root ? [lindex $entry 1] : [continue]}}]
+  set aim [launch_aim $pins $sinks $aim_corner]
+  set tree_root [$block findInst [dict get $memory_roots $root]]
+  lassign [pad_to_aim $name $tree_root $pins $aim $aim_corner] pads reached
+  puts [format "cts: %s, %d pins from %s with %d pads, %.1f ps at %s against an aim of %.1f" $name \
+    [llength $pins] $root $pads $reached $aim_corner $aim]
 }
 
 # The capture band takes the shortest rxq branch, one buffer a lane.
@@ -475,6 +557,7 @@ if {[dict size $lanes]} {
     hang clock_$lane $iterms $nets $aim $aim_corner $::env(HANG_BUFFER)
   }
 }
+
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # port budgets follow the tree from here on

@@ -131,6 +131,8 @@ set ::env(HANG_PAD_LIMIT) 10
 set ::env(HANG_TOLERANCE) 4
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 0
+# the queue memories take a tree of their own from the gated branch's gate
+set ::env(TREE_MEMORY_TREES) 1
 
 # repair after the tree in func: at the top, repair in shift too doubled
 # the hold cells (3,910 at the tree against 1,814) and broke setup
