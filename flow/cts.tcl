@@ -217,6 +217,22 @@ if {[llength $pipe_ports]} {
     }
   }
 }
+
+# The lockup latches pass scan data only, and a latch open on the low phase
+# hands its bit on half a period after the edge, so it need not share the
+# partitions' clock. Where a gate is named for them, they leave the
+# partitions' pin net, on which the tree clocked them ahead of every
+# flip-flop, and hang on that gate's branch at its registers' arrival.
+if {[info exists ::env(TREE_LOCKUP_GATE)]} {
+  set lockup_root [[output_net [$block findInst $::env(TREE_LOCKUP_GATE)]] getName]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_CELL)} {
+      set iterm [$inst findITerm CLK]
+      lappend held [list lockup $iterm $lockup_root]
+      $iterm disconnect
+    }
+  }
+}
 puts "cts: [llength $held] clock pins held off the tree"
 
 # The constraints find the root multiplexer by its kit cell, and every root
@@ -558,6 +574,25 @@ if {[dict size $lanes]} {
   }
 }
 
+# lockup latches, one buffer for those behind each partition
+set sources {}
+foreach entry [lsearch -all -inline -index 0 $held lockup] {
+  lassign $entry kind iterm root
+  foreach term [[[[$iterm getInst] findITerm D] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      dict lappend sources [[$term getInst] getName] $iterm
+    }
+  }
+  set lockup_root $root
+}
+if {[dict size $sources]} {
+  set corner $::env(TREE_LOCKUP_CORNER)
+  lassign [walk_branch [$block findNet $lockup_root] $corner] nets sinks
+  set aim [mean_arrival $sinks $corner]
+  dict for {source iterms} $sources {
+    hang clock_lockup_$source $iterms $nets $aim $corner $::env(LOCKUP_HANG_BUFFER)
+  }
+}
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # port budgets follow the tree from here on

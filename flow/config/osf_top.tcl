@@ -134,6 +134,12 @@ set ::env(CAPTURE_CLOCK_LEAD) 0
 # the queue memories take a tree of their own from the gated branch's gate
 set ::env(TREE_MEMORY_TREES) 1
 
+# lockup latches hang on the free branch, which shift clocks too, aimed at
+# the slow corner, where the skew across the levels is widest
+set ::env(TREE_LOCKUP_GATE) u_core_free_gate.u_icg
+set ::env(TREE_LOCKUP_CORNER) SS
+set ::env(LOCKUP_HANG_BUFFER) BUFx4f_ASAP7_75t_L
+
 # repair after the tree in func: at the top, repair in shift too doubled
 # the hold cells (3,910 at the tree against 1,814) and broke setup
 set ::env(REPAIR_MODES) {func}
