@@ -804,13 +804,13 @@ All timing targets are at SS, 0.63 V and 100 C with OCV, unless noted.
 
 Clock insertion and skew are read with the partitions' netlists in the top, at each corner, with
 the constraints' derates (``make clock_report``). A clock's insertion is the latest late arrival of
-its rising edge at any register, latch or memory clock pin, counted from the top's port, and its
-skew is that arrival less the earliest early arrival at the same pins. A late arrival takes the 5%
-late derate and the high end of each pin's Liberty capacitance range, and an early arrival the 5%
-early derate and the low end, so at SS the late arrival of one pin already lies about 18% above its
-early one, 10 points of it from the derates. No common path is credited. The timer's setup and hold
-checks take back, for each pair, the part of that spread which their shared path adds, so the skew
-given here is the larger figure.
+its rising edge at any register or latch clock pin, the memories' read clock pins included, counted
+from the top's port, and its skew is that arrival less the earliest early arrival at the same pins.
+A late arrival takes the 5% late derate and the high end of each pin's Liberty capacitance range,
+and an early arrival the 5% early derate and the low end, so at SS the late arrival of one pin
+already lies about 18% above its early one, 10 points of it from the derates. No common path is
+credited. The timer's setup and hold checks take back, for each pair, the part of that spread which
+their shared path adds, so the skew given here is the larger figure.
 
 Hold is expected at the PIPE inputs, at the memory pins (50 ps hold in their views), between
 gated and free branches, between partitions whose core clock latencies differ, and at scan

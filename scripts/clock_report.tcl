@@ -6,16 +6,17 @@ if {[info exists ::env(PARTITION_MASTER)]} {
   load_final "clock $corner"
 }
 
-# Insertion is the latest late rising arrival at a register, latch or memory
-# clock pin, and skew runs to it from the earliest early arrival. The
-# timer's latency report takes a late arrival with the late derates of the
-# constraints and the high end of each pin's capacitance range in Liberty,
-# and an early one with the early derates and the low end, so that at SS one
-# pin's late arrival lies about 18% above its early one. It credits no
-# common path, while the timer's setup and hold checks take back, for each
-# pair, what the path that both share adds to that spread. The report is
-# read per clock, because the arrival property of a pin takes every arrival
-# there, which at a flat top is not the clock's alone.
+# Insertion is the latest late rising arrival at a register or latch clock
+# pin, the memories' read clocks included, and skew runs to it from the
+# earliest early arrival. The timer's latency report takes a late arrival
+# with the late derates of the constraints and the high end of each pin's
+# capacitance range in Liberty, and an early one with the early derates and
+# the low end, so that at SS one pin's late arrival lies about 18% above its
+# early one. It credits no common path, while the timer's setup and hold
+# checks take back, for each pair, what the path that both share adds to
+# that spread. The report is read per clock, because the arrival property of
+# a pin takes every arrival there, which at a flat top is not the clock's
+# alone.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![regexp {^(rxq|core)_clk} $name -> kind]} {
