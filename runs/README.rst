@@ -409,3 +409,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 2 (V0.M1.AUX.3)
      - 3,286
      - :doc:`route_top_3`
+   * - top-14
+     - osf_top
+     - clock tree, seven dropped feeds of the memory and lockup clocks
+     - +17.7 to +35.7 (five of them)
+     - 0
+     - +9.9 (FF)
+     - 
+     - 
+     - 
+     - :doc:`clock_top`
+   * - top-15
+     - osf_top
+     - final, memory tree from the gated branch's gate, lockup latches on the free branch
+     - +23.9 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,235
+     - :doc:`clock_top`
