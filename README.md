@@ -25,12 +25,12 @@ cause.
 | Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, 28 checks | OPEN, 28 checks pass; drc (two V0.M1.AUX.3 markers) and electrical (592 PIPE ports without a buffer at the top) open | `make signoff`, runs/route_top_3.rst, 8dd3afd |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench, 96bcef0 |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench, 96bcef0 |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +31.4 ps | +7.2 ps | `make signoff`, 8dd3afd |
-| Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +2.6 ps worst (FF) | +9.6 ps worst (FF) | `make signoff`, 8dd3afd |
-| Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +9.0 ps (func SS), hold +2.1 ps (shift FF) | `make signoff` (`flat_timing`), 8dd3afd |
-| Hold buffers | <= 8% of cell area | 3.25% | 5.46% (memory 2.90%, scan 1.42%, boundary 0.89%) | `make hold_report`, 8dd3afd |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +31.4 ps | +23.9 ps | `make signoff`, 8dd3afd; top `signoff run --only slack`, runs/clock_top.rst, 205da8c |
+| Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +2.6 ps worst (FF) | +7.9 ps worst (FF) | `make signoff`, 8dd3afd; top `signoff run --only slack`, 205da8c |
+| Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +7.4 ps (func SS), hold +8.3 ps (FF) | `make flat_timing`, 205da8c |
+| Hold buffers | <= 8% of cell area | 3.25% | 3.71% (memory 2.05%, scan 1.43%, boundary 0.17%) | `make hold_report`, 8dd3afd; top 205da8c |
 | rxq_clk insertion / skew | <= 350 / 80 ps | 233.5 / 57.4 ps at SS | 234.0 / 57.5 ps at SS, read flat | `make signoff` (`clock_report`), 8dd3afd |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.4 / 58.0 ps at SS (partition's 250 ps share) | 463.9 / 128.4 ps at SS, skew misses (98.0 at TT, 82.1 at FF) | `make signoff` (`clock_report`), 8dd3afd |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | 249.4 / 58.0 ps at SS (partition's 250 ps share) | 436.4 / 93.5 ps at SS (77.3 at TT, 68.0 at FF) | `make signoff` (`clock_report`), 8dd3afd; top `make clock_report`, runs/clock_top.rst, 205da8c |
 | Idle standard-cell power | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF (96bcef0) | block (top and four partitions): 13.6% SS, 11.5% TT, 11.4% FF | `make power_block`, runs/power.rst, 8dd3afd |
 | SLVT share | <= 25% of cells | 3.4% | 9.6% | `make vt_report`, 8dd3afd |
 | Static IR drop | <= 0.5% / 2.5% | 0.44% | 1.67% (VDD) | sign-off ir, 8dd3afd |
