@@ -128,14 +128,18 @@ cell area                                3,285.9 um2                  3,235.3 um
 
 The worst sign-off hold is now at a queue memory's data input (``qrec_data_q[187]`` to
 ``u_queue0.g_slice[2]``), where the memories' lead came out at 16 ps of the 20 ps aimed for.
+``signoff run --only clocks,electrical`` on the new top passed clocks (port skew 9.2 ps at SS,
+clock slew 24.5 ps at TT) and left electrical open on the 592 PIPE ports alone, as listed in
+``signoff/pending``. The memories' tree puts 24 BUFx12f leaves beside the queue memories' pins,
+where the earlier hang buffers were BUFx4f for the drop in the memories' rails, so
+``signoff run --only power,ir`` read the drop again: 1.41% on VDD and 1.66% on VSS against
+2.5%, both worst at ``clkbuf_4_0__f__06351_`` of the gated branch (1.67% on VDD before).
 
 Not checked
 -----------
 
-No whole sign-off was run, and neither drc nor ir: the memories' tree puts 24 BUFx12f leaves
-beside the queue memories' pins, where the earlier BUFx4f hang buffers were chosen for the drop
-in the memories' rails, so the static drop of the top must be read again. The scan and four-state
-simulations of the routed top, the power reports and ``make ci`` were not run. The partition was
-not rebuilt. The floorplan document (Scan) still places the top's lockup latches on the
-partition's ``core_clk`` net, which is where scan stitching puts them before the clock tree stage
-moves them.
+No whole sign-off was run, and drc was not run, so the two V0.M1.AUX.3 markers of the open list
+were not read on the new routes. The scan and four-state simulations of the routed top and
+``make ci`` were not run. The partition was not rebuilt. The floorplan document (Scan) still
+places the top's lockup latches on the partition's ``core_clk`` net, which is where scan
+stitching puts them before the clock tree stage moves them.

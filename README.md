@@ -33,7 +33,7 @@ cause.
 | core_clk insertion / skew across levels | <= 590 / 100 ps | 249.4 / 58.0 ps at SS (partition's 250 ps share) | 436.4 / 93.5 ps at SS (77.3 at TT, 68.0 at FF) | `make signoff` (`clock_report`), 8dd3afd; top `make clock_report`, runs/clock_top.rst, 205da8c |
 | Idle standard-cell power | <= 15% of full load | 10.7% SS, 8.8% TT, 8.7% FF (96bcef0) | block (top and four partitions): 13.6% SS, 11.5% TT, 11.4% FF | `make power_block`, runs/power.rst, 8dd3afd |
 | SLVT share | <= 25% of cells | 3.4% | 9.6% | `make vt_report`, 8dd3afd |
-| Static IR drop | <= 0.5% / 2.5% | 0.44% | 1.67% (VDD) | sign-off ir, 8dd3afd |
+| Static IR drop | <= 0.5% / 2.5% | 0.44% | 1.66% (VSS; VDD 1.41%) | sign-off ir, 8dd3afd; top `signoff run --only power,ir`, 205da8c |
 | Starting utilization | 54% | 54.0% | 40% (planned for the top) | `make check`, 96bcef0 |
 | Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,941 (own logic) | sign-off size, 8dd3afd |
 | RTL coverage, lines and branches | >= 90% | 97.4% / 95.4% | 97.8% / 95.9% | sign-off coverage, 8dd3afd |
