@@ -96,12 +96,13 @@ Tries that were dropped, each judged on the clock tree stage with placement esti
 Skew as reported
 ----------------
 
-The figure is the latest late arrival less the earliest early arrival over every register and
-latch clock pin of the clock, the memories' read clock pins included, read flat at each corner, as the specification gives under
-Budgets. The timer's latency report takes the high end of each pin's Liberty capacitance
-range with the late derate and the low end with the early one, so that one pin's late arrival lies
-16 to 18.5% above its early one at SS (64.5 ps at the median pin), and it credits no common path.
-The timer's setup and hold checks credit it for each pair; the skew here is the uncredited figure.
+The figure is the latest late arrival less the earliest early arrival over every register and latch
+clock pin of the clock, the memories' read clock pins included, read flat at each corner, as the
+specification gives under Budgets. The timer's latency report takes the high end of each pin's
+Liberty capacitance range with the late derate and the low end with the early one, so that one
+pin's late arrival lies 16 to 18.5% above its early one at SS (64.5 ps at the median pin), and it
+credits no common path. The timer's setup and hold checks credit it for each pair; the skew here is
+the uncredited figure.
 
 Figures
 -------
