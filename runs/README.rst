@@ -409,6 +409,26 @@ partitions. A dash means the figure does not exist at that stage.
      - 2 (V0.M1.AUX.3)
      - 3,286
      - :doc:`route_top_3`
+   * - clock-1
+     - osf_top
+     - clock tree, seven dropped feeds of the memory and lockup clocks
+     - +17.7 to +35.7 (five of them)
+     - 0
+     - +9.9 (FF)
+     - 
+     - 
+     - 
+     - :doc:`clock_top`
+   * - clock-2
+     - osf_top
+     - final, memory tree from the gated branch's gate, lockup latches on the free branch
+     - +23.9 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,235
+     - :doc:`clock_top`
    * - quad-pins
      - osf_quad
      - final, PIPE pins on M3 at nine tracks, PIPE budget 480 ps
