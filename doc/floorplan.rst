@@ -27,8 +27,13 @@ partition (slice less channel, on the     55.08
 1.728 um grid common to M3, M5 and M7)
 ========================================  ===========
 
-The channel is 8.86 um, below the 12 um limit. It carries the power grid and no rows, because
-cells placed there pulled the partitions' port paths apart.
+The channel is 8.86 um, below the 12 um limit. It carries the power grid and takes no logic,
+because cells placed there pulled the partitions' port paths apart. Its rows, 1.08 um clear of
+the partitions on each side, hold only taps and fill: sign-off's placement check indexes rows by
+their height from the lowest one, and stopped when the port band's rows stood alone below 166 um
+without rows. Those rows are laid with the floorplan, so that the grid gives them rails, set
+aside during placement, since even blocked they drew the placer's cells apart (1,219 failing
+ends at detailed placement against 7), and laid again with their taps before fill.
 
 Partition height
 ----------------

@@ -225,8 +225,10 @@ if {[llength $pipe_ports]} {
 # flip-flop, and hang on that gate's branch at its registers' arrival.
 if {[info exists ::env(TREE_LOCKUP_GATE)]} {
   set lockup_root [[output_net [$block findInst $::env(TREE_LOCKUP_GATE)]] getName]
+  # found by their function, since repair resized some of them (DLLx2)
+  set lockup_function [regsub {x\d+_ASAP7_75t_\w+$} $::env(SCAN_LOCKUP_CELL) {}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_CELL)} {
+    if {[string match ${lockup_function}x* [[$inst getMaster] getName]]} {
       set iterm [$inst findITerm CLK]
       lappend held [list lockup $iterm $lockup_root]
       $iterm disconnect
@@ -574,21 +576,19 @@ if {[dict size $lanes]} {
   }
 }
 
-# lockup latches, one buffer for those behind each partition
+# Lockup latches, one buffer each: the latches behind one partition stand
+# beside the first top flip-flop of their chains, far apart, and one buffer
+# for them all spread them over 138 ps at SS.
 set sources {}
 foreach entry [lsearch -all -inline -index 0 $held lockup] {
   lassign $entry kind iterm root
-  foreach term [[[[$iterm getInst] findITerm D] getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      dict lappend sources [[$term getInst] getName] $iterm
-    }
-  }
+  dict lappend sources [[$iterm getInst] getName] $iterm
   set lockup_root $root
 }
 if {[dict size $sources]} {
   set corner $::env(TREE_LOCKUP_CORNER)
   lassign [walk_branch [$block findNet $lockup_root] $corner] nets sinks
-  set aim [mean_arrival $sinks $corner]
+  set aim [expr {[mean_arrival $sinks $corner] + $::env(TREE_LOCKUP_LAG)}]
   dict for {source iterms} $sources {
     hang clock_lockup_$source $iterms $nets $aim $corner $::env(LOCKUP_HANG_BUFFER)
   }
