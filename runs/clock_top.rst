@@ -144,3 +144,29 @@ were not read on the new routes. The scan and four-state simulations of the rout
 ``make ci`` were not run. The partition was not rebuilt. The floorplan document (Scan) still
 places the top's lockup latches on the partition's ``core_clk`` net, which is where scan
 stitching puts them before the clock tree stage moves them.
+
+On the port band's layout
+-------------------------
+
+The same flow on the top of :doc:`port_band` (partition pins at an even pitch, deskew fence with
+its gates, channels with rows) read 120.0 ps at SS, from ``scan_lockup_6_6`` at 307.2 ps early to
+a partition flip-flop at 427.2 ps late. Two of the 16 lockup latches had been resized to DLLx2 by
+the repair of detailed placement, so the tree stage, which found them by their cell, left them
+on the partitions' net. The stage now finds them by function (``DLLx*``), and each latch hangs
+on a buffer of its own: one buffer for the latches behind each partition, which stand beside the
+first top flip-flop of their own chains and far apart, spread them over 138 ps at SS once the
+tree stage aimed them 45 ps later. The latches aim 15 ps after the free branch's registers,
+because the partitions' flip-flops, which the tree stage sees only as their pins, arrive later
+than the top's, and the routed tree reads about 25 ps later than the tree stage's estimate.
+
+====================================  =====================  =====================  =====================
+figure, flat, SS / TT / FF            lockups as merged      per partition, +45 ps  each latch, +15 ps
+====================================  =====================  =====================  =====================
+core_clk skew                         120.0 / 91.6 / 77.2    138.1 / 100.5 / 79.8   98.4 / 72.9 / 62.2
+core_clk insertion                    427.2 / 314.0 / 252.0  446.6 / 323.4 / 255.0  427.3 / 310.7 / 249.7
+hold cells                            4.52%                  4.46%                  4.18%
+====================================  =====================  =====================  =====================
+
+With each latch on its own buffer the earliest sink is again a queue memory's read clock
+(328.8 ps early at SS) and the latest a register of the merge (427.3 ps late). The margin at SS
+is 1.6 ps, so a rebuild can tip it; the figure of the sign-off build stands in the README.
