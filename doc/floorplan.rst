@@ -158,8 +158,10 @@ ordered in bands of 2.16 um, with one DLLx1 lockup latch on the rxq tree where t
 the core tree. Flip-flops whose data input has a path from another clock's register (first stages
 of synchronizers and the samplers of held configuration) stay plain flip-flops and join no chain,
 125 of them in a partition. At the top, chain C enters through partition C/4 and continues
-through about 285 top flip-flops to ``scan_out[C]``, with a lockup latch on the partition's
-``core_clk`` net where it leaves the partition. ``scan_en`` is buffered as a tree of BUFx12f
+through about 285 top flip-flops to ``scan_out[C]``, with a lockup latch where it leaves the
+partition. Stitching puts the latch on the partition's ``core_clk`` net; the clock tree stage
+moves it to a buffer of its own on the top's free branch, aimed 15 ps after that branch's
+registers at SS, so that it stands within the skew limit of the partitions' flip-flops. ``scan_en`` is buffered as a tree of BUFx12f
 cells with at most 32 loads each.
 
 The chains are checked on the netlist of each level by ``make scan_sim``. It traces every chain
