@@ -6,6 +6,11 @@ OCV and 30 ps setup uncertainty, from the flow's own timing at the stage reached
 clocks before the clock tree. Area is the standard-cell area of the level without its
 partitions. A dash means the figure does not exist at that stage.
 
+The router's and the placer's results move with the thread count, so every stage of ``make``
+runs at eight threads from commit 763813d on, and ``make signoff`` repeats exactly at that
+count. The runs recorded before it name their own count, and the experiments of
+:doc:`port_band` and :doc:`clock_top` ran at six and four threads.
+
 .. list-table::
    :header-rows: 1
 
