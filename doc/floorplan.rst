@@ -160,8 +160,8 @@ of synchronizers and the samplers of held configuration) stay plain flip-flops a
 125 of them in a partition. At the top, chain C enters through partition C/4 and continues
 through about 285 top flip-flops to ``scan_out[C]``, with a lockup latch where it leaves the
 partition. Stitching puts the latch on the partition's ``core_clk`` net; the clock tree stage
-moves it to a buffer of its own on the top's free branch, aimed 15 ps after that branch's
-registers at SS, so that it stands within the skew limit of the partitions' flip-flops. ``scan_en`` is buffered as a tree of BUFx12f
+moves it to a buffer of its own on the top's free branch, aimed at that branch's registers'
+mean arrival at SS. ``scan_en`` is buffered as a tree of BUFx12f
 cells with at most 32 loads each.
 
 The chains are checked on the netlist of each level by ``make scan_sim``. It traces every chain

@@ -808,9 +808,12 @@ its rising edge at any register or latch clock pin, the memories' read clock pin
 from the top's port, and its skew is that arrival less the earliest early arrival at the same pins.
 A late arrival takes the 5% late derate and the high end of each pin's Liberty capacitance range,
 and an early arrival the 5% early derate and the low end, so at SS the late arrival of one pin
-already lies about 18% above its early one, 10 points of it from the derates. No common path is
-credited. The timer's setup and hold checks take back, for each pair, the part of that spread which
-their shared path adds, so the skew given here is the larger figure.
+already lies about 18% above its early one, 10 points of it from the derates. The timer's setup
+and hold checks take back, for each pair, the part of that spread which their shared path adds.
+The skew takes back only the part added by the path that every sink of the clock shares, from its
+port to the first net that branches (at the top, the root buffer, the root multiplexer and the
+buffers up to the first branch), which is never more than the timer takes back for any pair. The
+report gives the figure without that credit beside it.
 
 Hold is expected at the PIPE inputs, at the memory pins (50 ps hold in their views), between
 gated and free branches, between partitions whose core clock latencies differ, and at scan

@@ -588,7 +588,7 @@ foreach entry [lsearch -all -inline -index 0 $held lockup] {
 if {[dict size $sources]} {
   set corner $::env(TREE_LOCKUP_CORNER)
   lassign [walk_branch [$block findNet $lockup_root] $corner] nets sinks
-  set aim [expr {[mean_arrival $sinks $corner] + $::env(TREE_LOCKUP_LAG)}]
+  set aim [mean_arrival $sinks $corner]
   dict for {source iterms} $sources {
     hang clock_lockup_$source $iterms $nets $aim $corner $::env(LOCKUP_HANG_BUFFER)
   }

@@ -149,13 +149,6 @@ set ::env(TREE_MEMORY_TREES) 1
 set ::env(TREE_LOCKUP_GATE) u_core_free_gate.u_icg
 set ::env(TREE_LOCKUP_CORNER) SS
 set ::env(LOCKUP_HANG_BUFFER) BUFx4f_ASAP7_75t_L
-# The partitions' flip-flops, which the tree stage sees only as their pins,
-# arrive later than the top's: at the free branch's mean the lockup latches
-# read 307 ps early against 427 ps late in a partition at SS, flat. A
-# latch's early arrival reads about 17% below its late one there, and the
-# routed tree reads some 25 ps later than the tree stage's estimate, so they
-# aim 15 ps later.
-set ::env(TREE_LOCKUP_LAG) 15
 
 # repair after the tree in func: at the top, repair in shift too doubled
 # the hold cells (3,910 at the tree against 1,814) and broke setup
