@@ -7,7 +7,7 @@ TCLSH = tclsh
 
 # Every stage runs at one thread count, so that a rebuild repeats exactly:
 # the router's and the placer's results move with the count.
-THREADS = 8
+THREADS = 6
 
 # the layout tool's own commands, which the flow calls through procedures
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
