@@ -1,6 +1,6 @@
 LEVEL ?= osf_quad
 BUILD_DIR ?= build
-CPUS ?= 0-7
+CPUS ?= 0-5
 
 include tools/tools.mk
 
