@@ -4,6 +4,9 @@ set corners $::env(TREE_CORNERS)
 set modes $::env(ECO_MODES)
 set scenes [mode_scenes $corners $modes]
 set ::clock_tree_built 1
+if {[info exists ::env(ECO_PORT_HOLD_LEAD)]} {
+  set ::PORT_HOLD_LEAD $::env(ECO_PORT_HOLD_LEAD)
+}
 load_stage 10_route $corners $modes
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing

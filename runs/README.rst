@@ -6,13 +6,9 @@ OCV and 30 ps setup uncertainty, from the flow's own timing at the stage reached
 clocks before the clock tree. Area is the standard-cell area of the level without its
 partitions. A dash means the figure does not exist at that stage.
 
-The router's and the placer's results move with the thread count, so every stage of ``make``
-runs at six threads, the count at which :doc:`port_band` closed the top, and ``make signoff``
-repeats exactly at that count. At eight threads the same flow placed the top differently, its
-clock tree came three levels deeper (path depth 6 to 13, insertion 459 ps at the tree stage
-against 411), and the flat reading missed shift hold at ``rec_ready`` by 14 ps, with hold cells
-at 7.55%. The runs recorded before name their own count, and those of :doc:`clock_top` ran at
-four threads.
+Every stage of ``make`` runs at six threads (``tools/tools.mk``), so that ``make signoff``
+repeats exactly. The runs recorded before that setting name their own count; those of
+:doc:`clock_top` ran at four threads and those of :doc:`port_band` at six.
 
 .. list-table::
    :header-rows: 1

@@ -108,8 +108,9 @@ Each target edits the level's own netlist, or the timed run its delays, with the
 =========================  ============================================  ===========================
 case                       edit                                          refused by
 =========================  ============================================  ===========================
-scan_enable_lost           the flip-flop after chain 2's lockup latch    chain 2, 36 (quad) and 34
-                           has its scan enable tied low                  (top) of 72 bits wrong
+scan_enable_lost           the flip-flops behind the first scan-enable   chain 0, 37 of 72 bits wrong
+                           buffer (``scan_enable_0_0``) have their scan  (quad); chains 2 to 4 (top)
+                           enable tied low
 scan_chain_open            chain 1 is cut behind its lockup latch        the trace, chain 1 open
 scan_capture_clock_lost    the core free branch's gate has no enable     198 and 322 wrong registers
                                                                          (quad), 648 and 630 (top)

@@ -311,6 +311,14 @@ def check_layers(check, settings, limits, placed):
         check.rule("supply pins", supply_pins <= {supply}, f"on {sorted(supply_pins)}, planned {supply}")
 
 
+def same_function(master, cell):
+    # repair may resize a cell (DLLx1 to DLLx2): compare the name without
+    # its drive strength and threshold flavour
+    def function(name):
+        return re.sub(r"x\d+(p\d+)?_ASAP7_75t_\w+$", "", name)
+    return function(master) == function(cell)
+
+
 class Netlist:
     def __init__(self, design, macros):
         self.design = design
@@ -358,7 +366,7 @@ class Netlist:
                     if inst == "PIN":
                         continue
                     master = self.master(inst)
-                    if (pin == "SI" and master in scan_masters) or (pin == "D" and master == lockup):
+                    if (pin == "SI" and master in scan_masters) or (pin == "D" and same_function(master, lockup)):
                         return (inst, pin)
                     if pin == "A" and master.startswith(("BUF", "INV", "HB")):
                         following.append(self.net_of.get((inst, "Y")))

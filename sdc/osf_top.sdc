@@ -106,18 +106,24 @@ foreach quad $quads {
 # configuration stream and output beats
 set cfg_in [get_ports {cfg_valid cfg_data*}]
 set rec_out [get_ports {rec_valid rec_header* rec_payload*}]
+# The flow's eco repairs hold from these inputs against an arrival that
+# leads the budget by ::PORT_HOLD_LEAD: the flat reading of both levels
+# counts the budgets from the mean clock arrival of all their registers,
+# which the partitions' flip-flops put before the top's own, and there it
+# read shift hold at rec_ready and cfg_data 24 ps worse than the top alone.
+set input_hold [expr {[info exists ::PORT_HOLD_LEAD] ? -$::PORT_HOLD_LEAD : 0}]
 if {$mode eq "func"} {
   set_input_delay {*}$core -max 400 $cfg_in
-  set_input_delay {*}$core -min 0 $cfg_in
+  set_input_delay {*}$core -min $input_hold $cfg_in
   set_output_delay {*}$core -max 400 [get_ports cfg_ready]
   set_output_delay {*}$core -min 0 [get_ports cfg_ready]
   set_input_delay {*}$core -max 550 [get_ports rec_ready]
-  set_input_delay {*}$core -min 0 [get_ports rec_ready]
+  set_input_delay {*}$core -min $input_hold [get_ports rec_ready]
   set_output_delay {*}$core -max 550 $rec_out
   set_output_delay {*}$core -min 0 $rec_out
 } else {
   set_input_delay {*}$core -max $budget [get_ports {cfg_valid cfg_data* rec_ready}]
-  set_input_delay {*}$core -min 0 [get_ports {cfg_valid cfg_data* rec_ready}]
+  set_input_delay {*}$core -min $input_hold [get_ports {cfg_valid cfg_data* rec_ready}]
   set_output_delay {*}$core -max $budget [get_ports {cfg_ready rec_valid rec_header* rec_payload*}]
   set_output_delay {*}$core -min 0 [get_ports {cfg_ready rec_valid rec_header* rec_payload*}]
 }

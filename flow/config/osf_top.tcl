@@ -176,6 +176,10 @@ set ::env(ECO_SETUP_MARGIN) 5
 # read shift hold from cfg_data 10 ps worse: the eco keeps 10 ps in hand
 # (15 ps took 1,617 cells and 8.0% of cell area in hold cells).
 set ::env(ECO_HOLD_MARGIN) 10
+# and the paths from the configuration stream and rec_ready 25 ps more,
+# where the flat reading's budgets count from the partitions' earlier
+# registers (sdc/osf_top.sdc)
+set ::env(ECO_PORT_HOLD_LEAD) 25
 
 # final: the partitions' own GDS; the queue memories ship no layout
 set ::env(ADDITIONAL_GDS) [list [file dirname $::env(VIEWS_DIR)]/final/osf_quad.gds]

@@ -1,5 +1,2 @@
-# the flop after chain 2's lockup latch loses its scan enable
-/\.SE([^)]*),$/ {
-  N
-  s/\.SE([^)]*),\(\n *\.SI(scan_lockup_net_2_[0-9]*)\)/.SE(1'b0),\1/
-}
+# the flip-flops behind the first scan-enable buffer lose their scan enable
+s/\.SE(scan_enable_0_0)/.SE(1'b0)/
