@@ -63,8 +63,9 @@ set ::env(PDN_MEMORY_CELLS) fakeregfile_128x64
 set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 set ::env(PDN_PARTITION_CUT_PITCH) 0.078
 
-# routing
-set ::env(MIN_ROUTING_LAYER) M1
+# routing: signal wires from M2, as in the partition. Router wires on M1
+# widened cell pins around their V0 cuts, which breaks V0.M1.AUX.3.
+set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 
 # scan: chain 4N+C runs through chain C of quad N, then through top flops
