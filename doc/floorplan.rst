@@ -77,8 +77,14 @@ routing estimate with 19% of the die above capacity. M5 is blocked for 0.144 um 
 every queue memory's pin edge, so that the router enters the pins on M4: the memory's M4 supply
 rails begin 24 nm behind its pins, and a via dropped from M5 onto a pin shorts them. The configuration stream and the test pins are on the west
 edge, beside the band above the partitions. The band's cells use 40% of its rows at the start.
-The top routes signals on M1 to M7. M7 straps at 10.8 um join the partitions' M6 straps, and M8
-and M9 straps of 1.6 um at a 20 um pitch carry power, with the supply pins on M9.
+The top routes signals on M2 to M7, as the partition does, and leaves M1 to the cells, because a
+router wire on M1 at a cell pin breaks V0.M1.AUX.3. M7 straps at 10.8 um join the partitions' M6
+straps, and M8 and M9 straps of 1.6 um at a 20 um pitch carry power, with the supply pins on M9.
+
+The fence holds only the deskew controller's registers. Its logic gates, which keep no module
+name after synthesis, stand beside the fence and in the pin channels of the four centre memories,
+so the fence's ends and the centre memories above them are the most crowded places for the
+router.
 
 Scan
 ----
