@@ -23,6 +23,7 @@ cause.
 | Target | Limit | osf_quad | osf_top | Run, commit |
 |---|---|---|---|---|
 | Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, 28 checks | OPEN, 28 checks pass; drc (two V0.M1.AUX.3 markers) and electrical (592 PIPE ports without a buffer at the top) open | `make signoff`, runs/route_top_3.rst, 8dd3afd |
+| Sign-off DRC (`signoff run --only drc`) | no marker | | pass with signal wires from M2: no marker in the 120 of the 598 windows that the deck samples | runs/route_top_4.rst, deae6a5 |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench, 96bcef0 |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench, 96bcef0 |
 | Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +31.4 ps | +7.2 ps | `make signoff`, 8dd3afd |
@@ -40,6 +41,11 @@ cause.
 | Mutants caught | >= 85% | 26 of 30 | 28 of 30 | sign-off mutants, 8dd3afd |
 | Scan shift and capture, every chain | pass | pass, 4 chains of 1,624 to 1,625 | pass, routed, 16 chains of 1,909 to 1,910, 4,505 ungated registers captured | `make scan_sim`, runs/gate_sims.rst, 8dd3afd |
 | Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `make xprop_sim`, runs/gate_sims.rst, 8dd3afd |
+
+Sign-off's DRC deck checks a sample of each die, not all of it: 120 of the top's 598 windows of
+10 um and 36 of the partition's 102, so a clean drc covers those windows only. A marker that it
+finds is therefore treated as a class and counted over the whole database, as the router's M1
+wires at cell pins were (runs/route_top_4.rst).
 
 The memories' views are typical only, so every figure that rests on them (their paths, power
 and IR drop) is an estimate. The idle power target is judged for the block as a whole, because
