@@ -409,3 +409,43 @@ partitions. A dash means the figure does not exist at that stage.
      - 2 (V0.M1.AUX.3)
      - 3,286
      - :doc:`route_top_3`
+   * - top-14
+     - osf_top
+     - detailed route from M2 on a placement made for M1, stopped
+     - -94.6 (global route)
+     - -822
+     - 
+     - 0
+     - 62
+     - 
+     - :doc:`route_top_4`
+   * - top-15
+     - osf_top
+     - final, signal wires from M2
+     - +7.1
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0 (router), none in sign-off drc on 120 of 598 windows
+     - 3,294
+     - :doc:`route_top_4`
+   * - top-16
+     - osf_top
+     - detailed route, signal wires from M2, placement seed 2
+     - +13.0
+     - 0
+     - +5.2 (FF, func)
+     - 0
+     - 0
+     - 3,325
+     - :doc:`route_top_4`
+   * - top-17
+     - osf_top
+     - global route, signal wires from M2, placement seed 3
+     - -55.4 (global route)
+     - -1,267
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`route_top_4`
