@@ -164,8 +164,9 @@ the row was removed from ``signoff/pending``. The second call::
             note: 99697 markers lie in 16 rules that stock blocks break too, and are not judged
     SIGNOFF PARTIAL osf_top (not signed off): 1 passed; not run: ...
 
-The deck ran on 120 of the 598 windows, so the drc pass covers a fifth of the die.
-The whole die is covered by the count of router shapes on M1, which is zero.
+The deck ran on 120 of the 598 windows, so the drc pass covers a fifth of the die. A third call
+with ``--seed 2`` drew another 120 windows and passed as well (18 minutes). The whole die is
+covered only by the count of router shapes on M1, which is zero.
 
 Not checked
 -----------
