@@ -25,6 +25,18 @@ report_added_cells "route: hold repair" $before
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental
 estimate_parasitics -global_routing
+set slack [report_corner_slack $scenes]
+
+# Hold cells in the memories' pin channels sent a few nets nearby around
+# them (at the top, an 8 um net of the deskew loop took a 100 um detour and
+# missed setup by 64 ps): repair setup once more on the new routes.
+if {[dict get $slack $::env(ROUTE_SETUP_CORNER) setup] < $::env(SETUP_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_clock_trees $corners
 set slack [report_corner_slack $scenes]
 report_cell_mix
@@ -53,6 +65,8 @@ detailed_route -output_drc $place_dir/10_route.drc.rpt -verbose 1
 
 # Fill after routing takes plain fillers only: decap cells placed now can
 # break spacing to the wires.
+restore_channel_rows
+unblock_reserved_rows
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

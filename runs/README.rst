@@ -6,6 +6,14 @@ OCV and 30 ps setup uncertainty, from the flow's own timing at the stage reached
 clocks before the clock tree. Area is the standard-cell area of the level without its
 partitions. A dash means the figure does not exist at that stage.
 
+The router's and the placer's results move with the thread count, so every stage of ``make``
+runs at six threads, the count at which :doc:`port_band` closed the top, and ``make signoff``
+repeats exactly at that count. At eight threads the same flow placed the top differently, its
+clock tree came three levels deeper (path depth 6 to 13, insertion 459 ps at the tree stage
+against 411), and the flat reading missed shift hold at ``rec_ready`` by 14 ps, with hold cells
+at 7.55%. The runs recorded before name their own count, and those of :doc:`clock_top` ran at
+four threads.
+
 .. list-table::
    :header-rows: 1
 
@@ -409,7 +417,107 @@ partitions. A dash means the figure does not exist at that stage.
      - 2 (V0.M1.AUX.3)
      - 3,286
      - :doc:`route_top_3`
+   * - clock-1
+     - osf_top
+     - clock tree, seven dropped feeds of the memory and lockup clocks
+     - +17.7 to +35.7 (five of them)
+     - 0
+     - +9.9 (FF)
+     - 
+     - 
+     - 
+     - :doc:`clock_top`
+   * - clock-2
+     - osf_top
+     - final, memory tree from the gated branch's gate, lockup latches on the free branch
+     - +23.9 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,235
+     - :doc:`clock_top`
+   * - quad-pins
+     - osf_quad
+     - final, PIPE pins on M3 at nine tracks, PIPE budget 480 ps
+     - +26.0
+     - 0
+     - +10.05 (FF)
+     - 0
+     - 0
+     - 4,617
+     - :doc:`port_band`
    * - top-14
+     - osf_top
+     - global route stopped, port band
+     - -64.2 (global route)
+     - -66
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`port_band`
+   * - top-15
+     - osf_top
+     - detailed route not converging, setup repaired after hold repair
+     - +8.9 (global route)
+     - 0
+     - 
+     - 0
+     - 2,513
+     - 
+     - :doc:`port_band`
+   * - top-16
+     - osf_top
+     - global route stopped, deskew fence at density 0.4
+     - -84.9 (global route)
+     - -201
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`port_band`
+   * - top-17
+     - osf_top
+     - routed, deskew fence with its gates
+     - +40.9
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 8
+     - 
+     - :doc:`port_band`
+   * - top-18
+     - osf_top
+     - final, partitions a row above the band
+     - +45.9
+     - 0
+     - +10.05 (FF)
+     - 0
+     - 0
+     - 3,218
+     - :doc:`port_band`
+   * - top-19
+     - osf_top
+     - final and sign-off, signal wires from M2
+     - +53.1 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 3,221
+     - :doc:`port_band`
+   * - top-20
+     - osf_top
+     - final, fill in the band
+     - +42.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 3,221
+     - :doc:`port_band`
+   * - top-21
      - osf_top
      - detailed route from M2 on a placement made for M1, stopped
      - -94.6 (global route)
@@ -419,7 +527,7 @@ partitions. A dash means the figure does not exist at that stage.
      - 62
      - 
      - :doc:`route_top_4`
-   * - top-15
+   * - top-22
      - osf_top
      - final, signal wires from M2
      - +7.1
@@ -429,7 +537,7 @@ partitions. A dash means the figure does not exist at that stage.
      - 0 (router), none in sign-off drc on 120 of 598 windows
      - 3,294
      - :doc:`route_top_4`
-   * - top-16
+   * - top-23
      - osf_top
      - detailed route, signal wires from M2, placement seed 2
      - +13.0
@@ -439,7 +547,7 @@ partitions. A dash means the figure does not exist at that stage.
      - 0
      - 3,325
      - :doc:`route_top_4`
-   * - top-17
+   * - top-24
      - osf_top
      - global route, signal wires from M2, placement seed 3
      - -55.4 (global route)

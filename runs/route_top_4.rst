@@ -7,6 +7,9 @@ Sign-off of the top in :doc:`route_top_3` failed its DRC on two V0.M1.AUX.3 mark
 counted here over the whole final database. The partition routes its signal wires from M2 and
 has no such marker. The top had kept M1 because its earlier route from M2, run 5 of
 :doc:`route_top_3`, left 2,217 router violations. That run is called the earlier M2 run below.
+The runs here are on the flow of d0f5917, without the PIPE port band. :doc:`port_band` reached
+the same setting on the flow with that band, where it also put the deskew controller's gates
+into its fence.
 
 Run 1 is the build of d0f5917 that this work started from, and run 3 is
 ``make LEVEL=osf_top final`` on four threads. Run 2 repeated the route stage's repair and
@@ -175,3 +178,5 @@ The whole sign-off was not run on run 3: timing, IR drop, power, the clock repor
 gate-level simulations of :doc:`route_top_3` still stand for run 1's database, and run 3 was not
 read flat with its partitions. The centre's margin was tried on two more placements only. The
 memory channels were left as they are, since they held few of the earlier M2 run's violations.
+Signal wires from M2 without the gates in the deskew fence were not tried on the flow with the
+PIPE port band.

@@ -25,8 +25,17 @@ set ::env(PARTITION_INSTANCE) u_quad
 set ::env(TOP_PARTITIONS) 4
 set ::env(TOP_PARTITION_CHANNEL) 8.0
 set ::env(TOP_PARTITION_GRID) 1.728
-# no rows under the partitions: their PIPE pins face the top's ports
-set ::env(PARTITION_PORT_BAND) 0
+# Port band: four rows between the south edge and the partitions that hold
+# only the buffers of the pipe and rxq reset ports, each on its bit's column
+# (the partition's pipe pins stand 0.324 um apart on M3), staggered over the
+# four rows so that the columns of the other rows pass clear of each cell.
+# A fifth row's height without a row keeps the band's top rail clear of the
+# partitions' obstructions, which the rail shorted on the partitions' edge.
+set ::env(PORT_BAND_ROWS) 4
+set ::env(PARTITION_PORT_BAND) 1.35
+set ::env(BAND_PORTS) {pipe_rx_* rxq_rst_n_*}
+set ::env(BAND_BUFFER) BUFx2_ASAP7_75t_L
+set ::env(PIPE_PIN_PITCH) 0.324
 
 # pins
 set ::env(IO_PLACER_H) {M4 M6}
@@ -45,7 +54,7 @@ set ::env(MACRO_HALO) 1.08
 set ::env(MACRO_GRID) 0.054
 set ::env(TOP_PORT_BAND) 10.8
 set ::env(TOP_CENTRE_CELLS) {u_deskew_ctrl.*}
-set ::env(TOP_CENTRE_DENSITY) 0.5
+set ::env(TOP_CENTRE_DENSITY) 0.55
 
 # power grid: layer width spacing pitch offset; M8 and M9 carry power only,
 # fed at bumps on M9
@@ -63,8 +72,10 @@ set ::env(PDN_MEMORY_CELLS) fakeregfile_128x64
 set ::env(PDN_MEMORY_STRAPS) {M5 0.12 0.072 1.08 1.08}
 set ::env(PDN_PARTITION_CUT_PITCH) 0.078
 
-# routing: signal wires from M2, as in the partition. Router wires on M1
-# widened cell pins around their V0 cuts, which breaks V0.M1.AUX.3.
+# Signal wires from M2, as in the partition: the router's M1 wires and
+# patches at cell pins broke V0.M1.AUX.3. M2 left 2,217 violations while the
+# deskew controller's gates filled the memories' pin channels; with those
+# gates in the controller's fence it routes clean.
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 
@@ -91,12 +102,10 @@ set ::env(PLACE_DENSITY_ADDON) 0.08
 # detailed placement
 set ::env(MAX_DISPLACEMENT) 20
 set ::env(PORT_BUFFER) BUFx4f_ASAP7_75t_L
-# Every port but the PIPE ports gets a buffer beside its pin. A band of rows
-# under the partitions for the PIPE ports' buffers drew the deskew loop's
-# registers into it, and once blocked until detailed placement it still left
-# the router 155 violations: those ports run straight to the partitions' pins.
+# every other port that switches gets a buffer beside its pin here; the
+# band's buffers stand since the floorplan
 set ::env(PORT_BUFFER_PORTS) {cfg_* rec_* scan_en scan_in* scan_out* test_mode}
-set ::env(RESET_PORTS) {core_rst_n rxq_rst_n_0 rxq_rst_n_1 rxq_rst_n_2 rxq_rst_n_3}
+set ::env(RESET_PORTS) {core_rst_n}
 
 # clock tree: both corners in one session, the leads set at the fast one; the
 # partitions' core_clk pins are sinks with the insertion delay of their views
@@ -132,6 +141,14 @@ set ::env(HANG_PAD_LIMIT) 10
 set ::env(HANG_TOLERANCE) 4
 set ::env(MEMORY_CLOCK_LEAD) 20
 set ::env(CAPTURE_CLOCK_LEAD) 0
+# the queue memories take a tree of their own from the gated branch's gate
+set ::env(TREE_MEMORY_TREES) 1
+
+# lockup latches hang on the free branch, which shift clocks too, aimed at
+# the slow corner, where the skew across the levels is widest
+set ::env(TREE_LOCKUP_GATE) u_core_free_gate.u_icg
+set ::env(TREE_LOCKUP_CORNER) SS
+set ::env(LOCKUP_HANG_BUFFER) BUFx4f_ASAP7_75t_L
 
 # repair after the tree in func: at the top, repair in shift too doubled
 # the hold cells (3,910 at the tree against 1,814) and broke setup
