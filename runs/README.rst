@@ -513,3 +513,43 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 3,221
      - :doc:`port_band`
+   * - top-21
+     - osf_top
+     - detailed route from M2 on a placement made for M1, stopped
+     - -94.6 (global route)
+     - -822
+     - 
+     - 0
+     - 62
+     - 
+     - :doc:`route_top_4`
+   * - top-22
+     - osf_top
+     - final, signal wires from M2
+     - +7.1
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0 (router), none in sign-off drc on 120 of 598 windows
+     - 3,294
+     - :doc:`route_top_4`
+   * - top-23
+     - osf_top
+     - detailed route, signal wires from M2, placement seed 2
+     - +13.0
+     - 0
+     - +5.2 (FF, func)
+     - 0
+     - 0
+     - 3,325
+     - :doc:`route_top_4`
+   * - top-24
+     - osf_top
+     - global route, signal wires from M2, placement seed 3
+     - -55.4 (global route)
+     - -1,267
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`route_top_4`
