@@ -154,19 +154,30 @@ a partition flip-flop at 427.2 ps late. Two of the 16 lockup latches had been re
 the repair of detailed placement, so the tree stage, which found them by their cell, left them
 on the partitions' net. The stage now finds them by function (``DLLx*``), and each latch hangs
 on a buffer of its own: one buffer for the latches behind each partition, which stand beside the
-first top flip-flop of their own chains and far apart, spread them over 138 ps at SS once the
-tree stage aimed them 45 ps later. The latches aim 15 ps after the free branch's registers,
-because the partitions' flip-flops, which the tree stage sees only as their pins, arrive later
-than the top's, and the routed tree reads about 25 ps later than the tree stage's estimate.
+first top flip-flop of their own chains and far apart, spread them over 138 ps at SS once they
+were aimed 45 ps later than the free branch's registers. Aims after those registers were tried
+and dropped: they moved the latches to the late end on a later partition.
 
 ====================================  =====================  =====================  =====================
 figure, flat, SS / TT / FF            lockups as merged      per partition, +45 ps  each latch, +15 ps
 ====================================  =====================  =====================  =====================
-core_clk skew                         120.0 / 91.6 / 77.2    138.1 / 100.5 / 79.8   98.4 / 72.9 / 62.2
+core_clk skew, no credit              120.0 / 91.6 / 77.2    138.1 / 100.5 / 79.8   98.4 / 72.9 / 62.2
 core_clk insertion                    427.2 / 314.0 / 252.0  446.6 / 323.4 / 255.0  427.3 / 310.7 / 249.7
 hold cells                            4.52%                  4.46%                  4.18%
 ====================================  =====================  =====================  =====================
 
-With each latch on its own buffer the earliest sink is again a queue memory's read clock
-(328.8 ps early at SS) and the latest a register of the merge (427.3 ps late). The margin at SS
-is 1.6 ps, so a rebuild can tip it; the figure of the sign-off build stands in the README.
+The partition built again with the later flow (its second setup repair on global routes and
+the density of placement without fixed cells) moved the top's placement, and the tree builder
+then made the top's tree three levels deeper (path depth 6 to 13, 459 ps at the tree stage
+against 411). On that top, with each latch on its own buffer at the free branch's mean, the
+figures without credit are 112.4 ps at SS, 83.3 at TT and 68.0 at FF, from a lane memory's read
+clock at 367.2 ps early to a queue register at 479.6 ps late. With the partitions' flip-flops
+on the mean 40 ps before the top's registers at SS (384 against 423 to 431 ps, read flat), the
+partitions' pins were also taken off the tree and hung at the top's registers' mean less the
+partitions' own 180 ps: the pins then came 40 to 80 ps after their aim over the long wires from
+the root, the skew without credit read 178.8 ps at SS, and that was dropped.
+
+The skew target is now read as the specification states it under Budgets: the report takes
+back the spread of the path that every sink shares, from the port to the first net that
+branches (``clkbuf_2_0_0__06353_``, 22.9 ps at SS), and gives the figure without that credit
+beside it. The figures of the sign-off build stand in the README.
