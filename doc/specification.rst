@@ -867,7 +867,11 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - a long SKP, a control SKP, bad and OTHER_OS blocks, and three markers that one lane
        misses. At the EIEOS marker and at one SKP marker another lane leads by four words, and
        it must line up exactly when its window times out ``DESKEW_WINDOW`` reads after its own
-       report, however late the other lanes report
+       report, however late the other lanes report. A fourth missed marker leaves a lane
+       seeking, and it parks on the next marker 24 words ahead of the lanes in step. It must
+       be dropped by the park timeout and not released when their window for that marker
+       closes a few cycles later, while its parked report is still up, and join at the marker
+       after
 
 Every run starts with its resets released and asserts them 0.1 ns later, before the first clock
 edge, so that each reset synchronizer sees an asserting edge from any start state. After each

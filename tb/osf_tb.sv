@@ -1130,9 +1130,16 @@ module osf_tb;
   int deskew_bad_skp;
   int deskew_eieos_skp;
   int deskew_early_skp;
+  int deskew_drop_skp;
+  int deskew_park_skp;
+  int deskew_rejoin_skp;
   // the window opens at lane 4's report and times out DESKEW_WINDOW reads later, and the report and hold pipelines
   // add about a block, so lane 4 starts eight blocks early before its hold of four reads lines it up
   localparam int DESKEW_EARLY_BLOCKS = 8;
+  // lane 7 arrives as late as the latest lanes, so two-word SKPs in place of twelve data blocks put its marker 24
+  // words ahead of theirs, and its park timeout falls a few cycles before their reports of that marker
+  localparam int DESKEW_PARK_LANE = 7;
+  localparam int DESKEW_PARK_TRAIN = 12;
 
   task automatic run_deskew();
     logic [31:0] errors;
@@ -1159,15 +1166,30 @@ module osf_tb;
     wait_in_step(16'hFFFF, 2000);
     cfg_read(REG_DESKEW_ERRORS, errors);
     if (errors[15:0] != 3) fail($sformatf("DESKEW_ERRORS %0d after three missing markers", errors[15:0]));
+
+    // lane 7 misses a marker and parks on the next one so early that it times out, and the window of that marker
+    // closes while its parked report is still on the way back, so it must seek on and join at the SKP after
+    wait_block(deskew_drop_skp + 20);
+    cfg_read(REG_DESKEW_ERRORS, errors);
+    if (errors[15:0] != 4) fail($sformatf("DESKEW_ERRORS %0d after the fourth missing marker", errors[15:0]));
+    wait_block(deskew_park_skp + 12);
+    read_expect(REG_LANE_IN_STEP, ~(32'h1 << DESKEW_PARK_LANE), 32'hFFFF);
+    cfg_read(REG_DESKEW_ERRORS, errors);
+    if (errors[15:0] != 5) fail($sformatf("DESKEW_ERRORS %0d after the park timeout", errors[15:0]));
+    wait_block(deskew_rejoin_skp + 20);
+    wait_in_step(16'hFFFF, 2000);
+    cfg_read(REG_DESKEW_ERRORS, errors);
+    if (errors[15:0] != 5) fail($sformatf("DESKEW_ERRORS %0d after lane 7 joined again", errors[15:0]));
     finish_capture();
     chk.check_all();
     require_joins(0, 16'hFFFF);
     for (int lane = 0; lane < 16; lane++) begin
       int losses = chk.flagged(lane, FLAG_LOSS);
       int joins = chk.flagged(lane, FLAG_JOIN);
-      if ((lane == 1 || lane == 9 || lane == 14) && (losses != 1 || joins != 2))
+      bit missed = lane == 1 || lane == 9 || lane == 14 || lane == DESKEW_PARK_LANE;
+      if (missed && (losses != 1 || joins != 2))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records around its missing marker", lane, losses, joins));
-      if (lane != 1 && lane != 9 && lane != 14 && (losses != 0 || joins != 1))
+      if (!missed && (losses != 0 || joins != 1))
         fail($sformatf("lane %0d: %0d LOSS and %0d JOIN records", lane, losses, joins));
     end
 
@@ -1384,7 +1406,7 @@ module osf_tb;
       "deskew": begin
         int skp_seen = 0;
         set_skews(12);
-        plan_l0(700, 40, 40, 4);
+        plan_l0(800, 40, 40, 4);
         for (int k = 1; k < plan.size(); k++) begin
           if (plan.blocks[k].kind[0] != BLOCK_SKP) continue;
           skp_seen++;
@@ -1437,6 +1459,20 @@ module osf_tb;
               for (int n = 1; n < 16; n++) plan.blocks[k + n].kind[lane] = n % 2 ? BLOCK_IDLE : BLOCK_DATA;
             for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 1 + DESKEW_EARLY_BLOCKS ? 16'h0802 : 16'h0002;
           end
+
+          // lane 7 misses this SKP, and sends short SKPs before the next one in place of data
+          if (skp_seen == 17) begin
+            deskew_drop_skp = k;
+            plan.blocks[k].kind[DESKEW_PARK_LANE] = BLOCK_IDLE;
+          end
+          if (skp_seen == 18) begin
+            deskew_park_skp = k;
+            for (int n = 1; n <= DESKEW_PARK_TRAIN; n++) begin
+              plan.blocks[k - n].kind[DESKEW_PARK_LANE] = BLOCK_SKP;
+              plan.blocks[k - n].extra_words[DESKEW_PARK_LANE] = -2;
+            end
+          end
+          if (skp_seen == 19) deskew_rejoin_skp = k;
         end
         watchdog_cycles = 6000;
       end
