@@ -1136,9 +1136,10 @@ module osf_tb;
   // the window opens at lane 4's report and times out DESKEW_WINDOW reads later, and the report and hold pipelines
   // add about a block, so lane 4 starts eight blocks early before its hold of four reads lines it up
   localparam int DESKEW_EARLY_BLOCKS = 8;
-  // lane 7 arrives as late as the latest lanes, so two-word SKPs in place of twelve data blocks put its marker 24
-  // words ahead of theirs, and its park timeout falls a few cycles before their reports of that marker
-  localparam int DESKEW_PARK_LANE = 7;
+  // lane 6 arrives as late as the latest lanes once the long SKP has added its word, so two-word SKPs in place of
+  // twelve data blocks put its marker 24 words ahead of theirs, and its park timeout falls a few cycles before their
+  // reports of that marker
+  localparam int DESKEW_PARK_LANE = 6;
   localparam int DESKEW_PARK_TRAIN = 12;
 
   task automatic run_deskew();
@@ -1167,7 +1168,7 @@ module osf_tb;
     cfg_read(REG_DESKEW_ERRORS, errors);
     if (errors[15:0] != 3) fail($sformatf("DESKEW_ERRORS %0d after three missing markers", errors[15:0]));
 
-    // lane 7 misses a marker and parks on the next one so early that it times out, and the window of that marker
+    // lane 6 misses a marker and parks on the next one so early that it times out, and the window of that marker
     // closes while its parked report is still on the way back, so it must seek on and join at the SKP after
     wait_block(deskew_drop_skp + 20);
     cfg_read(REG_DESKEW_ERRORS, errors);
@@ -1179,7 +1180,8 @@ module osf_tb;
     wait_block(deskew_rejoin_skp + 20);
     wait_in_step(16'hFFFF, 2000);
     cfg_read(REG_DESKEW_ERRORS, errors);
-    if (errors[15:0] != 5) fail($sformatf("DESKEW_ERRORS %0d after lane 7 joined again", errors[15:0]));
+    if (errors[15:0] != 5)
+      fail($sformatf("DESKEW_ERRORS %0d after lane %0d joined again", errors[15:0], DESKEW_PARK_LANE));
     finish_capture();
     chk.check_all();
     require_joins(0, 16'hFFFF);
@@ -1460,7 +1462,7 @@ module osf_tb;
             for (int n = 1; n < 16; n++) plan.blocks[k + n].unaligned = n < 1 + DESKEW_EARLY_BLOCKS ? 16'h0802 : 16'h0002;
           end
 
-          // lane 7 misses this SKP, and sends short SKPs before the next one in place of data
+          // lane 6 misses this SKP, and sends short SKPs before the next one in place of data
           if (skp_seen == 17) begin
             deskew_drop_skp = k;
             plan.blocks[k].kind[DESKEW_PARK_LANE] = BLOCK_IDLE;
