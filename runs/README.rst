@@ -409,3 +409,23 @@ partitions. A dash means the figure does not exist at that stage.
      - 2 (V0.M1.AUX.3)
      - 3,286
      - :doc:`route_top_3`
+   * - mutants-1
+     - osf_quad
+     - RTL, bench and mutation testing, 26 of 30 and 20 of 20 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+   * - mutants-1
+     - osf_top
+     - RTL, bench and mutation testing, 28 of 30 and 20 of 20 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`

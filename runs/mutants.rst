@@ -1,0 +1,125 @@
+Mutation testing of the bench
+=============================
+
+The sign-off's mutation check was run on the RTL of both levels with the bench alone, before
+and after the change below (``signoff run signoff/osf_quad.toml --only bench,mutants -j 1``,
+then the same for ``osf_top``, on one CPU). The draw follows the RTL, not the bench, so both
+runs judged the same mutants. Seven survived: 7, 13, 15 and 19 of the partition and 26, 29 and
+102 of the top, where 102 belongs to the control draw.
+
+Each survivor was traced through the RTL to the ports. Only 102 changes what the ports show in a
+case that the specification states. The deskew controller ignores a lane's parked report for
+four cycles after it releases or drops the lane, because a command and the report that it
+changes take that long to pass the port registers of both levels (Interface, Deskew interface).
+Without the blanking, a lane that the park timeout has just dropped still counts as parked, and
+a window of its marker kind that closes in those cycles releases it although it is seeking
+again. The controller then holds in step a lane that reports no marker, and the next window
+drops it once more. No run let a park timeout meet a closing window.
+
+The deskew run now does. Lane 6 misses the 17th SKP and is dropped. While it seeks, it sends
+two-word SKPs in place of the twelve data blocks before the 18th SKP, so the marker after them
+reaches it 24 words ahead of the lanes in step. Once the long SKP has added its word, lane 6
+arrives as late as the latest of them. It parks, times out after ``DESKEW_WINDOW`` reads, and
+the window of the lanes in step closes three cycles later. The run reads ``LANE_IN_STEP`` and
+``DESKEW_ERRORS`` after the timeout and after lane 6 has joined at the 19th SKP, and counts the
+lane's LOSS and JOIN records. With the mutant switched on in the sign-off's mutated RTL, all
+three checks fail::
+
+    BENCH FAIL read of 0002 at cycle 3056 returned 0000ffff, expected ffffffbf under mask 0000ffff
+    BENCH FAIL DESKEW_ERRORS 6 after lane 6 joined again
+    BENCH FAIL lane 6: 2 LOSS and 2 JOIN records around its missing marker
+
+Any lead from 20 to 28 words gives the same result, so the check does not rest on one cycle. The
+deskew run grows from 2,877 to 3,385 core cycles.
+
+The first version timed out lane 7 and caught a copy of the mutant that dropped the blanking on
+every lane, but the sign-off still counted 102 as a survivor. Its mutant changes the comparison
+of lane 6 alone, so the run now uses that lane.
+
+The other six cannot be caught by a check of the ports that the design passes. The bench may
+neither reach inside the design nor bind into it (the sign-off's bench rules), so the gate of
+mutant 7 cannot be checked where it stands either, although the specification states that the
+gated roots close once capture is disarmed and the logic has drained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 30 54
+
+   * - Level
+     - Mutant
+     - Change
+     - Check, or why none catches it
+   * - osf_quad
+     - 7
+     - enable of the gated rxq root held at 1
+     - None. The gated branch keeps running while capture is off and the write side is idle.
+       The write side starts no stream without ``capture_on``, and every arm restarts the lane
+       handshake, which clears pointers, LFSR, classifier and flags before a word is kept, so
+       only power changes.
+   * - osf_quad
+     - 13
+     - lane 1 memory written on the falling edge of the gated rxq clock
+     - None. Each entry is written half a period early. The read side reads only entries whose
+       write pointer has crossed, which moves at the rising edge after the write, and the write
+       side overwrites only entries that the published read pointer has passed.
+   * - osf_quad
+     - 15
+     - ``join_start`` of lane 3 resets to 1
+     - None. The folder then holds a JOIN pending from the first cycle after a core reset
+       until its first block. A block folded after a common read follows the lane's own JOIN
+       start, which sets the same flag. Only a released lane that drains before its first
+       common read tells them apart, and there the design emits the run without JOIN and the
+       mutant with it, as the specification asks.
+   * - osf_quad
+     - 19
+     - lane 1 flags an overflow also while the rxq side requests a restart
+     - None. The request is seen in RUN for one cycle. The write side clears its overflow flag at
+       the rxq edge at which it raises the request, and both cross synchronizers of two stages,
+       so the core side never sees both up.
+   * - osf_top
+     - 26
+     - bit 0 of the reset stamp of a lane FIFO entry set
+     - None. A stamp is used only with a valid entry, and an entry becomes valid only with the
+       stamp of its push. Proved by induction for any reset stamp.
+   * - osf_top
+     - 29
+     - window timeout at 28 reads instead of ``DESKEW_WINDOW``
+     - None. The term is dead, because the read that would take the window count to
+       ``DESKEW_WINDOW`` closes the window through the other term. Proved by induction that the
+       count stays below 24.
+   * - osf_top
+     - 102
+     - lane 6's parked report counted in the four cycles after a release or drop
+     - deskew run, ``tb/osf_tb.sv`` lines 1177 (``LANE_IN_STEP`` after the park timeout), 1179
+       and 1184 (``DESKEW_ERRORS`` after the timeout and after the lane joins again) and 1193
+       (LOSS and JOIN records of lane 6).
+
+============  =======  ================  ================
+Level         Draw     Before            After
+============  =======  ================  ================
+osf_quad      all      26 of 30 (86.7%)  26 of 30 (86.7%)
+osf_quad      control  20 of 20 (100%)   20 of 20 (100%)
+osf_top       all      28 of 30 (93.3%)  28 of 30 (93.3%)
+osf_top       control  19 of 20 (95%)    20 of 20 (100%)
+============  =======  ================  ================
+
+The twelve runs take 1.1 s of CPU together in the simulator of the sign-off, before and after.
+Coverage rose a little, because the park timeout had not been reached before:
+
+============  ======================  ========================
+Level         Lines, before / after   Branches, before / after
+============  ======================  ========================
+osf_quad      97.4% / 97.7%           95.4% / 95.7%
+osf_top       97.8% / 98.0%           95.9% / 96.1%
+============  ======================  ========================
+
+The before figures of coverage are those of the last full sign-off run.
+
+The reasons for 7, 13 and 19 rest on reading the RTL. The sign-off's own proof found 7 and 13
+different from a start of zeros without reset, and stopped at eight frames on 15 and 19. The
+proofs for 26 and 29 and the search for 15 were made with the open model checker on the lane
+FIFO, the deskew controller, and one read side with its folder, each alone and with free inputs,
+and are not kept in the project. That search found the case of mutant 15 above: a lane whose
+write side stops in the cycle after its release, while the common read pauses, drains and folds
+without a JOIN start, so its first run after the release lacks JOIN. It was not reproduced at
+the ports, and the bench has no run for it, because such a run would fail on the design.
