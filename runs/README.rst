@@ -553,3 +553,23 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 
      - 
      - :doc:`route_top_4`
+   * - mutants-1
+     - osf_quad
+     - RTL, bench and mutation testing, 26 of 30 and 20 of 20 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+   * - mutants-1
+     - osf_top
+     - RTL, bench and mutation testing, 28 of 30 and 20 of 20 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
