@@ -131,3 +131,34 @@ router violations, drc violations      0, 0
 drc windows                            120 of 598
 mutants caught                         93.3% (28 of 30)
 =====================================  ==========================
+
+Channel rows, port hold and the final run
+-----------------------------------------
+
+Run 7's final database stopped sign-off's placement check again, now with no blockage left
+(``vector::_M_range_check: __n (which is 640) >= this->size() (which is 218)``). The check counts
+the rows by their distinct heights (216 here) and indexes them by height from the lowest: the
+band's four rows stood alone below 166 um without rows. The channels beside the partitions now
+have rows with taps and fill, set aside during placement (:doc:`../doc/floorplan`), and the
+check passes.
+
+The flat reading of the clean build missed shift hold from ``rec_ready`` and ``cfg_data`` by up
+to 14.2 ps (TT), where the top alone met it with its 10 ps margin: the flat reading counts these
+inputs' budgets from the mean clock arrival of both levels' registers, which the partitions'
+flip-flops put about 40 ps before the top's at SS. The eco stage now repairs hold from those
+inputs against an arrival 25 ps earlier (``ECO_PORT_HOLD_LEAD``), and the flat reading passes
+(worst hold +10.0 ps at FF).
+
+``make signoff`` on a clean checkout of commit 2ee546f, on six threads (39 minutes)::
+
+    pass  signoff_osf_quad  713 s
+          SIGNOFF PASS osf_quad: 28 passed
+    FAIL  signoff_osf_top  865 s
+          SIGNOFF FAIL osf_top (not signed off): 28 passed; failed: record
+    pass  floorplan_osf_top, clock_osf_top, hold_osf_top, vt_osf_top, scan_osf_top,
+          xprop_osf_top, flat_timing, power_block and those of the partition
+    18 passed, 1 failed
+
+The top's one failure was the record of :doc:`route_top_3`'s figures. ``signoff run --record``
+on the same layouts, with the testbench of commit 25ae2da, wrote both levels' figures to
+``runs/signoff.csv``; the ``make signoff`` of the landed commit is named in the README.
