@@ -38,8 +38,8 @@ figures.
 | SLVT share | <= 25% of cells | 2.8% | 6.7% | `vt_report` |
 | Static IR drop | <= 0.5% / 2.5% | 0.35% | 1.65% | sign-off ir |
 | Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,941 (own logic) | sign-off size |
-| RTL coverage, lines and branches | >= 90% | 97.7% / 95.7% | TOP_COV | sign-off coverage |
-| Mutants caught | >= 85% | 26 of 30 (86.7%), control 20 of 20 | TOP_MUT | sign-off mutants, runs/mutants.rst |
+| RTL coverage, lines and branches | >= 90% | 97.7% / 95.7% | 98.0% / 96.1% | sign-off coverage |
+| Mutants caught | >= 85% | 26 of 30 (86.7%), control 20 of 20 | 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, runs/mutants.rst |
 | Scan shift and capture, every chain | pass | pass, 4 chains, 755 ungated registers captured | pass, routed, 16 chains, 4,505 ungated registers captured | `scan_sim`, runs/gate_sims.rst |
 | Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `xprop_sim`, runs/gate_sims.rst |
 
