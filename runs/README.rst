@@ -573,3 +573,23 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 
      - 
      - :doc:`mutants`
+   * - top-25
+     - osf_top
+     - final, partitions' clock pins hung off the tree (dropped)
+     - +17.1
+     - 0
+     - +10.06 (FF)
+     - 0
+     - 0
+     - 3,354
+     - :doc:`clock_top`
+   * - top-26
+     - osf_top
+     - final and sign-off, lockups on their own buffers, port hold lead 25 ps
+     - +25.7 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 3,441
+     - :doc:`port_band`
