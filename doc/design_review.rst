@@ -5,7 +5,9 @@ Each row is a case that the plan, as first written, failed, together with its fi
 or run that covers it. DR-1 to DR-11 come from the review of the plan against the requirements.
 DR-12 to DR-16 come from a second reading of the plan against the detailed design, and their
 fixes are part of this specification. DR-17 to DR-22 come from a review of the PIPE port band
-(:doc:`floorplan`), held on the changed plan and the requirements alone. Tests are runs of the top-level testbench, named by their
+(:doc:`floorplan`), held on the changed plan and the requirements alone. DR-23 to DR-26 come
+from a review, held the same way, of the merge's use of ``rec_ready`` in the cycle in which it
+arrives, which the plan had registered before use. Tests are runs of the top-level testbench, named by their
 ``test=`` argument.
 
 .. list-table::
@@ -196,3 +198,38 @@ fixes are part of this specification. DR-17 to DR-22 come from a review of the P
        the port and buffer take their x from the placed pin.
      - pins stage of the partition: all 148 PIPE pins on M3 tracks; the top's ports at their
        pins' x
+   * - DR-23
+     - serious
+     - ``rec_ready`` arrives 550 ps after the registers' clock and drives the enable of the
+       output register's gate, which stands at the root. With the gate clocked about 74 ps after
+       the port, as at a root without a tree above it, the enable misses setup by about 150 ps
+       at SS, and a beat is sent twice while the next one is lost.
+     - None needed as built. The gate hangs five levels down the core tree, at 248.3 ps at SS,
+       218 ps before the registers' mean arrival from which the 550 ps count, and its enable
+       meets setup with 65.7 ps to spare. The budget and the same-cycle use are stated in
+       :doc:`integration`.
+     - setup of the routed top at SS in func (sign-off slack, and the path from ``rec_ready``
+       to ``u_merge.u_out_gate``)
+   * - DR-24
+     - minor
+     - The core reset reaches the output gate's enable without a register. An assertion of
+       ``core_rst_n`` inside the gate's setup window can leave some of the output register's
+       flip-flops loaded and others not, with ``rec_valid`` 1 for one cycle.
+     - No change. The synchronized reset asserts asynchronously at every register with a
+       synchronous reset, so any register of the domain can take an unsettled value in the
+       cycle in which ``core_rst_n`` falls. :doc:`integration` states that the trace-memory
+       controller ignores the output from that cycle on.
+     - not covered by a test, since a simulation shows no unsettled value
+   * - DR-25
+     - minor
+     - In scan capture the output gate follows ``rec_ready``, a primary input. Left unknown by
+       the chip, it makes the output register capture unknown values.
+     - :doc:`integration` states that ``rec_ready`` is held by the tester or driven from a scan
+       flip-flop of the chip in capture.
+     - not covered by a test of the block
+   * - DR-26
+     - minor
+     - The clock-gating table of the specification had no branch for the output register's gate
+       and still put the output register on the gated branch.
+     - The table has a row for the output branch and its enable.
+     - the specification, Clock gating and power

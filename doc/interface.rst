@@ -114,7 +114,7 @@ osf_top ports
      - in
      - 1
      - core
-     - output beat accepted when both are 1, registered before use
+     - output beat accepted when both are 1, used in the cycle in which it arrives
    * - ``rec_header``
      - out
      - 64
@@ -307,9 +307,11 @@ and words of a lane whose ``pipe_rx_valid`` is 0 are not written.
 On the configuration stream a word transfers in a cycle in which ``cfg_valid`` and
 ``cfg_ready`` are both 1. On the output a beat transfers in a cycle in which ``rec_valid`` and
 ``rec_ready`` are both 1. Once ``rec_valid`` is 1 it stays 1, with the beat unchanged, until the
-beat transfers. ``rec_ready`` is registered before use, and a skid buffer takes the beat that is
-already on its way when ``rec_ready`` falls, so a beat can transfer in every cycle while
-``rec_ready`` is high.
+beat transfers. ``rec_ready`` is used in the cycle in which it arrives. It enables the clock gate of the
+output register, which loads a new beat only in a cycle in which the port is empty or its beat
+transfers, and a skid register takes the beat that the merge formed in a cycle in which the
+output register holds. The merge forms a beat only while the skid register is empty, so a beat
+can transfer in every cycle while ``rec_ready`` is high and no beat is lost when it falls.
 
 Between a quad and the top, records move on credit. The quad sends ``qrec_valid`` only in
 cycles in which its registered copy of ``qrec_ready`` is 1, and the top accepts every record

@@ -479,9 +479,10 @@ at the FIFOs, which are counted and flagged with LOSS.
 Clock gating and power
 ----------------------
 
-Clock gates stand at the roots. Each root has a gated branch and a free branch, and each branch
-starts with a gate of the same ``ICGx2_ASAP7_75t_R`` cell, so that every branch from a root has
-the same structure and the clock tree can balance them.
+Clock gates stand at the roots. Each root has a gated branch and a free branch, and the top's
+core root also has a branch for the merge's output register. Each branch starts with a gate of
+the same ``ICGx2_ASAP7_75t_R`` cell, so that every branch from a root has the same structure and
+the clock tree can balance them.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +507,14 @@ the same structure and the clock tree can balance them.
        ``dsk_``
      - ``~scan_en``
    * - top core, gated
-     - record queues and their memories, merge with its output registers, deskew controller
+     - record queues and their memories, merge and its skid register, deskew controller
      - ``CTRL.ARM``, or a quad busy, or a queue not empty, or the merge not idle, or a read
        response pending
+   * - top core, output
+     - the merge's output register: ``rec_valid``, ``rec_header``, ``rec_payload`` and the
+       response flag
+     - the gated branch's enable, and ``rec_valid`` = 0 or ``rec_ready`` = 1 or core reset;
+       ``rec_ready`` is used in the cycle in which it arrives
    * - top core, free
      - configuration decoder, timestamp, top registers, gate-enable register, ``cfg_`` port
        registers
@@ -786,7 +792,7 @@ All timing targets are at SS, 0.63 V and 100 C with OCV, unless noted.
    * - PIPE inputs
      - 450 ps maximum and 60 ps minimum after ``rxq_clk`` at the pin
    * - record output and ``rec_ready``
-     - 550 ps after ``core_clk``, ``rec_ready`` registered before use
+     - 550 ps after ``core_clk``, ``rec_ready`` used in the cycle in which it arrives
    * - configuration stream
      - 400 ps both ways
    * - partition to top
