@@ -5,7 +5,8 @@ The analyzer chip carries two ``osf_top`` instances, one for each direction of t
 instance takes the four PIPE quads of its direction on its south edge, sends trace beats to the
 trace-memory controller from its north edge, and receives configuration packets from the
 capture controller on its west edge, where the test pins also are. The ports are specified in
-:doc:`interface`.
+:doc:`interface`. The block is a hardened macro of 58,400 um2 or less (its outline is given in
+its LEF), routed on M1 to M7, with M8 and M9 over it carrying power only.
 
 Clocks
 ------
@@ -38,22 +39,157 @@ balances its own ``core_clk`` tree to the block's pin against these values. ``rx
 lie on the south edge at the centre of quad N's PIPE pins, and ``core_clk`` lies at the centre
 of the north edge.
 
-.. list-table:: Interface timing at the block's pins
-   :header-rows: 1
-   :widths: 30 20 50
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Interface
+Insertion and skew are read flat, with the partitions' routed netlists in the top and the
+parasitics of both levels, one corner a session with the constraints' 5% derates (``make
+LEVEL=osf_top clock_report``). A clock's insertion is the latest late arrival of its rising edge
+at any register, latch or memory read clock pin, counted from the top's port. Its skew is that
+arrival less the earliest early arrival at the same pins, with the spread that the path shared by
+every sink adds (from the port to the first net that branches) taken back, as the timer takes it
+back for each pair. The figure without that credit stands beside it. Every flip-flop, lockup
+latch and memory on the clock is counted, in all four partitions and at the top.
+
+.. list-table:: Clock insertion and skew of the routed block, in ps (5% derates)
+   :header-rows: 1
+   :widths: 16 10 16 16 20 22
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+     - Skew without credit
+     - Limit (insertion / skew)
+   * - ``core_clk``
+     - SS
+     - 479.6
+     - 89.5
+     - 112.4
+     - 590 / 100
+   * - ``core_clk``
+     - TT
+     - 351.9
+     - 67.6
+     - 83.3
+     - 590 / 100
+   * - ``core_clk``
+     - FF
+     - 281.3
+     - 56.2
+     - 68.0
+     - 590 / 100
+   * - ``rxq_clk_N``
+     - SS
+     - 229.9
+     - 54.7
+     - 54.7
+     - 350 / 80
+   * - ``rxq_clk_N``
+     - TT
+     - 164.2
+     - 38.7
+     - 38.7
+     - 350 / 80
+   * - ``rxq_clk_N``
+     - FF
+     - 127.9
+     - 30.2
+     - 30.2
+     - 350 / 80
+
+The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pin is a lane memory's read
+clock in a partition, which the tree schedules ahead of its registers on purpose, and the latest
+a record queue's prefetch register at the top. Inside a partition ``core_clk`` takes 246.2 ps at
+SS from the partition's pin, within its 250 ps share of the 590 ps.
+
+The uncredited ``core_clk`` skew at SS lies above 100 ps. It is the late and early derates applied
+to the 200 ps or so of tree that every sink shares, which no pair of registers sees, since the
+timer credits that common path in every setup and hold check.
+
+Ports and budgets
+-----------------
+
+Input and output delays of ``core_clk`` ports count from the clock as it arrives at the top's
+registers, at each corner, so the chip's own logic sees the block's insertion delay as latency of
+its tree. The PIPE delays count from ``rxq_clk_N`` at the block's pin. The sign-off constraints of
+both modes are in the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 32
+
+   * - Ports
      - Clock
      - Budget
-   * - PIPE receive, quad N
+     - Drive and load in the constraints
+   * - ``pipe_rx_*_N`` (37 a lane, 148 a quad) and ``rxq_rst_n_N``
      - ``rxq_clk_N``
-     - input delay 450 ps maximum and 60 ps minimum, against ``rxq_clk_N`` at the pin
-   * - record output and ``rec_ready``
+     - input delay 450 ps maximum, 60 ps minimum
+     - BUFx2_ASAP7_75t_R driving each input
+   * - ``cfg_valid``, ``cfg_data[31:0]``
      - ``core_clk``
-     - 550 ps, 10 fF load on each output
-   * - configuration stream
+     - input delay 400 ps maximum, 0 ps minimum
+     - BUFx2_ASAP7_75t_R
+   * - ``cfg_ready``
      - ``core_clk``
-     - 400 ps both ways, 10 fF load on ``cfg_ready``
+     - output delay 400 ps maximum, 0 ps minimum
+     - 10 fF
+   * - ``rec_valid``, ``rec_header[63:0]``, ``rec_payload[511:0]``
+     - ``core_clk``
+     - output delay 550 ps maximum, 0 ps minimum
+     - 10 fF on each
+   * - ``rec_ready``
+     - ``core_clk``
+     - input delay 550 ps maximum, 0 ps minimum
+     - BUFx2_ASAP7_75t_R
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - ``core_clk``, ``scan_clk`` in shift
+     - input delay 30% of the period (300 ps, 3 ns in shift) maximum, 0 ps minimum, static in
+       functional operation
+     - BUFx2_ASAP7_75t_R
+   * - ``scan_out[15:0]``
+     - ``scan_clk``
+     - output delay 3 ns maximum in shift, 0 ps minimum
+     - 10 fF
+   * - ``core_rst_n``, ``rxq_rst_n_N``
+     - asynchronous
+     - asserted asynchronously; the wire to each reset synchronizer is bounded to one period,
+       with no hold requirement
+     - BUFx2_ASAP7_75t_R
+
+In shift, ``cfg_valid``, ``cfg_data``, ``rec_ready`` and the outputs take 60% of the 10 ns period.
+Every port that switches has a buffer at the top, the PIPE ports' buffers in the port band below.
+
+Output handshake
+~~~~~~~~~~~~~~~~
+
+``rec_ready`` is used in the cycle in which it arrives, within its 550 ps input budget, and is not
+registered first. It enables the clock gate of the output register, so the register loads a new
+beat only in a cycle in which ``rec_valid`` is 0 or the beat on the port transfers. A skid
+register holds the beat that the merge formed in a cycle in which the output register held, and
+the merge forms no beat while the skid register is full. A beat can therefore transfer in every
+cycle while ``rec_ready`` is 1, and ``rec_ready`` may fall in any cycle without losing a beat. The
+trace-memory controller must drive ``rec_ready`` within the 550 ps budget, best from a register of
+its own. In the routed top at SS the path from ``rec_ready``
+meets setup with 41.0 ps to spare at the configuration decoder, through the accepted response, and
+with 65.7 ps at the output register's gate, which is clocked 218 ps before the registers from
+whose mean arrival the budget counts. From the cycle in which ``core_rst_n`` falls the
+controller must ignore ``rec_valid`` and the beat, because the reset asserts asynchronously and
+the output register may take an unsettled value in that cycle. In scan capture ``rec_ready``
+enables the output register's clock, so the chip must hold it from the tester or from a scan
+flip-flop of its own.
+
+PIPE port band
+~~~~~~~~~~~~~~
+
+The 592 PIPE ports and the four ``rxq_rst_n_N`` ports each drive one BUFx2_ASAP7_75t_L in a band of
+four rows between the die's south edge and the partitions, and nothing else stands in that band.
+Each buffer stands on its bit's column, so that the port, the buffer and the partition's pin lie
+in line on M3, 2.43 um apart in all. The pins of a lane lie in its quarter of its quad at a pitch
+of 0.324 um, in bit order, as :doc:`floorplan` gives them. The buffer adds at most 27.2 ps at SS
+to a PIPE input, for which the partition's own PIPE budget is 480 ps maximum against the chip's
+450 ps. The minimum input delay at the partition stays at 60 ps.
 
 Resets
 ------
@@ -127,11 +263,42 @@ Scan
      - 1 throughout a scan test
 
 Chain C (0 to 15) enters at ``scan_in[C]``, passes through chain C mod 4 of quad C/4, and
-continues through top flip-flops to ``scan_out[C]``. Each chain therefore crosses from the rxq
-tree to the core tree inside a partition and from the partition to the top, and a lockup latch
-stands at each crossing. The chains are stitched by location, so their lengths follow the
-placement. Every flip-flop is on a chain, the synchronizers included, and no chain ends on the
-first stage of a synchronizer.
+continues through top flip-flops to ``scan_out[C]``. Inside the partition the chain takes its
+share of the rxq flip-flops first and then its share of the core flip-flops, with a DLLx1 lockup
+latch where it passes from the rxq tree to the core tree, and a second lockup latch at the top
+where it leaves the partition. The chains are stitched by location, so their lengths follow the
+placement. The figures below are from the stitch logs of the build of commit c4703b0 (``make signoff`` with an empty build folder).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Count
+     - Note
+   * - chain length in a partition
+     - 1,624 to 1,625
+     - four chains a partition, 6,499 scan flip-flops
+   * - top flip-flops on each chain
+     - 284 to 285
+     - 4,559 scan flip-flops at the top
+   * - chain length, ``scan_in[C]`` to ``scan_out[C]``
+     - 1,909 to 1,910 flip-flops and two latches
+     - shifted end to end by the gate-level shift simulation of the top
+   * - lockup latches
+     - 32
+     - 16 in the partitions (one a chain), 16 at the top
+   * - flip-flops on no chain
+     - 500
+     - 125 in each partition, none at the top
+
+A flip-flop whose data input has a path from a register of another clock stays a plain
+flip-flop and joins no chain. These are the first stages of the synchronizers and the registers
+that sample held configuration across the clock boundary, 125 in each partition. A chain that
+ended on, or passed through, a first stage would put the stage's unsettled value into the chain,
+and the crossing checks refuse it. The second and later synchronizer stages are on the chains.
+The 500 plain flip-flops are not controllable or observable by scan, and the ATPG of the chip
+treats them as unknown in capture.
 
 Power
 -----
@@ -169,3 +336,89 @@ of the supply between its M6 pins and its cells, and the top 2.5% between the bu
 partitions' pins and its own cells. Each rail thus stays within 3%. IR analysis takes 1.2 mW
 for each ``fakeregfile_64x64`` and 1.8 mW for each ``fakeregfile_128x64``, and the other cells'
 power from the workload run of the testbench.
+
+Sign-off read 0.35% of drop inside a partition and 1.65% at the top, with the bumps above as the
+sources and each memory at the power stated above. Idle standard-cell power of the whole block,
+with capture disarmed and every lane in electrical idle, is 13.2% of full load at SS, 11.3% at
+TT and 11.2% at FF (9.07 mW against 68.8 mW at SS). Both rest on the memories' typical-only
+views and are estimates.
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their final databases into
+``build/handoff/LEVEL``, where chip integration takes them. They are built, not committed. The
+files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
+
+.. list-table:: Hand-off files of a level
+   :header-rows: 1
+   :widths: 24 36 22 18
+
+   * - File
+     - Contents
+     - Written by
+     - Corner and mode
+   * - ``LEVEL.gds``
+     - layout with the kit's cells merged in; the top's holds the partition's GDS in each
+       ``u_quadN``, and the memories have no layout in the kit, so their cells are empty
+     - final stage
+     - any
+   * - ``LEVEL.lef``
+     - abstract with the pins, and every layer that the level uses blocked over the die
+     - views session at SS
+     - any
+   * - ``LEVEL.v``
+     - routed gate netlist without taps and fill; the top's instantiates ``osf_quad`` as a cell
+     - final stage
+     - any
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the level as one cell, with the clock insertion delay of each clock pin
+       (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - views session of that corner, with only that corner's libraries loaded
+     - SS, TT and FF, func
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of the routed nets
+     - final stage
+     - one extraction for all three, because the kit has one set of extraction rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - sign-off constraints of the mode as plain SDC, with the scan enables held as sign-off
+       holds them
+     - hand-off SDC session at SS
+     - func or shift, port budgets from the SS reference register
+
+Each Liberty view is read back against its level's routed database at its corner (``make
+LEVEL=... liberty_readback``). Inputs agree within 1.4 ps. Outputs read 3 to 38 ps worse through
+the views, because a Liberty cell gives no credit for the clock path that the launching register
+shares with the register from which the budgets count. The top's ``rec_*`` outputs therefore
+read -1.9 ps of hold at FF through the fast view, where the routed top reads +18.3 ps.
+:doc:`handoff` gives the read-back and the reference registers of the plain SDC files.
+
+What is not signed off
+----------------------
+
+Both levels pass sign-off, and the project's own checks pass, in the run named in the README.
+The following lie outside what that run covers, or pass with a caveat.
+
+* Sign-off's DRC deck checks a sample of windows of 10 um, not the whole die: 120 of the top's
+  598 windows and 36 of the partition's 102. A clean DRC covers those windows only. Every marker
+  that it found in earlier runs was traced as a class over the whole database and removed at its
+  cause, and the top routes no signal on M1.
+* The memories' Liberty views are typical only, so their paths, their power and the IR drop are
+  estimates. Sign-off derates them by 10%.
+* ``core_clk`` skew meets 100 ps at every corner as defined above, with the path that every sink
+  shares taken back. Without that credit it reads 112.4 ps at SS.
+* The top's hold cells take 7.63% of its standard-cell area against the 8% limit, most of them at
+  the partition boundary, where the partitions' flip-flops are clocked about 40 ps before the
+  top's registers at SS. A change of the top's tree or of the partition's insertion delay must be
+  followed by a new count.
+* Idle power is met for the block as a whole. The top alone idles at about a third of its own
+  full load, because the timestamp, the configuration decoder and the free branch of its tree
+  run while its queues and merge stop.
+* A lane whose write side stops in the cycle after its release from a park, while the common read
+  pauses, drains and folds without a JOIN start, so its first run after the release lacks the
+  JOIN flag that the specification asks for. A model-checker search of one read side with its
+  folder found the case (:doc:`../runs/mutants`). It was not reproduced at the ports, the
+  testbench has no run for it, and the RTL is unchanged.
+* The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
+* The gate-level simulations of scan and reset run without timing, except the partition's timed
+  shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no
+  analysis of the package or bumps beyond the static IR drop was run.
