@@ -96,34 +96,40 @@ $(PLACE_DIR)/10_route.odb: flow/route.tcl $(PLACE_DIR)/9_cts.odb
 $(PLACE_DIR)/11_eco.odb: flow/eco.tcl $(PLACE_DIR)/10_route.odb
 	$(call run_stage,11_eco,eco)
 
-# final DEF, routed netlist and GDS
-$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds $(FINAL_DIR)/$(LEVEL).v &: flow/final.tcl flow/gds.py \
-  $(PLACE_DIR)/11_eco.odb
+# final DEF, routed netlist, parasitics and GDS
+$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds $(FINAL_DIR)/$(LEVEL).v \
+  $(FINAL_DIR)/$(LEVEL).spef &: flow/final.tcl flow/gds.py $(PLACE_DIR)/11_eco.odb
 	$(call run_stage,12_final,final)
 
 # each timing view in a session of its own, from constraints without the driving cell
-ifeq ($(LEVEL),osf_quad)
-VIEW_SDC = $(VIEWS_DIR)/osf_quad.views.sdc
+LEVEL_VIEWS = $(if $(filter osf_quad,$(LEVEL)),$(VIEWS_DIR),$(BUILD_DIR)/$(LEVEL)/views)
+VIEW_SDC = $(LEVEL_VIEWS)/$(LEVEL).views.sdc
+export LEVEL_VIEWS
 
-views: $(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad_typical.lib $(VIEWS_DIR)/osf_quad_fast.lib
+# the top's database reads the partition through its view of the same corner
+partition_view = $(if $(filter osf_top,$(LEVEL)),$(VIEWS_DIR)/osf_quad_$(1).lib)
+
+views: $(LEVEL_VIEWS)/$(LEVEL)_slow.lib $(LEVEL_VIEWS)/$(LEVEL)_typical.lib $(LEVEL_VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEW_SDC): $(SDC_FILE)
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(LEVEL_VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad.lef &: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
+$(LEVEL_VIEWS)/$(LEVEL)_slow.lib $(LEVEL_VIEWS)/$(LEVEL).lef &: flow/views.tcl $(FINAL_DIR)/$(LEVEL).odb $(VIEW_SDC) \
+  $(call partition_view,slow)
 	$(MAKE) CORNER=SS SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
-$(VIEWS_DIR)/osf_quad_typical.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
+$(LEVEL_VIEWS)/$(LEVEL)_typical.lib: flow/views.tcl $(FINAL_DIR)/$(LEVEL).odb $(VIEW_SDC) $(call partition_view,typical)
 	$(MAKE) CORNER=TT SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
-$(VIEWS_DIR)/osf_quad_fast.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
+$(LEVEL_VIEWS)/$(LEVEL)_fast.lib: flow/views.tcl $(FINAL_DIR)/$(LEVEL).odb $(VIEW_SDC) $(call partition_view,fast)
 	$(MAKE) CORNER=FF SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
 view:
 	$(call run_stage,views_$(CORNER),views)
-else
-$(PARTITION_VIEWS):
+
+ifeq ($(LEVEL),osf_top)
+$(PARTITION_VIEWS) $(VIEWS_DIR)/osf_quad_typical.lib $(VIEWS_DIR)/osf_quad_fast.lib:
 	$(MAKE) LEVEL=osf_quad views
 endif
 

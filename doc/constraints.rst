@@ -143,9 +143,9 @@ Use in the layout flow
 Synthesis and placement read the flow's use in func. The clock tree, route and eco stages read
 sign-off's use of each mode named in the level's settings into one session, a scene for each
 corner and mode, so that repair holds every mode at once: the partition repairs func and shift
-throughout, the top repairs func until the eco stage, which repairs both. The partition's timing
+throughout, the top repairs func until the eco stage, which repairs both. Each level's timing
 views are written from sign-off's use in func, one corner a session, from a copy of the file
-without ``set_driving_cell``.
+without ``set_driving_cell``. The top's session reads the partition's view of the same corner.
 
 Flat reading
 ------------
