@@ -38,7 +38,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
-	picture routed_picture check \
+	handoff handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases \
 	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
@@ -132,6 +132,41 @@ ifeq ($(LEVEL),osf_top)
 $(PARTITION_VIEWS) $(VIEWS_DIR)/osf_quad_typical.lib $(VIEWS_DIR)/osf_quad_fast.lib:
 	$(MAKE) LEVEL=osf_quad views
 endif
+
+# Views for chip integration, built from each level's final stage into a
+# folder of its own with plain names. The kit has one set of extraction
+# rules, so the three SPEF files hold the same extraction.
+HANDOFF_DIR = $(BUILD_DIR)/handoff/$(LEVEL)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc) \
+  $(HANDOFF_VIEWS)
+export HANDOFF_SDC
+
+handoff:
+	$(MAKE) LEVEL=osf_quad handoff_level
+	$(MAKE) LEVEL=osf_top handoff_level
+
+handoff_level: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v: $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(LEVEL_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LEVEL)_%.spef: $(FINAL_DIR)/$(LEVEL).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# each mode's sign-off constraints as a plain SDC file
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: flow/handoff_sdc.tcl $(FINAL_DIR)/$(LEVEL).odb $(SDC_FILE) $(call partition_view,slow)
+	@mkdir -p $(@D)
+	$(MAKE) CORNER=SS SIGNOFF_MODE=$* SDC_USE=signoff HANDOFF_SDC=$@ handoff_sdc
+
+handoff_sdc:
+	$(call run_stage,handoff_sdc_$(SIGNOFF_MODE),handoff_sdc)
 
 picture: $(PICTURE)
 
