@@ -40,7 +40,7 @@ endef
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
 	handoff handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
-	clock_report hold_report vt_report flat_timing report_cases \
+	clock_report hold_report vt_report flat_timing report_cases liberty_readback readback_cases \
 	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
@@ -272,10 +272,11 @@ flat_timing:
 
 # Each case holds an input that its report must refuse. Its file case gives
 # the make target with its variables, and then the reason that must be printed.
+REPORT_CASES ?= report
 report_cases:
-	@mkdir -p $(BUILD_DIR)/report_cases
-	@for case in tests/cases/report_*/; do \
-	  name=$$(basename $$case); log=$(BUILD_DIR)/report_cases/$$name.log; \
+	@mkdir -p $(BUILD_DIR)/$(REPORT_CASES)_cases
+	@for case in tests/cases/$(REPORT_CASES)_*/; do \
+	  name=$$(basename $$case); log=$(BUILD_DIR)/$(REPORT_CASES)_cases/$$name.log; \
 	  command=$$(sed -n 1p $$case/case); reason=$$(sed -n 2p $$case/case); \
 	  if $(MAKE) --no-print-directory $$command > $$log 2>&1; then \
 	    echo "$$case: not refused, see $$log"; exit 1; \
@@ -285,6 +286,29 @@ report_cases:
 	    echo "$$case: not refused for its reason ($$reason), see $$log"; exit 1; \
 	  fi; \
 	done
+
+# Each hand-off Liberty read back against its level's routed database, the
+# database's session first at each corner, since the Liberty's session times
+# the wrapper with the database's reference arrivals.
+READBACK_DIR ?= $(BUILD_DIR)/$(LEVEL)/readback
+READBACK_CORNERS ?= SS TT FF
+READBACK_LIB_SS ?= $(HANDOFF_DIR)/$(LEVEL)_slow.lib
+READBACK_LIB_TT ?= $(HANDOFF_DIR)/$(LEVEL)_typical.lib
+READBACK_LIB_FF ?= $(HANDOFF_DIR)/$(LEVEL)_fast.lib
+readback_session = log=$(READBACK_DIR)/$(2)_$(1).log; \
+	CORNER=$(1) SDC_USE=signoff SIGNOFF_MODE=func READBACK_STEP=$(2) READBACK_DIR=$(READBACK_DIR) \
+	  READBACK_LIB=$(READBACK_LIB_$(1)) READBACK_LEF=$(HANDOFF_DIR)/$(LEVEL).lef READBACK_NETLIST=$(HANDOFF_DIR)/$(LEVEL).v \
+	  $(REPORT) scripts/liberty_readback.tcl > $$log 2>&1 || status=1; \
+	$(RESULT_LINES) $$log;
+
+liberty_readback:
+	@mkdir -p $(READBACK_DIR); status=0; \
+	$(foreach corner,$(READBACK_CORNERS),$(call readback_session,$(corner),database) $(call readback_session,$(corner),liberty)) \
+	exit $$status
+
+# bad views that the read-back must refuse, each with its reason in its file case
+readback_cases:
+	@$(MAKE) --no-print-directory REPORT_CASES=readback report_cases
 
 # idle against full-load standard-cell power, one corner a session
 POWER_DIR ?= $(BUILD_DIR)/$(LEVEL)/power

@@ -20,3 +20,16 @@ dict set targets osf_top {
   hold_area 8
   slvt_cells 25
 }
+
+# A hand-off Liberty may read a port group's setup or hold slack at most this
+# much better than its level's routed database, in ps. On the final views of
+# both levels the inputs agreed within 0.3 ps and read 0.2 ps better at most.
+# The outputs read 3 to 38 ps worse, because a Liberty cell gives no credit
+# for the clock path that the launching register shares with the reference
+# register. One picosecond is five times the largest gain and a tenth of the
+# hold uncertainty, where a fast view with slow tables read output hold 110
+# to 139 ps better.
+foreach level {osf_quad osf_top} {
+  dict set targets $level readback_setup 1
+  dict set targets $level readback_hold 1
+}

@@ -164,3 +164,9 @@ set ::env(PICTURE_RESOLUTION) 0.05
 # legal macro orientations, checked after placement
 set ::env(MACRO_ORIENTATIONS) {R0 MY}
 
+
+# hand-off read-back: port groups by interface
+set ::env(READBACK_GROUPS) {
+  input pipe_rx_* input ts_* input reg_* output reg_* input ctl_* output ctl_*
+  input qrec_* output qrec_* input dsk_* output dsk_*
+}

@@ -191,3 +191,6 @@ set ::env(PICTURE_RESOLUTION) 0.1
 # legal macro orientations, checked after placement
 set ::env(MACRO_ORIENTATIONS) {R0 MY}
 
+
+# hand-off read-back: port groups by interface
+set ::env(READBACK_GROUPS) {input pipe_rx_* input cfg_* output cfg_* input rec_* output rec_*}
