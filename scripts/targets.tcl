@@ -23,7 +23,7 @@ dict set targets osf_top {
 
 # A hand-off Liberty may read a port group's setup or hold slack at most this
 # much better than its level's routed database, in ps. On the final views of
-# both levels the inputs agreed within 0.3 ps and read 0.2 ps better at most.
+# both levels the inputs agreed within 1.4 ps and read 0.2 ps better at most.
 # The outputs read 3 to 38 ps worse, because a Liberty cell gives no credit
 # for the clock path that the launching register shares with the reference
 # register. One picosecond is five times the largest gain and a tenth of the
