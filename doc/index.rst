@@ -12,4 +12,5 @@ It folds the ordered sets and idle blocks of 16 PIPE lanes into trace records.
    floorplan
    constraints
    integration
+   handoff
    design_review

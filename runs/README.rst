@@ -593,3 +593,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 3,441
      - :doc:`port_band`
+   * - handoff-1
+     - both
+     - hand-off views and their Liberty read-back, no group more than 0.2 ps better through a view
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff`
