@@ -104,6 +104,6 @@ check`, `make LEVEL=osf_top final` (the partition's views first, then the top), 
 TEST=workload`, and `make LEVEL=... power_report` for one level's idle and full-load power.
 
 `make handoff` writes the views that chip integration takes for both levels (GDS, abstract LEF,
-routed netlist, Liberty, SPEF and plain SDC) into `build/handoff/`, as Hand-off views in `doc/` lists
-them. `make LEVEL=... liberty_readback` reads each Liberty view back against its level's routed
-database, and `make readback_cases` shows it refusing bad views.
+routed netlist, Liberty, SPEF and plain SDC) into `build/handoff/`, as the document Hand-off
+views lists them. `make LEVEL=... liberty_readback` reads each Liberty view back against its
+level's routed database, and `make readback_cases` shows it refusing bad views.
