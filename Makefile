@@ -38,9 +38,9 @@ define run_stage
 endef
 
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
-	picture routed_picture check \
+	handoff handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
-	clock_report hold_report vt_report flat_timing report_cases \
+	clock_report hold_report vt_report flat_timing report_cases liberty_readback readback_cases \
 	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
@@ -96,36 +96,77 @@ $(PLACE_DIR)/10_route.odb: flow/route.tcl $(PLACE_DIR)/9_cts.odb
 $(PLACE_DIR)/11_eco.odb: flow/eco.tcl $(PLACE_DIR)/10_route.odb
 	$(call run_stage,11_eco,eco)
 
-# final DEF, routed netlist and GDS
-$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds $(FINAL_DIR)/$(LEVEL).v &: flow/final.tcl flow/gds.py \
-  $(PLACE_DIR)/11_eco.odb
+# final DEF, routed netlist, parasitics and GDS
+$(FINAL_DIR)/$(LEVEL).odb $(FINAL_DIR)/$(LEVEL).def $(FINAL_DIR)/$(LEVEL).gds $(FINAL_DIR)/$(LEVEL).v \
+  $(FINAL_DIR)/$(LEVEL).spef &: flow/final.tcl flow/gds.py $(PLACE_DIR)/11_eco.odb
 	$(call run_stage,12_final,final)
 
 # each timing view in a session of its own, from constraints without the driving cell
-ifeq ($(LEVEL),osf_quad)
-VIEW_SDC = $(VIEWS_DIR)/osf_quad.views.sdc
+LEVEL_VIEWS = $(if $(filter osf_quad,$(LEVEL)),$(VIEWS_DIR),$(BUILD_DIR)/$(LEVEL)/views)
+VIEW_SDC = $(LEVEL_VIEWS)/$(LEVEL).views.sdc
+export LEVEL_VIEWS
 
-views: $(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad_typical.lib $(VIEWS_DIR)/osf_quad_fast.lib
+# the top's database reads the partition through its view of the same corner
+partition_view = $(if $(filter osf_top,$(LEVEL)),$(VIEWS_DIR)/osf_quad_$(1).lib)
+
+views: $(LEVEL_VIEWS)/$(LEVEL)_slow.lib $(LEVEL_VIEWS)/$(LEVEL)_typical.lib $(LEVEL_VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEW_SDC): $(SDC_FILE)
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(LEVEL_VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/osf_quad_slow.lib $(VIEWS_DIR)/osf_quad.lef &: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
+$(LEVEL_VIEWS)/$(LEVEL)_slow.lib $(LEVEL_VIEWS)/$(LEVEL).lef &: flow/views.tcl $(FINAL_DIR)/$(LEVEL).odb $(VIEW_SDC) \
+  $(call partition_view,slow)
 	$(MAKE) CORNER=SS SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
-$(VIEWS_DIR)/osf_quad_typical.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
+$(LEVEL_VIEWS)/$(LEVEL)_typical.lib: flow/views.tcl $(FINAL_DIR)/$(LEVEL).odb $(VIEW_SDC) $(call partition_view,typical)
 	$(MAKE) CORNER=TT SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
-$(VIEWS_DIR)/osf_quad_fast.lib: flow/views.tcl $(FINAL_DIR)/osf_quad.odb $(VIEW_SDC)
+$(LEVEL_VIEWS)/$(LEVEL)_fast.lib: flow/views.tcl $(FINAL_DIR)/$(LEVEL).odb $(VIEW_SDC) $(call partition_view,fast)
 	$(MAKE) CORNER=FF SDC_USE=signoff SDC_FILE=$(VIEW_SDC) view
 
 view:
 	$(call run_stage,views_$(CORNER),views)
-else
-$(PARTITION_VIEWS):
+
+ifeq ($(LEVEL),osf_top)
+$(PARTITION_VIEWS) $(VIEWS_DIR)/osf_quad_typical.lib $(VIEWS_DIR)/osf_quad_fast.lib:
 	$(MAKE) LEVEL=osf_quad views
 endif
+
+# Views for chip integration, built from each level's final stage into a
+# folder of its own with plain names. The kit has one set of extraction
+# rules, so the three SPEF files hold the same extraction.
+HANDOFF_DIR = $(BUILD_DIR)/handoff/$(LEVEL)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc) \
+  $(HANDOFF_VIEWS)
+export HANDOFF_SDC
+
+handoff:
+	$(MAKE) LEVEL=osf_quad handoff_level
+	$(MAKE) LEVEL=osf_top handoff_level
+
+handoff_level: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v: $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(LEVEL_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LEVEL)_%.spef: $(FINAL_DIR)/$(LEVEL).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# each mode's sign-off constraints as a plain SDC file
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: flow/handoff_sdc.tcl $(FINAL_DIR)/$(LEVEL).odb $(SDC_FILE) $(call partition_view,slow)
+	@mkdir -p $(@D)
+	$(MAKE) CORNER=SS SIGNOFF_MODE=$* SDC_USE=signoff HANDOFF_SDC=$@ handoff_sdc
+
+handoff_sdc:
+	$(call run_stage,handoff_sdc_$(SIGNOFF_MODE),handoff_sdc)
 
 picture: $(PICTURE)
 
@@ -231,10 +272,11 @@ flat_timing:
 
 # Each case holds an input that its report must refuse. Its file case gives
 # the make target with its variables, and then the reason that must be printed.
+REPORT_CASES ?= report
 report_cases:
-	@mkdir -p $(BUILD_DIR)/report_cases
-	@for case in tests/cases/report_*/; do \
-	  name=$$(basename $$case); log=$(BUILD_DIR)/report_cases/$$name.log; \
+	@mkdir -p $(BUILD_DIR)/$(REPORT_CASES)_cases
+	@for case in tests/cases/$(REPORT_CASES)_*/; do \
+	  name=$$(basename $$case); log=$(BUILD_DIR)/$(REPORT_CASES)_cases/$$name.log; \
 	  command=$$(sed -n 1p $$case/case); reason=$$(sed -n 2p $$case/case); \
 	  if $(MAKE) --no-print-directory $$command > $$log 2>&1; then \
 	    echo "$$case: not refused, see $$log"; exit 1; \
@@ -244,6 +286,29 @@ report_cases:
 	    echo "$$case: not refused for its reason ($$reason), see $$log"; exit 1; \
 	  fi; \
 	done
+
+# Each hand-off Liberty read back against its level's routed database, the
+# database's session first at each corner, since the Liberty's session times
+# the wrapper with the database's reference arrivals.
+READBACK_DIR ?= $(BUILD_DIR)/$(LEVEL)/readback
+READBACK_CORNERS ?= SS TT FF
+READBACK_LIB_SS ?= $(HANDOFF_DIR)/$(LEVEL)_slow.lib
+READBACK_LIB_TT ?= $(HANDOFF_DIR)/$(LEVEL)_typical.lib
+READBACK_LIB_FF ?= $(HANDOFF_DIR)/$(LEVEL)_fast.lib
+readback_session = log=$(READBACK_DIR)/$(2)_$(1).log; \
+	CORNER=$(1) SDC_USE=signoff SIGNOFF_MODE=func READBACK_STEP=$(2) READBACK_DIR=$(READBACK_DIR) \
+	  READBACK_LIB=$(READBACK_LIB_$(1)) READBACK_LEF=$(HANDOFF_DIR)/$(LEVEL).lef READBACK_NETLIST=$(HANDOFF_DIR)/$(LEVEL).v \
+	  $(REPORT) scripts/liberty_readback.tcl > $$log 2>&1 || status=1; \
+	$(RESULT_LINES) $$log;
+
+liberty_readback:
+	@mkdir -p $(READBACK_DIR); status=0; \
+	$(foreach corner,$(READBACK_CORNERS),$(call readback_session,$(corner),database) $(call readback_session,$(corner),liberty)) \
+	exit $$status
+
+# bad views that the read-back must refuse, each with its reason in its file case
+readback_cases:
+	@$(MAKE) --no-print-directory REPORT_CASES=readback report_cases
 
 # idle against full-load standard-cell power, one corner a session
 POWER_DIR ?= $(BUILD_DIR)/$(LEVEL)/power
