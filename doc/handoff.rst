@@ -10,41 +10,8 @@ carry the level's name in front (``osf_top_slow.lib``, ``osf_top_SS.spef``,
 Files
 -----
 
-.. list-table:: Hand-off files of a level
-   :header-rows: 1
-   :widths: 24 36 22 18
-
-   * - File
-     - Contents
-     - Written by
-     - Corner and mode
-   * - ``LEVEL.gds``
-     - layout with the kit's cells merged in; the top's holds the partition's GDS in each
-       ``u_quadN``, and the memories have no layout in the kit, so their cells are empty
-     - final stage
-     - any
-   * - ``LEVEL.lef``
-     - abstract with the pins, and every layer that the level uses blocked over the die
-     - views session at SS
-     - any
-   * - ``LEVEL.v``
-     - routed gate netlist without taps and fill; the top's instantiates ``osf_quad`` as a cell
-     - final stage
-     - any
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model of the level as one cell, with the clock insertion delay of each clock pin
-       (``min_clock_tree_path``, ``max_clock_tree_path``)
-     - views session of that corner, with only that corner's libraries loaded
-     - SS, TT and FF, func
-   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - parasitics of the routed nets
-     - final stage
-     - one extraction for all three, because the kit has one set of extraction rules
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - sign-off constraints of the mode as plain SDC, with the scan enables held as sign-off
-       holds them
-     - hand-off SDC session at SS
-     - func or shift, port budgets from the SS reference register
+The files, the stage that writes each and the corner and mode that it holds are listed in
+:doc:`integration` under Hand-off views.
 
 Each file has a make rule of its own, so a changed final database, view script or constraint
 file rebuilds only the files that rest on it. Every layout session runs on ``CPUS`` at the
