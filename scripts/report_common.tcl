@@ -61,6 +61,13 @@ proc load_final {name {modes {}}} {
   set ::clock_tree_built 1
   read_libraries
   read_db $db
+  # A sub-make keeps the database of the level that it was called from, so a
+  # database of the other level is refused here.
+  set block_name [[ord::get_db_block] getName]
+  if {$block_name ne $::env(DESIGN_NAME)} {
+    result $name 0 "$db holds $block_name, not $::env(DESIGN_NAME)"
+    exit 1
+  }
   # with one corner the first mode has no scene of its own until it is given one
   if {[llength $modes] > 0} {
     set_mode [lindex $modes 0]
