@@ -41,7 +41,7 @@ endef
 	picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases \
-	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
+	check_cases osf_quad osf_top power_report power_cases power_breakdown_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -255,6 +255,12 @@ POWER_SCOPE_osf_top = osf_tb.dut
 POWER_SCOPE ?= $(POWER_SCOPE_$(LEVEL))
 POWER_IDLE_LOW_PORTS ?= pipe_rx_valid*
 
+# units of the breakdown by RTL hierarchy, besides the clock network, the port
+# buffers and the rest
+POWER_UNITS_osf_quad = g_lane* u_regs u_packer
+POWER_UNITS_osf_top = u_timestamp u_cfg_decoder u_deskew_ctrl u_queue* u_merge qrec_data_q reg_rdata_q
+POWER_UNITS = $(POWER_UNITS_$(LEVEL))
+
 # a level summed into the block gives its ratio without a verdict
 POWER_JUDGE_LEVEL ?= 1
 
@@ -282,12 +288,12 @@ POWER_RUNS = workload $(ACTIVITY_DIR)/workload.vcd $(POWER_LOAD_WINDOW) load \
 	idle $(ACTIVITY_DIR)/idle.vcd $(POWER_IDLE_WINDOW) idle
 
 export POWER_DIR POWER_LIMIT_PCT POWER_MIN_REGISTER_PCT POWER_SCOPE POWER_IDLE_LOW_PORTS POWER_DB POWER_STAGE POWER_RUNS \
-	POWER_JUDGE_LEVEL PYTHON
+	POWER_UNITS POWER_JUDGE_LEVEL PYTHON
 
 power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd scripts/power_report.tcl \
-  scripts/map_activity.py
+  scripts/map_activity.py scripts/power_breakdown.py
 	@mkdir -p $(POWER_DIR)
-	@rm -f $(POWER_DIR)/*.result
+	@rm -f $(POWER_DIR)/*.result $(POWER_DIR)/*.breakdown
 	@status=0; \
 	for corner in $(POWER_CORNERS); do \
 	  CORNER=$$corner taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(POWER_DIR)/$$corner.log \
@@ -299,6 +305,9 @@ power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd 
 	 awk 'NF >= 12 { printf "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.2f %s\n", \
 	   $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$12 } NF < 12 { print }' \
 	   $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner).result)) | tee $(POWER_DIR)/power.txt; \
+	$(PYTHON) scripts/power_breakdown.py --folder $(POWER_DIR) --design $(LEVEL) --corners $(POWER_CORNERS) \
+	  --units $(foreach unit,$(POWER_UNITS),'$(unit)') > $(POWER_DIR)/breakdown.txt || status=1; \
+	grep -h "^PASS\|^FAULT" $(POWER_DIR)/breakdown.txt; \
 	exit $$status
 
 # each case is a bad activity input that the partition's power report must refuse
@@ -313,6 +322,21 @@ power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
 	    grep "^FAULT" $$log | head -3; echo "$$case: refused as expected"; \
 	  else \
 	    echo "$$case: failed without a fault, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# each case is a level's power folder whose breakdown must be refused, with the
+# reason in its file reason
+power_breakdown_cases:
+	@for case in tests/cases/bad_breakdown*/; do \
+	  reason=$$(cat $$case/reason); \
+	  if output=$$($(PYTHON) scripts/power_breakdown.py --folder $$case --design osf_quad --corners SS \
+	      --units $(foreach unit,$(POWER_UNITS_osf_quad),'$(unit)')); then \
+	    echo "$$case: not refused"; exit 1; \
+	  elif echo "$$output" | grep "^FAULT" | grep -qF "$$reason"; then \
+	    echo "$$output" | grep "^FAULT" | grep -F "$$reason" | head -1; echo "$$case: refused as expected"; \
+	  else \
+	    echo "$$case: not refused for its reason ($$reason)"; exit 1; \
 	  fi; \
 	done
 

@@ -50,6 +50,7 @@ step equivalence_osf_quad make equivalence-placed
 # constraints of every level before routing
 step views_osf_quad make LEVEL=osf_quad views
 step power_cases make LEVEL=osf_quad power_cases
+step power_breakdown_cases make power_breakdown_cases
 
 # the project's own checks on the routed partition, each with its bad inputs
 step report_cases make LEVEL=osf_quad report_cases

@@ -110,8 +110,205 @@ if {![dict size $gated]} {
   fault "no root clock gate with a functional enable in $design"
 }
 
+# Units of the breakdown. A cell whose every output is a clock is the power
+# tool's clock network. Then come the buffer chains at the ports, the band's
+# apart, and the cells named by a unit's RTL hierarchy. Synthesis leaves the
+# other cells unnamed (_12345_, hold and repair buffers): each takes the unit
+# of the nearest named cell or memory that it feeds, and else of the nearest
+# one that feeds it. A register named by no unit is the rest's.
+set unit_patterns $::env(POWER_UNITS)
+set band_ports [expr {[info exists ::env(BAND_PORTS)] ? $::env(BAND_PORTS) : {}}]
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# a register's name up to its bit, a hierarchical one up to its first level
+proc unit_of_name {name} {
+  global unit_patterns
+  set base [lindex [split $name .] 0]
+  if {![string match *.* $name]} {
+    regsub {[\[$].*$} $base {} base
+  }
+  foreach pattern $unit_patterns {
+    if {[string match $pattern $base]} {
+      return $pattern
+    }
+  }
+  return ""
+}
+
+set lib_kinds {}
+proc lib_kind {inst} {
+  global lib_kinds
+  set master [[$inst getMaster] getName]
+  if {![dict exists $lib_kinds $master]} {
+    set cell [get_lib_cells -quiet */$master]
+    if {$cell eq ""} {
+      dict set lib_kinds $master none
+    } elseif {[get_property [lindex $cell 0] is_buffer]} {
+      dict set lib_kinds $master buffer
+    } else {
+      dict set lib_kinds $master other
+    }
+  }
+  return [dict get $lib_kinds $master]
+}
+
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ![sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set logic_cells {}
+set macros_and_cells {}
+set cell_group {}
+set cell_unit {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [lib_kind $inst] eq "none"} {
+    continue
+  }
+  lappend macros_and_cells $inst
+  if {[$master isBlock]} {
+    continue
+  }
+  lappend logic_cells $inst
+  set sta_cell [sta::db_inst_to_sta $inst]
+  if {[is_clock_cell $inst]} {
+    dict set cell_group $inst clock
+    dict set cell_unit $inst clock_tree
+  } elseif {[get_property $sta_cell is_sequential]} {
+    dict set cell_group $inst sequential
+  } else {
+    dict set cell_group $inst combinational
+  }
+}
+
+proc free_cell {inst} {
+  global cell_unit cell_group
+  return [expr {[dict exists $cell_group $inst] && ![dict exists $cell_unit $inst]}]
+}
+
+# buffer chains from the input ports and into the output ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set unit port_buffers
+  foreach pattern $band_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set unit port_band
+    }
+  }
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [free_cell $inst] && [lib_kind $inst] eq "buffer"} {
+          dict set cell_unit $inst $unit
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[free_cell $inst] && [lib_kind $inst] eq "buffer"} {
+        dict set cell_unit $inst $unit
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+# named cells, memories and registers
+set queue {}
+set matched {}
+foreach inst $macros_and_cells {
+  if {[dict exists $cell_unit $inst]} {
+    continue
+  }
+  set unit [unit_of_name [plain_name $inst]]
+  if {$unit ne ""} {
+    dict incr matched $unit
+  } elseif {[dict exists $cell_group $inst] && [dict get $cell_group $inst] eq "sequential"} {
+    set unit rest
+  } else {
+    continue
+  }
+  dict set cell_unit $inst $unit
+  lappend queue $inst
+}
+foreach pattern $unit_patterns {
+  if {![dict exists $matched $pattern]} {
+    fault "unit $pattern matches no cell of $design"
+  }
+}
+
+# unnamed cells by the cells that they feed, then by those that feed them
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set inst [lindex $queue $index]
+  set unit [dict get $cell_unit $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [free_cell [$driver getInst]]} {
+      dict set cell_unit [$driver getInst] $unit
+      lappend queue [$driver getInst]
+    }
+  }
+}
+set queue [dict keys $cell_unit]
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set inst [lindex $queue $index]
+  set unit [dict get $cell_unit $inst]
+  if {$unit eq "clock_tree"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && [free_cell [$sink getInst]]} {
+        dict set cell_unit [$sink getInst] $unit
+        lappend queue [$sink getInst]
+      }
+    }
+  }
+}
+
+set unit_cells {}
+foreach inst $logic_cells {
+  if {![dict exists $cell_unit $inst]} {
+    dict set cell_unit $inst rest
+  }
+  dict incr unit_cells [dict get $cell_unit $inst]
+}
+puts "breakdown units: [join [lmap {unit count} $unit_cells {format "%s %d" $unit $count}] {, }] cells"
+
 proc group_power {} {
-  with_output_to_variable text {report_power -digits 4}
+  with_output_to_variable text {report_power -digits 6}
   set groups {}
   foreach line [split $text "\n"] {
     if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group \
@@ -129,6 +326,7 @@ proc group_power {} {
 
 set min_register_pct $::env(POWER_MIN_REGISTER_PCT)
 set results {}
+set breakdown_file [open $power_dir/$corner.breakdown w]
 foreach {run vcd begin end kind} $::env(POWER_RUNS) {
   puts "run $run, $kind, $begin to $end ns of $vcd"
   set mapped $power_dir/$run.netlist.vcd
@@ -206,6 +404,28 @@ foreach {run vcd begin end kind} $::env(POWER_RUNS) {
   }
 
   set groups [group_power]
+
+  # every cell's power by unit and group, and the tool's own groups beside it
+  set scene [sta::cmd_scene]
+  array unset unit_power
+  foreach inst $logic_cells {
+    set key "[dict get $cell_unit $inst] [dict get $cell_group $inst]"
+    if {![info exists unit_power($key)]} {
+      set unit_power($key) {0.0 0.0 0.0}
+    }
+    lassign [sta::instance_power [sta::db_inst_to_sta $inst] $scene] internal switching leakage
+    lassign $unit_power($key) sum_internal sum_switching sum_leakage
+    set unit_power($key) [list [expr {$sum_internal + $internal}] [expr {$sum_switching + $switching}] \
+      [expr {$sum_leakage + $leakage}]]
+  }
+  foreach key [lsort [array names unit_power]] {
+    puts $breakdown_file [format "%s unit %s %.6f %.6f %.6f" $kind $key {*}[lmap watts $unit_power($key) {expr {$watts * 1e3}}]]
+  }
+  set tool [sta::design_power $scene]
+  foreach {group first} {sequential 4 combinational 8 clock 12 pad 20} {
+    puts $breakdown_file [format "%s tool %s %.6f %.6f %.6f" $kind $group \
+      {*}[lmap watts [lrange $tool $first [expr {$first + 2}]] {expr {$watts * 1e3}}]]
+  }
   set cells 0.0
   set leakage 0.0
   foreach group {Sequential Combinational Clock Pad} {
@@ -219,6 +439,8 @@ foreach {run vcd begin end kind} $::env(POWER_RUNS) {
     [expr {$leakage * 1e3}] [expr {$macros * 1e3}]]
   dict set results $kind [list $cells $leakage $macros $share]
 }
+
+close $breakdown_file
 
 # A level that is summed into the block only reports its ratio, and fails on
 # faults alone.
