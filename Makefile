@@ -261,6 +261,10 @@ POWER_UNITS_osf_quad = g_lane* u_regs u_packer
 POWER_UNITS_osf_top = u_timestamp u_cfg_decoder u_deskew_ctrl u_queue* u_merge qrec_data_q reg_rdata_q
 POWER_UNITS = $(POWER_UNITS_$(LEVEL))
 
+# make options that keep the final databases as built, for reports on layouts
+# that are older than a later checkout (make reports sets them)
+KEEP_LAYOUTS ?=
+
 # a level summed into the block gives its ratio without a verdict
 POWER_JUDGE_LEVEL ?= 1
 
@@ -315,7 +319,7 @@ power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
 	@test "$(LEVEL)" = osf_quad || { echo "power_cases: the cases are the partition's, run with LEVEL=osf_quad"; exit 1; }
 	@for case in tests/cases/bad_power_*/; do \
 	  name=$$(basename $$case); log=$(BUILD_DIR)/power_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_cases; \
-	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
+	  if $(MAKE) --no-print-directory $(KEEP_LAYOUTS) -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
 	      POWER_DIR=$(BUILD_DIR)/power_cases/$$name power_report > $$log 2>&1; then \
 	    echo "$$case: not refused, see $$log"; exit 1; \
 	  elif grep -q "^FAULT" $$log; then \
@@ -353,20 +357,20 @@ power_level_settings = POWER_CORNERS="$(POWER_CORNERS)" POWER_JUDGE_LEVEL=0 POWE
 
 # the shared inputs first, so that no two levels build them at once
 power_block_inputs:
-	@$(MAKE) --no-print-directory LEVEL=osf_quad $(POWER_PARTITION_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
-	@$(MAKE) --no-print-directory LEVEL=osf_top POWER_TOP_STAGE=$(POWER_TOP_STAGE) $(POWER_TOP_DB)
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_quad $(POWER_PARTITION_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_top POWER_TOP_STAGE=$(POWER_TOP_STAGE) $(POWER_TOP_DB)
 	@rm -rf $(POWER_BLOCK_DIR)
 
 # a level's status is kept for the sum, which refuses a level that did not end cleanly
 power_block_osf_top: power_block_inputs
 	@mkdir -p $(POWER_BLOCK_DIR)/osf_top
-	@$(MAKE) --no-print-directory LEVEL=osf_top $(call power_level_settings,osf_top) POWER_SCOPE=$(POWER_SCOPE_osf_top) \
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_top $(call power_level_settings,osf_top) POWER_SCOPE=$(POWER_SCOPE_osf_top) \
 	  POWER_STAGE=$(POWER_TOP_STAGE) POWER_DB=$(POWER_TOP_DB) power_report > $(POWER_BLOCK_DIR)/osf_top.log 2>&1; \
 	  echo $$? > $(POWER_BLOCK_DIR)/osf_top/status
 
 $(addprefix power_block_,$(POWER_PARTITIONS)): power_block_%: power_block_inputs
 	@mkdir -p $(POWER_BLOCK_DIR)/$*
-	@$(MAKE) --no-print-directory LEVEL=osf_quad $(call power_level_settings,$*) POWER_SCOPE=$(call power_scope,$*) \
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_quad $(call power_level_settings,$*) POWER_SCOPE=$(call power_scope,$*) \
 	  POWER_STAGE=routed POWER_DB=$(POWER_PARTITION_DB) power_report > $(POWER_BLOCK_DIR)/$*.log 2>&1; \
 	  echo $$? > $(POWER_BLOCK_DIR)/$*/status
 
@@ -380,7 +384,7 @@ power_block_cases:
 	@for case in tests/cases/bad_block_power_*/; do \
 	  name=$$(basename $$case); log=$(BUILD_DIR)/power_block_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_block_cases; \
 	  reason=$$(cat $$case/reason); \
-	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
+	  if $(MAKE) --no-print-directory $(KEEP_LAYOUTS) -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
 	      POWER_BLOCK_DIR=$(BUILD_DIR)/power_block_cases/$$name power_block > $$log 2>&1; then \
 	    echo "$$case: not refused, see $$log"; exit 1; \
 	  elif grep "^FAULT" $$log | grep -qF "$$reason"; then \
@@ -389,6 +393,30 @@ power_block_cases:
 	    echo "$$case: not refused for its reason ($$reason), see $$log"; exit 1; \
 	  fi; \
 	done
+
+# Hold cells and power of both levels and the block at every corner, read from
+# the final databases as they stand, into short text files for excerpts.
+REPORTS_DIR ?= $(BUILD_DIR)/reports
+REPORTS_KEEP = -o $(POWER_PARTITION_DB) -o $(BUILD_DIR)/osf_top/final/osf_top.odb
+REPORTS_RUN = commit $$(git describe --always --dirty), $(POWER_PARTITION_DB) of $$(date -r $(POWER_PARTITION_DB) \
+	'+%F %T' 2>/dev/null || echo none) and $(BUILD_DIR)/osf_top/final/osf_top.odb of \
+	$$(date -r $(BUILD_DIR)/osf_top/final/osf_top.odb '+%F %T' 2>/dev/null || echo none)
+
+.PHONY: reports
+reports:
+	@rm -rf $(REPORTS_DIR)
+	@mkdir -p $(REPORTS_DIR)
+	@for level in osf_quad osf_top; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level REPORT_CORNERS="$(REPORT_CORNERS)" \
+	    REPORT_DB=$(BUILD_DIR)/$$level/final/$$level.odb hold_report \
+	    > $(REPORTS_DIR)/hold_$$level.log 2>&1; echo $$? > $(REPORTS_DIR)/hold_$$level.status; \
+	done
+	@$(MAKE) --no-print-directory -j 2 KEEP_LAYOUTS="$(REPORTS_KEEP)" POWER_TOP_STAGE=routed \
+	  POWER_CORNERS="$(REPORT_CORNERS)" power_block > $(REPORTS_DIR)/power_block.log 2>&1; \
+	  echo $$? > $(REPORTS_DIR)/power_block.status
+	@$(PYTHON) scripts/reports.py --folder $(REPORTS_DIR) --power $(POWER_BLOCK_DIR) --levels osf_quad osf_top \
+	  --top osf_top --partition osf_quad --partitions $(POWER_PARTITIONS) --corners $(REPORT_CORNERS) \
+	  --run "$(REPORTS_RUN)"
 
 # gate-level scan shift and capture, and the four-state reset run; the top takes its routed
 # netlist once there is one, with the partition's routed netlist inside
