@@ -593,3 +593,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 3,441
      - :doc:`port_band`
+   * - reports-1
+     - osf_quad, osf_top
+     - hold cells needed and power by unit, on the clean sign-off layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`reports`

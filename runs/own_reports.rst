@@ -48,7 +48,8 @@ other      none of these, for example a capture-band register, which its branch 
 untimed    no timed hold path runs through the cell
 =========  ===============================================================================
 
-The branch and shift rules follow the clock structure and not the mode whose path is worse,
+The cells that each corner needs, and the causes grouped for the integrator, are defined in
+:doc:`reports`. The branch and shift rules follow the clock structure and not the mode whose path is worse,
 so the split is the same at every corner. The SLVT share counts standard cells. The starting
 utilization is the one that the floorplan stage logs when it sizes the core. Flat timing links
 the top's final netlist with the partition's final netlist in each of ``u_quad0`` to

@@ -245,6 +245,9 @@ power and a full load within 0.1% of quad 0.
 The top's miss
 --------------
 
+The figures of this section come from the placed top. The routed top's power by unit and group,
+from ``make reports``, is in :doc:`reports`.
+
 The top's own full load is small, and its free branch holds 1,485 of its 4,585 clock pins. Among
 them are the 768 ``qrec_data_q`` registers that take the quad records from the partitions and
 the 128 ``reg_rdata_q`` registers of the register read data. The branch table of the
