@@ -169,3 +169,43 @@ of the supply between its M6 pins and its cells, and the top 2.5% between the bu
 partitions' pins and its own cells. Each rail thus stays within 3%. IR analysis takes 1.2 mW
 for each ``fakeregfile_64x64`` and 1.8 mW for each ``fakeregfile_128x64``, and the other cells'
 power from the workload run of the testbench.
+
+While capture is disarmed and every lane is in electrical idle, the block draws 13.2% of its
+full-load standard-cell power at SS, 11.3% at TT and 11.2% at FF, against a limit of 15%. The
+partitions draw about 70% of it. At the top, the free clock root and its branches, the
+registers of the quad records (``qrec_data_q``), the timestamp and the configuration decoder
+keep running, and the queues, the deskew controller and the merge draw leakage alone. The
+figures below are from ``make reports`` at commit 2d78927 on the routed layouts, in mW. The run
+record "Hold cells needed and power by unit" gives every unit and group.
+
+.. list-table:: Idle standard-cell power of the top
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - TT
+     - FF
+   * - clock network (tree buffers, clock gates, root multiplexer)
+     - 1.044
+     - 1.294
+     - 1.722
+   * - ``qrec_data_q``
+     - 0.652
+     - 0.784
+     - 1.008
+   * - ``u_timestamp``
+     - 0.319
+     - 0.375
+     - 0.480
+   * - ``u_cfg_decoder``
+     - 0.262
+     - 0.298
+     - 0.382
+   * - other units, port buffers and the rest
+     - 0.481
+     - 0.336
+     - 0.414
+   * - total, against a full load of 8.717, 10.460 and 13.616
+     - 2.758
+     - 3.087
+     - 4.006

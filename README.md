@@ -99,6 +99,11 @@ and then on `osf_top`, and then the project's own checks: `check` (floorplan, po
 Makefile; `make report_cases`, `make power_cases` and `make power_block_cases` show the reports
 refusing bad inputs.
 
+`make reports` reads the final databases of both levels as built and writes
+`build/reports/hold.txt` and `build/reports/power.txt`: the hold cells of each level by cause
+with the cells that each corner needs, and the power of each level and of the block at SS, TT
+and FF, with the top's power split by unit and group (runs/reports.rst).
+
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
 check`, `make LEVEL=osf_top final` (the partition's views first, then the top), `make sim
 TEST=workload`, and `make LEVEL=... power_report` for one level's idle and full-load power.
