@@ -41,7 +41,7 @@ endef
 	handoff handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases liberty_readback readback_cases \
-	check_cases osf_quad osf_top power_report power_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
+	check_cases osf_quad osf_top power_report power_cases power_breakdown_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -320,6 +320,16 @@ POWER_SCOPE_osf_top = osf_tb.dut
 POWER_SCOPE ?= $(POWER_SCOPE_$(LEVEL))
 POWER_IDLE_LOW_PORTS ?= pipe_rx_valid*
 
+# units of the breakdown by RTL hierarchy, besides the clock network, the port
+# buffers and the rest
+POWER_UNITS_osf_quad = g_lane* u_regs u_packer
+POWER_UNITS_osf_top = u_timestamp u_cfg_decoder u_deskew_ctrl u_queue* u_merge qrec_data_q reg_rdata_q
+POWER_UNITS = $(POWER_UNITS_$(LEVEL))
+
+# make options that keep the final databases as built, for reports on layouts
+# that are older than a later checkout (make reports sets them)
+KEEP_LAYOUTS ?=
+
 # a level summed into the block gives its ratio without a verdict
 POWER_JUDGE_LEVEL ?= 1
 
@@ -347,12 +357,12 @@ POWER_RUNS = workload $(ACTIVITY_DIR)/workload.vcd $(POWER_LOAD_WINDOW) load \
 	idle $(ACTIVITY_DIR)/idle.vcd $(POWER_IDLE_WINDOW) idle
 
 export POWER_DIR POWER_LIMIT_PCT POWER_MIN_REGISTER_PCT POWER_SCOPE POWER_IDLE_LOW_PORTS POWER_DB POWER_STAGE POWER_RUNS \
-	POWER_JUDGE_LEVEL PYTHON
+	POWER_UNITS POWER_JUDGE_LEVEL PYTHON
 
 power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd scripts/power_report.tcl \
-  scripts/map_activity.py
+  scripts/map_activity.py scripts/power_breakdown.py
 	@mkdir -p $(POWER_DIR)
-	@rm -f $(POWER_DIR)/*.result
+	@rm -f $(POWER_DIR)/*.result $(POWER_DIR)/*.breakdown
 	@status=0; \
 	for corner in $(POWER_CORNERS); do \
 	  CORNER=$$corner taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(POWER_DIR)/$$corner.log \
@@ -364,6 +374,9 @@ power_report: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd 
 	 awk 'NF >= 12 { printf "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.2f %s\n", \
 	   $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$12 } NF < 12 { print }' \
 	   $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner).result)) | tee $(POWER_DIR)/power.txt; \
+	$(PYTHON) scripts/power_breakdown.py --folder $(POWER_DIR) --design $(LEVEL) --corners $(POWER_CORNERS) \
+	  --units $(foreach unit,$(POWER_UNITS),'$(unit)') > $(POWER_DIR)/breakdown.txt || status=1; \
+	grep -h "^PASS\|^FAULT" $(POWER_DIR)/breakdown.txt; \
 	exit $$status
 
 # each case is a bad activity input that the partition's power report must refuse
@@ -371,13 +384,28 @@ power_cases: $(POWER_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
 	@test "$(LEVEL)" = osf_quad || { echo "power_cases: the cases are the partition's, run with LEVEL=osf_quad"; exit 1; }
 	@for case in tests/cases/bad_power_*/; do \
 	  name=$$(basename $$case); log=$(BUILD_DIR)/power_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_cases; \
-	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
+	  if $(MAKE) --no-print-directory $(KEEP_LAYOUTS) -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
 	      POWER_DIR=$(BUILD_DIR)/power_cases/$$name power_report > $$log 2>&1; then \
 	    echo "$$case: not refused, see $$log"; exit 1; \
 	  elif grep -q "^FAULT" $$log; then \
 	    grep "^FAULT" $$log | head -3; echo "$$case: refused as expected"; \
 	  else \
 	    echo "$$case: failed without a fault, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# each case is a level's power folder whose breakdown must be refused, with the
+# reason in its file reason
+power_breakdown_cases:
+	@for case in tests/cases/bad_breakdown*/; do \
+	  reason=$$(cat $$case/reason); \
+	  if output=$$($(PYTHON) scripts/power_breakdown.py --folder $$case --design osf_quad --corners SS \
+	      --units $(foreach unit,$(POWER_UNITS_osf_quad),'$(unit)')); then \
+	    echo "$$case: not refused"; exit 1; \
+	  elif echo "$$output" | grep "^FAULT" | grep -qF "$$reason"; then \
+	    echo "$$output" | grep "^FAULT" | grep -F "$$reason" | head -1; echo "$$case: refused as expected"; \
+	  else \
+	    echo "$$case: not refused for its reason ($$reason)"; exit 1; \
 	  fi; \
 	done
 
@@ -394,20 +422,20 @@ power_level_settings = POWER_CORNERS="$(POWER_CORNERS)" POWER_JUDGE_LEVEL=0 POWE
 
 # the shared inputs first, so that no two levels build them at once
 power_block_inputs:
-	@$(MAKE) --no-print-directory LEVEL=osf_quad $(POWER_PARTITION_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
-	@$(MAKE) --no-print-directory LEVEL=osf_top POWER_TOP_STAGE=$(POWER_TOP_STAGE) $(POWER_TOP_DB)
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_quad $(POWER_PARTITION_DB) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_top POWER_TOP_STAGE=$(POWER_TOP_STAGE) $(POWER_TOP_DB)
 	@rm -rf $(POWER_BLOCK_DIR)
 
 # a level's status is kept for the sum, which refuses a level that did not end cleanly
 power_block_osf_top: power_block_inputs
 	@mkdir -p $(POWER_BLOCK_DIR)/osf_top
-	@$(MAKE) --no-print-directory LEVEL=osf_top $(call power_level_settings,osf_top) POWER_SCOPE=$(POWER_SCOPE_osf_top) \
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_top $(call power_level_settings,osf_top) POWER_SCOPE=$(POWER_SCOPE_osf_top) \
 	  POWER_STAGE=$(POWER_TOP_STAGE) POWER_DB=$(POWER_TOP_DB) power_report > $(POWER_BLOCK_DIR)/osf_top.log 2>&1; \
 	  echo $$? > $(POWER_BLOCK_DIR)/osf_top/status
 
 $(addprefix power_block_,$(POWER_PARTITIONS)): power_block_%: power_block_inputs
 	@mkdir -p $(POWER_BLOCK_DIR)/$*
-	@$(MAKE) --no-print-directory LEVEL=osf_quad $(call power_level_settings,$*) POWER_SCOPE=$(call power_scope,$*) \
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUTS) LEVEL=osf_quad $(call power_level_settings,$*) POWER_SCOPE=$(call power_scope,$*) \
 	  POWER_STAGE=routed POWER_DB=$(POWER_PARTITION_DB) power_report > $(POWER_BLOCK_DIR)/$*.log 2>&1; \
 	  echo $$? > $(POWER_BLOCK_DIR)/$*/status
 
@@ -421,7 +449,7 @@ power_block_cases:
 	@for case in tests/cases/bad_block_power_*/; do \
 	  name=$$(basename $$case); log=$(BUILD_DIR)/power_block_cases/$$name.log; mkdir -p $(BUILD_DIR)/power_block_cases; \
 	  reason=$$(cat $$case/reason); \
-	  if $(MAKE) --no-print-directory -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
+	  if $(MAKE) --no-print-directory $(KEEP_LAYOUTS) -f Makefile -f $$case/settings.mk POWER_CORNERS=SS \
 	      POWER_BLOCK_DIR=$(BUILD_DIR)/power_block_cases/$$name power_block > $$log 2>&1; then \
 	    echo "$$case: not refused, see $$log"; exit 1; \
 	  elif grep "^FAULT" $$log | grep -qF "$$reason"; then \
@@ -430,6 +458,30 @@ power_block_cases:
 	    echo "$$case: not refused for its reason ($$reason), see $$log"; exit 1; \
 	  fi; \
 	done
+
+# Hold cells and power of both levels and the block at every corner, read from
+# the final databases as they stand, into short text files for excerpts.
+REPORTS_DIR ?= $(BUILD_DIR)/reports
+REPORTS_KEEP = -o $(POWER_PARTITION_DB) -o $(BUILD_DIR)/osf_top/final/osf_top.odb
+REPORTS_RUN = commit $$(git describe --always --dirty), $(POWER_PARTITION_DB) of $$(date -r $(POWER_PARTITION_DB) \
+	'+%F %T' 2>/dev/null || echo none) and $(BUILD_DIR)/osf_top/final/osf_top.odb of \
+	$$(date -r $(BUILD_DIR)/osf_top/final/osf_top.odb '+%F %T' 2>/dev/null || echo none)
+
+.PHONY: reports
+reports:
+	@rm -rf $(REPORTS_DIR)
+	@mkdir -p $(REPORTS_DIR)
+	@for level in osf_quad osf_top; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level REPORT_CORNERS="$(REPORT_CORNERS)" \
+	    REPORT_DB=$(BUILD_DIR)/$$level/final/$$level.odb hold_report \
+	    > $(REPORTS_DIR)/hold_$$level.log 2>&1; echo $$? > $(REPORTS_DIR)/hold_$$level.status; \
+	done
+	@$(MAKE) --no-print-directory -j 2 KEEP_LAYOUTS="$(REPORTS_KEEP)" POWER_TOP_STAGE=routed \
+	  POWER_CORNERS="$(REPORT_CORNERS)" power_block > $(REPORTS_DIR)/power_block.log 2>&1; \
+	  echo $$? > $(REPORTS_DIR)/power_block.status
+	@$(PYTHON) scripts/reports.py --folder $(REPORTS_DIR) --power $(POWER_BLOCK_DIR) --levels osf_quad osf_top \
+	  --top osf_top --partition osf_quad --partitions $(POWER_PARTITIONS) --corners $(REPORT_CORNERS) \
+	  --run "$(REPORTS_RUN)"
 
 # gate-level scan shift and capture, and the four-state reset run; the top takes its routed
 # netlist once there is one, with the partition's routed netlist inside

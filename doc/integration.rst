@@ -338,10 +338,51 @@ for each ``fakeregfile_64x64`` and 1.8 mW for each ``fakeregfile_128x64``, and t
 power from the workload run of the testbench.
 
 Sign-off read 0.35% of drop inside a partition and 1.65% at the top, with the bumps above as the
-sources and each memory at the power stated above. Idle standard-cell power of the whole block,
-with capture disarmed and every lane in electrical idle, is 13.2% of full load at SS, 11.3% at
-TT and 11.2% at FF (9.07 mW against 68.8 mW at SS). Both rest on the memories' typical-only
-views and are estimates.
+sources and each memory at the power stated above. The figure rests on the memories'
+typical-only views and is an estimate.
+
+While capture is disarmed and every lane is in electrical idle, the block draws 13.2% of its
+full-load standard-cell power at SS, 11.3% at TT and 11.2% at FF, against a limit of 15%. The
+partitions draw about 70% of it. At the top, the free clock root and its branches, the
+registers of the quad records (``qrec_data_q``), the timestamp and the configuration decoder
+keep running, and the queues, the deskew controller and the merge draw leakage alone. The
+figures below are from ``make reports`` at commit 2d78927 on the routed layouts, in mW. The run
+record "Hold cells needed and power by unit" gives every unit and group.
+
+.. list-table:: Idle standard-cell power of the top
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - TT
+     - FF
+   * - clock network (tree buffers, clock gates, root multiplexer)
+     - 1.044
+     - 1.294
+     - 1.722
+   * - ``qrec_data_q``
+     - 0.652
+     - 0.784
+     - 1.008
+   * - ``u_timestamp``
+     - 0.319
+     - 0.375
+     - 0.480
+   * - ``u_cfg_decoder``
+     - 0.262
+     - 0.298
+     - 0.382
+   * - other units, port buffers and the rest
+     - 0.481
+     - 0.336
+     - 0.414
+   * - total, against a full load of 8.717, 10.460 and 13.616
+     - 2.758
+     - 3.087
+     - 4.006
+
+The idle figures rest on the same views and are estimates too.
+
 Hand-off views
 --------------
 

@@ -603,3 +603,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 
      - 
      - :doc:`handoff`
+   * - reports-1
+     - osf_quad, osf_top
+     - hold cells needed and power by unit, on the clean sign-off layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`reports`
