@@ -49,6 +49,9 @@ step equivalence_osf_quad make equivalence-placed
 
 # constraints of every level before routing
 step views_osf_quad make LEVEL=osf_quad views
+step handoff_osf_quad make LEVEL=osf_quad handoff_level
+step readback_osf_quad make LEVEL=osf_quad liberty_readback
+step readback_cases make LEVEL=osf_quad readback_cases
 step power_cases make LEVEL=osf_quad power_cases
 step power_breakdown_cases make power_breakdown_cases
 

@@ -57,6 +57,14 @@ step flat_timing make flat_timing
 # idle power is a target of the whole block, read on the routed top
 step power_block make -j 3 power_block POWER_TOP_STAGE=routed
 
+# per-corner reports of hold cells and power, and the hand-off views with
+# each Liberty read back against its level
+step reports make reports
+step handoff make handoff
+for level in osf_quad osf_top; do
+  step readback_$level make LEVEL=$level liberty_readback
+done
+
 echo
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
