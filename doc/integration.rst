@@ -381,8 +381,6 @@ record "Hold cells needed and power by unit" gives every unit and group.
      - 3.087
      - 4.006
 
-The idle figures rest on the same views and are estimates too.
-
 Hand-off views
 --------------
 

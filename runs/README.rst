@@ -613,3 +613,23 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 
      - 
      - :doc:`reports`
+   * - release-0
+     - osf_top
+     - ``signoff run --release`` on layouts that make had rebuilt after a settings change, failed levels and record
+     - +25.7 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 3,441
+     - :doc:`release`
+   * - release-1
+     - both
+     - ``make signoff`` from a clean checkout of 3193d99, 23 of 23 steps, and ``signoff run --release`` of both levels
+     - +30.8 / +25.7 (sign-off)
+     - 0
+     - +9.6 / +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,624 / 3,441
+     - :doc:`release`

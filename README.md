@@ -8,7 +8,7 @@ ordered sets and idle blocks into records of type, count and start timestamp, an
 one 576-bit beat per cycle. It is built as two levels: `osf_quad`, a hardened partition with four
 lane memories that is placed four times, and `osf_top`, with the deskew controller, the timestamp,
 twelve queue memories, the merge and the configuration decoder. Both levels pass sign-off
-(`make signoff`, figures below).
+(`make signoff`, figures below), and this is release 1.0 of the block (see Release).
 
 ![Routed top with its four partitions](doc/images/osf_top_routed.png)
 
@@ -17,24 +17,25 @@ The routed partition alone is in `doc/images/osf_quad_routed.png`; both pictures
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit 2ee546f (layouts, sign-off and the
-project's own checks) and, for the bench, coverage and mutants, from `signoff run --record` on
-the same layouts with the testbench of commit 25ae2da; runs/signoff.csv holds the recorded
-figures.
+Figures are from `make signoff` on a clean checkout of commit 3193d99 (layouts, sign-off,
+the project's own checks, the per-corner reports and the hand-off views); runs/release.rst holds
+its summary. Sign-off's record check found every figure of runs/signoff.csv repeated at both
+levels.
 
 | Target | Limit | osf_quad | osf_top | Run |
 |---|---|---|---|---|
-| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | `signoff run --record`, runs/port_band.rst |
+| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, also with `--release` | PASS, also with `--release` | `make signoff`, `signoff run --release`, runs/release.rst |
 | Outline | <= 9,180 / 58,400 um2 | 9,131 um2 | 57,934 um2 | sign-off goals |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench |
 | Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +30.8 ps | +25.7 ps | sign-off slack |
 | Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +9.6 ps worst (FF) | +6.9 ps worst (FF) | sign-off slack |
 | Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +16.9 ps (func SS), hold +10.0 ps (FF); PIPE inputs through the port band +100.3 ps setup, +13.3 ps hold | `flat_timing` |
-| Hold buffers | <= 8% of cell area | 3.16% | 7.63% (boundary 3.77%, memory 2.24%, scan 1.61%) | `hold_report` |
+| Hold buffers, SS/TT/FF | <= 8% of cell area | 3.16%; needed alone at SS/TT/FF 0.81/0.70/0.78% | 7.63% (boundary 3.77%, memory 2.24%, scan 1.61%); needed alone 0.09/0.34/1.63% | `make reports`, runs/reports.rst |
 | rxq_clk insertion / skew | <= 350 / 80 ps | 228.2 / 39.3 ps at SS (54.5 without credit) | 229.9 / 54.7 ps at SS, read flat | `clock_report` |
 | core_clk insertion / skew across levels | <= 590 / 100 ps | 246.2 / 52.7 ps at SS (partition's 250 ps share) | 479.6 / 89.5 ps at SS, 67.6 at TT, 56.2 at FF; without credit 112.4, 83.3 and 68.0 ps | `clock_report` |
-| Idle standard-cell power | <= 15% of full load | | block (top and four partitions): 13.2% SS, 11.3% TT, 11.2% FF | `power_block`, runs/power.rst |
+| Idle standard-cell power, SS/TT/FF | <= 15% of full load | 10.5%, 8.8%, 8.6% | block (top and four partitions): 13.2% SS, 11.3% TT, 11.2% FF; the top alone 31.6%, 29.5%, 29.4% | `make reports`, runs/reports.rst |
+| Hand-off Liberty read back against the level's own timing | no view better by more than 1 ps | pass, inputs within 0.1 ps, outputs 3 to 25 ps pessimistic | pass, inputs within 1.4 ps, outputs 18 to 38 ps pessimistic | `liberty_readback`, runs/handoff.rst |
 | SLVT share | <= 25% of cells | 2.8% | 6.7% | `vt_report` |
 | Static IR drop | <= 0.5% / 2.5% | 0.35% | 1.65% | sign-off ir |
 | Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,941 (own logic) | sign-off size |
@@ -58,9 +59,41 @@ partition does, and has no router wire on M1.
 
 The memories' views are typical only, so every figure that rests on them (their paths, power
 and IR drop) is an estimate. The idle power target is judged for the block as a whole, because
-it comes from the probe pod's cooling: the top alone idles at 33% of its own small full load,
-since the timestamp, the configuration decoder and the free clock root run while its queues and
-merge stop (runs/power.rst).
+it comes from the probe pod's cooling: the top alone idles at 31.6% of its own small full load
+at SS, since its clock tree, the input registers of the quad records, the timestamp and the
+configuration decoder run while its queues and merge stop (runs/reports.rst).
+
+A hold cell counts as needed at a corner when its worst hold path, read with its level alone,
+would miss hold at that corner without the cell's own delay. Read alone, the top needs none of
+its 1,683 boundary cells at any corner. No flat count with the partitions was made, so the
+needed share is a floor, and no cell is shown to be removable.
+
+## Release
+
+Release 1.0 is the commit that names it here. Its figures are those above, from `make signoff` on
+a clean checkout of commit 3193d99, whose design, constraints and flow the release commit
+carries unchanged. On those layouts `signoff run --release` gave SIGNOFF PASS at both levels
+(runs/release.rst). That checkout stood outside the working folder, where sign-off finds no
+lock of the specification's limits, so its lock check was not applicable there; `signoff lock`
+on the same commit gave LOCK PASS. `make handoff` builds the views that chip integration takes, and the
+integration notes (doc/integration.rst) list them with the block's ports, clocks, resets, modes,
+scan chains and supplies.
+
+Closed: every target of the specification at both levels, as the table gives them, and every
+item of sign-off. Open, and stated in the integration notes under what is not signed off:
+
+- sign-off's DRC deck checks a sample of windows, not the whole die (below);
+- `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
+  112.4 ps at SS without it;
+- the top's hold cells stand at 7.63% against 8%;
+- the memories' views are typical only, so their paths, power and IR drop are estimates;
+- a lane that stops writing in the cycle after its release from a park emits its first run
+  without the JOIN flag that the specification asks for (runs/mutants.rst); the testbench has no
+  run for it and the RTL is unchanged;
+- four mutants of the partition and two of the top survive, each traced to no behaviour at the
+  ports (runs/mutants.rst);
+- 500 flip-flops of the partitions (first synchronizer stages and samplers of held
+  configuration) are on no scan chain.
 
 RTL freeze: the RTL is frozen at commit 8139aa4, the last commit that changed `rtl/`. A later
 change needs a reason from a report, a review or a failing test.
@@ -88,14 +121,16 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
 The test command is `make ci` (about 10 minutes on six cores). It runs the bench, coverage and
 mutants of both levels through `signoff`, the partition's synthesis and placement with the flow
 check and the floorplan check, equivalence of the placed partition with its RTL, the partition's
-route to its views, the power, clock, hold-cell and Vt reports' refusal of bad inputs, the
+route to its views and hand-off views with the Liberty read-back and its refusal of bad views,
+the power, power breakdown, clock, hold-cell and Vt reports' refusal of bad inputs, the
 partition's gate-level scan and four-state reset simulations with their bad inputs, and early
 sign-off of the constraints of both levels, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on `osf_quad`
-and then on `osf_top`, and then the project's own checks: `check` (floorplan, port band and scan plan), `clock_report`, `hold_report`,
-`vt_report`, `scan_sim` and `xprop_sim` of each level, `scan_sim_timed` of the partition,
-`power_block` and `flat_timing`. Their limits are in `scripts/targets.tcl` and in the
+and then on `osf_top`, and then the project's own checks: `check` (floorplan, port band and scan
+plan), `clock_report`, `hold_report`, `vt_report`, `scan_sim` and `xprop_sim` of each level,
+`scan_sim_timed` of the partition, `flat_timing`, `power_block`, `reports`, `handoff` and the
+`liberty_readback` of each level. Their limits are in `scripts/targets.tcl` and in the
 Makefile; `make report_cases`, `make power_cases` and `make power_block_cases` show the reports
 refusing bad inputs.
 
