@@ -96,6 +96,17 @@ equivalence-placed: $(PLACED_NETLIST) $(QUAD_SYNTH)/osf_quad.v
 	EQ="taskset -c $(CPUS) $(EQ)" $(TCLSH) tools/eqcheck.tcl $(PLACED_CHECK) osf_quad "rxq_clk core_clk scan_clk" \
 		"$(PLACED_LIBS)" $(THREADS) $(QUAD_SYNTH)/stages eqcheck_placed
 
+# a routed partition against its RTL, as above:
+# $(call equivalence_routed,CHECK_FOLDER,NETLIST,RTL,SYNTHESIS_STAGES,JOB_FOLDER)
+define equivalence_routed
+	mkdir -p $(1)
+	$(SYNTH) ref --top osf_quad $(foreach lib,$(SYNTH_LIBS) $(QUAD_MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+		--threads $(THREADS) --findings $(1)/reference.findings -o $(1)/reference.v $(3) > $(1)/reference.log 2>&1
+	$(TCLSH) tools/remove_ports.tcl $(2) $(1)/osf_quad.v osf_quad scan_out
+	EQ="taskset -c $(CPUS) $(EQ)" $(TCLSH) tools/eqcheck.tcl $(1) osf_quad "rxq_clk core_clk scan_clk" \
+		"$(PLACED_LIBS)" $(THREADS) $(4) $(5)
+endef
+
 # simulation of the bench
 SIM_FILES = $(RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) model/osf_model_pkg.sv tb/osf_tb.sv
 SEED ?= 1
