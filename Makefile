@@ -462,10 +462,13 @@ power_block_cases:
 # Hold cells and power of both levels and the block at every corner, read from
 # the final databases as they stand, into short text files for excerpts.
 REPORTS_DIR ?= $(BUILD_DIR)/reports
-REPORTS_KEEP = -o $(POWER_PARTITION_DB) -o $(BUILD_DIR)/osf_top/final/osf_top.odb
+# REPORTS_SUFFIX=_eco reads the 1.1 layouts
+REPORTS_SUFFIX ?=
+REPORTS_TOP_DB = $(BUILD_DIR)/osf_top$(REPORTS_SUFFIX)/final/osf_top.odb
+REPORTS_KEEP = -o $(POWER_PARTITION_DB) -o $(REPORTS_TOP_DB)
 REPORTS_RUN = commit $$(git describe --always --dirty), $(POWER_PARTITION_DB) of $$(date -r $(POWER_PARTITION_DB) \
-	'+%F %T' 2>/dev/null || echo none) and $(BUILD_DIR)/osf_top/final/osf_top.odb of \
-	$$(date -r $(BUILD_DIR)/osf_top/final/osf_top.odb '+%F %T' 2>/dev/null || echo none)
+	'+%F %T' 2>/dev/null || echo none) and $(REPORTS_TOP_DB) of \
+	$$(date -r $(REPORTS_TOP_DB) '+%F %T' 2>/dev/null || echo none)
 
 .PHONY: reports
 reports:
@@ -473,10 +476,10 @@ reports:
 	@mkdir -p $(REPORTS_DIR)
 	@for level in osf_quad osf_top; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level REPORT_CORNERS="$(REPORT_CORNERS)" \
-	    REPORT_DB=$(BUILD_DIR)/$$level/final/$$level.odb hold_report \
+	    REPORT_DB=$(BUILD_DIR)/$$level$(REPORTS_SUFFIX)/final/$$level.odb hold_report \
 	    > $(REPORTS_DIR)/hold_$$level.log 2>&1; echo $$? > $(REPORTS_DIR)/hold_$$level.status; \
 	done
-	@$(MAKE) --no-print-directory -j 2 KEEP_LAYOUTS="$(REPORTS_KEEP)" POWER_TOP_STAGE=routed \
+	@$(MAKE) --no-print-directory -j 2 KEEP_LAYOUTS="$(REPORTS_KEEP)" POWER_TOP_STAGE=routed POWER_TOP_DB=$(REPORTS_TOP_DB) \
 	  POWER_CORNERS="$(REPORT_CORNERS)" power_block > $(REPORTS_DIR)/power_block.log 2>&1; \
 	  echo $$? > $(REPORTS_DIR)/power_block.status
 	@$(PYTHON) scripts/reports.py --folder $(REPORTS_DIR) --power $(POWER_BLOCK_DIR) --levels osf_quad osf_top \
@@ -554,3 +557,114 @@ ci:
 # every level from the checkout to GDS, its sign-off and the project's own checks
 signoff:
 	bash scripts/signoff.sh
+
+# Release 1.1: a functional ECO of the released partition. The patches in eco/
+# apply to copies of the RTL, the bench and its model under $(ECO_DIR), and
+# the layout starts from the released partition's final database as make
+# builds it. The top keeps its own layout and takes the new partition.
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_STAMP = $(ECO_DIR)/patched
+ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+QUAD_ECO = $(BUILD_DIR)/osf_quad_eco
+TOP_ECO = $(BUILD_DIR)/osf_top_eco
+QUAD_RELEASED = $(BUILD_DIR)/osf_quad/final/osf_quad
+TOP_RELEASED = $(BUILD_DIR)/osf_top/final/osf_top
+
+# a layout session on the ECO's folders: $(call eco_session,LEVEL,PLACE,FINAL,STAGE,SCRIPT,SETTINGS)
+eco_session = mkdir -p $(2) && env DESIGN_NAME=$(1) FLOW_CONFIG=flow/config/$(1).tcl SDC_FILE=sdc/$(1).sdc \
+	PLACE_DIR=$(2) FINAL_DIR=$(3) VIEWS_DIR=$(QUAD_ECO)/views LEVEL_VIEWS=$(QUAD_ECO)/views $(6) \
+	/usr/bin/time -f "$(4): %e s, %M kB" -o $(2)/$(4).time \
+	taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(2)/$(4).log flow/$(5).tcl > /dev/null && \
+	cat $(2)/$(4).time
+
+.PHONY: eco eco_sources eco_synth eco_quad eco_views eco_top equivalence-eco
+
+# a sub-make that reads the 1.1 layouts (ECO_READ) builds none of them
+ifndef ECO_READ
+
+eco: eco_quad eco_views eco_top
+
+eco_sources: $(ECO_STAMP)
+
+$(ECO_STAMP): $(RTL) $(wildcard rtl/models/*.v) tb/osf_tb.sv model/osf_model_pkg.sv $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb model $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+# the patched RTL synthesized as the release was, for the equivalence of the ECO
+eco_synth: $(QUAD_ECO)/synth/osf_quad.v
+
+$(QUAD_ECO)/synth/osf_quad.v: $(ECO_STAMP) sdc/osf_quad.sdc tools/synth.tcl
+	$(MAKE) RTL="$(ECO_RTL)" QUAD_SYNTH=$(QUAD_ECO)/synth $@
+
+# the partition's edit on its released database, then its final files
+eco_quad: $(QUAD_ECO)/final/osf_quad.odb
+
+$(QUAD_ECO)/place/11_eco.odb: flow/eco_join.tcl $(QUAD_RELEASED).odb
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,11_eco,eco_join,ECO_START=$(QUAD_RELEASED).odb)
+
+$(QUAD_ECO)/final/osf_quad.odb $(QUAD_ECO)/final/osf_quad.def $(QUAD_ECO)/final/osf_quad.gds \
+  $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/final/osf_quad.spef &: flow/final.tcl flow/gds.py $(QUAD_ECO)/place/11_eco.odb
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,12_final,final)
+
+# the partition's timing views and abstract, each corner in a session of its own
+eco_views: $(QUAD_ECO)/views/osf_quad_slow.lib $(QUAD_ECO)/views/osf_quad_typical.lib $(QUAD_ECO)/views/osf_quad_fast.lib
+
+$(QUAD_ECO)/views/osf_quad.views.sdc: sdc/osf_quad.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(QUAD_ECO)/views/osf_quad_slow.lib $(QUAD_ECO)/views/osf_quad.lef &: flow/views.tcl $(QUAD_ECO)/final/osf_quad.odb \
+  $(QUAD_ECO)/views/osf_quad.views.sdc
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,views_SS,views,CORNER=SS SDC_USE=signoff SDC_FILE=$(QUAD_ECO)/views/osf_quad.views.sdc)
+
+$(QUAD_ECO)/views/osf_quad_typical.lib: flow/views.tcl $(QUAD_ECO)/final/osf_quad.odb $(QUAD_ECO)/views/osf_quad.views.sdc
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,views_TT,views,CORNER=TT SDC_USE=signoff SDC_FILE=$(QUAD_ECO)/views/osf_quad.views.sdc)
+
+$(QUAD_ECO)/views/osf_quad_fast.lib: flow/views.tcl $(QUAD_ECO)/final/osf_quad.odb $(QUAD_ECO)/views/osf_quad.views.sdc
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,views_FF,views,CORNER=FF SDC_USE=signoff SDC_FILE=$(QUAD_ECO)/views/osf_quad.views.sdc)
+
+# The top's released database, unchanged, written again with the new
+# partition's views and layout merged into its GDS.
+eco_top: $(TOP_ECO)/final/osf_top.odb
+
+$(TOP_ECO)/place/11_eco.odb: $(TOP_RELEASED).odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ECO)/final/osf_top.odb $(TOP_ECO)/final/osf_top.def $(TOP_ECO)/final/osf_top.gds \
+  $(TOP_ECO)/final/osf_top.v $(TOP_ECO)/final/osf_top.spef &: flow/final.tcl flow/gds.py $(TOP_ECO)/place/11_eco.odb \
+  $(QUAD_ECO)/final/osf_quad.gds $(QUAD_ECO)/views/osf_quad_slow.lib
+	$(call eco_session,osf_top,$(TOP_ECO)/place,$(TOP_ECO)/final,12_final,final)
+
+endif
+
+# The project's own checks on the 1.1 layouts, as a sub-make that reads the
+# ECO's folders: make LEVEL=... eco-TARGET, for example eco-clock_report.
+ECO_KEEP = $(foreach file,$(addprefix $(QUAD_ECO)/final/osf_quad.,odb def gds v spef) \
+  $(addprefix $(TOP_ECO)/final/osf_top.,odb def gds v spef) $(QUAD_ECO)/place/11_eco.odb $(TOP_ECO)/place/11_eco.odb,-o $(file))
+ECO_SIM_FILES = $(ECO_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) $(ECO_DIR)/model/osf_model_pkg.sv \
+  $(ECO_DIR)/tb/osf_tb.sv
+ECO_SETTINGS = ECO_READ=1 REPORTS_SUFFIX=_eco VIEWS_DIR=$(QUAD_ECO)/views KEEP_LAYOUTS="$(ECO_KEEP)" \
+  FLAT_TOP=$(TOP_ECO)/final/osf_top FLAT_PARTITION=$(QUAD_ECO)/final/osf_quad FLAT_DIR=$(TOP_ECO)/reports \
+  RTL="$(ECO_RTL)" POWER_PARTITION_DB=$(QUAD_ECO)/final/osf_quad.odb \
+  POWER_TOP_DB=$(TOP_ECO)/final/osf_top.odb ACTIVITY_DIR=$(ECO_DIR)/activity SIM_FILES="$(ECO_SIM_FILES)" \
+  REPORTS_DIR=$(ECO_DIR)/reports POWER_BLOCK_DIR=$(ECO_DIR)/power_block
+ECO_LEVEL_osf_quad = PLACE_DIR=$(QUAD_ECO)/place FINAL_DIR=$(QUAD_ECO)/final REPORT_DIR=$(QUAD_ECO)/reports \
+  GATE_SIM_DIR=$(QUAD_ECO)/sim READBACK_DIR=$(QUAD_ECO)/readback HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.1/osf_quad \
+  FLOORPLAN_LOG=$(BUILD_DIR)/osf_quad/place/1_floorplan.log POWER_DIR=$(QUAD_ECO)/power
+ECO_LEVEL_osf_top = PLACE_DIR=$(TOP_ECO)/place FINAL_DIR=$(TOP_ECO)/final REPORT_DIR=$(TOP_ECO)/reports \
+  GATE_SIM_DIR=$(TOP_ECO)/sim READBACK_DIR=$(TOP_ECO)/readback HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.1/osf_top \
+  LEVEL_VIEWS=$(TOP_ECO)/views FLOORPLAN_LOG=$(BUILD_DIR)/osf_top/place/1_floorplan.log POWER_DIR=$(TOP_ECO)/power \
+  GATE_PARTITION=$(QUAD_ECO)/final/osf_quad.v
+
+eco-%: $(ECO_STAMP)
+	@$(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_SETTINGS) $(ECO_LEVEL_$(LEVEL)) $*
+
+# equivalence of the ECO's routed partition with the patched RTL, as CI
+# proves the placed partition against the released RTL
+equivalence-eco: $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/synth/osf_quad.v
+	$(call equivalence_routed,$(QUAD_ECO)/equivalence,$(QUAD_ECO)/final/osf_quad.v,$(ECO_RTL),$(QUAD_ECO)/synth/stages,eqcheck_eco)

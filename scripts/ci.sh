@@ -63,6 +63,16 @@ step synth_osf_top make synth-top
 step early_osf_quad signoff run signoff/osf_quad.toml --early build/osf_quad/place/8_detail_place.def --out "$out/osf_quad.early"
 step early_osf_top signoff run signoff/osf_top.toml --early build/osf_top/synth/osf_top.v --out "$out/osf_top.early"
 
+# release 1.1: the partition's ECO configuration as the released one, its
+# ECO stage on the routed partition and the equivalence of the result
+step eco_sources make eco_sources
+step function_osf_quad_eco signoff run signoff/osf_quad_eco.toml --only lock,design,bench,coverage,mutants \
+  --out "$out/osf_quad_eco.function"
+step eco_osf_quad make eco_quad eco_synth
+step equivalence_eco make equivalence-eco
+step early_osf_quad_eco signoff run signoff/osf_quad_eco.toml --early build/osf_quad_eco/final/osf_quad.def \
+  --out "$out/osf_quad_eco.early"
+
 echo
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -65,6 +65,28 @@ for level in osf_quad osf_top; do
   step readback_$level make LEVEL=$level liberty_readback
 done
 
+# release 1.1: the partition's ECO on the released layouts, sign-off of both
+# levels' ECO configurations, and the same own checks on the new layouts
+step build_eco make eco eco_synth
+step signoff_osf_quad_eco signoff run signoff/osf_quad_eco.toml --out build/signoff/osf_quad_eco
+step signoff_osf_top_eco signoff run signoff/osf_top_eco.toml --out build/signoff/osf_top_eco
+step equivalence_eco make equivalence-eco
+for level in osf_quad osf_top; do
+  step clock_${level}_eco make LEVEL=$level eco-clock_report
+  step hold_${level}_eco make LEVEL=$level eco-hold_report
+  step vt_${level}_eco make LEVEL=$level eco-vt_report
+  step scan_${level}_eco make LEVEL=$level eco-scan_sim
+  step xprop_${level}_eco make LEVEL=$level eco-xprop_sim
+done
+step scan_timed_osf_quad_eco make LEVEL=osf_quad eco-scan_sim_timed
+step flat_timing_eco make LEVEL=osf_top eco-flat_timing
+step power_block_eco make -j 3 LEVEL=osf_top eco-power_block POWER_TOP_STAGE=routed
+step reports_eco make eco-reports
+for level in osf_quad osf_top; do
+  step handoff_${level}_eco make LEVEL=$level eco-handoff_level
+  step readback_${level}_eco make LEVEL=$level eco-liberty_readback
+done
+
 echo
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
