@@ -38,7 +38,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
-	handoff handoff_level handoff_sdc picture routed_picture check \
+	handoff handoff_1.0 handoff_1.1 handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases liberty_readback readback_cases \
 	check_cases osf_quad osf_top power_report power_cases power_breakdown_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
@@ -142,9 +142,16 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _F
   $(HANDOFF_VIEWS)
 export HANDOFF_SDC
 
-handoff:
+handoff: handoff_1.0 handoff_1.1
+
+handoff_1.0:
 	$(MAKE) LEVEL=osf_quad handoff_level
 	$(MAKE) LEVEL=osf_top handoff_level
+
+# release 1.1 from the ECO's layouts, into build/handoff/release_1.1
+handoff_1.1:
+	$(MAKE) LEVEL=osf_quad eco-handoff_level
+	$(MAKE) LEVEL=osf_top eco-handoff_level
 
 handoff_level: $(HANDOFF_FILES)
 
@@ -476,7 +483,7 @@ reports:
 	@mkdir -p $(REPORTS_DIR)
 	@for level in osf_quad osf_top; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level REPORT_CORNERS="$(REPORT_CORNERS)" \
-	    REPORT_DB=$(BUILD_DIR)/$$level$(REPORTS_SUFFIX)/final/$$level.odb hold_report \
+	    REPORT_DB=$(BUILD_DIR)/$${level}$(REPORTS_SUFFIX)/final/$$level.odb hold_report \
 	    > $(REPORTS_DIR)/hold_$$level.log 2>&1; echo $$? > $(REPORTS_DIR)/hold_$$level.status; \
 	done
 	@$(MAKE) --no-print-directory -j 2 KEEP_LAYOUTS="$(REPORTS_KEEP)" POWER_TOP_STAGE=routed POWER_TOP_DB=$(REPORTS_TOP_DB) \
@@ -663,6 +670,31 @@ ECO_LEVEL_osf_top = PLACE_DIR=$(TOP_ECO)/place FINAL_DIR=$(TOP_ECO)/final REPORT
 
 eco-%: $(ECO_STAMP)
 	@$(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_SETTINGS) $(ECO_LEVEL_$(LEVEL)) $*
+
+# The top's own layout of release 1.1 against release 1.0's, file for file.
+# Sign-off's frozen check refuses a start equal to the final layout, so this
+# stands in for its placement, pins and outline at the top.
+ECO_TOP_FINAL ?= $(TOP_ECO)/final
+
+.PHONY: eco_top_unchanged eco_top_cases
+eco_top_unchanged:
+	@status=0; \
+	for ext in def v spef; do \
+	  if cmp -s $(TOP_RELEASED).$$ext $(ECO_TOP_FINAL)/osf_top.$$ext; then \
+	    echo "PASS top_unchanged $$ext: $(ECO_TOP_FINAL)/osf_top.$$ext equals $(TOP_RELEASED).$$ext"; \
+	  else \
+	    echo "FAIL top_unchanged $$ext: $(ECO_TOP_FINAL)/osf_top.$$ext differs from $(TOP_RELEASED).$$ext or is missing"; \
+	    status=1; \
+	  fi; \
+	done; exit $$status
+
+# a top whose files differ from release 1.0's must be refused
+eco_top_cases:
+	@if $(MAKE) --no-print-directory ECO_TOP_FINAL=tests/cases/eco_top_changed eco_top_unchanged; then \
+	  echo "tests/cases/eco_top_changed: not refused"; exit 1; \
+	else \
+	  echo "tests/cases/eco_top_changed: refused as expected"; \
+	fi
 
 # equivalence of the ECO's routed partition with the patched RTL, as CI
 # proves the placed partition against the released RTL

@@ -60,7 +60,7 @@ step power_block make -j 3 power_block POWER_TOP_STAGE=routed
 # per-corner reports of hold cells and power, and the hand-off views with
 # each Liberty read back against its level
 step reports make reports
-step handoff make handoff
+step handoff make handoff_1.0
 for level in osf_quad osf_top; do
   step readback_$level make LEVEL=$level liberty_readback
 done
@@ -71,6 +71,7 @@ step build_eco make eco eco_synth
 step signoff_osf_quad_eco signoff run signoff/osf_quad_eco.toml --out build/signoff/osf_quad_eco
 step signoff_osf_top_eco signoff run signoff/osf_top_eco.toml --out build/signoff/osf_top_eco
 step equivalence_eco make equivalence-eco
+step top_unchanged_eco make eco_top_unchanged
 for level in osf_quad osf_top; do
   step clock_${level}_eco make LEVEL=$level eco-clock_report
   step hold_${level}_eco make LEVEL=$level eco-hold_report
@@ -82,8 +83,8 @@ step scan_timed_osf_quad_eco make LEVEL=osf_quad eco-scan_sim_timed
 step flat_timing_eco make LEVEL=osf_top eco-flat_timing
 step power_block_eco make -j 3 LEVEL=osf_top eco-power_block POWER_TOP_STAGE=routed
 step reports_eco make eco-reports
+step handoff_eco make handoff_1.1
 for level in osf_quad osf_top; do
-  step handoff_${level}_eco make LEVEL=$level eco-handoff_level
   step readback_${level}_eco make LEVEL=$level eco-liberty_readback
 done
 

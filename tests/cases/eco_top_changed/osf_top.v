@@ -1,0 +1,2 @@
+module osf_top ();
+endmodule
