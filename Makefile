@@ -595,7 +595,7 @@ eco: eco_quad eco_views eco_top
 eco_sources: $(ECO_STAMP)
 
 $(ECO_STAMP): $(RTL) $(wildcard rtl/models/*.v) tb/osf_tb.sv model/osf_model_pkg.sv $(ECO_PATCHES)
-	rm -rf $(ECO_DIR)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb model $(ECO_DIR)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/$$patch || exit 1; done

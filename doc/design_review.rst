@@ -7,8 +7,10 @@ DR-12 to DR-16 come from a second reading of the plan against the detailed desig
 fixes are part of this specification. DR-17 to DR-22 come from a review of the PIPE port band
 (:doc:`floorplan`), held on the changed plan and the requirements alone. DR-23 to DR-26 come
 from a review, held the same way, of the merge's use of ``rec_ready`` in the cycle in which it
-arrives, which the plan had registered before use. Tests are runs of the top-level testbench, named by their
-``test=`` argument.
+arrives, which the plan had registered before use. DR-27 is the functional miss of release 1.0
+that release 1.1 mends by an ECO of the routed partition, and DR-28 a case that the testbench
+probes of that release found and that no release mends yet. Tests are runs of the top-level
+testbench, named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +235,24 @@ arrives, which the plan had registered before use. Tests are runs of the top-lev
        and still put the output register on the gated branch.
      - The table has a row for the output branch and its enable.
      - the specification, Clock gating and power
+   * - DR-27
+     - moderate
+     - A lane is released from its park, and its write side stops before the lane's first
+       common read (the lanes in step pause, or none is left in step). The lane enters DRAIN,
+       whose entry cleared the pending join in release 1.0, so the first run folded after the
+       release comes out without JOIN, against the specification. Nothing is lost or doubled.
+     - Release 1.1 keeps the join pending into DRAIN and starts it on the first entry that DRAIN
+       consumes. The change is a patch of ``osf_elastic_read`` in ``eco/`` and an ECO of the
+       routed partition of 20 cells (:doc:`../runs/eco_join`).
+     - ``test=eidle``, JOIN phase: a joining lane of each lane position loses block lock 27 to
+       39 rxq cycles after its marker while the other lanes pause. Release 1.0 fails it.
+   * - DR-28
+     - serious
+     - A parked lane's write side stops a few cycles before its release (lane 13 losing block
+       lock 22 or 23 rxq cycles after its marker, in the setting of DR-27's run). The lane
+       reads as stopped in ``LANE_STATUS`` while ``LANE_IN_STEP`` still holds it, the common
+       read stops, and every other lane's buffer overflows (``WORD_DROPS`` from 8 to over 100).
+       The likely cause is a release issued on a parked report that was already stale.
+     - None in release 1.1, whose only change is DR-27. Found by a bench probe of both
+       releases, not kept in the testbench, and listed as open in :doc:`integration`.
+     - not covered by a test, since the run fails on both releases

@@ -384,8 +384,9 @@ record "Hold cells needed and power by unit" gives every unit and group.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their final databases into
-``build/handoff/LEVEL``, where chip integration takes them. They are built, not committed. The
+``make handoff`` builds the views of both levels from their final databases, those of release 1.1
+into ``build/handoff/release_1.1/LEVEL`` and those of release 1.0 into ``build/handoff/LEVEL``.
+Chip integration takes release 1.1 (see Revisions). The views are built, not committed. The
 files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 .. list-table:: Hand-off files of a level
@@ -431,6 +432,41 @@ shares with the register from which the budgets count. The top's ``rec_*`` outpu
 read -1.9 ps of hold at FF through the fast view, where the routed top reads +18.3 ps.
 :doc:`handoff` gives the read-back and the reference registers of the plain SDC files.
 
+Revisions
+---------
+
+Release 1.1 is a functional ECO of release 1.0's routed partition. It mends one miss of the
+lane records (:doc:`design_review`, DR-27): a lane released from its park whose stream stops
+before its first common read now marks its first run with JOIN, as the specification asks.
+Release 1.0 emitted that run without JOIN. No other behaviour changed, and no record is added,
+lost or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - Partition cells
+     - 20 cells added in free sites, five in each lane's read side (``NOR2x1``, ``AND3x1``,
+       ``AO21x1``, ``INVx1``, ``AO31x2``, all LVT, 2.2 um2 in all). No cell removed, resized or
+       moved, and 52 nets routed again. Counts from sign-off's frozen check.
+   * - Partition views that changed
+     - GDS, routed netlist, SPEF, and the Liberty views, whose area and leakage rose with the
+       cells and whose arcs moved by 0.12 ps at most (slow view, a setup constraint of a ``dsk_`` input)
+   * - Partition views that did not change
+     - ports, pins, pin order, outline, the LEF abstract (the same file), the clock tree and
+       the constraints
+   * - Top
+     - its own layout, netlist, SPEF and constraints are those of release 1.0, file for file.
+       Its GDS holds the new partition in each ``u_quadN``, and its Liberty views are written
+       again from the same database with the partition's new views.
+
+The ECO was made without spare cells, so every layer from the cells up changed where the new
+cells stand. A metal-only change of a later release would need spare gates placed in the
+partition ahead of time (some NAND, NOR, AO and inverter cells of each lane's read side, with
+inputs tied), and none are there.
+
 What is not signed off
 ----------------------
 
@@ -452,11 +488,12 @@ The following lie outside what that run covers, or pass with a caveat.
 * Idle power is met for the block as a whole. The top alone idles at about a third of its own
   full load, because the timestamp, the configuration decoder and the free branch of its tree
   run while its queues and merge stop.
-* A lane whose write side stops in the cycle after its release from a park, while the common read
-  pauses, drains and folds without a JOIN start, so its first run after the release lacks the
-  JOIN flag that the specification asks for. A model-checker search of one read side with its
-  folder found the case (:doc:`../runs/mutants`). It was not reproduced at the ports, the
-  testbench has no run for it, and the RTL is unchanged.
+* A parked lane whose write side stops a few cycles before its release can stay counted in
+  step while it seeks, which stops the common read until the other lanes' buffers overflow
+  (:doc:`design_review`, DR-28). A bench probe found it in both releases, and no release mends
+  it yet.
+* Release 1.0 emits a released lane's first run without JOIN when the lane's stream stops before
+  its first common read (DR-27). Release 1.1 mends it.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no

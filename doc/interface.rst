@@ -340,7 +340,8 @@ Lane record
      - a block of the run was cut short by a new block start or a stop
    * - 26
      - JOIN
-     - first run of the lane after it joined the common read
+     - first run of the lane after its release from a park, also when its stream stops before
+       its first common read
    * - 25
      - SATURATED
      - the count reached 65,535 and the run was closed

@@ -294,7 +294,13 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
      - Holds until the write side starts its next stream.
 
 The folder starts at the first block start after the lane enters IN_STEP, and the first run
-after a release carries JOIN. At each block's end entry it decides in one cycle whether the
+after a release carries JOIN. A release leaves the join pending until the lane consumes its
+first entry, in IN_STEP or, when the write side stops before the lane's first common read, in
+DRAIN. The first entry consumed starts the join in the folder, and the first run folded after
+it carries JOIN. When that entry is the stop entry, no run is folded and the join stays pending
+in the folder until the lane's next run, which follows its next release. Release 1.0 cleared
+the pending join on the way into DRAIN, so such a lane's first run came without JOIN
+(:doc:`integration`, Revisions). At each block's end entry it decides in one cycle whether the
 block extends the open run. It does when the block type and information byte are equal, for
 TS1 and TS2 also symbols 1 to 13, and the count is below 65,535. Otherwise the open run is
 emitted and the block opens a new run. A run whose count reaches 65,535 is emitted with

@@ -633,3 +633,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 4,624 / 3,441
      - :doc:`release`
+   * - eco-join
+     - both
+     - release 1.1: ECO of the routed partition (20 cells, 52 nets routed again), sign-off of both ECO configurations with ``--record``
+     - +30.8 / +25.7 (sign-off)
+     - 0
+     - +9.6 / +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,626 / 3,441
+     - :doc:`eco_join`

@@ -123,3 +123,47 @@ and are not kept in the project. That search found the case of mutant 15 above: 
 write side stops in the cycle after its release, while the common read pauses, drains and folds
 without a JOIN start, so its first run after the release lacks JOIN. It was not reproduced at
 the ports, and the bench has no run for it, because such a run would fail on the design.
+
+Release 1.1
+-----------
+
+The ECO configurations draw their mutants from the patched RTL and run them with the patched
+bench (``signoff run signoff/osf_quad_eco.toml --only lock,design,bench,coverage,mutants``,
+and the top's in its full run). The partition's draw is release 1.0's with one control
+mutant on the patched line added as 90, so that the later control mutants move up by one and
+release 1.0's last one (110, ``run_type == block_type`` inverted) drops out. The top's draw is release 1.0's
+but for its control mutant 108 (a reset value of a lane's pending join), which no longer
+applies to the patched line, so that 109 and 110 move up and a new 110 (a lane's
+``record_valid`` stuck at 0) comes in. The bench's new JOIN phase of ``test=eidle``
+(:doc:`eco_join`) makes a lane of every lane position drain before its first common read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 30 54
+
+   * - Level
+     - Mutant
+     - Change
+     - Check, or why none catches it
+   * - osf_quad
+     - 15
+     - ``join_start`` of lane 3 resets to 1
+     - None. With the fix, every run that a lane folds after a core reset follows a release, and
+       the first one carries JOIN in the design as in the mutant, which only sets the folder's
+       pending join one cycle after the reset. The case that told them apart in release 1.0 is
+       the miss that release 1.1 mends.
+   * - osf_quad
+     - 90 (control)
+     - lane 2 clears its pending join on the way into DRAIN, as release 1.0 did, but still
+       starts a join in DRAIN
+     - None at the ports. A join started in DRAIN needs the pending join in DRAIN's first
+       cycle, where it is still set in the mutant too, and that cycle consumes an entry unless
+       the fill is zero. A released lane that has had no common read holds about
+       ``READ_THRESHOLD`` entries, because the skip aligns it with the lanes in step, so its
+       DRAIN starts with a consumed entry. The new phase reaches DRAIN on lane positions 0 to 3
+       and passes on the mutant. Only a DRAIN entered at zero fill would tell them apart.
+
+Mutants 7, 13, 19, 26 and 29 survive for the reasons given above. Figures of the ECO
+configurations:
+
+FIGURES_PLACEHOLDER

@@ -15,6 +15,22 @@ osf_quad,setup_slack_ns,0.030849
 osf_quad,synth_cells,23911
 osf_quad,timed_endpoints,27320
 osf_quad,wire_length_um,147116
+osf_quad_eco,bench_beat_rate_pct,100
+osf_quad_eco,bench_block_pct,100
+osf_quad_eco,bench_cycles,6555
+osf_quad_eco,cell_area_um2,4625.72
+osf_quad_eco,core_area_um2,8658.77
+osf_quad_eco,die_area_um2,9131.16
+osf_quad_eco,excepted_endpoints,266
+osf_quad_eco,exceptions,18
+osf_quad_eco,hold_slack_ns,0.009588
+osf_quad_eco,max_delays_ns,1
+osf_quad_eco,period_ns,1
+osf_quad_eco,power_mw,41.9448
+osf_quad_eco,setup_slack_ns,0.03083
+osf_quad_eco,synth_cells,23958
+osf_quad_eco,timed_endpoints,27320
+osf_quad_eco,wire_length_um,147232
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
@@ -31,3 +47,19 @@ osf_top,setup_slack_ns,0.025666
 osf_top,synth_cells,15941
 osf_top,timed_endpoints,22894
 osf_top,wire_length_um,268989
+osf_top_eco,bench_beat_rate_pct,100
+osf_top_eco,bench_block_pct,100
+osf_top_eco,bench_cycles,6555
+osf_top_eco,cell_area_um2,3440.56
+osf_top_eco,core_area_um2,56896.6
+osf_top_eco,die_area_um2,57933.7
+osf_top_eco,excepted_endpoints,80
+osf_top_eco,exceptions,6
+osf_top_eco,hold_slack_ns,0.006879
+osf_top_eco,max_delays_ns,2.5
+osf_top_eco,period_ns,1
+osf_top_eco,power_mw,265.648
+osf_top_eco,setup_slack_ns,0.025666
+osf_top_eco,synth_cells,15941
+osf_top_eco,timed_endpoints,22894
+osf_top_eco,wire_length_um,268989

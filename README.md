@@ -8,7 +8,7 @@ ordered sets and idle blocks into records of type, count and start timestamp, an
 one 576-bit beat per cycle. It is built as two levels: `osf_quad`, a hardened partition with four
 lane memories that is placed four times, and `osf_top`, with the deskew controller, the timestamp,
 twelve queue memories, the merge and the configuration decoder. Both levels pass sign-off
-(`make signoff`, figures below), and this is release 1.0 of the block (see Release).
+(`make signoff`, figures below), and this is release 1.1 of the block (see Release).
 
 ![Routed top with its four partitions](doc/images/osf_top_routed.png)
 
@@ -70,33 +70,49 @@ needed share is a floor, and no cell is shown to be removable.
 
 ## Release
 
-Release 1.0 is the commit that names it here. Its figures are those above, from `make signoff` on
-a clean checkout of commit 3193d99, whose design, constraints and flow the release commit
-carries unchanged. On those layouts `signoff run --release` gave SIGNOFF PASS at both levels
-(runs/release.rst). That checkout stood outside the working folder, where sign-off finds no
-lock of the specification's limits, so its lock check was not applicable there; `signoff lock`
-on the same commit gave LOCK PASS. `make handoff` builds the views that chip integration takes, and the
-integration notes (doc/integration.rst) list them with the block's ports, clocks, resets, modes,
-scan chains and supplies.
+Release 1.1 is the current release. It is a functional ECO of release 1.0's routed partition
+that gives a released lane whose stream stops before its first common read the JOIN flag on its
+first run, as the specification asks (doc/design_review.rst, DR-27; runs/eco_join.rst). The RTL
+and the testbench of release 1.0 stay as they are, in the lock of the specification, and make
+applies the patches of `eco/` to copies of them. The ECO adds 20 cells in free sites of the
+partition, moves, resizes and removes none, keeps its ports, pins, outline and clock tree, and
+leaves the top's own layout as it was. Its configurations `signoff/osf_quad_eco.toml` and
+`signoff/osf_top_eco.toml` gave SIGNOFF PASS, also with `--release` (RELEASE_RUN_PLACEHOLDER).
+The layout pictures above are those of release 1.0, which the 20 cells do not change at that
+scale.
 
-Closed: every target of the specification at both levels, as the table gives them, and every
-item of sign-off. Open, and stated in the integration notes under what is not signed off:
+Release 1.0 is commit 8d7cbb5. Its figures are in runs/release.rst, from `make signoff` on a
+clean checkout of commit 3193d99, and `make signoff` still rebuilds and signs it off beside
+release 1.1. Its checkout stood outside the working folder, where sign-off finds no lock of the
+specification's limits, so its lock check was not applicable there; `signoff lock` on the same
+commit gave LOCK PASS. `make handoff` builds the views of both releases, release 1.1's in
+`build/handoff/release_1.1`, and the integration notes (doc/integration.rst) list them with the
+block's ports, clocks, resets, modes, scan chains and supplies, and what changed in release 1.1.
 
+Closed: every target of the specification at both levels in both releases, as the table gives
+them for release 1.1, every item of sign-off, and in release 1.1 the missing JOIN of a drained
+first run. Open, and stated in the integration notes under what is not signed off:
+
+- a parked lane whose write side stops a few cycles before its release can stay counted in step,
+  which stops the common read until the other lanes' buffers overflow; a bench probe of both
+  releases found it (DR-28), the testbench has no run for it, and no release mends it yet;
+- release 1.0 still emits a released lane's first run without JOIN when the lane's stream stops
+  before its first common read;
 - sign-off's DRC deck checks a sample of windows, not the whole die (below);
 - `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
   112.4 ps at SS without it;
 - the top's hold cells stand at 7.63% against 8%;
 - the memories' views are typical only, so their paths, power and IR drop are estimates;
-- a lane that stops writing in the cycle after its release from a park emits its first run
-  without the JOIN flag that the specification asks for (runs/mutants.rst); the testbench has no
-  run for it and the RTL is unchanged;
-- four mutants of the partition and two of the top survive, each traced to no behaviour at the
-  ports (runs/mutants.rst);
+- in release 1.1 four mutants of the partition and two of the top survive, each traced to no
+  behaviour at the ports, among them control mutant 90 on the patched line (runs/mutants.rst);
+- the top's frozen table compares its routed netlist only, because sign-off refuses a start that
+  equals the final layout; `make eco_top_unchanged` shows the top's DEF, netlist and SPEF equal
+  to release 1.0's;
 - 500 flip-flops of the partitions (first synchronizer stages and samplers of held
   configuration) are on no scan chain.
 
-RTL freeze: the RTL is frozen at commit 8139aa4, the last commit that changed `rtl/`. A later
-change needs a reason from a report, a review or a failing test.
+RTL freeze: release 1.0's RTL is frozen at commit 8139aa4 and locked. Release 1.1 changes it
+only by `eco/join_drain_rtl.patch`.
 
 ## Layout of the repository
 
@@ -104,6 +120,8 @@ change needs a reason from a report, a review or a failing test.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the memories' simulation models |
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model |
+| `eco/` | release 1.1's patches of the RTL and the testbench, which make applies to copies in `build/eco` |
+| `designs/` | design descriptions of the partition and of release 1.1's levels for sign-off |
 | `sdc/` | constraints of both levels, func and shift by variable |
 | `flow/` | one script per stage of the layout flow, settings by level in `flow/config/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -124,13 +142,19 @@ check and the floorplan check, equivalence of the placed partition with its RTL,
 route to its views and hand-off views with the Liberty read-back and its refusal of bad views,
 the power, power breakdown, clock, hold-cell and Vt reports' refusal of bad inputs, the
 partition's gate-level scan and four-state reset simulations with their bad inputs, and early
-sign-off of the constraints of both levels, and ends with a count of passed and failed steps.
+sign-off of the constraints of both levels. For release 1.1 it runs the bench, coverage and
+mutants of the partition's ECO configuration on the patched RTL and bench, the ECO stage on the
+routed partition, the equivalence of its netlist with the patched RTL, the refusal of a changed
+top, and early sign-off of the ECO's layout. It ends with a count of passed and failed steps.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on `osf_quad`
 and then on `osf_top`, and then the project's own checks: `check` (floorplan, port band and scan
 plan), `clock_report`, `hold_report`, `vt_report`, `scan_sim` and `xprop_sim` of each level,
 `scan_sim_timed` of the partition, `flat_timing`, `power_block`, `reports`, `handoff` and the
-`liberty_readback` of each level. Their limits are in `scripts/targets.tcl` and in the
+`liberty_readback` of each level. It then builds release 1.1 on those layouts (`make eco
+eco_synth`), runs `signoff run` on both ECO configurations, proves the ECO's netlist equal to the
+patched RTL, shows the top's own files equal to release 1.0's, and runs the same own checks on
+the new layouts (`eco-` in front of each target). Their limits are in `scripts/targets.tcl` and in the
 Makefile; `make report_cases`, `make power_cases` and `make power_block_cases` show the reports
 refusing bad inputs.
 
@@ -138,6 +162,23 @@ refusing bad inputs.
 `build/reports/hold.txt` and `build/reports/power.txt`: the hold cells of each level by cause
 with the cells that each corner needs, and the power of each level and of the block at SS, TT
 and FF, with the top's power split by unit and group (runs/reports.rst).
+
+One release alone is built and signed off as follows. Release 1.0:
+
+    make LEVEL=osf_top final        # the partition's layout and views first, then the top
+    signoff run signoff/osf_quad.toml
+    signoff run signoff/osf_top.toml
+
+Release 1.1 starts from release 1.0's final databases, which the first line builds:
+
+    make LEVEL=osf_top final
+    make eco eco_synth              # patched sources, the ECO stage, final files and views
+    signoff run signoff/osf_quad_eco.toml
+    signoff run signoff/osf_top_eco.toml
+
+The top's ECO configuration reads the partition's ECO run, so the partition goes first. Release
+1.1's own checks are `make LEVEL=... eco-TARGET` (for example `eco-flat_timing`), and `make
+handoff_1.1` writes its views into `build/handoff/release_1.1`.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
 check`, `make LEVEL=osf_top final` (the partition's views first, then the top), `make sim
