@@ -166,4 +166,14 @@ applies to the patched line, so that 109 and 110 move up and a new 110 (a lane's
 Mutants 7, 13, 19, 26 and 29 survive for the reasons given above. Figures of the ECO
 configurations:
 
-FIGURES_PLACEHOLDER
+============  =======  ================  ======================
+Level         Draw     Caught            Lines / branches
+============  =======  ================  ======================
+osf_quad_eco  all      26 of 30 (86.7%)  97.7% / 95.7%
+osf_quad_eco  control  19 of 20 (95%)
+osf_top_eco   all      28 of 30 (93.3%)  98.0% / 96.1%
+osf_top_eco   control  20 of 20 (100%)
+============  =======  ================  ======================
+
+The partition's figures come from its function run above, the top's from its full sign-off run
+with ``--record``, both on commit f8c2e47's patches.
