@@ -605,7 +605,7 @@ $(ECO_STAMP): $(RTL) $(wildcard rtl/models/*.v) tb/osf_tb.sv model/osf_model_pkg
 eco_synth: $(QUAD_ECO)/synth/osf_quad.v
 
 $(QUAD_ECO)/synth/osf_quad.v: $(ECO_STAMP) sdc/osf_quad.sdc tools/synth.tcl
-	$(MAKE) RTL="$(ECO_RTL)" QUAD_SYNTH=$(QUAD_ECO)/synth $@
+	$(MAKE) ECO_READ=1 RTL="$(ECO_RTL)" QUAD_SYNTH=$(QUAD_ECO)/synth $@
 
 # the partition's edit on its released database, then its final files
 eco_quad: $(QUAD_ECO)/final/osf_quad.odb

@@ -3,9 +3,11 @@ Hand-off views
 
 Chip integration takes ``osf_top`` as a hardened block, and ``osf_quad`` for a reading of the
 top with its partitions. Both levels are handed over as the same set of views, which
-``make handoff`` builds from each level's final stage into ``build/handoff/LEVEL``. The files
-carry the level's name in front (``osf_top_slow.lib``, ``osf_top_SS.spef``,
-``osf_top_func.sdc``).
+``make handoff`` builds from each level's final stage into ``build/handoff/LEVEL`` for release
+1.0 and into ``build/handoff/release_1.1/LEVEL`` for release 1.1, whose partition views come
+from the ECO's databases and whose top views come from the same top database read with the new
+partition views. The files carry the level's name in front (``osf_top_slow.lib``,
+``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 Files
 -----

@@ -13,19 +13,19 @@ Failing run
 
 The ``eidle`` run gained a phase, as the patch ``eco/join_drain_bench.patch`` to a copy of the
 testbench, so that ``tb/osf_tb.sv`` of release 1.0 stays as it was. After the exit from
-electrical idle, a lane regains block lock, seeks, parks at a SKP and is released with a skip,
-and then loses lock again a set number of rxq cycles after its marker, while the other fifteen
-lanes hold ``pipe_rx_data_valid`` low for 20 cycles so that the common read pauses across the
-release. The phase checks the lane's first record after the release (JOIN, type, count,
-information byte and the bounds of its start timestamp), its later records, and that every other
-lane records every block with no new JOIN, discard, drop or deskew error.
+electrical idle, the four lanes of quad 3 (12 to 15, one of each lane position) regain block
+lock, seek, park at a SKP and are released with a skip, and then lose lock again a set number
+of rxq cycles after their marker, while the other twelve lanes hold ``pipe_rx_data_valid`` low
+for 20 words so that the common read pauses across the release. Thirteen trials sweep the loss
+of lock over 27 to 39 rxq cycles after each lane's own marker. The pause and the catch-up that
+follows are counted in words sent, so that PIPE bubbles move no lane against the others from
+trial to trial, and a lane fails the phase if none of its trials lost lock inside the pause, so
+that a change of the release timing cannot pass it unseen. The phase checks each lane's first
+record after the release (JOIN, type, count, information byte and the bounds of its start
+timestamp), its later records, and that every other lane records every block with no new JOIN,
+discard, drop or deskew error.
 
-The joining lanes are all four lanes of quad 3 (12 to 15), one of each lane position, which
-join, lose lock and catch up together in each of 13 trials. The loss of lock is swept over 27 to
-39 rxq cycles after each lane's own marker, and the pause and the catch-up are counted in words
-sent, so that PIPE bubbles move no lane against the others from trial to trial. A lane fails
-the phase if none of its trials lost lock inside the other lanes' pause, so that a change of the
-release timing cannot pass it unseen. On release 1.0's RTL with the
+On release 1.0's RTL with the
 patched bench, the simulator of ``make sim`` printed for ``test=eidle`` (records cut at the
 ellipsis)::
 
@@ -45,9 +45,9 @@ Cause and fix
 -------------
 
 A release sets the read side's pending join, which the first entry consumed in IN_STEP turns
-into a join start for the folder. The pending join was cleared in every state but IN_STEP, so a
-lane that went from IN_STEP to DRAIN before its first common read lost it, and DRAIN never
-started a join. The patch keeps the join pending in DRAIN and lets DRAIN's first consumed entry
+into a join start for the folder. Only IN_STEP started a join, and the pending join was cleared
+in every other state, so a lane that went from IN_STEP to DRAIN before its first common read
+folded its first run without one. The patch keeps the join pending in DRAIN and lets DRAIN's first consumed entry
 start it (``eco/join_drain_rtl.patch``, two conditions of ``osf_elastic_read``).
 
 ECO of the routed partition
