@@ -696,6 +696,35 @@ eco_top_cases:
 	  echo "tests/cases/eco_top_changed: refused as expected"; \
 	fi
 
+# Where the stops of the eidle run's join phase fall against each joining
+# lane's release: a copy of the patched RTL prints the read side's state
+# changes, and the script counts the cycles from each release to the stop
+# that the read side sees. It fails unless stops 0 to 3 cycles after a
+# release are reached and the bench passes.
+ECO_PROBE_DIR = $(ECO_DIR)/probe
+ECO_PROBE_LOG ?= $(ECO_PROBE_DIR)/eidle.log
+
+.PHONY: eco_release_probe eco_release_probe_report eco_release_probe_cases
+eco_release_probe: $(ECO_STAMP)
+	rm -rf $(ECO_PROBE_DIR)
+	mkdir -p $(ECO_PROBE_DIR)
+	cp -r $(ECO_DIR)/rtl $(ECO_PROBE_DIR)/
+	python3 scripts/eco_release_probe.py instrument $(ECO_PROBE_DIR)/rtl/osf_elastic_read.sv
+	$(MAKE) --no-print-directory ECO_READ=1 TEST=eidle \
+	  SIM_FILES="$(patsubst $(ECO_DIR)/rtl/%,$(ECO_PROBE_DIR)/rtl/%,$(ECO_SIM_FILES))" sim > $(ECO_PROBE_LOG) 2>&1
+	$(MAKE) --no-print-directory eco_release_probe_report
+
+eco_release_probe_report:
+	python3 scripts/eco_release_probe.py report $(ECO_PROBE_LOG)
+
+# a run whose stops all come late after the release must be refused
+eco_release_probe_cases:
+	@if $(MAKE) --no-print-directory ECO_PROBE_LOG=tests/cases/eco_release_probe_late.log eco_release_probe_report; then \
+	  echo "tests/cases/eco_release_probe_late.log: not refused"; exit 1; \
+	else \
+	  echo "tests/cases/eco_release_probe_late.log: refused as expected"; \
+	fi
+
 # equivalence of the ECO's routed partition with the patched RTL, as CI
 # proves the placed partition against the released RTL
 equivalence-eco: $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/synth/osf_quad.v

@@ -41,6 +41,28 @@ no joined segment for its next records. The other eleven runs pass on release 1.
 twelve pass on release 1.1's RTL. Release 1.0's ``tb/osf_tb.sv`` stays as it was, and so does
 its listed miss.
 
+Where the stops fall against the release: ``make eco_release_probe`` runs the same phase on a
+copy of release 1.1's patched RTL whose read side prints its state changes, and counts for each
+drain after a release the core cycles from the lane's release to the cycle in which its read
+side sees the write side stopped (0 when it sees the stop already in the cycle of the release).
+It fails unless the bench passes and stops 0, 1, 2 and 3 cycles after a release are all reached;
+CI runs it, and ``tests/cases/eco_release_probe_late.log`` is refused. Seed 1 gave::
+
+    lane  cycles from release to a seen stop, per drain after a release
+      12  753 644 3 4 5 6 28 29 30 31 32 33 34 34 35 325
+      13  752 643 2 3 4 5 6 7 8 9 10 11 12 34 14 324
+      14  750 641 0 1 2 3 4 5 6 7 8 9 10 11 12 322
+      15  750 641 0 1 2 3 4 5 6 7 8 9 10 11 12 322
+    PASS eco_release_probe: stops 0, 1, 2, 3 cycles after a release reached
+
+The first two columns and the last are stops outside the phase. The thirteen trials in between
+are those of losses 27 to 39 rxq cycles after the marker, in that order. Set against release
+1.0's failing lines, every stop 0 to 14 cycles after a release lost JOIN there (lane 12's trials
+27 to 30 are its stops 3 to 6), and the stops 28 to 35 cycles after it (lane 12 from trial 31,
+lane 13 at trial 38) came after the lane's first common read and kept JOIN. The same probe, run once
+by hand on a copy of release 1.0's RTL with the patched bench (the report step reads a bench
+pass, so its failing lines were taken out of that log first), gave the same four rows.
+
 Cause and fix
 -------------
 

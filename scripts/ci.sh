@@ -71,6 +71,8 @@ step function_osf_quad_eco signoff run signoff/osf_quad_eco.toml --only lock,des
 step eco_osf_quad make eco_quad eco_synth
 step equivalence_eco make equivalence-eco
 step eco_top_cases make eco_top_cases
+step eco_release_probe make eco_release_probe
+step eco_release_probe_cases make eco_release_probe_cases
 step early_osf_quad_eco signoff run signoff/osf_quad_eco.toml --early build/osf_quad_eco/final/osf_quad.def \
   --out "$out/osf_quad_eco.early"
 

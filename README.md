@@ -136,7 +136,7 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (about 10 minutes on six cores). It runs the bench, coverage and
+The test command is `make ci` (about 17 minutes on six cores). It runs the bench, coverage and
 mutants of both levels through `signoff`, the partition's synthesis and placement with the flow
 check and the floorplan check, equivalence of the placed partition with its RTL, the partition's
 route to its views and hand-off views with the Liberty read-back and its refusal of bad views,
@@ -145,7 +145,8 @@ partition's gate-level scan and four-state reset simulations with their bad inpu
 sign-off of the constraints of both levels. For release 1.1 it runs the bench, coverage and
 mutants of the partition's ECO configuration on the patched RTL and bench, the ECO stage on the
 routed partition, the equivalence of its netlist with the patched RTL, the refusal of a changed
-top, and early sign-off of the ECO's layout. It ends with a count of passed and failed steps.
+top, `make eco_release_probe` (where the bench's stops fall after each joining lane's release,
+with its refusal of a run that reaches no early stop), and early sign-off of the ECO's layout. It ends with a count of passed and failed steps.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on `osf_quad`
 and then on `osf_top`, and then the project's own checks: `check` (floorplan, port band and scan
