@@ -643,3 +643,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 4,626 / 3,441
      - :doc:`eco_join`
+   * - release-1.1
+     - both
+     - ``make signoff`` from a clean checkout of b58ce67 in the working folder, 45 of 45 steps over releases 1.0 and 1.1, and ``signoff run --release`` of both ECO configurations
+     - +30.8 / +25.7 (sign-off)
+     - 0
+     - +9.6 / +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,626 / 3,441
+     - :doc:`release`

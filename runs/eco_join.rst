@@ -186,6 +186,10 @@ with the 20 cells of the ECO. Flat timing of the top with the ECO partitions rea
 at SS and hold +10.0 ps at FF, as for release 1.0. ``equivalence-eco`` proved the routed partition equal to the patched RTL (exit 0,
 "No difference was found").
 
+``make signoff`` on a clean checkout of commit b58ce67 repeated these figures at all four
+configurations, with the own checks of both releases, and ``signoff run --release`` passed on
+both ECO configurations (:doc:`release`).
+
 What was not checked
 --------------------
 

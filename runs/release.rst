@@ -1,12 +1,15 @@
+Release sign-off
+================
+
 Release 1.0 sign-off
-====================
+--------------------
 
 Release 1.0 rests on one ``make signoff`` from a clean checkout of commit 3193d99, with an empty
 build folder and an empty home folder, at six threads on six cores, and on ``signoff run
 --release`` of both levels on the layouts that it built.
 
-Clean sign-off
---------------
+Clean sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run took 45 minutes and passed all 23 of its steps::
 
@@ -54,8 +57,8 @@ Sign-off's record check found every recorded figure of ``runs/signoff.csv`` repe
 levels (18 of 18 items each), so the layouts and their figures repeat those of the earlier
 recorded runs exactly.
 
-Release runs
-------------
+Release runs of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/LEVEL.toml --release`` ran on each level in the same checkout, the
 partition first, each with its own output folder, and judged the layouts of the run above::
@@ -86,3 +89,132 @@ four partitions: 97.868 mW is the top alone, and 4 x 41.945 mW of the partitions
 the recorded 265.65 mW. Nothing in the design or the flow changed for the runs above. They run
 on layouts that one ``make signoff`` built in order, after which no step rebuilds a layout
 (the final files keep their times from the build steps to the end of the run).
+
+Release 1.1 sign-off
+--------------------
+
+Release 1.1 rests on one ``make signoff`` from a clean checkout of commit b58ce67 in the
+project's working folder, where sign-off finds the lock of the specification's limits, with an
+empty build folder and an empty home folder, at six threads on six cores, and on ``signoff run
+--release`` of both ECO configurations on the layouts that it built.
+
+Clean sign-off of both releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run rebuilt release 1.0, signed it off with its own checks, applied the ECO and signed off
+release 1.1 with the same checks on the new layouts. It took 85 minutes of steps and passed all
+45 of them::
+
+    build_osf_quad             pass 136 s
+    build_osf_top              pass 229 s
+    signoff_osf_quad           pass 889 s
+    signoff_osf_top            pass 1037 s
+    floorplan_osf_quad         pass 1 s
+    clock_osf_quad             pass 4 s
+    hold_osf_quad              pass 9 s
+    vt_osf_quad                pass 1 s
+    scan_osf_quad              pass 9 s
+    xprop_osf_quad             pass 1 s
+    floorplan_osf_top          pass 4 s
+    clock_osf_top              pass 16 s
+    hold_osf_top               pass 4 s
+    vt_osf_top                 pass 0 s
+    scan_osf_top               pass 30 s
+    xprop_osf_top              pass 21 s
+    scan_timed_osf_quad        pass 144 s
+    flat_timing                pass 30 s
+    power_block                pass 55 s
+    reports                    pass 88 s
+    handoff                    pass 14 s
+    readback_osf_quad          pass 5 s
+    readback_osf_top           pass 6 s
+    build_eco                  pass 69 s
+    signoff_osf_quad_eco       pass 697 s
+    signoff_osf_top_eco        pass 1114 s
+    equivalence_eco            pass 7 s
+    top_unchanged_eco          pass 0 s
+    clock_osf_quad_eco         pass 5 s
+    hold_osf_quad_eco          pass 11 s
+    vt_osf_quad_eco            pass 0 s
+    scan_osf_quad_eco          pass 12 s
+    xprop_osf_quad_eco         pass 1 s
+    clock_osf_top_eco          pass 20 s
+    hold_osf_top_eco           pass 6 s
+    vt_osf_top_eco             pass 1 s
+    scan_osf_top_eco           pass 36 s
+    xprop_osf_top_eco          pass 26 s
+    scan_timed_osf_quad_eco    pass 148 s
+    flat_timing_eco            pass 31 s
+    power_block_eco            pass 60 s
+    reports_eco                pass 95 s
+    handoff_eco                pass 15 s
+    readback_osf_quad_eco      pass 6 s
+    readback_osf_top_eco       pass 5 s
+
+Its sign-off verdicts, release 1.0's first::
+
+    SIGNOFF PASS osf_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS osf_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+and release 1.1's figures::
+
+    osf_quad_eco: bench_block_pct=100 bench_beat_rate_pct=100 synth_cells=23958 die_area_um2=9131.2
+      cell_area_um2=4625.7 wire_length_um=1.4723e+05 power_mw=41.945 setup_slack_ns=0.03083
+      hold_slack_ns=0.009588
+    osf_top_eco: bench_block_pct=100 bench_beat_rate_pct=100 synth_cells=15941 die_area_um2=57934
+      cell_area_um2=3440.6 wire_length_um=2.6899e+05 power_mw=265.65 setup_slack_ns=0.025666
+      hold_slack_ns=0.006879
+
+The lock check passed at every level (0 of 27 locked files missing or changed), since this
+checkout stood in the working folder. The frozen check of the partition found 0 changes of
+ports, pins, pin order, outline, clock tree and placement, with 20 cells added, none removed,
+resized or moved, and 52 nets routed again; that of the top found 0 changes of ports, netlist
+and clock tree. Sign-off's record check found every recorded figure of ``runs/signoff.csv``
+repeated at all four configurations (18 of 18 items each). The ECO stage took 8.8 s.
+
+The project's own checks on release 1.1's layouts, from the run's step logs::
+
+    PASS top_unchanged def, v, spef: the top's own files equal release 1.0's
+    equivalence-eco: EQUIVALENT (exit 0)
+    PASS flat setup func SS: worst 16.9 ps
+    PASS flat hold shift FF: worst 10.0 ps
+    PASS flat pipe setup func SS: worst 100.3 ps
+    PASS hold_area SS: 3.16% (osf_quad_eco), 7.63% (osf_top_eco), limit 8%
+    PASS slvt_cells: 2.8% (osf_quad_eco), 6.7% (osf_top_eco), limit 25%
+    PASS scan shift of 4 chains and capture of 755 ungated registers (osf_quad_eco, also timed)
+    PASS scan shift of 16 chains and capture of 4505 ungated registers (osf_top_eco)
+    PASS xprop osf_quad, osf_top: no control output unknown after reset, RTL and routed netlist
+    POWER block SS: idle 9.0743 mW, full load 68.8397 mW, ratio 13.18%, limit 15%: PASS
+    POWER block TT: idle 9.4997 mW, full load 83.7842 mW, ratio 11.34%, limit 15%: PASS
+    POWER block FF: idle 12.2682 mW, full load 109.5346 mW, ratio 11.20%, limit 15%: PASS
+
+The clock, hold-cell and flat timing reports and the Liberty read-backs of both ECO levels
+gave the same PASS lines as release 1.0's in the same run, but for two input hold arcs of the
+partition's typical and fast Liberty, 0.1 ps lower, and the partition copy named at two equal
+worst flat hold paths. The scan and read-back logs also hold the expected
+refusals of their bad inputs.
+
+Release runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release`` ran on each ECO configuration in the same
+checkout, the partition first, each with its own output folder, on the layouts of the run
+above::
+
+    SIGNOFF PASS osf_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 63 s      (osf_quad_eco)
+    PASS  frozen       3 of 3 items passed, 38 s      (osf_top_eco)
+    PASS  levels       1 of 1 items passed, 0 s       (osf_top_eco)
+    PASS  record       18 of 18 items passed, 0 s
+
+Both reports carry ``release: true``. Here the lock check applied and passed at both levels,
+which it could not in release 1.0's release runs. The checks that were not applicable, with
+sign-off's reasons: antenna (the kit has no antenna rules), rebuilt (no committed view is
+listed), faults (no fault is listed) and, for the partition, levels (it holds no hardened
+block). The top's frozen table holds its ports, netlist and clock tree only, since sign-off
+refuses a frozen start that equals the final layout; ``make eco_top_unchanged`` in the clean run
+showed the top's DEF, routed netlist and SPEF equal to release 1.0's byte for byte.

@@ -17,10 +17,12 @@ The routed partition alone is in `doc/images/osf_quad_routed.png`; both pictures
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit 3193d99 (layouts, sign-off,
-the project's own checks, the per-corner reports and the hand-off views); runs/release.rst holds
-its summary. Sign-off's record check found every figure of runs/signoff.csv repeated at both
-levels.
+Figures are those of release 1.1, from `make signoff` on a clean checkout of commit b58ce67
+(release 1.0's layouts, sign-off and own checks, then release 1.1's ECO, its sign-off at both
+levels, the project's own checks on its layouts, the per-corner reports and the hand-off views);
+runs/release.rst holds its summary. The same run gave release 1.0 the same figures but for the
+partition's cells at synthesis (23,911) and its control mutants (20 of 20). Sign-off's record
+check found every figure of runs/signoff.csv repeated at all four configurations.
 
 | Target | Limit | osf_quad | osf_top | Run |
 |---|---|---|---|---|
@@ -38,9 +40,9 @@ levels.
 | Hand-off Liberty read back against the level's own timing | no view better by more than 1 ps | pass, inputs within 0.1 ps, outputs 3 to 25 ps pessimistic | pass, inputs within 1.4 ps, outputs 18 to 38 ps pessimistic | `liberty_readback`, runs/handoff.rst |
 | SLVT share | <= 25% of cells | 2.8% | 6.7% | `vt_report` |
 | Static IR drop | <= 0.5% / 2.5% | 0.35% | 1.65% | sign-off ir |
-| Cells at synthesis | about 25,000 / 14,000 | 23,911 | 15,941 (own logic) | sign-off size |
+| Cells at synthesis | about 25,000 / 14,000 | 23,958 (patched RTL) | 15,941 (own logic) | sign-off size |
 | RTL coverage, lines and branches | >= 90% | 97.7% / 95.7% | 98.0% / 96.1% | sign-off coverage |
-| Mutants caught | >= 85% | 26 of 30 (86.7%), control 20 of 20 | 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, runs/mutants.rst |
+| Mutants caught | >= 85% | 26 of 30 (86.7%), control 19 of 20 | 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, runs/mutants.rst |
 | Scan shift and capture, every chain | pass | pass, 4 chains, 755 ungated registers captured | pass, routed, 16 chains, 4,505 ungated registers captured | `scan_sim`, runs/gate_sims.rst |
 | Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `xprop_sim`, runs/gate_sims.rst |
 
@@ -77,7 +79,9 @@ and the testbench of release 1.0 stay as they are, in the lock of the specificat
 applies the patches of `eco/` to copies of them. The ECO adds 20 cells in free sites of the
 partition, moves, resizes and removes none, keeps its ports, pins, outline and clock tree, and
 leaves the top's own layout as it was. Its configurations `signoff/osf_quad_eco.toml` and
-`signoff/osf_top_eco.toml` gave SIGNOFF PASS, also with `--release` (RELEASE_RUN_PLACEHOLDER).
+`signoff/osf_top_eco.toml` gave SIGNOFF PASS in `make signoff` on a clean checkout of commit
+b58ce67 in the working folder, where their lock checks passed, and again with `--release` on the
+same layouts (runs/release.rst, runs/eco_join.rst).
 The layout pictures above are those of release 1.0, which the 20 cells do not change at that
 scale.
 
@@ -103,8 +107,11 @@ first run. Open, and stated in the integration notes under what is not signed of
   112.4 ps at SS without it;
 - the top's hold cells stand at 7.63% against 8%;
 - the memories' views are typical only, so their paths, power and IR drop are estimates;
-- in release 1.1 four mutants of the partition and two of the top survive, each traced to no
-  behaviour at the ports, among them control mutant 90 on the patched line (runs/mutants.rst);
+- in release 1.1 four mutants of the partition's draw, its control mutant 90 on the patched
+  line and two mutants of the top survive, each traced to no behaviour at the ports
+  (runs/mutants.rst);
+- a drain that ends before any block was not reached at the ports, so the bench does not cover
+  that branch of the fix (runs/eco_join.rst);
 - the top's frozen table compares its routed netlist only, because sign-off refuses a start that
   equals the final layout; `make eco_top_unchanged` shows the top's DEF, netlist and SPEF equal
   to release 1.0's;
