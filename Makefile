@@ -38,10 +38,11 @@ define run_stage
 endef
 
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
-	handoff handoff_1.0 handoff_1.1 handoff_level handoff_sdc picture routed_picture check \
+	handoff handoff_1.0 handoff_1.1 handoff_1.2 handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases liberty_readback readback_cases \
-	check_cases osf_quad osf_top power_report power_cases power_breakdown_cases scan_sim xprop_sim scan_sim_timed clean ci signoff
+	check_cases osf_quad osf_top power_report power_cases power_breakdown_cases scan_sim xprop_sim scan_sim_timed clean ci signoff \
+	signoff_earlier
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 pins: $(PLACE_DIR)/2_pins.odb
@@ -142,16 +143,20 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _F
   $(HANDOFF_VIEWS)
 export HANDOFF_SDC
 
-handoff: handoff_1.0 handoff_1.1
+handoff: handoff_1.2
 
 handoff_1.0:
 	$(MAKE) LEVEL=osf_quad handoff_level
 	$(MAKE) LEVEL=osf_top handoff_level
 
-# release 1.1 from the ECO's layouts, into build/handoff/release_1.1
+# the ECO releases from their layouts, into build/handoff/release_1.1 and release_1.2
 handoff_1.1:
 	$(MAKE) LEVEL=osf_quad eco-handoff_level
 	$(MAKE) LEVEL=osf_top eco-handoff_level
+
+handoff_1.2:
+	$(MAKE) LEVEL=osf_quad eco2-handoff_level
+	$(MAKE) LEVEL=osf_top eco2-handoff_level
 
 handoff_level: $(HANDOFF_FILES)
 
@@ -236,7 +241,7 @@ FLAT_PARTITION ?= $(BUILD_DIR)/osf_quad/final/osf_quad
 # the partitions' own constraints for a flat read of the top
 FLAT_SDC ?= sdc/osf_top_flat.sdc
 export TARGETS REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION FLAT_SDC
-RESULT_LINES = grep -E "^(PASS|FAIL|Error|hold )"
+RESULT_LINES = grep -E "^(PASS|FAIL|Error|hold |database:|parasitics:|netlists:|floorplan log:|views:)"
 
 clock_report:
 	@mkdir -p $(REPORT_DIR); status=0; \
@@ -469,7 +474,7 @@ power_block_cases:
 # Hold cells and power of both levels and the block at every corner, read from
 # the final databases as they stand, into short text files for excerpts.
 REPORTS_DIR ?= $(BUILD_DIR)/reports
-# REPORTS_SUFFIX=_eco reads the 1.1 layouts
+# REPORTS_SUFFIX=_eco reads the 1.1 layouts, _eco2 those of 1.2
 REPORTS_SUFFIX ?=
 REPORTS_TOP_DB = $(BUILD_DIR)/osf_top$(REPORTS_SUFFIX)/final/osf_top.odb
 REPORTS_KEEP = -o $(POWER_PARTITION_DB) -o $(REPORTS_TOP_DB)
@@ -482,8 +487,9 @@ reports:
 	@rm -rf $(REPORTS_DIR)
 	@mkdir -p $(REPORTS_DIR)
 	@for level in osf_quad osf_top; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level REPORT_CORNERS="$(REPORT_CORNERS)" \
-	    REPORT_DB=$(BUILD_DIR)/$${level}$(REPORTS_SUFFIX)/final/$$level.odb hold_report \
+	  folder=$(BUILD_DIR)/$${level}$(REPORTS_SUFFIX); \
+	  $(MAKE) --no-print-directory LEVEL=$$level REPORT_CORNERS="$(REPORT_CORNERS)" PLACE_DIR=$$folder/place \
+	    FINAL_DIR=$$folder/final REPORT_DIR=$$folder/reports REPORT_DB=$$folder/final/$$level.odb hold_report \
 	    > $(REPORTS_DIR)/hold_$$level.log 2>&1; echo $$? > $(REPORTS_DIR)/hold_$$level.status; \
 	done
 	@$(MAKE) --no-print-directory -j 2 KEEP_LAYOUTS="$(REPORTS_KEEP)" POWER_TOP_STAGE=routed POWER_TOP_DB=$(REPORTS_TOP_DB) \
@@ -492,6 +498,29 @@ reports:
 	@$(PYTHON) scripts/reports.py --folder $(REPORTS_DIR) --power $(POWER_BLOCK_DIR) --levels osf_quad osf_top \
 	  --top osf_top --partition osf_quad --partitions $(POWER_PARTITIONS) --corners $(REPORT_CORNERS) \
 	  --run "$(REPORTS_RUN)"
+
+# bench runs over several seeds, a line for each run; the release prefixes
+# (eco-, eco2-) run them on that release's patched sources
+SEEDS ?= 1 2 3 4 5
+SEED_TESTS ?= eidle deskew
+SEEDS_DIR ?= $(BUILD_DIR)/seeds
+
+.PHONY: seeds
+seeds:
+	@rm -rf $(SEEDS_DIR)
+	@mkdir -p $(SEEDS_DIR); status=0; \
+	for test in $(SEED_TESTS); do \
+	  for seed in $(SEEDS); do \
+	    log=$(SEEDS_DIR)/$$test.$$seed.log; \
+	    taskset -c $(CPUS) $(SIM) $(SIM_FILES) --top osf_tb --seed $$seed +test=$$test > $$log 2>&1; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      echo "PASS $$test seed $$seed"; \
+	    else \
+	      echo "FAIL $$test seed $$seed: $$(grep -c '^BENCH FAIL' $$log) failing lines, first: $$(grep -m 1 '^BENCH FAIL\|ERROR' $$log)"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status
 
 # gate-level scan shift and capture, and the four-state reset run; the top takes its routed
 # netlist once there is one, with the partition's routed netlist inside
@@ -561,134 +590,229 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# every level from the checkout to GDS, its sign-off and the project's own checks
-signoff:
-	bash scripts/signoff.sh
+# Every level from the checkout to GDS with the ECOs, the sign-off of the
+# newest release and the project's own checks. SIGNOFF_RELEASES names others,
+# each built from the checkout alone, and signoff_earlier signs off the
+# releases before the newest.
+SIGNOFF_RELEASES ?= 1.2
 
-# Release 1.1: a functional ECO of the released partition. The patches in eco/
-# apply to copies of the RTL, the bench and its model under $(ECO_DIR), and
-# the layout starts from the released partition's final database as make
-# builds it. The top keeps its own layout and takes the new partition.
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_RELEASES)
+
+signoff_earlier:
+	bash scripts/signoff.sh 1.0 1.1
+
+# Functional ECOs of the released partition. Each release's patches in
+# eco/release_N apply, after those of the releases before it, to copies of the
+# RTL, the bench and its model, and its layout starts from the final database
+# of the release before it as make builds it. The top keeps its own layout and
+# takes the new partition.
+ECO_PATCHES = $(sort $(wildcard eco/release_1.1/*.patch))
+ECO2_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/release_1.2/*.patch))
+
+# release 1.1
 ECO_DIR = $(BUILD_DIR)/eco
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_STAMP = $(ECO_DIR)/patched
 ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
 QUAD_ECO = $(BUILD_DIR)/osf_quad_eco
 TOP_ECO = $(BUILD_DIR)/osf_top_eco
+
+# release 1.2
+ECO2_DIR = $(BUILD_DIR)/eco2
+ECO2_STAMP = $(ECO2_DIR)/patched
+ECO2_RTL = $(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(RTL))
+QUAD_ECO2 = $(BUILD_DIR)/osf_quad_eco2
+TOP_ECO2 = $(BUILD_DIR)/osf_top_eco2
+
 QUAD_RELEASED = $(BUILD_DIR)/osf_quad/final/osf_quad
 TOP_RELEASED = $(BUILD_DIR)/osf_top/final/osf_top
 
-# a layout session on the ECO's folders: $(call eco_session,LEVEL,PLACE,FINAL,STAGE,SCRIPT,SETTINGS)
+# a layout session on an ECO's folders:
+# $(call eco_session,LEVEL,PLACE,FINAL,STAGE,SCRIPT,SETTINGS,PARTITION_FOLDER)
 eco_session = mkdir -p $(2) && env DESIGN_NAME=$(1) FLOW_CONFIG=flow/config/$(1).tcl SDC_FILE=sdc/$(1).sdc \
-	PLACE_DIR=$(2) FINAL_DIR=$(3) VIEWS_DIR=$(QUAD_ECO)/views LEVEL_VIEWS=$(QUAD_ECO)/views $(6) \
+	PLACE_DIR=$(2) FINAL_DIR=$(3) VIEWS_DIR=$(7)/views LEVEL_VIEWS=$(7)/views $(6) \
 	/usr/bin/time -f "$(4): %e s, %M kB" -o $(2)/$(4).time \
 	taskset -c $(CPUS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(2)/$(4).log flow/$(5).tcl > /dev/null && \
 	cat $(2)/$(4).time
 
-.PHONY: eco eco_sources eco_synth eco_quad eco_views eco_top equivalence-eco
+# patched sources: $(call eco_copy,FOLDER,PATCHES)
+define eco_copy
+	rm -rf $(1)/rtl $(1)/tb $(1)/model
+	mkdir -p $(1)
+	cp -r rtl tb model $(1)/
+	for patch in $(2); do patch -p1 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$$patch || exit 1; done
+	touch $(1)/patched
+endef
 
-# a sub-make that reads the 1.1 layouts (ECO_READ) builds none of them
+# the partition's timing views and abstract, each corner in a session of its own
+# $(call eco_view,PARTITION_FOLDER,CORNER)
+eco_view = $(call eco_session,osf_quad,$(1)/place,$(1)/final,views_$(2),views,CORNER=$(2) SDC_USE=signoff \
+	SDC_FILE=$(1)/views/osf_quad.views.sdc,$(1))
+
+.PHONY: eco eco_sources eco_synth eco_quad eco_views eco_top equivalence-eco \
+	eco2 eco2_sources eco2_synth eco2_quad eco2_views eco2_top equivalence-eco2
+
+# a sub-make that reads the layouts of a release (ECO_READ) builds none of them
 ifndef ECO_READ
 
 eco: eco_quad eco_views eco_top
+eco2: eco2_quad eco2_views eco2_top
 
 eco_sources: $(ECO_STAMP)
+eco2_sources: $(ECO2_STAMP)
 
-$(ECO_STAMP): $(RTL) $(wildcard rtl/models/*.v) tb/osf_tb.sv model/osf_model_pkg.sv $(ECO_PATCHES)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
-	mkdir -p $(ECO_DIR)
-	cp -r rtl tb model $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/$$patch || exit 1; done
-	touch $@
+ECO_SOURCES = $(RTL) $(wildcard rtl/models/*.v) tb/osf_tb.sv model/osf_model_pkg.sv
+
+$(ECO_STAMP): $(ECO_SOURCES) $(ECO_PATCHES)
+	$(call eco_copy,$(ECO_DIR),$(ECO_PATCHES))
+
+$(ECO2_STAMP): $(ECO_SOURCES) $(ECO2_PATCHES)
+	$(call eco_copy,$(ECO2_DIR),$(ECO2_PATCHES))
 
 # the patched RTL synthesized as the release was, for the equivalence of the ECO
 eco_synth: $(QUAD_ECO)/synth/osf_quad.v
+eco2_synth: $(QUAD_ECO2)/synth/osf_quad.v
 
 $(QUAD_ECO)/synth/osf_quad.v: $(ECO_STAMP) sdc/osf_quad.sdc tools/synth.tcl
 	$(MAKE) ECO_READ=1 RTL="$(ECO_RTL)" QUAD_SYNTH=$(QUAD_ECO)/synth $@
 
-# the partition's edit on its released database, then its final files
+$(QUAD_ECO2)/synth/osf_quad.v: $(ECO2_STAMP) sdc/osf_quad.sdc tools/synth.tcl
+	$(MAKE) ECO_READ=1 RTL="$(ECO2_RTL)" QUAD_SYNTH=$(QUAD_ECO2)/synth $@
+
+# the partition's edit on the database of the release before, then its final files
 eco_quad: $(QUAD_ECO)/final/osf_quad.odb
+eco2_quad: $(QUAD_ECO2)/final/osf_quad.odb
 
 $(QUAD_ECO)/place/11_eco.odb: flow/eco_join.tcl $(QUAD_RELEASED).odb
-	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,11_eco,eco_join,ECO_START=$(QUAD_RELEASED).odb)
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,11_eco,eco_join,ECO_START=$(QUAD_RELEASED).odb,$(QUAD_ECO))
+
+$(QUAD_ECO2)/place/11_eco.odb: flow/eco_release_stop.tcl $(QUAD_ECO)/final/osf_quad.odb
+	$(call eco_session,osf_quad,$(QUAD_ECO2)/place,$(QUAD_ECO2)/final,11_eco,eco_release_stop,\
+	  ECO_START=$(QUAD_ECO)/final/osf_quad.odb,$(QUAD_ECO2))
 
 $(QUAD_ECO)/final/osf_quad.odb $(QUAD_ECO)/final/osf_quad.def $(QUAD_ECO)/final/osf_quad.gds \
   $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/final/osf_quad.spef &: flow/final.tcl flow/gds.py $(QUAD_ECO)/place/11_eco.odb
-	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,12_final,final)
+	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,12_final,final,,$(QUAD_ECO))
 
-# the partition's timing views and abstract, each corner in a session of its own
-eco_views: $(QUAD_ECO)/views/osf_quad_slow.lib $(QUAD_ECO)/views/osf_quad_typical.lib $(QUAD_ECO)/views/osf_quad_fast.lib
+$(QUAD_ECO2)/final/osf_quad.odb $(QUAD_ECO2)/final/osf_quad.def $(QUAD_ECO2)/final/osf_quad.gds \
+  $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/final/osf_quad.spef &: flow/final.tcl flow/gds.py $(QUAD_ECO2)/place/11_eco.odb
+	$(call eco_session,osf_quad,$(QUAD_ECO2)/place,$(QUAD_ECO2)/final,12_final,final,,$(QUAD_ECO2))
 
-$(QUAD_ECO)/views/osf_quad.views.sdc: sdc/osf_quad.sdc
+eco_views: $(addprefix $(QUAD_ECO)/views/osf_quad_,slow.lib typical.lib fast.lib)
+eco2_views: $(addprefix $(QUAD_ECO2)/views/osf_quad_,slow.lib typical.lib fast.lib)
+
+$(QUAD_ECO)/views/osf_quad.views.sdc $(QUAD_ECO2)/views/osf_quad.views.sdc: sdc/osf_quad.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(QUAD_ECO)/views/osf_quad_slow.lib $(QUAD_ECO)/views/osf_quad.lef &: flow/views.tcl $(QUAD_ECO)/final/osf_quad.odb \
   $(QUAD_ECO)/views/osf_quad.views.sdc
-	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,views_SS,views,CORNER=SS SDC_USE=signoff SDC_FILE=$(QUAD_ECO)/views/osf_quad.views.sdc)
+	$(call eco_view,$(QUAD_ECO),SS)
 
 $(QUAD_ECO)/views/osf_quad_typical.lib: flow/views.tcl $(QUAD_ECO)/final/osf_quad.odb $(QUAD_ECO)/views/osf_quad.views.sdc
-	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,views_TT,views,CORNER=TT SDC_USE=signoff SDC_FILE=$(QUAD_ECO)/views/osf_quad.views.sdc)
+	$(call eco_view,$(QUAD_ECO),TT)
 
 $(QUAD_ECO)/views/osf_quad_fast.lib: flow/views.tcl $(QUAD_ECO)/final/osf_quad.odb $(QUAD_ECO)/views/osf_quad.views.sdc
-	$(call eco_session,osf_quad,$(QUAD_ECO)/place,$(QUAD_ECO)/final,views_FF,views,CORNER=FF SDC_USE=signoff SDC_FILE=$(QUAD_ECO)/views/osf_quad.views.sdc)
+	$(call eco_view,$(QUAD_ECO),FF)
 
-# The top's released database, unchanged, written again with the new
-# partition's views and layout merged into its GDS.
+$(QUAD_ECO2)/views/osf_quad_slow.lib $(QUAD_ECO2)/views/osf_quad.lef &: flow/views.tcl $(QUAD_ECO2)/final/osf_quad.odb \
+  $(QUAD_ECO2)/views/osf_quad.views.sdc
+	$(call eco_view,$(QUAD_ECO2),SS)
+
+$(QUAD_ECO2)/views/osf_quad_typical.lib: flow/views.tcl $(QUAD_ECO2)/final/osf_quad.odb $(QUAD_ECO2)/views/osf_quad.views.sdc
+	$(call eco_view,$(QUAD_ECO2),TT)
+
+$(QUAD_ECO2)/views/osf_quad_fast.lib: flow/views.tcl $(QUAD_ECO2)/final/osf_quad.odb $(QUAD_ECO2)/views/osf_quad.views.sdc
+	$(call eco_view,$(QUAD_ECO2),FF)
+
+# The top's database of the release before, unchanged, written again with the
+# new partition's views and layout merged into its GDS.
 eco_top: $(TOP_ECO)/final/osf_top.odb
+eco2_top: $(TOP_ECO2)/final/osf_top.odb
 
 $(TOP_ECO)/place/11_eco.odb: $(TOP_RELEASED).odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ECO2)/place/11_eco.odb: $(TOP_ECO)/final/osf_top.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(TOP_ECO)/final/osf_top.odb $(TOP_ECO)/final/osf_top.def $(TOP_ECO)/final/osf_top.gds \
   $(TOP_ECO)/final/osf_top.v $(TOP_ECO)/final/osf_top.spef &: flow/final.tcl flow/gds.py $(TOP_ECO)/place/11_eco.odb \
   $(QUAD_ECO)/final/osf_quad.gds $(QUAD_ECO)/views/osf_quad_slow.lib
-	$(call eco_session,osf_top,$(TOP_ECO)/place,$(TOP_ECO)/final,12_final,final)
+	$(call eco_session,osf_top,$(TOP_ECO)/place,$(TOP_ECO)/final,12_final,final,,$(QUAD_ECO))
+
+$(TOP_ECO2)/final/osf_top.odb $(TOP_ECO2)/final/osf_top.def $(TOP_ECO2)/final/osf_top.gds \
+  $(TOP_ECO2)/final/osf_top.v $(TOP_ECO2)/final/osf_top.spef &: flow/final.tcl flow/gds.py $(TOP_ECO2)/place/11_eco.odb \
+  $(QUAD_ECO2)/final/osf_quad.gds $(QUAD_ECO2)/views/osf_quad_slow.lib
+	$(call eco_session,osf_top,$(TOP_ECO2)/place,$(TOP_ECO2)/final,12_final,final,,$(QUAD_ECO2))
 
 endif
 
-# The project's own checks on the 1.1 layouts, as a sub-make that reads the
-# ECO's folders: make LEVEL=... eco-TARGET, for example eco-clock_report.
-ECO_KEEP = $(foreach file,$(addprefix $(QUAD_ECO)/final/osf_quad.,odb def gds v spef) \
-  $(addprefix $(TOP_ECO)/final/osf_top.,odb def gds v spef) $(QUAD_ECO)/place/11_eco.odb $(TOP_ECO)/place/11_eco.odb,-o $(file))
+# The project's own checks on a release's layouts, as a sub-make that reads
+# that release's folders: make LEVEL=... eco-TARGET for release 1.1 and
+# eco2-TARGET for release 1.2, for example eco2-clock_report. Every path that
+# a check reads is given here, since a path that the calling make exported
+# would name release 1.0's files.
+# $(call release_keep,PARTITION_FOLDER,TOP_FOLDER)
+release_keep = $(foreach file,$(addprefix $(1)/final/osf_quad.,odb def gds v spef) \
+  $(addprefix $(2)/final/osf_top.,odb def gds v spef) $(1)/place/11_eco.odb $(2)/place/11_eco.odb,-o $(file))
+# $(call release_settings,SOURCES,PARTITION_FOLDER,TOP_FOLDER,SUFFIX,HANDOFF)
+release_settings = ECO_READ=1 REPORTS_SUFFIX=$(4) VIEWS_DIR=$(2)/views KEEP_LAYOUTS="$(call release_keep,$(2),$(3))" \
+  FLAT_TOP=$(3)/final/osf_top FLAT_PARTITION=$(2)/final/osf_quad FLAT_DIR=$(3)/reports \
+  RTL="$(patsubst rtl/%,$(1)/rtl/%,$(RTL))" POWER_PARTITION_DB=$(2)/final/osf_quad.odb \
+  POWER_TOP_DB=$(3)/final/osf_top.odb ACTIVITY_DIR=$(1)/activity \
+  SIM_FILES="$(patsubst rtl/%,$(1)/rtl/%,$(RTL)) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) \
+    $(1)/model/osf_model_pkg.sv $(1)/tb/osf_tb.sv" \
+  REPORTS_DIR=$(1)/reports POWER_BLOCK_DIR=$(1)/power_block SEEDS_DIR=$(1)/seeds
+# $(call release_level_osf_quad,PARTITION_FOLDER,TOP_FOLDER,HANDOFF)
+release_level_osf_quad = PLACE_DIR=$(1)/place FINAL_DIR=$(1)/final REPORT_DIR=$(1)/reports \
+  REPORT_DB=$(1)/final/osf_quad.odb GATE_SIM_DIR=$(1)/sim READBACK_DIR=$(1)/readback \
+  HANDOFF_DIR=$(BUILD_DIR)/handoff/$(3)/osf_quad FLOORPLAN_LOG=$(BUILD_DIR)/osf_quad/place/1_floorplan.log \
+  POWER_DIR=$(1)/power
+release_level_osf_top = PLACE_DIR=$(2)/place FINAL_DIR=$(2)/final REPORT_DIR=$(2)/reports \
+  REPORT_DB=$(2)/final/osf_top.odb GATE_SIM_DIR=$(2)/sim READBACK_DIR=$(2)/readback \
+  HANDOFF_DIR=$(BUILD_DIR)/handoff/$(3)/osf_top LEVEL_VIEWS=$(2)/views \
+  FLOORPLAN_LOG=$(BUILD_DIR)/osf_top/place/1_floorplan.log POWER_DIR=$(2)/power GATE_PARTITION=$(1)/final/osf_quad.v
+
 ECO_SIM_FILES = $(ECO_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) $(ECO_DIR)/model/osf_model_pkg.sv \
   $(ECO_DIR)/tb/osf_tb.sv
-ECO_SETTINGS = ECO_READ=1 REPORTS_SUFFIX=_eco VIEWS_DIR=$(QUAD_ECO)/views KEEP_LAYOUTS="$(ECO_KEEP)" \
-  FLAT_TOP=$(TOP_ECO)/final/osf_top FLAT_PARTITION=$(QUAD_ECO)/final/osf_quad FLAT_DIR=$(TOP_ECO)/reports \
-  RTL="$(ECO_RTL)" POWER_PARTITION_DB=$(QUAD_ECO)/final/osf_quad.odb \
-  POWER_TOP_DB=$(TOP_ECO)/final/osf_top.odb ACTIVITY_DIR=$(ECO_DIR)/activity SIM_FILES="$(ECO_SIM_FILES)" \
-  REPORTS_DIR=$(ECO_DIR)/reports POWER_BLOCK_DIR=$(ECO_DIR)/power_block
-ECO_LEVEL_osf_quad = PLACE_DIR=$(QUAD_ECO)/place FINAL_DIR=$(QUAD_ECO)/final REPORT_DIR=$(QUAD_ECO)/reports \
-  GATE_SIM_DIR=$(QUAD_ECO)/sim READBACK_DIR=$(QUAD_ECO)/readback HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.1/osf_quad \
-  FLOORPLAN_LOG=$(BUILD_DIR)/osf_quad/place/1_floorplan.log POWER_DIR=$(QUAD_ECO)/power
-ECO_LEVEL_osf_top = PLACE_DIR=$(TOP_ECO)/place FINAL_DIR=$(TOP_ECO)/final REPORT_DIR=$(TOP_ECO)/reports \
-  GATE_SIM_DIR=$(TOP_ECO)/sim READBACK_DIR=$(TOP_ECO)/readback HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.1/osf_top \
-  LEVEL_VIEWS=$(TOP_ECO)/views FLOORPLAN_LOG=$(BUILD_DIR)/osf_top/place/1_floorplan.log POWER_DIR=$(TOP_ECO)/power \
-  GATE_PARTITION=$(QUAD_ECO)/final/osf_quad.v
+ECO2_SIM_FILES = $(ECO2_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) $(ECO2_DIR)/model/osf_model_pkg.sv \
+  $(ECO2_DIR)/tb/osf_tb.sv
 
 eco-%: $(ECO_STAMP)
-	@$(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_SETTINGS) $(ECO_LEVEL_$(LEVEL)) $*
+	@$(MAKE) --no-print-directory $(call release_keep,$(QUAD_ECO),$(TOP_ECO)) \
+	  $(call release_settings,$(ECO_DIR),$(QUAD_ECO),$(TOP_ECO),_eco) \
+	  $(call release_level_$(LEVEL),$(QUAD_ECO),$(TOP_ECO),release_1.1) $*
 
-# The top's own layout of release 1.1 against release 1.0's, file for file.
-# Sign-off's frozen check refuses a start equal to the final layout, so this
-# stands in for its placement, pins and outline at the top.
+eco2-%: $(ECO2_STAMP)
+	@$(MAKE) --no-print-directory $(call release_keep,$(QUAD_ECO2),$(TOP_ECO2)) \
+	  $(call release_settings,$(ECO2_DIR),$(QUAD_ECO2),$(TOP_ECO2),_eco2) \
+	  $(call release_level_$(LEVEL),$(QUAD_ECO2),$(TOP_ECO2),release_1.2) $*
+
+# The top's own layout of an ECO release against the release before it, file
+# for file. Sign-off's frozen check refuses a start equal to the final layout,
+# so this stands in for its placement, pins and outline at the top.
+ECO_TOP_BEFORE ?= $(TOP_RELEASED)
 ECO_TOP_FINAL ?= $(TOP_ECO)/final
 
-.PHONY: eco_top_unchanged eco_top_cases
+.PHONY: eco_top_unchanged eco2_top_unchanged eco_top_cases
 eco_top_unchanged:
 	@status=0; \
 	for ext in def v spef; do \
-	  if cmp -s $(TOP_RELEASED).$$ext $(ECO_TOP_FINAL)/osf_top.$$ext; then \
-	    echo "PASS top_unchanged $$ext: $(ECO_TOP_FINAL)/osf_top.$$ext equals $(TOP_RELEASED).$$ext"; \
+	  if cmp -s $(ECO_TOP_BEFORE).$$ext $(ECO_TOP_FINAL)/osf_top.$$ext; then \
+	    echo "PASS top_unchanged $$ext: $(ECO_TOP_FINAL)/osf_top.$$ext equals $(ECO_TOP_BEFORE).$$ext"; \
 	  else \
-	    echo "FAIL top_unchanged $$ext: $(ECO_TOP_FINAL)/osf_top.$$ext differs from $(TOP_RELEASED).$$ext or is missing"; \
+	    echo "FAIL top_unchanged $$ext: $(ECO_TOP_FINAL)/osf_top.$$ext differs from $(ECO_TOP_BEFORE).$$ext or is missing"; \
 	    status=1; \
 	  fi; \
 	done; exit $$status
 
-# a top whose files differ from release 1.0's must be refused
+eco2_top_unchanged:
+	@$(MAKE) --no-print-directory ECO_TOP_BEFORE=$(TOP_ECO)/final/osf_top ECO_TOP_FINAL=$(TOP_ECO2)/final eco_top_unchanged
+
+# a top whose files differ from the release before must be refused
 eco_top_cases:
 	@if $(MAKE) --no-print-directory ECO_TOP_FINAL=tests/cases/eco_top_changed eco_top_unchanged; then \
 	  echo "tests/cases/eco_top_changed: not refused"; exit 1; \
@@ -729,3 +853,6 @@ eco_release_probe_cases:
 # proves the placed partition against the released RTL
 equivalence-eco: $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO)/equivalence,$(QUAD_ECO)/final/osf_quad.v,$(ECO_RTL),$(QUAD_ECO)/synth/stages,eqcheck_eco)
+
+equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
+	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,eqcheck_eco2)

@@ -190,11 +190,48 @@ The project's own checks on release 1.1's layouts, from the run's step logs::
     POWER block TT: idle 9.4997 mW, full load 83.7842 mW, ratio 11.34%, limit 15%: PASS
     POWER block FF: idle 12.2682 mW, full load 109.5346 mW, ratio 11.20%, limit 15%: PASS
 
-The clock, hold-cell and flat timing reports and the Liberty read-backs of both ECO levels
-gave the same PASS lines as release 1.0's in the same run, but for two input hold arcs of the
-partition's typical and fast Liberty, 0.1 ps lower, and the partition copy named at two equal
-worst flat hold paths. The scan and read-back logs also hold the expected
-refusals of their bad inputs.
+The flat timing reports and the Liberty side of the read-backs of both ECO levels gave the same
+PASS lines as release 1.0's in the same run, but for two input hold arcs of the partition's
+typical and fast Liberty, 0.1 ps lower, and the partition copy named at two equal worst flat
+hold paths. The clock, hold-cell and Vt reports of the ECO levels, and the database side of
+their read-backs, did not read release 1.1's databases in this run, as the next section shows.
+The scan and read-back logs also hold the expected refusals of their bad inputs.
+
+Own checks of release 1.1 on its own databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the run above, ``eco-clock_report``, ``eco-hold_report`` and ``eco-vt_report`` of the
+partition, and the database side of ``eco-liberty_readback`` at both levels, read release 1.0's
+``build/osf_quad/final/osf_quad.odb`` and ``.spef`` and ``build/osf_top/final/osf_top.odb``.
+The partition's hold report gave the standard-cell area of release 1.0 (4,623.6 um2, where the
+ECO database holds 4,625.7). The calling make set ``REPORT_DB`` from its own ``FINAL_DIR`` and
+exported it, the sub-make that reads the ECO's folders took ``FINAL_DIR`` from its command line
+but ``REPORT_DB`` from that environment, and ``REPORT_DB ?=`` left the inherited path in place.
+``make reports`` named its databases itself, so its figures were right.
+
+Every release's own checks now get their database from the command line of the sub-make that
+reads that release's folders, each check prints the database, parasitics and views that it
+read, and a database outside the folder of the layout under check is refused
+(``tests/cases/report_hold_other_release``, in ``make report_cases``). With that refusal in
+place and the old wiring, the 1.1 checks failed as they should::
+
+    FAIL hold_area SS: build/osf_quad/final/osf_quad.odb is not a layout of this release, whose folder is build/osf_quad_eco
+    FAIL clock SS: build/osf_quad/final/osf_quad.odb is not a layout of this release, whose folder is build/osf_quad_eco
+    FAIL slvt_cells: build/osf_quad/final/osf_quad.odb is not a layout of this release, whose folder is build/osf_quad_eco
+    FAIL readback SS: build/osf_top/final/osf_top.odb is not a layout of this release, whose folder is build/osf_top_eco
+
+Run again by hand on the layouts of this run (the build folder of the clean run above, the same
+files), with the new wiring, the checks read ``build/osf_quad_eco/final/osf_quad.odb`` and
+``.spef`` and ``build/osf_top_eco/final/osf_top.odb`` and passed at every corner. Against the
+lines of the clean run, only the cell area and count moved, and with them one share of the hold
+table (boundary cells needed at TT, 0.11 to 0.10%)::
+
+    PASS hold_area SS: 1917 cells, 146.1 um2, 3.16% of 4625.7 um2 of standard cells, limit 8%   (was 4623.6)
+    PASS slvt_cells: 2.8% (823 of 29226 cells, 1.7% of cell area), limit 25%                     (was 29206)
+
+The partition's clock report and read-back and all four checks of the top gave the same lines as
+before, because the ECO changed no clock net and no boundary path, and the top's database holds
+the same layout as release 1.0's.
 
 Release runs of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

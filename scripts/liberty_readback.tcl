@@ -73,6 +73,7 @@ foreach {name path} [list figures $figures_file Liberty $liberty LEF $lef netlis
   need "readback $name $corner" $path
 }
 need_corner "readback $corner"
+puts "views: $liberty, $lef, $netlist, figures of $figures_file"
 set file [open $figures_file]
 set database [read $file]
 close $file

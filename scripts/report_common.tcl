@@ -51,12 +51,26 @@ proc spef_of {name prefix layout} {
   return ""
 }
 
+# A sub-make takes the level's and release's layout folders from its own
+# command line, while a path that a calling make exported can stand for an
+# older release. A database outside the folder of the layout under check is
+# therefore refused.
+proc need_release {name db} {
+  set folder [file normalize [file dirname $::env(FINAL_DIR)]]
+  if {[string first $folder/ [file normalize $db]] != 0} {
+    result $name 0 "$db is not a layout of this release, whose folder is [file dirname $::env(FINAL_DIR)]"
+    exit 1
+  }
+  puts "database: $db"
+}
+
 # A database without a SPEF beside it is extracted here. ASAP7 has one set of
 # extraction rules for every corner.
 proc load_final {name {modes {}}} {
   global corner platform_dir
   set db $::env(REPORT_DB)
   need_corner $name
+  need_release $name $db
   need $name $db
   set ::clock_tree_built 1
   read_libraries
@@ -141,4 +155,6 @@ proc load_flat {name} {
       read_spef -path $instance $spef
     }
   }
+  puts "netlists: $top.v, $partition.v"
+  puts "parasitics: [lsort -unique [lsearch -all -inline -not [lmap {instance spef} $spefs {set spef}] {}]]"
 }

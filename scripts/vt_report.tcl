@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] report_common.tcl]
 
 set db $::env(REPORT_DB)
+need_release slvt_cells $db
 need slvt_cells $db
 read_libraries
 if {[file extension $db] eq ".def"} {
@@ -34,6 +35,7 @@ result slvt_cells [expr {$share <= $limit}] [format "%.1f%% (%d of %d cells, %.1
 if {[dict exists $limits start_utilization]} {
   set log $::env(FLOORPLAN_LOG)
   need start_utilization $log
+  puts "floorplan log: $log"
   set handle [open $log]
   set text [read $handle]
   close $handle
