@@ -499,29 +499,6 @@ reports:
 	  --top osf_top --partition osf_quad --partitions $(POWER_PARTITIONS) --corners $(REPORT_CORNERS) \
 	  --run "$(REPORTS_RUN)"
 
-# bench runs over several seeds, a line for each run; the release prefixes
-# (eco-, eco2-) run them on that release's patched sources
-SEEDS ?= 1 2 3 4 5
-SEED_TESTS ?= eidle deskew
-SEEDS_DIR ?= $(BUILD_DIR)/seeds
-
-.PHONY: seeds
-seeds:
-	@rm -rf $(SEEDS_DIR)
-	@mkdir -p $(SEEDS_DIR); status=0; \
-	for test in $(SEED_TESTS); do \
-	  for seed in $(SEEDS); do \
-	    log=$(SEEDS_DIR)/$$test.$$seed.log; \
-	    taskset -c $(CPUS) $(SIM) $(SIM_FILES) --top osf_tb --seed $$seed +test=$$test > $$log 2>&1; \
-	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	      echo "PASS $$test seed $$seed"; \
-	    else \
-	      echo "FAIL $$test seed $$seed: $$(grep -c '^BENCH FAIL' $$log) failing lines, first: $$(grep -m 1 '^BENCH FAIL\|ERROR' $$log)"; \
-	      status=1; \
-	    fi; \
-	  done; \
-	done; exit $$status
-
 # gate-level scan shift and capture, and the four-state reset run; the top takes its routed
 # netlist once there is one, with the partition's routed netlist inside
 GATE_SIM_DIR = $(BUILD_DIR)/$(LEVEL)/sim

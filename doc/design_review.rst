@@ -9,7 +9,7 @@ fixes are part of this specification. DR-17 to DR-22 come from a review of the P
 from a review, held the same way, of the merge's use of ``rec_ready`` in the cycle in which it
 arrives, which the plan had registered before use. DR-27 is the functional miss of release 1.0
 that release 1.1 mends by an ECO of the routed partition, and DR-28 a case that the testbench
-probes of that release found and that no release mends yet. Tests are runs of the top-level
+probes of that release found, which release 1.2 mends by an ECO of release 1.1's partition. Tests are runs of the top-level
 testbench, named by their ``test=`` argument.
 
 .. list-table::
@@ -248,11 +248,18 @@ testbench, named by their ``test=`` argument.
        39 rxq cycles after its marker while the other lanes pause. Release 1.0 fails it.
    * - DR-28
      - serious
-     - A parked lane's write side stops a few cycles before its release (lane 13 losing block
-       lock 22 or 23 rxq cycles after its marker, in the setting of DR-27's run). The lane
-       reads as stopped in ``LANE_STATUS`` while ``LANE_IN_STEP`` still holds it, the common
-       read stops, and every other lane's buffer overflows (``WORD_DROPS`` from 8 to over 100).
-       The likely cause is a release issued on a parked report that was already stale.
-     - None in release 1.1, whose only change is DR-27. Found by a bench probe of both
-       releases, not kept in the testbench, and listed as open in :doc:`integration`.
-     - not covered by a test, since the run fails on both releases
+     - A parked lane's write side stops a few cycles before the controller's release reaches it
+       (block lock, ``pipe_rx_data_valid`` or an EIOS ending the stream 14 to 38 rxq cycles after
+       the lane's marker, by lane and run). The lane returns to SEEK on the stop and ignores the
+       release, while the controller, which issued the release on a park report that was already
+       stale, counts the lane in step. ``LANE_STATUS`` shows the lane stopped and
+       ``LANE_IN_STEP`` still holds it, the common read waits for its fill report and stops, and
+       every other lane's buffer overflows (``WORD_DROPS`` up to 230).
+     - Release 1.2 answers a release that finds the lane outside PARKED with ``dsk_leave``, and
+       the controller takes the lane out of step five cycles after the release. The change is a
+       patch of ``osf_elastic_read`` in ``eco/release_1.2`` and an ECO of release 1.1's routed
+       partition of 16 cells (:doc:`../runs/eco_release_stop`). An assertion at the partition's
+       ports checks the leave three cycles after such a release.
+     - ``test=deskew``, release and stop phase: a lane of each lane position, and two lanes of two
+       quads in one cycle, stop by lock, by ``pipe_rx_data_valid`` and by EIOS at every offset
+       from before the park report to after the release. Releases 1.0 and 1.1 fail it.

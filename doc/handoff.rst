@@ -3,10 +3,11 @@ Hand-off views
 
 Chip integration takes ``osf_top`` as a hardened block, and ``osf_quad`` for a reading of the
 top with its partitions. Both levels are handed over as the same set of views, which
-``make handoff`` builds from each level's final stage into ``build/handoff/LEVEL`` for release
-1.0 and into ``build/handoff/release_1.1/LEVEL`` for release 1.1, whose partition views come
-from the ECO's databases and whose top views come from the same top database read with the new
-partition views. The files carry the level's name in front (``osf_top_slow.lib``,
+``make handoff`` builds for the newest release, 1.2, into ``build/handoff/release_1.2/LEVEL``.
+Its partition views come from the ECO's databases, and its top views come from the same top
+database read with the new partition views. ``make handoff_1.0`` and ``make handoff_1.1`` build
+the earlier releases into ``build/handoff/LEVEL`` and ``build/handoff/release_1.1/LEVEL``.
+The files carry the level's name in front (``osf_top_slow.lib``,
 ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 Files

@@ -462,7 +462,38 @@ lost or moved.
        Its GDS holds the new partition in each ``u_quadN``, and its Liberty views are written
        again from the same database with the partition's new views.
 
-The ECO was made without spare cells, so every layer from the cells up changed where the new
+Release 1.2 is a functional ECO of release 1.1's routed partition. It mends one stall of the
+common read (:doc:`design_review`, DR-28): a parked lane whose write side stops just before the
+controller's release used to stay counted in step while it drained, and the common read then
+stopped until every other lane's buffer overflowed. The read side now answers a release that
+finds it no longer parked with ``dsk_leave``, and the controller takes the lane out of step five
+cycles after the release. The other lanes read on, and the lane joins again at its next park.
+No other behaviour changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Partition cells
+     - 16 cells added in free sites, four in each lane's read side (two ``INVx1``, ``NAND3x1``,
+       ``AO31x2``, all LVT, 1.9 um2 in all). No cell removed, resized or moved, and 41 nets
+       routed again. Counts from sign-off's frozen check.
+   * - Partition views that changed
+     - GDS, routed netlist, SPEF, and the Liberty views, whose area rose by 1.9 um2 and whose
+       arcs moved by 0.77 ps at most (slow view, the setup constraint of ``core_rst_n``, whose
+       tree drives the new cells)
+   * - Partition views that did not change
+     - ports, pins, pin order, outline, the LEF abstract (the same file), the clock tree and
+       the constraints
+   * - Top
+     - its own layout, netlist, SPEF and constraints are those of releases 1.0 and 1.1, file for
+       file. Its GDS holds the new partition in each ``u_quadN``, and its Liberty views are
+       written again from the same database with the partition's new views. No hold cell was
+       added.
+
+The ECOs were made without spare cells, so every layer from the cells up changed where the new
 cells stand. A metal-only change of a later release would need spare gates placed in the
 partition ahead of time (some NAND, NOR, AO and inverter cells of each lane's read side, with
 inputs tied), and none are there.
@@ -488,12 +519,11 @@ The following lie outside what that run covers, or pass with a caveat.
 * Idle power is met for the block as a whole. The top alone idles at about a third of its own
   full load, because the timestamp, the configuration decoder and the free branch of its tree
   run while its queues and merge stop.
-* A parked lane whose write side stops a few cycles before its release can stay counted in
-  step while it seeks, which stops the common read until the other lanes' buffers overflow
-  (:doc:`design_review`, DR-28). A bench probe found it in both releases, and no release mends
-  it yet.
+* Releases 1.0 and 1.1 keep a parked lane whose write side stops a few cycles before its
+  release counted in step while it seeks, which stops the common read until the other lanes'
+  buffers overflow (:doc:`design_review`, DR-28). Release 1.2 mends it.
 * Release 1.0 emits a released lane's first run without JOIN when the lane's stream stops before
-  its first common read (DR-27). Release 1.1 mends it.
+  its first common read (DR-27). Releases 1.1 and 1.2 mend it.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no

@@ -290,7 +290,8 @@ core tree. Directions are those of the quad.
      - out
      - 4
      - core
-     - per lane, pulse when a lane in step leaves the common read by itself
+     - per lane, pulse when a lane in step leaves the common read by itself, or when a release
+       finds the lane no longer parked
 
 A lane in step leaves the common read by itself when it drains at the end of a stream, when it
 underflows, and when its handshake leaves RUN after a reset or an arm. ``ctl_busy`` is 1 while
@@ -681,6 +682,13 @@ also advances, and the entry it consumes is discarded because it was read from t
 On ``dsk_drop`` a lane in step closes its open run with LOSS and seeks, and a parked lane seeks
 again. A ``dsk_leave`` report puts the lane out of step in the controller without an error
 count. ``LANE_IN_STEP`` shows the controller's view.
+
+A lane whose write side stops while it is parked returns to SEEK, and the ``dsk_release`` that
+the controller may have issued on its earlier ``dsk_parked`` then finds it outside PARKED. The
+lane ignores the release and skip and answers with ``dsk_leave`` in the third cycle after the
+release at its port, when ``dsk_parked`` was 0 in the second. The controller counts the lane in
+step from the cycle after the release until five cycles after it. ``LANE_STATUS`` shows the lane
+neither in step nor stopped while it drains, and stopped from its stop entry on. Releases 1.0 and 1.1 sent no ``dsk_leave`` here.
 
 When no lane is in step, ``dsk_read`` is 0. Otherwise ``dsk_read`` is 1 exactly when every lane
 in step reported ``dsk_fill_ok`` = 1 in the top's input register of the previous cycle.

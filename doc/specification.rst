@@ -283,7 +283,8 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
    * - PARKED
      - Holds, and reports its marker kind to the deskew controller. A release sets P to the
        marker's address plus the skip and enters IN_STEP. A drop, or a stopped write side,
-       returns it to SEEK.
+       returns it to SEEK. A release that arrives after the lane has left PARKED is answered
+       with a leave report.
    * - IN_STEP
      - Advances exactly when the common read is issued and the lane is not held. Entries go
        to the folder. An advance at zero fill is an underflow and returns the lane to SEEK.
@@ -335,7 +336,18 @@ enabled lane has parked, and releases together every lane parked on the first la
 When lanes are in step, a parked lane is released with a skip equal to the common reads issued
 since the latest report of the last closed window of its kind. The lanes in step never wait for
 a joining lane, and a lane that is not released within ``DESKEW_WINDOW`` reads is dropped back
-to SEEK.
+to SEEK. When its release and that drop fall in one cycle, the release is issued.
+
+The controller sees a park two cycles after the lane enters PARKED, so a release can be on its
+way when the lane's write side stops and the lane returns to SEEK. The controller counts a lane
+in step from the cycle after it issues the release. The read side therefore answers a release
+that finds the lane outside PARKED with a leave report, as for a lane that leaves the common read
+by itself, and the controller takes the lane out of step five cycles after the release. In those
+cycles the common read can pause on the lane's fill report, which the other lanes' buffers
+absorb. The lane drains to its stop entry and joins again at its next park, with JOIN on its
+first run. Releases 1.0 and 1.1 ignored such a release, so the controller kept the lane in step
+while it drained, and the common read stopped until every other lane's buffer overflowed
+(:doc:`integration`, Revisions).
 
 The loop from a marker in D1 to the read pointer that a hold stops is six core cycles, within
 the eight that the requirements allow.

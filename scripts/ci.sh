@@ -76,6 +76,16 @@ step eco_release_probe_cases make eco_release_probe_cases
 step early_osf_quad_eco signoff run signoff/osf_quad_eco.toml --early build/osf_quad_eco/final/osf_quad.def \
   --out "$out/osf_quad_eco.early"
 
+# release 1.2 in the same way, on release 1.1's routed partition, with the
+# top's files compared with release 1.1's
+step eco2_sources make eco2_sources
+step function_osf_quad_eco2 signoff run signoff/osf_quad_eco2.toml --only lock,design,bench,coverage,mutants \
+  --out "$out/osf_quad_eco2.function"
+step eco2_osf_quad make eco2_quad eco2_synth
+step equivalence_eco2 make equivalence-eco2
+step early_osf_quad_eco2 signoff run signoff/osf_quad_eco2.toml --early build/osf_quad_eco2/final/osf_quad.def \
+  --out "$out/osf_quad_eco2.early"
+
 echo
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -1,9 +1,29 @@
 #!/usr/bin/env bash
-# full sign-off: both levels from the checkout to GDS, the sign-off command on
-# each level, then the project's own checks; every step runs, and the summary
-# line counts them
+# sign-off of the releases named as arguments (1.0, 1.1, 1.2): the layouts
+# from the checkout to GDS with the ECOs that they need, the sign-off command
+# on each level of each release, then the project's own checks; every step
+# runs, and the summary line counts them
 set -u
 cd "$(dirname "$0")/.."
+
+releases=("$@")
+if [ ${#releases[@]} -eq 0 ]; then
+  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0, 1.1 and 1.2"
+  exit 2
+fi
+for release in "${releases[@]}"; do
+  case $release in
+    1.0|1.1|1.2) ;;
+    *) echo "no release $release"; exit 2 ;;
+  esac
+done
+wants() {
+  local release
+  for release in "${releases[@]}"; do
+    [ "$release" = "$1" ] && return 0
+  done
+  return 1
+}
 
 # make exports the settings of the level that it was called for: the
 # sign-off command reads each mode with sign-off's own constraints, which
@@ -12,7 +32,7 @@ cd "$(dirname "$0")/.."
 unset SDC_USE SIGNOFF_MODE CORNER TARGETS REPORT_DB FLOORPLAN_LOG
 unset $(compgen -e | grep -E '^(FLAT|POWER)_')
 
-out=build/signoff_run
+out=build/signoff_run_$(IFS=_; echo "${releases[*]}")
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -34,59 +54,68 @@ step() {
   grep -E "^(PASS|FAIL|SIGNOFF|POWER|FAULT)" "$out/$name.log" | sed 's/^/      /' | head -n 40
 }
 
-# layouts
+# layouts: release 1.0 from the checkout, then each ECO on the release before it
 step build_osf_quad make LEVEL=osf_quad final views
 step build_osf_top make LEVEL=osf_top final
+if wants 1.1 || wants 1.2; then
+  step build_eco make eco eco_synth
+fi
+if wants 1.2; then
+  step build_eco2 make eco2 eco2_synth
+fi
 
-# the sign-off command, one level at a time
-step signoff_osf_quad signoff run signoff/osf_quad.toml --out build/signoff/osf_quad
-step signoff_osf_top signoff run signoff/osf_top.toml --out build/signoff/osf_top
+# the project's own checks of one release's layouts; PREFIX is the make
+# prefix of the release's folders, SUFFIX the steps' suffix
+own_checks() {
+  local prefix=$1 suffix=$2 handoff=$3 level
+  for level in osf_quad osf_top; do
+    step clock_$level$suffix make LEVEL=$level ${prefix}clock_report
+    step hold_$level$suffix make LEVEL=$level ${prefix}hold_report
+    step vt_$level$suffix make LEVEL=$level ${prefix}vt_report
+    step scan_$level$suffix make LEVEL=$level ${prefix}scan_sim
+    step xprop_$level$suffix make LEVEL=$level ${prefix}xprop_sim
+  done
+  step scan_timed_osf_quad$suffix make LEVEL=osf_quad ${prefix}scan_sim_timed
+  step flat_timing$suffix make LEVEL=osf_top ${prefix}flat_timing
 
-# the project's own checks of each level
-for level in osf_quad osf_top; do
-  step floorplan_$level make LEVEL=$level check
-  step clock_$level make LEVEL=$level clock_report
-  step hold_$level make LEVEL=$level hold_report
-  step vt_$level make LEVEL=$level vt_report
-  step scan_$level make LEVEL=$level scan_sim
-  step xprop_$level make LEVEL=$level xprop_sim
-done
-step scan_timed_osf_quad make LEVEL=osf_quad scan_sim_timed
-step flat_timing make flat_timing
+  # idle power is a target of the whole block, read on the routed top
+  step power_block$suffix make -j 3 LEVEL=osf_top ${prefix}power_block POWER_TOP_STAGE=routed
 
-# idle power is a target of the whole block, read on the routed top
-step power_block make -j 3 power_block POWER_TOP_STAGE=routed
+  # per-corner reports of hold cells and power, and the hand-off views with
+  # each Liberty read back against its level
+  step reports$suffix make ${prefix}reports
+  step handoff$suffix make $handoff
+  for level in osf_quad osf_top; do
+    step readback_$level$suffix make LEVEL=$level ${prefix}liberty_readback
+  done
+}
 
-# per-corner reports of hold cells and power, and the hand-off views with
-# each Liberty read back against its level
-step reports make reports
-step handoff make handoff_1.0
-for level in osf_quad osf_top; do
-  step readback_$level make LEVEL=$level liberty_readback
-done
+if wants 1.0; then
+  step signoff_osf_quad signoff run signoff/osf_quad.toml --out build/signoff/osf_quad
+  step signoff_osf_top signoff run signoff/osf_top.toml --out build/signoff/osf_top
+  for level in osf_quad osf_top; do
+    step floorplan_$level make LEVEL=$level check
+  done
+  own_checks "" "" handoff_1.0
+fi
 
-# release 1.1: the partition's ECO on the released layouts, sign-off of both
-# levels' ECO configurations, and the same own checks on the new layouts
-step build_eco make eco eco_synth
-step signoff_osf_quad_eco signoff run signoff/osf_quad_eco.toml --out build/signoff/osf_quad_eco
-step signoff_osf_top_eco signoff run signoff/osf_top_eco.toml --out build/signoff/osf_top_eco
-step equivalence_eco make equivalence-eco
-step top_unchanged_eco make eco_top_unchanged
-for level in osf_quad osf_top; do
-  step clock_${level}_eco make LEVEL=$level eco-clock_report
-  step hold_${level}_eco make LEVEL=$level eco-hold_report
-  step vt_${level}_eco make LEVEL=$level eco-vt_report
-  step scan_${level}_eco make LEVEL=$level eco-scan_sim
-  step xprop_${level}_eco make LEVEL=$level eco-xprop_sim
-done
-step scan_timed_osf_quad_eco make LEVEL=osf_quad eco-scan_sim_timed
-step flat_timing_eco make LEVEL=osf_top eco-flat_timing
-step power_block_eco make -j 3 LEVEL=osf_top eco-power_block POWER_TOP_STAGE=routed
-step reports_eco make eco-reports
-step handoff_eco make handoff_1.1
-for level in osf_quad osf_top; do
-  step readback_${level}_eco make LEVEL=$level eco-liberty_readback
-done
+# release 1.1: the partition's ECO of the JOIN miss
+if wants 1.1; then
+  step signoff_osf_quad_eco signoff run signoff/osf_quad_eco.toml --out build/signoff/osf_quad_eco
+  step signoff_osf_top_eco signoff run signoff/osf_top_eco.toml --out build/signoff/osf_top_eco
+  step equivalence_eco make equivalence-eco
+  step top_unchanged_eco make eco_top_unchanged
+  own_checks eco- _eco handoff_1.1
+fi
+
+# release 1.2: the partition's ECO of a stop around a lane's release
+if wants 1.2; then
+  step signoff_osf_quad_eco2 signoff run signoff/osf_quad_eco2.toml --out build/signoff/osf_quad_eco2
+  step signoff_osf_top_eco2 signoff run signoff/osf_top_eco2.toml --out build/signoff/osf_top_eco2
+  step equivalence_eco2 make equivalence-eco2
+  step top_unchanged_eco2 make eco2_top_unchanged
+  own_checks eco2- _eco2 handoff_1.2
+fi
 
 echo
 [ -z "$failures" ] || echo "failed:$failures"
