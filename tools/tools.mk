@@ -115,6 +115,29 @@ TEST ?= workload
 sim:
 	$(SIM) $(SIM_FILES) --top osf_tb --seed $(SEED) +test=$(TEST)
 
+# bench runs over several stimulus seeds, a line for each run; the release
+# prefixes (eco-, eco2-) run them on that release's patched sources
+SEEDS ?= 1 2 3 4 5
+SEED_TESTS ?= eidle deskew
+SEEDS_DIR ?= $(BUILD_DIR)/seeds
+
+.PHONY: seeds
+seeds:
+	@rm -rf $(SEEDS_DIR)
+	@mkdir -p $(SEEDS_DIR); status=0; \
+	for test in $(SEED_TESTS); do \
+	  for seed in $(SEEDS); do \
+	    log=$(SEEDS_DIR)/$$test.$$seed.log; \
+	    taskset -c $(CPUS) $(SIM) $(SIM_FILES) --top osf_tb +test=$$test +seed=$$seed > $$log 2>&1; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      echo "PASS $$test seed $$seed"; \
+	    else \
+	      echo "FAIL $$test seed $$seed: $$(grep -c '^BENCH FAIL' $$log) failing lines, first: $$(grep -m 1 '^BENCH FAIL\|ERROR' $$log)"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status
+
 # activity of a bench run for power: every signal of the design, arrays
 # included, since the lane record FIFOs are arrays of flip-flops
 ACTIVITY_DIR ?= $(BUILD_DIR)/activity
