@@ -31,6 +31,22 @@ osf_quad_eco,setup_slack_ns,0.03083
 osf_quad_eco,synth_cells,23958
 osf_quad_eco,timed_endpoints,27320
 osf_quad_eco,wire_length_um,147232
+osf_quad_eco2,bench_beat_rate_pct,100
+osf_quad_eco2,bench_block_pct,100
+osf_quad_eco2,bench_cycles,6555
+osf_quad_eco2,cell_area_um2,4627.65
+osf_quad_eco2,core_area_um2,8658.77
+osf_quad_eco2,die_area_um2,9131.16
+osf_quad_eco2,excepted_endpoints,266
+osf_quad_eco2,exceptions,18
+osf_quad_eco2,hold_slack_ns,0.009588
+osf_quad_eco2,max_delays_ns,1
+osf_quad_eco2,period_ns,1
+osf_quad_eco2,power_mw,41.945
+osf_quad_eco2,setup_slack_ns,0.030502
+osf_quad_eco2,synth_cells,23934
+osf_quad_eco2,timed_endpoints,27320
+osf_quad_eco2,wire_length_um,147279
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
@@ -63,3 +79,19 @@ osf_top_eco,setup_slack_ns,0.025666
 osf_top_eco,synth_cells,15941
 osf_top_eco,timed_endpoints,22894
 osf_top_eco,wire_length_um,268989
+osf_top_eco2,bench_beat_rate_pct,100
+osf_top_eco2,bench_block_pct,100
+osf_top_eco2,bench_cycles,6555
+osf_top_eco2,cell_area_um2,3440.56
+osf_top_eco2,core_area_um2,56896.6
+osf_top_eco2,die_area_um2,57933.7
+osf_top_eco2,excepted_endpoints,80
+osf_top_eco2,exceptions,6
+osf_top_eco2,hold_slack_ns,0.006879
+osf_top_eco2,max_delays_ns,2.5
+osf_top_eco2,period_ns,1
+osf_top_eco2,power_mw,265.648
+osf_top_eco2,setup_slack_ns,0.025666
+osf_top_eco2,synth_cells,15941
+osf_top_eco2,timed_endpoints,22894
+osf_top_eco2,wire_length_um,268989
