@@ -9,8 +9,9 @@ fixes are part of this specification. DR-17 to DR-22 come from a review of the P
 from a review, held the same way, of the merge's use of ``rec_ready`` in the cycle in which it
 arrives, which the plan had registered before use. DR-27 is the functional miss of release 1.0
 that release 1.1 mends by an ECO of the routed partition, and DR-28 a case that the testbench
-probes of that release found, which release 1.2 mends by an ECO of release 1.1's partition. Tests are runs of the top-level
-testbench, named by their ``test=`` argument.
+probes of that release found, which release 1.2 mends by an ECO of release 1.1's partition.
+DR-29 and DR-30 were found while writing and running DR-28's bench phase. Tests are runs of
+the top-level testbench, named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,21 @@ testbench, named by their ``test=`` argument.
      - ``test=deskew``, release and stop phase: a lane of each lane position, and two lanes of two
        quads in one cycle, stop by lock, by ``pipe_rx_data_valid`` and by EIOS at every offset
        from before the park report to after the release. Releases 1.0 and 1.1 fail it.
+   * - DR-29
+     - moderate
+     - Capture is armed while one enabled lane misses the first marker, so the first release
+       waits ``DESKEW_WINDOW`` cycles and the lanes in step run about 24 words behind their
+       PIPE. A lane that joins later can then be released against the marker of the SKP before
+       its own (a skip of 22 or 23 reads) and underflows. Found while writing DR-28's bench
+       phase, with an SKP every 8 blocks; not shown at the specification's SKP interval.
+     - None in release 1.2, whose only change is DR-28. Listed as open in :doc:`integration`.
+     - not covered by a test; DR-28's phase arms just after an SKP and spaces SKPs 16 blocks
+       apart to keep clear of it
+   * - DR-30
+     - minor
+     - A parked lane's release and its drop after ``DESKEW_WINDOW`` reads fall in one cycle when
+       the common read pauses inside the park. The specification did not say which is issued;
+       the controller issues the release.
+     - The specification states that the release is issued. No design change.
+     - ``test=deskew`` at ``+seed=2``, 3 and 5, whose park-timeout part still expects the drop
+       and fails (a listed miss of the bench, :doc:`../runs/eco_release_stop`)

@@ -524,6 +524,12 @@ The following lie outside what that run covers, or pass with a caveat.
   buffers overflow (:doc:`design_review`, DR-28). Release 1.2 mends it.
 * Release 1.0 emits a released lane's first run without JOIN when the lane's stream stops before
   its first common read (DR-27). Releases 1.1 and 1.2 mend it.
+* A lane that joins after an arm at which another enabled lane missed the first marker can be
+  released against an older SKP marker and underflow (DR-29). It was seen with an SKP every 8
+  blocks only, and no release mends it.
+* The bench's ``+seed`` runs of release 1.2 fail at 8 of 60 seeded runs, each traced to an
+  expectation of the bench or its model and not to the design (:doc:`../runs/eco_release_stop`).
+  The sign-off runs use the default stimulus, which passes.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no

@@ -653,3 +653,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 4,626 / 3,441
      - :doc:`release`
+   * - eco-release-stop
+     - both
+     - release 1.2: ECO of release 1.1's routed partition (16 cells, 41 nets routed again), sign-off of both ECO configurations with ``--record``
+     - +30.5 / +25.7 (sign-off)
+     - 0
+     - +9.6 / +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,628 / 3,441
+     - :doc:`eco_release_stop`

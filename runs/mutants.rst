@@ -177,3 +177,46 @@ osf_top_eco   control  20 of 20 (100%)
 
 The partition's figures come from its function run above, the top's from its full sign-off run
 with ``--record``, both on commit f8c2e47's patches.
+
+Release 1.2
+-----------
+
+The configurations of release 1.2 draw the same mutants as those of release 1.1 from the RTL
+with both releases' patches, and run them with the bench whose ``deskew`` run holds the release
+and stop phase (:doc:`eco_release_stop`). The draws differ from release 1.1's by line numbers
+only. Every survivor of release 1.1 survives for the reason given above, and one control mutant
+of the top that release 1.1 caught survives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 30 54
+
+   * - Level
+     - Mutant
+     - Change
+     - Check, or why none catches it
+   * - osf_top
+     - 102 (control)
+     - the controller's four blind cycles after a release or a drop are ignored, so a lane's
+       park report that is still on its way after a drop can release the lane again
+     - None at the ports. Release 1.1 caught it in ``test=deskew``, where such a release found
+       the lane seeking and stopped the common read, the fault that release 1.2 mends. With the
+       fix the lane answers the release with ``dsk_leave``. A copy of the patched RTL with the
+       mutant, printing the read side's states, showed 61 releases answered by a leave in that
+       run against 60 without it, and the run passed; the other lanes lose no word. The only
+       difference at the ports is one more release and leave of the partition and five cycles
+       more in ``LANE_IN_STEP``, which no register read of the bench can time. No better test
+       was written in this release.
+
+Figures of release 1.2's configurations:
+
+==============  =======  ================  ======================
+Level           Draw     Caught            Lines / branches
+==============  =======  ================  ======================
+osf_quad_eco2   all      26 of 30 (86.7%)  98.2% / 96.4%
+osf_quad_eco2   control  19 of 20 (95%)
+osf_top_eco2    all      28 of 30 (93.3%)  98.4% / 96.6%
+osf_top_eco2    control  19 of 20 (95%)
+==============  =======  ================  ======================
+
+Both come from the full sign-off runs with ``--record`` of commit 5de4b30's patches.
