@@ -663,3 +663,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 4,628 / 3,441
      - :doc:`eco_release_stop`
+   * - release-1.2
+     - both
+     - ``make signoff`` from a clean checkout of 30ceb59 in the working folder, 25 of 25 steps over release 1.2, and ``signoff run --release`` of both of its configurations
+     - +30.5 / +25.7 (sign-off)
+     - 0
+     - +9.6 / +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,628 / 3,441
+     - :doc:`release`

@@ -269,8 +269,8 @@ on release 1.2's layouts passed in the same folder: flat timing of the top with 
 partitions, scan shift and capture of both levels and the partition's timed shift, the
 four-state reset runs, the clock, hold-cell and Vt reports (the partition's hold cells 3.16% of
 4,627.6 um2), the block's idle power (13.18% SS, 11.34% TT, 11.20% FF) and the hand-off views
-with their read-back. ``make signoff`` on a clean checkout repeats these figures
-(:doc:`release`).
+with their read-back. ``make signoff`` on a clean checkout of commit 30ceb59 repeated these figures at
+both levels, and ``signoff run --release`` passed on both configurations (:doc:`release`).
 
 What was not checked
 --------------------

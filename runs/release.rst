@@ -255,3 +255,101 @@ listed), faults (no fault is listed) and, for the partition, levels (it holds no
 block). The top's frozen table holds its ports, netlist and clock tree only, since sign-off
 refuses a frozen start that equals the final layout; ``make eco_top_unchanged`` in the clean run
 showed the top's DEF, routed netlist and SPEF equal to release 1.0's byte for byte.
+
+Release 1.2 sign-off
+--------------------
+
+Release 1.2 rests on one ``make signoff`` from a clean checkout of commit 30ceb59 in the
+project's working folder, with an empty build folder and an empty home folder, at six threads on
+six cores, and on ``signoff run --release`` of both of its configurations on the layouts that it
+built. From this release on, ``make signoff`` signs off the newest release only, and ``make
+signoff_earlier`` signs off releases 1.0 and 1.1.
+
+Clean sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run rebuilt release 1.0's layouts, applied the ECOs of releases 1.1 and 1.2, signed off
+release 1.2 at both levels and ran the project's own checks on its layouts. Two other sign-off
+runs shared the machine for most of it, which stretched the sign-off steps. It took 81 minutes
+of steps and passed all 25 of them::
+
+    build_osf_quad               pass 162 s
+    build_osf_top                pass 248 s
+    build_eco                    pass 92 s
+    build_eco2                   pass 109 s
+    signoff_osf_quad_eco2        pass 1120 s
+    signoff_osf_top_eco2         pass 2441 s
+    equivalence_eco2             pass 5 s
+    top_unchanged_eco2           pass 0 s
+    clock_osf_quad_eco2          pass 5 s
+    hold_osf_quad_eco2           pass 11 s
+    vt_osf_quad_eco2             pass 1 s
+    scan_osf_quad_eco2           pass 12 s
+    xprop_osf_quad_eco2          pass 2 s
+    clock_osf_top_eco2           pass 17 s
+    hold_osf_top_eco2            pass 5 s
+    vt_osf_top_eco2              pass 0 s
+    scan_osf_top_eco2            pass 32 s
+    xprop_osf_top_eco2           pass 24 s
+    scan_timed_osf_quad_eco2     pass 177 s
+    flat_timing_eco2             pass 35 s
+    power_block_eco2             pass 74 s
+    reports_eco2                 pass 210 s
+    handoff_eco2                 pass 52 s
+    readback_osf_quad_eco2       pass 19 s
+    readback_osf_top_eco2        pass 23 s
+
+The sign-off lines::
+
+    SIGNOFF PASS osf_quad_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  lock         1 of 1 items passed        (both)
+    PASS  frozen       6 of 6 items passed        (osf_quad_eco2: 16 cells added, 0 removed, resized or moved, 41 nets routed again)
+    PASS  frozen       3 of 3 items passed        (osf_top_eco2)
+    PASS  levels       1 of 1 items passed        (osf_top_eco2)
+    PASS  record       18 of 18 items passed      (both)
+
+The ECO stage's final DEF is the same file as that of the working build in which the stage was
+written (compared byte for byte), and the stage took 11.4 s. The project's own checks on
+release 1.2's layouts, from the run's step logs::
+
+    PASS top_unchanged def, v, spef: the top's own files equal release 1.1's
+    equivalence-eco2: EQUIVALENT (exit 0)
+    PASS flat setup func SS: worst 16.9 ps
+    PASS flat hold func FF, shift FF: worst 10.0 ps
+    PASS flat pipe setup func SS: worst 100.3 ps
+    PASS hold_area SS: 3.16% of 4627.6 um2 (osf_quad_eco2), 7.63% of 3440.6 um2 (osf_top_eco2), limit 8%
+    PASS slvt_cells: 2.8% of 29242 cells (osf_quad_eco2), 6.7% (osf_top_eco2), limit 25%
+    PASS scan shift of 4 chains and capture of 755 ungated registers (osf_quad_eco2, also timed)
+    PASS scan shift of 16 chains and capture of 4505 ungated registers (osf_top_eco2)
+    PASS xprop osf_quad, osf_top: no control output unknown after reset, RTL and routed netlist
+    POWER block SS: idle 9.0750 mW, full load 68.8438 mW, ratio 13.18%, limit 15%: PASS
+    POWER block TT: idle 9.4999 mW, full load 83.7886 mW, ratio 11.34%, limit 15%: PASS
+    POWER block FF: idle 12.2684 mW, full load 109.5403 mW, ratio 11.20%, limit 15%: PASS
+
+Each check printed the database that it read, every one of them in ``build/osf_quad_eco2`` or
+``build/osf_top_eco2``. The clock reports of both levels and the top's Liberty read-back gave the same
+PASS lines as release 1.1's corrected run above, since the ECO changed no clock net and no
+boundary path. The partition's read-back passed with ten of its lines 0.1 ps or less away from
+release 1.1's (the reset tree that drives the new cells moved a reference arrival by 0.01 ps).
+
+Release runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release`` ran on each configuration of release 1.2 in the
+same checkout, the partition first, each with its own output folder, on the layouts of the run
+above::
+
+    SIGNOFF PASS osf_quad_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  lock         1 of 1 items passed        (both)
+    PASS  frozen       6 of 6 items passed        (osf_quad_eco2)
+    PASS  frozen       3 of 3 items passed        (osf_top_eco2)
+    PASS  levels       1 of 1 items passed        (osf_top_eco2)
+    PASS  record       18 of 18 items passed      (both)
+
+Both reports carry ``release: true``, with the lock check applied. The checks that were not
+applicable are those of release 1.1, for the same reasons. The top's frozen table holds its
+ports, netlist and clock tree against release 1.1's routed netlist, and ``make
+eco2_top_unchanged`` in the clean run showed the top's DEF, routed netlist and SPEF equal to
+release 1.1's byte for byte.

@@ -8,7 +8,7 @@ ordered sets and idle blocks into records of type, count and start timestamp, an
 one 576-bit beat per cycle. It is built as two levels: `osf_quad`, a hardened partition with four
 lane memories that is placed four times, and `osf_top`, with the deskew controller, the timestamp,
 twelve queue memories, the merge and the configuration decoder. Both levels pass sign-off
-(`make signoff`, figures below), and this is release 1.1 of the block (see Release).
+(`make signoff`, figures below), and this is release 1.2 of the block (see Release).
 
 ![Routed top with its four partitions](doc/images/osf_top_routed.png)
 
@@ -17,12 +17,13 @@ The routed partition alone is in `doc/images/osf_quad_routed.png`; both pictures
 
 ## Targets and results
 
-Figures are those of release 1.1, from `make signoff` on a clean checkout of commit b58ce67
-(release 1.0's layouts, sign-off and own checks, then release 1.1's ECO, its sign-off at both
-levels, the project's own checks on its layouts, the per-corner reports and the hand-off views);
-runs/release.rst holds its summary. The same run gave release 1.0 the same figures but for the
-partition's cells at synthesis (23,911) and its control mutants (20 of 20). Sign-off's record
-check found every figure of runs/signoff.csv repeated at all four configurations.
+Figures are those of release 1.2, from `make signoff` on a clean checkout of commit 30ceb59
+(release 1.0's layouts, the ECOs of releases 1.1 and 1.2, release 1.2's sign-off at both levels,
+the project's own checks on its layouts, the per-corner reports and the hand-off views), with
+`signoff run --release` of both levels on the same layouts; runs/release.rst holds its summary
+and those of the earlier releases. Sign-off's record check found every figure of
+runs/signoff.csv repeated at both levels. Release 1.1's figures differ in the partition's setup
+slack (+30.8 ps), cells at synthesis (23,958), coverage and the top's control mutants (20 of 20).
 
 | Target | Limit | osf_quad | osf_top | Run |
 |---|---|---|---|---|
@@ -30,7 +31,7 @@ check found every figure of runs/signoff.csv repeated at all four configurations
 | Outline | <= 9,180 / 58,400 um2 | 9,131 um2 | 57,934 um2 | sign-off goals |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +30.8 ps | +25.7 ps | sign-off slack |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +30.5 ps | +25.7 ps | sign-off slack |
 | Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +9.6 ps worst (FF) | +6.9 ps worst (FF) | sign-off slack |
 | Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +16.9 ps (func SS), hold +10.0 ps (FF); PIPE inputs through the port band +100.3 ps setup, +13.3 ps hold | `flat_timing` |
 | Hold buffers, SS/TT/FF | <= 8% of cell area | 3.16%; needed alone at SS/TT/FF 0.81/0.70/0.78% | 7.63% (boundary 3.77%, memory 2.24%, scan 1.61%); needed alone 0.09/0.34/1.63% | `make reports`, runs/reports.rst |
@@ -40,9 +41,9 @@ check found every figure of runs/signoff.csv repeated at all four configurations
 | Hand-off Liberty read back against the level's own timing | no view better by more than 1 ps | pass, inputs within 0.1 ps, outputs 3 to 25 ps pessimistic | pass, inputs within 1.4 ps, outputs 18 to 38 ps pessimistic | `liberty_readback`, runs/handoff.rst |
 | SLVT share | <= 25% of cells | 2.8% | 6.7% | `vt_report` |
 | Static IR drop | <= 0.5% / 2.5% | 0.35% | 1.65% | sign-off ir |
-| Cells at synthesis | about 25,000 / 14,000 | 23,958 (patched RTL) | 15,941 (own logic) | sign-off size |
-| RTL coverage, lines and branches | >= 90% | 97.7% / 95.7% | 98.0% / 96.1% | sign-off coverage |
-| Mutants caught | >= 85% | 26 of 30 (86.7%), control 19 of 20 | 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, runs/mutants.rst |
+| Cells at synthesis | about 25,000 / 14,000 | 23,934 (patched RTL) | 15,941 (own logic) | sign-off size |
+| RTL coverage, lines and branches | >= 90% | 98.2% / 96.4% | 98.4% / 96.6% | sign-off coverage |
+| Mutants caught | >= 85% | 26 of 30 (86.7%), control 19 of 20 | 28 of 30 (93.3%), control 19 of 20 | sign-off mutants, runs/mutants.rst |
 | Scan shift and capture, every chain | pass | pass, 4 chains, 755 ungated registers captured | pass, routed, 16 chains, 4,505 ungated registers captured | `scan_sim`, runs/gate_sims.rst |
 | Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `xprop_sim`, runs/gate_sims.rst |
 
@@ -72,54 +73,59 @@ needed share is a floor, and no cell is shown to be removable.
 
 ## Release
 
-Release 1.1 is the current release. It is a functional ECO of release 1.0's routed partition
-that gives a released lane whose stream stops before its first common read the JOIN flag on its
-first run, as the specification asks (doc/design_review.rst, DR-27; runs/eco_join.rst). The RTL
-and the testbench of release 1.0 stay as they are, in the lock of the specification, and make
-applies the patches of `eco/` to copies of them. The ECO adds 20 cells in free sites of the
-partition, moves, resizes and removes none, keeps its ports, pins, outline and clock tree, and
-leaves the top's own layout as it was. Its configurations `signoff/osf_quad_eco.toml` and
-`signoff/osf_top_eco.toml` gave SIGNOFF PASS in `make signoff` on a clean checkout of commit
-b58ce67 in the working folder, where their lock checks passed, and again with `--release` on the
-same layouts (runs/release.rst, runs/eco_join.rst).
-The layout pictures above are those of release 1.0, which the 20 cells do not change at that
-scale.
+Release 1.2 is the current release. It is a functional ECO of release 1.1's routed partition:
+a lane whose write side stops while the controller's release is on its way now answers the
+release with a leave report, so that the controller takes it out of step and the other lanes
+read on, where releases 1.0 and 1.1 stopped the common read until every other lane's buffer
+overflowed (doc/design_review.rst, DR-28; runs/eco_release_stop.rst). The bench's `deskew` run
+sweeps such a stop across the release on every lane position and on two quads at once, and
+releases 1.0 and 1.1 fail it. The RTL and the testbench of release 1.0 stay as they are, in the
+lock of the specification, and make applies the patches of `eco/release_1.1` and then those of
+`eco/release_1.2` to copies of them. The ECO adds 16 cells in free sites of the partition,
+moves, resizes and removes none, keeps its ports, pins, outline and clock tree, and leaves the
+top's own layout as it was. Its configurations `signoff/osf_quad_eco2.toml` and
+`signoff/osf_top_eco2.toml` gave SIGNOFF PASS in `make signoff` on a clean checkout of commit
+30ceb59 in the working folder, where their lock checks passed, and again with `--release` on the
+same layouts (runs/release.rst, runs/eco_release_stop.rst). The layout
+pictures above are those of release 1.0, which neither ECO changes at that scale.
 
-Release 1.0 is commit 8d7cbb5. Its figures are in runs/release.rst, from `make signoff` on a
-clean checkout of commit 3193d99, and `make signoff` still rebuilds and signs it off beside
-release 1.1. Its checkout stood outside the working folder, where sign-off finds no lock of the
-specification's limits, so its lock check was not applicable there; `signoff lock` on the same
-commit gave LOCK PASS. `make handoff` builds the views of both releases, release 1.1's in
-`build/handoff/release_1.1`, and the integration notes (doc/integration.rst) list them with the
-block's ports, clocks, resets, modes, scan chains and supplies, and what changed in release 1.1.
+Release 1.1 (commit 225c1f3) mended a released lane's first run without JOIN (DR-27,
+runs/eco_join.rst), and release 1.0 is commit 8d7cbb5. `make signoff_earlier` rebuilds and signs
+off both from the checkout, and runs/release.rst holds the figures of each release. `make
+handoff` builds the views of release 1.2 in `build/handoff/release_1.2`, and the integration
+notes (doc/integration.rst) list them with the block's ports, clocks, resets, modes, scan chains
+and supplies, and what changed in each release.
 
-Closed: every target of the specification at both levels in both releases, as the table gives
-them for release 1.1, every item of sign-off, and in release 1.1 the missing JOIN of a drained
-first run. Open, and stated in the integration notes under what is not signed off:
+Closed: every target of the specification at both levels in every release, as the table gives
+them for release 1.2, every item of sign-off, the missing JOIN of a drained first run (release
+1.1) and the stall of the common read on a stop around a lane's release (release 1.2). Open, and
+stated in the integration notes under what is not signed off:
 
-- a parked lane whose write side stops a few cycles before its release can stay counted in step,
-  which stops the common read until the other lanes' buffers overflow; a bench probe of both
-  releases found it (DR-28), the testbench has no run for it, and no release mends it yet;
-- release 1.0 still emits a released lane's first run without JOIN when the lane's stream stops
-  before its first common read;
+- releases 1.0 and 1.1 keep the stall of DR-28, and release 1.0 the missing JOIN of DR-27;
+- a lane that joins after an arm at which another enabled lane missed the first marker can be
+  released against an older SKP marker and underflow (DR-29); it was seen with an SKP every 8
+  blocks only, and no release mends it;
+- the bench's `+seed` runs fail at 8 of 60 seeded runs of release 1.2, each traced to an
+  expectation of the bench or its model and not to the design; they stay listed
+  (runs/eco_release_stop.rst), and the sign-off runs use the default stimulus;
 - sign-off's DRC deck checks a sample of windows, not the whole die (below);
 - `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
   112.4 ps at SS without it;
 - the top's hold cells stand at 7.63% against 8%;
 - the memories' views are typical only, so their paths, power and IR drop are estimates;
-- in release 1.1 four mutants of the partition's draw, its control mutant 90 on the patched
-  line and two mutants of the top survive, each traced to no behaviour at the ports
-  (runs/mutants.rst);
+- four mutants of the partition's draw and its control mutant 90, two mutants of the top and,
+  in release 1.2, the top's control mutant 102 survive, each traced to no behaviour at the
+  ports that the bench can see (runs/mutants.rst);
 - a drain that ends before any block was not reached at the ports, so the bench does not cover
-  that branch of the fix (runs/eco_join.rst);
-- the top's frozen table compares its routed netlist only, because sign-off refuses a start that
-  equals the final layout; `make eco_top_unchanged` shows the top's DEF, netlist and SPEF equal
-  to release 1.0's;
+  that branch of release 1.1's fix (runs/eco_join.rst);
+- the top's frozen tables compare its routed netlist only, because sign-off refuses a start
+  that equals the final layout; `make eco_top_unchanged` and `make eco2_top_unchanged` show the
+  top's DEF, netlist and SPEF equal to those of the release before;
 - 500 flip-flops of the partitions (first synchronizer stages and samplers of held
   configuration) are on no scan chain.
 
-RTL freeze: release 1.0's RTL is frozen at commit 8139aa4 and locked. Release 1.1 changes it
-only by `eco/join_drain_rtl.patch`.
+RTL freeze: release 1.0's RTL is frozen at commit 8139aa4 and locked. Releases 1.1 and 1.2
+change it only by the patches in `eco/`.
 
 ## Layout of the repository
 
@@ -127,8 +133,8 @@ only by `eco/join_drain_rtl.patch`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the memories' simulation models |
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model |
-| `eco/` | release 1.1's patches of the RTL and the testbench, which make applies to copies in `build/eco` |
-| `designs/` | design descriptions of the partition and of release 1.1's levels for sign-off |
+| `eco/` | the patches of the RTL and the testbench of releases 1.1 and 1.2, which make applies to copies in `build/eco` and `build/eco2` |
+| `designs/` | design descriptions of the partition and of the ECO releases' levels for sign-off |
 | `sdc/` | constraints of both levels, func and shift by variable |
 | `flow/` | one script per stage of the layout flow, settings by level in `flow/config/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -153,18 +159,23 @@ sign-off of the constraints of both levels. For release 1.1 it runs the bench, c
 mutants of the partition's ECO configuration on the patched RTL and bench, the ECO stage on the
 routed partition, the equivalence of its netlist with the patched RTL, the refusal of a changed
 top, `make eco_release_probe` (where the bench's stops fall after each joining lane's release,
-with its refusal of a run that reaches no early stop), and early sign-off of the ECO's layout. It ends with a count of passed and failed steps.
+with its refusal of a run that reaches no early stop), and early sign-off of the ECO's layout,
+and for release 1.2 the same bench, coverage, mutants, ECO stage, equivalence and early
+sign-off on release 1.1's routed partition. It ends with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on `osf_quad`
-and then on `osf_top`, and then the project's own checks: `check` (floorplan, port band and scan
-plan), `clock_report`, `hold_report`, `vt_report`, `scan_sim` and `xprop_sim` of each level,
-`scan_sim_timed` of the partition, `flat_timing`, `power_block`, `reports`, `handoff` and the
-`liberty_readback` of each level. It then builds release 1.1 on those layouts (`make eco
-eco_synth`), runs `signoff run` on both ECO configurations, proves the ECO's netlist equal to the
-patched RTL, shows the top's own files equal to release 1.0's, and runs the same own checks on
-the new layouts (`eco-` in front of each target). Their limits are in `scripts/targets.tcl` and in the
-Makefile; `make report_cases`, `make power_cases` and `make power_block_cases` show the reports
-refusing bad inputs.
+`make signoff` rebuilds release 1.0's layouts from the checkout to GDS, applies the ECOs of
+releases 1.1 and 1.2 on them (`make eco eco_synth`, then `make eco2 eco2_synth`), runs `signoff
+run` on release 1.2's configurations, the partition first, proves the ECO's netlist equal to the
+patched RTL, shows the top's own files equal to release 1.1's, and runs the project's own checks
+on release 1.2's layouts: `clock_report`, `hold_report`, `vt_report`, `scan_sim` and
+`xprop_sim` of each level, `scan_sim_timed` of the partition, `flat_timing`, `power_block`,
+`reports`, `handoff` and the `liberty_readback` of each level, each with `eco2-` in front.
+`make signoff_earlier` does the same for releases 1.0 and 1.1 (with the floorplan `check` of
+release 1.0 and `eco-` in front for release 1.1), and `make signoff SIGNOFF_RELEASES=1.0` signs
+off one release alone, with only the layouts that it needs. Each check prints the database and
+parasitics that it read and refuses those of another release. The limits of the own checks are
+in `scripts/targets.tcl` and in the Makefile; `make report_cases`, `make power_cases` and `make
+power_block_cases` show the reports refusing bad inputs.
 
 `make reports` reads the final databases of both levels as built and writes
 `build/reports/hold.txt` and `build/reports/power.txt`: the hold cells of each level by cause
@@ -184,15 +195,24 @@ Release 1.1 starts from release 1.0's final databases, which the first line buil
     signoff run signoff/osf_quad_eco.toml
     signoff run signoff/osf_top_eco.toml
 
-The top's ECO configuration reads the partition's ECO run, so the partition goes first. Release
-1.1's own checks are `make LEVEL=... eco-TARGET` (for example `eco-flat_timing`), and `make
-handoff_1.1` writes its views into `build/handoff/release_1.1`.
+Release 1.2 starts from release 1.1's final databases:
+
+    make LEVEL=osf_top final
+    make eco eco2 eco2_synth
+    signoff run signoff/osf_quad_eco2.toml
+    signoff run signoff/osf_top_eco2.toml
+
+The top's ECO configurations read the partition's run, so the partition goes first. The own
+checks of releases 1.1 and 1.2 are `make LEVEL=... eco-TARGET` and `eco2-TARGET` (for example
+`eco2-flat_timing`), and `make handoff_1.1` and `make handoff` write their views into
+`build/handoff/release_1.1` and `build/handoff/release_1.2`. `make eco2-seeds` runs `eidle` and
+`deskew` over stimulus seeds 1 to 5 (`SEEDS`, `SEED_TESTS`) on release 1.2's sources.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
 check`, `make LEVEL=osf_top final` (the partition's views first, then the top), `make sim
 TEST=workload`, and `make LEVEL=... power_report` for one level's idle and full-load power.
 
-`make handoff` writes the views that chip integration takes for both levels (GDS, abstract LEF,
-routed netlist, Liberty, SPEF and plain SDC) into `build/handoff/`, as the document Hand-off
-views lists them. `make LEVEL=... liberty_readback` reads each Liberty view back against its
+`make handoff` writes the views that chip integration takes for both levels of the newest
+release (GDS, abstract LEF, routed netlist, Liberty, SPEF and plain SDC) into
+`build/handoff/release_1.2`, as the document Hand-off views lists them. `make LEVEL=... liberty_readback` reads each Liberty view back against its
 level's routed database, and `make readback_cases` shows it refusing bad views.
