@@ -384,9 +384,10 @@ record "Hold cells needed and power by unit" gives every unit and group.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their final databases, those of release 1.1
-into ``build/handoff/release_1.1/LEVEL`` and those of release 1.0 into ``build/handoff/LEVEL``.
-Chip integration takes release 1.1 (see Revisions). The views are built, not committed. The
+``make handoff`` builds the views of both levels of release 1.2 from their final databases into
+``build/handoff/release_1.2/LEVEL``, and ``make handoff_1.1`` and ``make handoff_1.0`` build
+those of the earlier releases into ``build/handoff/release_1.1/LEVEL`` and
+``build/handoff/LEVEL``. Chip integration takes release 1.2 (see Revisions). The views are built, not committed. The
 files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 .. list-table:: Hand-off files of a level
