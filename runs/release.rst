@@ -333,6 +333,26 @@ PASS lines as release 1.1's corrected run above, since the ECO changed no clock 
 boundary path. The partition's read-back passed with ten of its lines 0.1 ps or less away from
 release 1.1's (the reset tree that drives the new cells moved a reference arrival by 0.01 ps).
 
+Clean sign-off of the earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff_earlier`` ran beside it on another clean checkout of commit 30ceb59 in the
+working folder, with its own empty build and home folders, on six other cores. It rebuilt
+release 1.0, signed it off with its own checks, applied release 1.1's ECO and signed off release
+1.1 with the same checks, now on release 1.1's own databases. It took 128 minutes of steps on
+the shared machine and passed all 45 of them, with the same step names as the run of release
+1.1 above::
+
+    SIGNOFF PASS osf_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS osf_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS hold_area SS: 1917 cells, 146.1 um2, 3.16% of 4625.7 um2 of standard cells, limit 8%   (osf_quad_eco)
+    PASS slvt_cells: 2.8% (823 of 29226 cells, 1.7% of cell area), limit 25%                     (osf_quad_eco)
+
+The lock and record checks passed at all four configurations, and every database that release
+1.1's own checks printed lay in ``build/osf_quad_eco`` or ``build/osf_top_eco``.
+
 Release runs of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -91,7 +91,9 @@ pictures above are those of release 1.0, which neither ECO changes at that scale
 
 Release 1.1 (commit 225c1f3) mended a released lane's first run without JOIN (DR-27,
 runs/eco_join.rst), and release 1.0 is commit 8d7cbb5. `make signoff_earlier` rebuilds and signs
-off both from the checkout, and runs/release.rst holds the figures of each release. `make
+off both from the checkout; on a clean checkout of commit 30ceb59 it passed 45 of 45 steps, with
+SIGNOFF PASS at all four of their configurations and release 1.1's own checks on its own
+databases. runs/release.rst holds the figures of each release. `make
 handoff` builds the views of release 1.2 in `build/handoff/release_1.2`, and the integration
 notes (doc/integration.rst) list them with the block's ports, clocks, resets, modes, scan chains
 and supplies, and what changed in each release.
@@ -149,7 +151,7 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (12 minutes on six cores in the last clean run). It runs the bench, coverage and
+The test command is `make ci` (21 minutes in the last clean run, of commit e26f611, on a machine shared with a sign-off run). It runs the bench, coverage and
 mutants of both levels through `signoff`, the partition's synthesis and placement with the flow
 check and the floorplan check, equivalence of the placed partition with its RTL, the partition's
 route to its views and hand-off views with the Liberty read-back and its refusal of bad views,
