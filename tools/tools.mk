@@ -115,28 +115,38 @@ TEST ?= workload
 sim:
 	$(SIM) $(SIM_FILES) --top osf_tb --seed $(SEED) +test=$(TEST)
 
-# bench runs over several stimulus seeds, a line for each run; the release
-# prefixes (eco-, eco2-) run them on that release's patched sources
+# bench runs over several stimulus seeds, a line for each run, SEED_JOBS at a
+# time; the release prefixes (eco-, eco2-, eco3-) and make regression run them
+# on a release's patched sources
 SEEDS ?= 1 2 3 4 5
 SEED_TESTS ?= eidle deskew
 SEEDS_DIR ?= $(BUILD_DIR)/seeds
+SEED_JOBS ?= 4
 
 .PHONY: seeds
 seeds:
 	@rm -rf $(SEEDS_DIR)
-	@mkdir -p $(SEEDS_DIR); status=0; \
+	@mkdir -p $(SEEDS_DIR)
+	@for test in $(SEED_TESTS); do for seed in $(SEEDS); do echo $$test $$seed; done; done | \
+	  taskset -c $(CPUS) xargs -P $(SEED_JOBS) -n 2 sh -c \
+	    '$(SIM) $(SIM_FILES) --top osf_tb --threads 1 +test=$$0 +seed=$$1 > $(SEEDS_DIR)/$$0.$$1.log \
+	       2> $(SEEDS_DIR)/$$0.$$1.err; \
+	     echo $$? > $(SEEDS_DIR)/$$0.$$1.status'
+	@status=0; \
 	for test in $(SEED_TESTS); do \
 	  for seed in $(SEEDS); do \
 	    log=$(SEEDS_DIR)/$$test.$$seed.log; \
-	    taskset -c $(CPUS) $(SIM) $(SIM_FILES) --top osf_tb +test=$$test +seed=$$seed > $$log 2>&1; \
-	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    if [ "$$(cat $(SEEDS_DIR)/$$test.$$seed.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && \
+	       ! grep -q '^BENCH FAIL' $$log; then \
 	      echo "PASS $$test seed $$seed"; \
 	    else \
-	      echo "FAIL $$test seed $$seed: $$(grep -c '^BENCH FAIL' $$log) failing lines, first: $$(grep -m 1 '^BENCH FAIL\|ERROR' $$log)"; \
+	      echo "FAIL $$test seed $$seed: $$(grep -c '^BENCH FAIL' $$log) failing lines, first: $$(grep -m 1 -h '^BENCH FAIL\|ERROR\|rror' $$log $(SEEDS_DIR)/$$test.$$seed.err)"; \
 	      status=1; \
 	    fi; \
 	  done; \
-	done; exit $$status
+	done; \
+	echo "$$(ls $(SEEDS_DIR)/*.status | wc -l) runs of $(words $(SEED_TESTS)) tests over $(words $(SEEDS)) seeds"; \
+	exit $$status
 
 # activity of a bench run for power: every signal of the design, arrays
 # included, since the lane record FIFOs are arrays of flip-flops
