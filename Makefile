@@ -38,7 +38,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pins macros pdn scan_swap global_place scan_stitch detail_place netlist place cts route eco final views view \
-	handoff handoff_1.0 handoff_1.1 handoff_1.2 handoff_level handoff_sdc picture routed_picture check \
+	handoff handoff_1.0 handoff_1.1 handoff_1.2 handoff_1.3 handoff_level handoff_sdc picture routed_picture check \
 	flow_check flow_check_cases \
 	clock_report hold_report vt_report flat_timing report_cases liberty_readback readback_cases \
 	check_cases osf_quad osf_top power_report power_cases power_breakdown_cases scan_sim xprop_sim scan_sim_timed clean ci signoff \
@@ -157,6 +157,10 @@ handoff_1.1:
 handoff_1.2:
 	$(MAKE) LEVEL=osf_quad eco2-handoff_level
 	$(MAKE) LEVEL=osf_top eco2-handoff_level
+
+handoff_1.3:
+	$(MAKE) LEVEL=osf_quad eco3-handoff_level
+	$(MAKE) LEVEL=osf_top eco3-handoff_level
 
 handoff_level: $(HANDOFF_FILES)
 
@@ -586,6 +590,7 @@ signoff_earlier:
 # takes the new partition.
 ECO_PATCHES = $(sort $(wildcard eco/release_1.1/*.patch))
 ECO2_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/release_1.2/*.patch))
+ECO3_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/release_1.3/*.patch))
 
 # release 1.1
 ECO_DIR = $(BUILD_DIR)/eco
@@ -600,6 +605,13 @@ ECO2_STAMP = $(ECO2_DIR)/patched
 ECO2_RTL = $(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(RTL))
 QUAD_ECO2 = $(BUILD_DIR)/osf_quad_eco2
 TOP_ECO2 = $(BUILD_DIR)/osf_top_eco2
+
+# release 1.3
+ECO3_DIR = $(BUILD_DIR)/eco3
+ECO3_STAMP = $(ECO3_DIR)/patched
+ECO3_RTL = $(patsubst rtl/%,$(ECO3_DIR)/rtl/%,$(RTL))
+QUAD_ECO3 = $(BUILD_DIR)/osf_quad_eco3
+TOP_ECO3 = $(BUILD_DIR)/osf_top_eco3
 
 QUAD_RELEASED = $(BUILD_DIR)/osf_quad/final/osf_quad
 TOP_RELEASED = $(BUILD_DIR)/osf_top/final/osf_top
@@ -627,16 +639,19 @@ eco_view = $(call eco_session,osf_quad,$(1)/place,$(1)/final,views_$(2),views,CO
 	SDC_FILE=$(1)/views/osf_quad.views.sdc,$(1))
 
 .PHONY: eco eco_sources eco_synth eco_quad eco_views eco_top equivalence-eco \
-	eco2 eco2_sources eco2_synth eco2_quad eco2_views eco2_top equivalence-eco2
+	eco2 eco2_sources eco2_synth eco2_quad eco2_views eco2_top equivalence-eco2 \
+	eco3 eco3_sources eco3_synth eco3_quad eco3_views eco3_top equivalence-eco3
 
 # a sub-make that reads the layouts of a release (ECO_READ) builds none of them
 ifndef ECO_READ
 
 eco: eco_quad eco_views eco_top
 eco2: eco2_quad eco2_views eco2_top
+eco3: eco3_quad eco3_views eco3_top
 
 eco_sources: $(ECO_STAMP)
 eco2_sources: $(ECO2_STAMP)
+eco3_sources: $(ECO3_STAMP)
 
 ECO_SOURCES = $(RTL) $(wildcard rtl/models/*.v) tb/osf_tb.sv model/osf_model_pkg.sv
 
@@ -645,6 +660,9 @@ $(ECO_STAMP): $(ECO_SOURCES) $(ECO_PATCHES)
 
 $(ECO2_STAMP): $(ECO_SOURCES) $(ECO2_PATCHES)
 	$(call eco_copy,$(ECO2_DIR),$(ECO2_PATCHES))
+
+$(ECO3_STAMP): $(ECO_SOURCES) $(ECO3_PATCHES)
+	$(call eco_copy,$(ECO3_DIR),$(ECO3_PATCHES))
 
 # the patched RTL synthesized as the release was, for the equivalence of the ECO
 eco_synth: $(QUAD_ECO)/synth/osf_quad.v
@@ -655,6 +673,8 @@ $(QUAD_ECO)/synth/osf_quad.v: $(ECO_STAMP) sdc/osf_quad.sdc tools/synth.tcl
 
 $(QUAD_ECO2)/synth/osf_quad.v: $(ECO2_STAMP) sdc/osf_quad.sdc tools/synth.tcl
 	$(MAKE) ECO_READ=1 RTL="$(ECO2_RTL)" QUAD_SYNTH=$(QUAD_ECO2)/synth $@
+
+eco3_synth: $(QUAD_ECO3)/synth/osf_quad.v
 
 # the partition's edit on the database of the release before, then its final files
 eco_quad: $(QUAD_ECO)/final/osf_quad.odb
@@ -720,6 +740,47 @@ $(TOP_ECO)/final/osf_top.odb $(TOP_ECO)/final/osf_top.def $(TOP_ECO)/final/osf_t
   $(QUAD_ECO)/final/osf_quad.gds $(QUAD_ECO)/views/osf_quad_slow.lib
 	$(call eco_session,osf_top,$(TOP_ECO)/place,$(TOP_ECO)/final,12_final,final,,$(QUAD_ECO))
 
+# release 1.3 edits the partition of release 1.2
+eco3_quad: $(QUAD_ECO3)/final/osf_quad.odb
+eco3_views: $(addprefix $(QUAD_ECO3)/views/osf_quad_,slow.lib typical.lib fast.lib)
+eco3_top: $(TOP_ECO3)/final/osf_top.odb
+
+$(QUAD_ECO3)/synth/osf_quad.v: $(ECO3_STAMP) sdc/osf_quad.sdc tools/synth.tcl
+	$(MAKE) ECO_READ=1 RTL="$(ECO3_RTL)" QUAD_SYNTH=$(QUAD_ECO3)/synth $@
+
+$(QUAD_ECO3)/place/11_eco.odb: flow/eco_park_stop.tcl flow/eco_edit.tcl $(QUAD_ECO2)/final/osf_quad.odb
+	$(call eco_session,osf_quad,$(QUAD_ECO3)/place,$(QUAD_ECO3)/final,11_eco,eco_park_stop,\
+	  ECO_START=$(QUAD_ECO2)/final/osf_quad.odb,$(QUAD_ECO3))
+
+$(QUAD_ECO3)/final/osf_quad.odb $(QUAD_ECO3)/final/osf_quad.def $(QUAD_ECO3)/final/osf_quad.gds \
+  $(QUAD_ECO3)/final/osf_quad.v $(QUAD_ECO3)/final/osf_quad.spef &: flow/final.tcl flow/gds.py $(QUAD_ECO3)/place/11_eco.odb
+	$(call eco_session,osf_quad,$(QUAD_ECO3)/place,$(QUAD_ECO3)/final,12_final,final,,$(QUAD_ECO3))
+
+$(QUAD_ECO3)/views/osf_quad.views.sdc: sdc/osf_quad.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(QUAD_ECO3)/views/osf_quad_slow.lib $(QUAD_ECO3)/views/osf_quad.lef &: flow/views.tcl $(QUAD_ECO3)/final/osf_quad.odb \
+  $(QUAD_ECO3)/views/osf_quad.views.sdc
+	$(call eco_view,$(QUAD_ECO3),SS)
+
+$(QUAD_ECO3)/views/osf_quad_typical.lib: flow/views.tcl $(QUAD_ECO3)/final/osf_quad.odb $(QUAD_ECO3)/views/osf_quad.views.sdc
+	$(call eco_view,$(QUAD_ECO3),TT)
+
+$(QUAD_ECO3)/views/osf_quad_fast.lib: flow/views.tcl $(QUAD_ECO3)/final/osf_quad.odb $(QUAD_ECO3)/views/osf_quad.views.sdc
+	$(call eco_view,$(QUAD_ECO3),FF)
+
+# the top's database of release 1.2, unchanged, written again with the new
+# partition's views and layout merged into its GDS
+$(TOP_ECO3)/place/11_eco.odb: $(TOP_ECO2)/final/osf_top.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ECO3)/final/osf_top.odb $(TOP_ECO3)/final/osf_top.def $(TOP_ECO3)/final/osf_top.gds \
+  $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/final/osf_top.spef &: flow/final.tcl flow/gds.py $(TOP_ECO3)/place/11_eco.odb \
+  $(QUAD_ECO3)/final/osf_quad.gds $(QUAD_ECO3)/views/osf_quad_slow.lib
+	$(call eco_session,osf_top,$(TOP_ECO3)/place,$(TOP_ECO3)/final,12_final,final,,$(QUAD_ECO3))
+
 $(TOP_ECO2)/final/osf_top.odb $(TOP_ECO2)/final/osf_top.def $(TOP_ECO2)/final/osf_top.gds \
   $(TOP_ECO2)/final/osf_top.v $(TOP_ECO2)/final/osf_top.spef &: flow/final.tcl flow/gds.py $(TOP_ECO2)/place/11_eco.odb \
   $(QUAD_ECO2)/final/osf_quad.gds $(QUAD_ECO2)/views/osf_quad_slow.lib
@@ -768,13 +829,18 @@ eco2-%: $(ECO2_STAMP)
 	  $(call release_settings,$(ECO2_DIR),$(QUAD_ECO2),$(TOP_ECO2),_eco2) \
 	  $(call release_level_$(LEVEL),$(QUAD_ECO2),$(TOP_ECO2),release_1.2) $*
 
+eco3-%: $(ECO3_STAMP)
+	@$(MAKE) --no-print-directory $(call release_keep,$(QUAD_ECO3),$(TOP_ECO3)) \
+	  $(call release_settings,$(ECO3_DIR),$(QUAD_ECO3),$(TOP_ECO3),_eco3) \
+	  $(call release_level_$(LEVEL),$(QUAD_ECO3),$(TOP_ECO3),release_1.3) $*
+
 # The top's own layout of an ECO release against the release before it, file
 # for file. Sign-off's frozen check refuses a start equal to the final layout,
 # so this stands in for its placement, pins and outline at the top.
 ECO_TOP_BEFORE ?= $(TOP_RELEASED)
 ECO_TOP_FINAL ?= $(TOP_ECO)/final
 
-.PHONY: eco_top_unchanged eco2_top_unchanged eco_top_cases
+.PHONY: eco_top_unchanged eco2_top_unchanged eco3_top_unchanged eco_top_cases
 eco_top_unchanged:
 	@status=0; \
 	for ext in def v spef; do \
@@ -789,6 +855,9 @@ eco_top_unchanged:
 eco2_top_unchanged:
 	@$(MAKE) --no-print-directory ECO_TOP_BEFORE=$(TOP_ECO)/final/osf_top ECO_TOP_FINAL=$(TOP_ECO2)/final eco_top_unchanged
 
+eco3_top_unchanged:
+	@$(MAKE) --no-print-directory ECO_TOP_BEFORE=$(TOP_ECO2)/final/osf_top ECO_TOP_FINAL=$(TOP_ECO3)/final eco_top_unchanged
+
 # a top whose files differ from the release before must be refused
 eco_top_cases:
 	@if $(MAKE) --no-print-directory ECO_TOP_FINAL=tests/cases/eco_top_changed eco_top_unchanged; then \
@@ -796,6 +865,36 @@ eco_top_cases:
 	else \
 	  echo "tests/cases/eco_top_changed: refused as expected"; \
 	fi
+
+# The bench over stimulus seeds with one release's RTL and another's (or the
+# same) bench and model: make regression REGRESSION_RTL=1.2 REGRESSION_BENCH=1.3.
+# Every run of the bench over seeds 1 to 20 unless SEED_TESTS or SEEDS say
+# otherwise.
+release_sources_1.0 = .
+release_sources_1.1 = $(ECO_DIR)
+release_sources_1.2 = $(ECO2_DIR)
+release_sources_1.3 = $(ECO3_DIR)
+release_stamp_1.0 =
+release_stamp_1.1 = $(ECO_STAMP)
+release_stamp_1.2 = $(ECO2_STAMP)
+release_stamp_1.3 = $(ECO3_STAMP)
+BENCH_RUNS = workload idle stall training l0_ssc eidle reset_core reset_rxq rearm cfg overflow deskew
+REGRESSION_RTL ?= 1.3
+REGRESSION_BENCH ?= $(REGRESSION_RTL)
+REGRESSION_SEEDS ?= $(shell seq 1 20)
+REGRESSION_TESTS ?= $(BENCH_RUNS)
+REGRESSION_RTL_DIR = $(release_sources_$(REGRESSION_RTL))
+REGRESSION_BENCH_DIR = $(release_sources_$(REGRESSION_BENCH))
+
+.PHONY: regression
+regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENCH))
+	@test -n "$(REGRESSION_RTL_DIR)" -a -n "$(REGRESSION_BENCH_DIR)" || \
+	  { echo "FAIL regression: releases are 1.0, 1.1, 1.2 and 1.3"; exit 1; }
+	@echo "regression: RTL of release $(REGRESSION_RTL), bench and model of release $(REGRESSION_BENCH)"
+	@$(MAKE) --no-print-directory ECO_READ=1 SEEDS="$(REGRESSION_SEEDS)" SEED_TESTS="$(REGRESSION_TESTS)" \
+	  SEEDS_DIR=$(BUILD_DIR)/regression/rtl_$(REGRESSION_RTL)_bench_$(REGRESSION_BENCH) \
+	  SIM_FILES="$(patsubst rtl/%,$(REGRESSION_RTL_DIR)/rtl/%,$(RTL)) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) \
+	    $(REGRESSION_BENCH_DIR)/model/osf_model_pkg.sv $(REGRESSION_BENCH_DIR)/tb/osf_tb.sv" seeds
 
 # Where the stops of the eidle run's join phase fall against each joining
 # lane's release: a copy of the patched RTL prints the read side's state
@@ -830,6 +929,9 @@ eco_release_probe_cases:
 # proves the placed partition against the released RTL
 equivalence-eco: $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO)/equivalence,$(QUAD_ECO)/final/osf_quad.v,$(ECO_RTL),$(QUAD_ECO)/synth/stages,eqcheck_eco)
+
+equivalence-eco3: $(QUAD_ECO3)/final/osf_quad.v $(QUAD_ECO3)/synth/osf_quad.v
+	$(call equivalence_routed,$(QUAD_ECO3)/equivalence,$(QUAD_ECO3)/final/osf_quad.v,$(ECO3_RTL),$(QUAD_ECO3)/synth/stages,eqcheck_eco3)
 
 equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,eqcheck_eco2)

@@ -99,3 +99,15 @@ proc nearest_copy {copies polarity location} {
   }
   return $best
 }
+
+# a new gate beside a location, its inputs on the given nets, its output on a
+# new net: gate MASTER NAME LOCATION {PIN NET ...} ?OUTPUT_PIN?
+proc gate {master name location inputs {output Y}} {
+  set cell [eco_cell $master $name $location]
+  foreach {pin net} $inputs {
+    connect $cell $pin $net
+  }
+  set net [eco_net ${name}_$output]
+  connect $cell $output $net
+  return $net
+}

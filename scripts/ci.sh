@@ -86,6 +86,17 @@ step equivalence_eco2 make equivalence-eco2
 step early_osf_quad_eco2 signoff run signoff/osf_quad_eco2.toml --early build/osf_quad_eco2/final/osf_quad.def \
   --out "$out/osf_quad_eco2.early"
 
+# release 1.3 so far: the bench over three seeds of every run but rearm,
+# whose late join phase fails on every release until DR-29 is mended, and the
+# partition's ECO stage on release 1.2's partition with its equivalence
+step eco3_sources make eco3_sources
+step regression_eco3 make regression REGRESSION_RTL=1.3 REGRESSION_SEEDS="1 2 3" \
+  REGRESSION_TESTS="workload idle stall training l0_ssc eidle reset_core reset_rxq cfg overflow deskew"
+step eco3_osf_quad make eco3_quad eco3_synth
+step equivalence_eco3 make equivalence-eco3
+step early_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --early build/osf_quad_eco3/final/osf_quad.def \
+  --out "$out/osf_quad_eco3.early"
+
 echo
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

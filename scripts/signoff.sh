@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# sign-off of the releases named as arguments (1.0, 1.1, 1.2): the layouts
+# sign-off of the releases named as arguments (1.0 to 1.3): the layouts
 # from the checkout to GDS with the ECOs that they need, the sign-off command
 # on each level of each release, then the project's own checks; every step
 # runs, and the summary line counts them
@@ -8,12 +8,12 @@ cd "$(dirname "$0")/.."
 
 releases=("$@")
 if [ ${#releases[@]} -eq 0 ]; then
-  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0, 1.1 and 1.2"
+  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0, 1.1, 1.2 and 1.3"
   exit 2
 fi
 for release in "${releases[@]}"; do
   case $release in
-    1.0|1.1|1.2) ;;
+    1.0|1.1|1.2|1.3) ;;
     *) echo "no release $release"; exit 2 ;;
   esac
 done
@@ -57,11 +57,14 @@ step() {
 # layouts: release 1.0 from the checkout, then each ECO on the release before it
 step build_osf_quad make LEVEL=osf_quad final views
 step build_osf_top make LEVEL=osf_top final
-if wants 1.1 || wants 1.2; then
+if wants 1.1 || wants 1.2 || wants 1.3; then
   step build_eco make eco eco_synth
 fi
-if wants 1.2; then
+if wants 1.2 || wants 1.3; then
   step build_eco2 make eco2 eco2_synth
+fi
+if wants 1.3; then
+  step build_eco3 make eco3 eco3_synth
 fi
 
 # the project's own checks of one release's layouts; PREFIX is the make
@@ -115,6 +118,17 @@ if wants 1.2; then
   step equivalence_eco2 make equivalence-eco2
   step top_unchanged_eco2 make eco2_top_unchanged
   own_checks eco2- _eco2 handoff_1.2
+fi
+
+# release 1.3 so far: the partition's ECO of a stop beside a release, and the
+# bench over seeds
+if wants 1.3; then
+  step signoff_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --out build/signoff/osf_quad_eco3
+  step signoff_osf_top_eco3 signoff run signoff/osf_top_eco3.toml --out build/signoff/osf_top_eco3
+  step equivalence_eco3 make equivalence-eco3
+  step top_unchanged_eco3 make eco3_top_unchanged
+  step regression_eco3 make regression REGRESSION_RTL=1.3
+  own_checks eco3- _eco3 handoff_1.3
 fi
 
 echo
