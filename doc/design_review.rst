@@ -10,8 +10,9 @@ from a review, held the same way, of the merge's use of ``rec_ready`` in the cyc
 arrives, which the plan had registered before use. DR-27 is the functional miss of release 1.0
 that release 1.1 mends by an ECO of the routed partition, and DR-28 a case that the testbench
 probes of that release found, which release 1.2 mends by an ECO of release 1.1's partition.
-DR-29 and DR-30 were found while writing and running DR-28's bench phase. Tests are runs of
-the top-level testbench, named by their ``test=`` argument.
+DR-29 and DR-30 were found while writing and running DR-28's bench phase, and DR-31 to DR-33
+while running the bench over stimulus seeds for release 1.3 (:doc:`../runs/seeds`). Tests are
+runs of the top-level testbench, named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +247,10 @@ the top-level testbench, named by their ``test=`` argument.
        consumes. The change is a patch of ``osf_elastic_read`` in ``eco/`` and an ECO of the
        routed partition of 20 cells (:doc:`../runs/eco_join`).
      - ``test=eidle``, JOIN phase: a joining lane of each lane position loses block lock 27 to
-       39 rxq cycles after its marker while the other lanes pause. Release 1.0 fails it.
+       39 rxq cycles after its marker while the other lanes pause, and from release 1.3 a second
+       sweep holds the joining lanes 17 words behind the lanes in step and loses lock 18 to 30
+       cycles after the marker, which ends drains that fold no block with the join kept
+       pending. Release 1.0 fails it.
    * - DR-28
      - serious
      - A parked lane's write side stops a few cycles before the controller's release reaches it
@@ -265,20 +269,60 @@ the top-level testbench, named by their ``test=`` argument.
        quads in one cycle, stop by lock, by ``pipe_rx_data_valid`` and by EIOS at every offset
        from before the park report to after the release. Releases 1.0 and 1.1 fail it.
    * - DR-29
-     - moderate
+     - serious
      - Capture is armed while one enabled lane misses the first marker, so the first release
-       waits ``DESKEW_WINDOW`` cycles and the lanes in step run about 24 words behind their
-       PIPE. A lane that joins later can then be released against the marker of the SKP before
-       its own (a skip of 22 or 23 reads) and underflows. Found while writing DR-28's bench
-       phase, with an SKP every 8 blocks; not shown at the specification's SKP interval.
-     - None in release 1.2, whose only change is DR-28. Listed as open in :doc:`integration`.
-     - not covered by a test; DR-28's phase arms just after an SKP and spaces SKPs 16 blocks
-       apart to keep clear of it
+       waits ``DESKEW_WINDOW`` cycles and the lanes in step hold 39 to 47 words. A lane that
+       joins later parks at a fill of 16, 24 to 30 reads before the lanes in step reach its
+       marker, and the controller releases it on the last closed window of its kind, which at
+       marker intervals of 2 to 12 blocks belongs to an earlier marker. The lane's records run
+       one or more intervals ahead without a sign at the ports, at some intervals it
+       underflows, and the lanes in step overflow and lose blocks.
+     - Open. Three changes of the controller were tried and none is taken
+       (:doc:`../runs/late_join`). A complete fix must refuse a release when the marker
+       interval cannot tell an early lane from a late one, and must also refuse a lane whose
+       buffer overflowed while it was refused until the buffer holds only newer words.
+     - ``test=rearm``, late join phase: marker intervals of 2 to 61 blocks and an EIEOS after
+       32 TS1, on a lane of each lane position and on two quads at once. Releases 1.0 to 1.2
+       and the RTL of release 1.3 fail it at 2 to 12 blocks.
    * - DR-30
      - minor
      - A parked lane's release and its drop after ``DESKEW_WINDOW`` reads fall in one cycle when
        the common read pauses inside the park. The specification did not say which is issued;
        the controller issues the release.
      - The specification states that the release is issued. No design change.
-     - ``test=deskew`` at ``+seed=2``, 3 and 5, whose park-timeout part still expects the drop
-       and fails (a listed miss of the bench, :doc:`../runs/eco_release_stop`)
+     - ``test=deskew``, park timeout sweep: leads of 18 to 28 words put the close of the window
+       before and after the timeout, and both outcomes are required.
+   * - DR-31
+     - moderate
+     - A quad becomes active while the other lanes are in step, and its lane with no skew parks
+       20 words ahead of the latest lane in step. The window of the lanes in step closes 21 to
+       28 cycles after the park, by the phase of their fill, and the park timeout fires 26
+       cycles after it, so at some clock phases the lane is dropped, counted in
+       ``DESKEW_ERRORS`` and joins one EIEOS interval later (``test=training`` at ``+seed=10``,
+       16 and 18).
+     - The specification states that a joining lane is released without a timeout up to a lead
+       of ``DESKEW_WINDOW`` less 8 words. No design change. The training run keeps the joining
+       quad within that lead.
+     - ``test=training`` over seeds 1 to 20
+   * - DR-32
+     - serious
+     - A joining lane 17 words behind the lanes in step is released in the first cycle in which
+       its read side sees its write side stopped. The release was taken, and its skip of 21 or
+       22 set P one entry past the stop entry. The lane entered DRAIN, never met its stop entry,
+       and folded its next stream without a park, with a JOIN run from before its first marker
+       and timestamps out of line with the lanes in step.
+     - Release 1.3 takes a stopped write side ahead of a release in PARKED. The lane returns to
+       SEEK, drains to its stop entry by discarding, and answers the release with
+       ``dsk_leave``. The change is two conditions of ``osf_elastic_read`` and an ECO of release
+       1.2's partition of 12 cells (:doc:`../runs/eco_park_stop`).
+     - ``test=eidle`` at ``+seed=9``, JOIN phase, second sweep. Release 1.2 fails it.
+   * - DR-33
+     - serious
+     - As DR-32, but the stop is seen one or more cycles after the release and before the lane's
+       first common read, while the skip has already set P at or past the write pointer. A
+       trial bench with the joining lanes 18 to 20 words behind failed 1, 7 and 16 of 21 runs on
+       release 1.3's RTL; at 19 words the lane was lost until the next arm and
+       ``STATUS.busy`` stayed set after the disarm.
+     - Open. A fix needs a comparison of the skip with the fill at the release, or a load of P
+       when DRAIN finds P past a stopped write pointer.
+     - not covered by a run of the bench; found with a trial copy of the JOIN phase

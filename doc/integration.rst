@@ -525,12 +525,18 @@ The following lie outside what that run covers, or pass with a caveat.
   buffers overflow (:doc:`design_review`, DR-28). Release 1.2 mends it.
 * Release 1.0 emits a released lane's first run without JOIN when the lane's stream stops before
   its first common read (DR-27). Releases 1.1 and 1.2 mend it.
-* A lane that joins after an arm at which another enabled lane missed the first marker can be
-  released against an older SKP marker and underflow (DR-29). It was seen with an SKP every 8
-  blocks only, and no release mends it.
+* A lane that joins after an arm at which another enabled lane missed the first marker is
+  released against an earlier marker of its kind at marker intervals of 2 to 12 blocks, which
+  no link that keeps the PCIe Base Specification sends. Its records then run one or more
+  intervals ahead without a sign at the ports, or it underflows, and the other lanes' buffers
+  can overflow (DR-29). No release mends it (:doc:`../runs/late_join`).
+* A joining lane whose stream stops in the cycle in which its release arrives can skip past its
+  stop entry and fold its next stream out of line with the lanes in step in releases 1.0 to 1.2
+  (DR-32). Release 1.3, not yet released, mends it in the partition. A stop seen one or more
+  cycles after the release can still do so (DR-33).
 * The bench's ``+seed`` runs of release 1.2 fail at 8 of 60 seeded runs, each traced to an
-  expectation of the bench or its model and not to the design (:doc:`../runs/eco_release_stop`).
-  The sign-off runs use the default stimulus, which passes.
+  expectation of the bench or its model (:doc:`../runs/eco_release_stop`). Release 1.3's bench
+  mends them (:doc:`../runs/seeds`). The sign-off runs use the default stimulus, which passes.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no

@@ -688,7 +688,9 @@ the controller may have issued on its earlier ``dsk_parked`` then finds it outsi
 lane ignores the release and skip and answers with ``dsk_leave`` in the third cycle after the
 release at its port, when ``dsk_parked`` was 0 in the second. The controller counts the lane in
 step from the cycle after the release until five cycles after it. ``LANE_STATUS`` shows the lane
-neither in step nor stopped while it drains, and stopped from its stop entry on. Releases 1.0 and 1.1 sent no ``dsk_leave`` here.
+neither in step nor stopped while it drains, and stopped from its stop entry on. Releases 1.0 and 1.1 sent no ``dsk_leave`` here. From release
+1.3 a release that reaches the read side in the cycle in which it first sees its write side
+stopped is answered in the same way, although ``dsk_parked`` was still 1 in the second cycle.
 
 When no lane is in step, ``dsk_read`` is 0. Otherwise ``dsk_read`` is 1 exactly when every lane
 in step reported ``dsk_fill_ok`` = 1 in the top's input register of the previous cycle.

@@ -283,8 +283,10 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
    * - PARKED
      - Holds, and reports its marker kind to the deskew controller. A release sets P to the
        marker's address plus the skip and enters IN_STEP. A drop, or a stopped write side,
-       returns it to SEEK. A release that arrives after the lane has left PARKED is answered
-       with a leave report.
+       returns it to SEEK. From release 1.3 a stopped write side is taken ahead of a release
+       in the same cycle, because the skip can set P beyond the stop entry. A release that the
+       lane does not take, in that cycle or after it has left PARKED, is answered with a leave
+       report.
    * - IN_STEP
      - Advances exactly when the common read is issued and the lane is not held. Entries go
        to the folder. An advance at zero fill is an underflow and returns the lane to SEEK.
@@ -338,11 +340,32 @@ since the latest report of the last closed window of its kind. The lanes in step
 a joining lane, and a lane that is not released within ``DESKEW_WINDOW`` reads is dropped back
 to SEEK. When its release and that drop fall in one cycle, the release is issued.
 
+A joining lane is released only once the window of its marker kind has closed, and its park
+timeout counts reads from the cycle in which the controller sees the park. A seeking lane
+advances as soon as its fill reaches ``READ_THRESHOLD``, while the common read follows fill
+reports that are up to four cycles old, so the lanes in step read a marker up to eight words
+later than a seeking lane of the same skew parks on it. A lane therefore joins without a
+timeout while its lead over the latest lane in step, in words at the PIPE, is at most
+``DESKEW_WINDOW`` less 8, which is 16 words. A lane that leads by more can be dropped by the
+park timeout at some clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later
+marker (DR-31).
+
+The controller cannot tell which marker a closed window belongs to. After a boot on the
+timeout, a lane that joins can therefore be released on an earlier marker of its kind when
+markers come less than about 13 blocks apart, which no link that keeps the PCIe Base
+Specification sends (DR-29, open; :doc:`../runs/late_join`).
+
 The controller sees a park two cycles after the lane enters PARKED, so a release can be on its
 way when the lane's write side stops and the lane returns to SEEK. The controller counts a lane
 in step from the cycle after it issues the release. The read side therefore answers a release
 that finds the lane outside PARKED with a leave report, as for a lane that leaves the common read
-by itself, and the controller takes the lane out of step five cycles after the release. In those
+by itself, and the controller takes the lane out of step five cycles after the release. From release 1.3 a
+release that reaches the lane in the first cycle in which it sees its write side stopped is
+handled in the same way: the lane returns to SEEK with P at its park, drains to its stop entry
+by discarding, and answers the release with a leave report. A lane that joins about
+``READ_THRESHOLD`` words behind the lanes in step has its skip end at or past its write
+pointer, so a release taken in that cycle could set P beyond the stop entry (DR-32). A stop
+seen one or more cycles after such a release still can (DR-33, open). In those
 cycles the common read can pause on the lane's fill report, which the other lanes' buffers
 absorb. The lane drains to its stop entry and joins again at its next park, with JOIN on its
 first run. Releases 1.0 and 1.1 ignored such a release, so the controller kept the lane in step
@@ -878,14 +901,18 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - output stalls of 250 and 512 cycles with lanes changing type every 1, 2, 3 and 4 blocks
    * - training
      - TS1 and TS2 with an EIEOS after every 32, SKP every 370 blocks, ``rxq_clk`` at +300 ppm,
-       the largest lane skew, and one quad becoming active 1, 5 and 20 words after an EIEOS.
+       the largest lane skew (20 words) among the lanes in step, and one quad becoming active
+       1, 5 and 20 words after an EIEOS with no lane of it more than 16 words ahead of the
+       latest lane in step.
        The last TS2 before the final SKP is cut after its first word and ends a run whose symbols
        4 to 13 are 0, so it must extend that run and set ERROR
    * - l0_ssc
      - L0 with spread spectrum and the short SKP interval of separate reference clocks, for 40
        SKP intervals at +300 ppm
    * - eidle
-     - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit
+     - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit. Its JOIN
+       phase stops a joining lane's stream in the cycles around its release while the other
+       lanes pause, in a second sweep (from release 1.3) 17 words behind the lanes in step
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
        odd and even numbers of restarts. The first packet after each of these pulses reads
@@ -894,7 +921,12 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
    * - reset_rxq
      - each ``rxq_rst_n_N`` alone, with pulses as for reset_core
    * - rearm
-     - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block
+     - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block. From
+       release 1.3 a late join phase follows: capture is armed while the joining lanes miss the
+       first marker, and they join after the first release, at SKP intervals of 2 to 61 blocks
+       and an EIEOS after 32 TS1, on a lane of each lane position and on two quads at once. A
+       joining lane must be released on its own marker or dropped and counted, never underflow,
+       and join for good, while the other lanes read on (DR-29; fails on every release so far)
    * - cfg
      - reads and writes of every register, while disarmed, during traffic, during a stall drain
        and in the first cycle after a stall and after each reset
@@ -905,10 +937,14 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        misses. At the EIEOS marker and at one SKP marker another lane leads by four words, and
        it must line up exactly when its window times out ``DESKEW_WINDOW`` reads after its own
        report, however late the other lanes report. A fourth missed marker leaves a lane
-       seeking, and it parks on the next marker 24 words ahead of the lanes in step. It must
-       be dropped by the park timeout and not released when their window for that marker
-       closes a few cycles later, while its parked report is still up, and join at the marker
-       after
+       seeking, and it parks on the next marker 24 words ahead of the lanes in step (32 words
+       from release 1.3). It must be dropped by the park timeout and not released when their
+       window for that marker closes a few cycles later, while its parked report is still up,
+       and join at the marker after. From release 1.3 a sweep then parks the same lane 18 to 28
+       words ahead, so that the close of the window of the lanes in step moves from before its
+       park timeout to a few cycles after it. ``LANE_IN_STEP``, read every four cycles across
+       the close, must never show the lane in step and then out again, and ``DESKEW_ERRORS``
+       must count the timeout exactly when the lane stays out of step
 
 Every run starts with its resets released and asserts them 0.1 ns later, before the first clock
 edge, so that each reset synchronizer sees an asserting edge from any start state. After each

@@ -673,3 +673,43 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 4,628 / 3,441
      - :doc:`release`
+   * - release-1.2-rebuilt
+     - both
+     - ``make signoff`` from a clean clone of 5d01806 on a replaced machine, 25 of 25 steps over release 1.2, SIGNOFF PASS at both levels
+     - +30.5 / +25.7 (sign-off)
+     - 0
+     - +9.6 / +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,628 / 3,441
+     - :doc:`release`
+   * - seeds-1.3
+     - both
+     - the bench's mends over seeds, and ``make regression`` of every run over seeds 1 to 20 with release 1.2's RTL and with release 1.3's (20 of 240 fail, all in ``rearm``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`seeds`
+   * - late-join
+     - both
+     - the late join phase of ``rearm`` (DR-29) on releases 1.0 to 1.2, and three changes of the controller tried against it; none taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`late_join`
+   * - eco-park-stop
+     - osf_quad
+     - release 1.3 so far: ECO of release 1.2's routed partition (12 cells, 33 nets routed again), sign-off FAIL in the bench's ``rearm`` run only
+     - +30.7 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 4,629
+     - :doc:`eco_park_stop`

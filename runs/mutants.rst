@@ -220,3 +220,59 @@ osf_top_eco2    control  19 of 20 (95%)
 ==============  =======  ================  ======================
 
 Both come from the full sign-off runs with ``--record`` of commit 5de4b30's patches.
+
+
+Release 1.3, mutant 102
+-----------------------
+
+Release 1.2 left the top's control mutant 102 without a test that sees it. Release 1.3's bench
+(``eco/release_1.3/bench_seeds.patch``) adds one.
+
+The controller ignores a lane's parked report for four cycles after it releases or drops the
+lane. Mutant 102 drops that for lane 6. With release 1.2's leave report, the stale release is
+answered by ``dsk_leave``, and the only sign at the ports is lane 6 in ``LANE_IN_STEP`` for the
+five cycles from the release to the leave. No read of the bench fell in them.
+
+The deskew run now has a park timeout sweep before the release and stop phase. In 11 trials,
+lane 6 misses an SKP and is dropped, the other lanes then send no words for 18 to 28 words,
+and lane 6 parks that far ahead on the next SKP. The shorter leads let the window of the lanes
+in step close before the timeout, and the lane is released. The longer ones time it out a few
+cycles before the close, while its parked report is still on the way to the controller. The
+bench reads ``LANE_IN_STEP`` every four cycles from the park until after the close, and fails
+if lane 6 shows in step and then out again. It also checks that ``DESKEW_ERRORS`` counts one
+for the missed marker and one more unless the lane was released, that each trial gives lane 6
+one LOSS and one JOIN record and no other lane any, and that the sweep has a released trial
+and at least two timed out. Lane 6 then holds back as many words, so that it joins in line at
+the SKP after.
+
+On release 1.2's RTL the run passed at all 21 seeds, with the lane released at 18 and 19
+words, or 18 to 20, and timed out above. A copy of the RTL whose ``parked_seen`` ignores the blind
+cycles for lane 6 (the comparison ``blind[lane] == '0`` taken as true for lane 6 in
+``osf_deskew_ctrl``) failed at all 21 seeds, at the first or second lead above the release::
+
+    BENCH FAIL lane 6, 21 words ahead: in step and out again across its park timeout (LANE_IN_STEP bit 00000000000001000000)
+
+Sign-off's function checks of the top were run on a private copy of release 1.2's
+configuration whose design files name release 1.2's RTL and the bench and model with the mends
+of :doc:`seeds`, before the late join phase was added (``signoff run ... --only
+design,bench,mutants -j 4``, 465 s for the mutants). It printed::
+
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        20 of 20 items passed, 56 s
+    PASS  mutants      2 of 2 items passed, 465 s
+            note: survivor 26 (all): ... bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_quad3.g_lane[3].u_fifo.stamps
+            note: survivor 29 (all): ... bit 2 of a constant inverted in 'window_reads[kind] >= WINDOW', in the logic of u_deskew_ctrl.timeout
+    figures: bench_block_pct=100 bench_cycles=6555 bench_beat_rate_pct=100
+    SIGNOFF PARTIAL osf_top_eco2 (not signed off): 3 passed; ...
+
+============  =======  ================  ================
+Level         Draw     Release 1.2       This bench
+============  =======  ================  ================
+osf_top_eco2  all      28 of 30 (93.3%)  28 of 30 (93.3%)
+osf_top_eco2  control  19 of 20 (95%)    20 of 20 (100%)
+============  =======  ================  ================
+
+Mutant 102 (``'blind[lane] == '0' stuck at 1, in the logic of u_deskew_ctrl.parked_seen``) is
+caught by ``test=deskew`` with the line above. Mutants 26 and 29 survive for the reasons given
+above, and control mutant 97 was replaced as equivalent. The
+partition's mutants, coverage and the other sign-off checks were not run.

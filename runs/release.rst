@@ -333,6 +333,44 @@ PASS lines as release 1.1's corrected run above, since the ECO changed no clock 
 boundary path. The partition's read-back passed with ten of its lines 0.1 ps or less away from
 release 1.1's (the reset tree that drives the new cells moved a reference arrival by 0.01 ps).
 
+Release 1.2 on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced after release 1.2, and nothing of the earlier build remained. ``make
+signoff`` ran on a clean clone of commit 5d01806 with an empty build folder, and the
+flow rebuilt release 1.0's layouts and the ECOs of releases 1.1 and 1.2 from the checkout. It
+took 47 minutes of steps and passed all 25 of them, with SIGNOFF PASS at both levels and the
+same figures as above (hold cells 3.16% and 7.63%)::
+
+    build_osf_quad               pass 237 s
+    build_osf_top                pass 202 s
+    build_eco                    pass 77 s
+    build_eco2                   pass 71 s
+    signoff_osf_quad_eco2        pass 819 s
+    signoff_osf_top_eco2         pass 977 s
+    equivalence_eco2             pass 7 s
+    top_unchanged_eco2           pass 0 s
+    clock_osf_quad_eco2          pass 6 s
+    hold_osf_quad_eco2           pass 13 s
+    vt_osf_quad_eco2             pass 0 s
+    scan_osf_quad_eco2           pass 13 s
+    xprop_osf_quad_eco2          pass 2 s
+    clock_osf_top_eco2           pass 16 s
+    hold_osf_top_eco2            pass 3 s
+    vt_osf_top_eco2              pass 1 s
+    scan_osf_top_eco2            pass 29 s
+    xprop_osf_top_eco2           pass 22 s
+    scan_timed_osf_quad_eco2     pass 158 s
+    flat_timing_eco2             pass 29 s
+    power_block_eco2             pass 54 s
+    reports_eco2                 pass 85 s
+    handoff_eco2                 pass 14 s
+    readback_osf_quad_eco2       pass 5 s
+    readback_osf_top_eco2        pass 5 s
+
+    SIGNOFF PASS osf_quad_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
 Clean sign-off of the earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -22,7 +22,8 @@ Figures are those of release 1.2, from `make signoff` on a clean checkout of com
 the project's own checks on its layouts, the per-corner reports and the hand-off views), with
 `signoff run --release` of both levels on the same layouts; runs/release.rst holds its summary
 and those of the earlier releases. Sign-off's record check found every figure of
-runs/signoff.csv repeated at both levels. Release 1.1's figures differ in the partition's setup
+runs/signoff.csv repeated at both levels. After the machine was replaced, `make signoff` on a clean clone of commit 5d01806 passed
+the same 25 of 25 steps again, with SIGNOFF PASS at both levels. Release 1.1's figures differ in the partition's setup
 slack (+30.8 ps), cells at synthesis (23,958), coverage and the top's control mutants (20 of 20).
 
 | Target | Limit | osf_quad | osf_top | Run |
@@ -89,6 +90,15 @@ top's own layout as it was. Its configurations `signoff/osf_quad_eco2.toml` and
 same layouts (runs/release.rst, runs/eco_release_stop.rst). The layout
 pictures above are those of release 1.0, which neither ECO changes at that scale.
 
+Release 1.3 is in progress and not released. Its bench and model now pass over stimulus seeds
+where release 1.2's failed on their own expectations (runs/seeds.rst), and a partition ECO of
+12 cells mends DR-32, a release that meets a stop in the same cycle and sent the lane past its
+stop entry (runs/eco_park_stop.rst). Its bench also has the failing test of DR-29, a late join
+phase in `rearm`, which every release so far fails at marker intervals of 2 to 12 blocks; three
+fixes of the deskew controller were tried and none is taken (runs/late_join.rst). Release 1.3's
+partition configuration therefore fails sign-off in the bench alone, and `make signoff` still
+signs off release 1.2.
+
 Release 1.1 (commit 225c1f3) mended a released lane's first run without JOIN (DR-27,
 runs/eco_join.rst), and release 1.0 is commit 8d7cbb5. `make signoff_earlier` rebuilds and signs
 off both from the checkout; on a clean checkout of commit 30ceb59 it passed 45 of 45 steps, with
@@ -104,12 +114,16 @@ them for release 1.2, every item of sign-off, the missing JOIN of a drained firs
 stated in the integration notes under what is not signed off:
 
 - releases 1.0 and 1.1 keep the stall of DR-28, and release 1.0 the missing JOIN of DR-27;
-- a lane that joins after an arm at which another enabled lane missed the first marker can be
-  released against an older SKP marker and underflow (DR-29); it was seen with an SKP every 8
-  blocks only, and no release mends it;
-- the bench's `+seed` runs fail at 8 of 60 seeded runs of release 1.2, each traced to an
-  expectation of the bench or its model and not to the design; they stay listed
-  (runs/eco_release_stop.rst), and the sign-off runs use the default stimulus;
+- a lane that joins after an arm at which another enabled lane missed the first marker is
+  released against an earlier marker at marker intervals of 2 to 12 blocks, silently or with an
+  underflow, and disturbs the lanes in step (DR-29); the late join phase of `rearm` in release
+  1.3's bench fails on every release, and no fix is taken yet (runs/late_join.rst);
+- a release followed by a stop seen one or more cycles later, before the lane's first read, can
+  still set the read pointer past the stop entry (DR-33), seen only with a trial copy of the
+  bench;
+- release 1.2's bench fails 8 of 60 seeded runs on its own expectations; release 1.3's bench
+  mends them, and with release 1.3's RTL only `rearm` (DR-29) fails over seeds 1 to 20
+  (runs/seeds.rst); the sign-off runs use the default stimulus;
 - sign-off's DRC deck checks a sample of windows, not the whole die (below);
 - `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
   112.4 ps at SS without it;
@@ -117,9 +131,10 @@ stated in the integration notes under what is not signed off:
 - the memories' views are typical only, so their paths, power and IR drop are estimates;
 - four mutants of the partition's draw and its control mutant 90, two mutants of the top and,
   in release 1.2, the top's control mutant 102 survive, each traced to no behaviour at the
-  ports that the bench can see (runs/mutants.rst);
-- a drain that ends before any block was not reached at the ports, so the bench does not cover
-  that branch of release 1.1's fix (runs/eco_join.rst);
+  ports that the bench can see; release 1.3's bench catches 102 (runs/mutants.rst);
+- a drain that ends before any block is reached at the ports by release 1.3's bench, but its
+  records equal those of the other branch, so the partition's control mutant 90 still survives
+  (runs/seeds.rst);
 - the top's frozen tables compare its routed netlist only, because sign-off refuses a start
   that equals the final layout; `make eco_top_unchanged` and `make eco2_top_unchanged` show the
   top's DEF, netlist and SPEF equal to those of the release before;
@@ -135,7 +150,7 @@ change it only by the patches in `eco/`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the memories' simulation models |
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model |
-| `eco/` | the patches of the RTL and the testbench of releases 1.1 and 1.2, which make applies to copies in `build/eco` and `build/eco2` |
+| `eco/` | the patches of the RTL and the testbench of releases 1.1 to 1.3, which make applies to copies in `build/eco`, `build/eco2` and `build/eco3` |
 | `designs/` | design descriptions of the partition and of the ECO releases' levels for sign-off |
 | `sdc/` | constraints of both levels, func and shift by variable |
 | `flow/` | one script per stage of the layout flow, settings by level in `flow/config/` |
@@ -162,8 +177,11 @@ mutants of the partition's ECO configuration on the patched RTL and bench, the E
 routed partition, the equivalence of its netlist with the patched RTL, the refusal of a changed
 top, `make eco_release_probe` (where the bench's stops fall after each joining lane's release,
 with its refusal of a run that reaches no early stop), and early sign-off of the ECO's layout,
-and for release 1.2 the same bench, coverage, mutants, ECO stage, equivalence and early
-sign-off on release 1.1's routed partition. It ends with a count of passed and failed steps.
+for release 1.2 the same bench, coverage, mutants, ECO stage, equivalence and early
+sign-off on release 1.1's routed partition, and for release 1.3 so far the bench over seeds 1
+to 3 of every run but `rearm` (left out while DR-29 is open), the ECO stage on release 1.2's
+routed partition, its equivalence and early sign-off. It ends with a count of passed and
+failed steps.
 
 `make signoff` rebuilds release 1.0's layouts from the checkout to GDS, applies the ECOs of
 releases 1.1 and 1.2 on them (`make eco eco_synth`, then `make eco2 eco2_synth`), runs `signoff
@@ -207,8 +225,12 @@ Release 1.2 starts from release 1.1's final databases:
 The top's ECO configurations read the partition's run, so the partition goes first. The own
 checks of releases 1.1 and 1.2 are `make LEVEL=... eco-TARGET` and `eco2-TARGET` (for example
 `eco2-flat_timing`), and `make handoff_1.1` and `make handoff` write their views into
-`build/handoff/release_1.1` and `build/handoff/release_1.2`. `make eco2-seeds` runs `eidle` and
-`deskew` over stimulus seeds 1 to 5 (`SEEDS`, `SEED_TESTS`) on release 1.2's sources.
+`build/handoff/release_1.1` and `build/handoff/release_1.2`. `make regression` runs every run
+of the bench over stimulus seeds 1 to 20 with one release's RTL and another's bench and model
+(`REGRESSION_RTL=1.2 REGRESSION_BENCH=1.3`; `REGRESSION_SEEDS`, `REGRESSION_TESTS`), four runs
+at a time. Release 1.3 so far is `make eco eco2 eco3 eco3_synth` and `signoff run
+signoff/osf_quad_eco3.toml`; its top is release 1.2's, file for file (`make
+eco3_top_unchanged`).
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
 check`, `make LEVEL=osf_top final` (the partition's views first, then the top), `make sim
