@@ -277,10 +277,10 @@ runs of the top-level testbench, named by their ``test=`` argument.
        marker intervals of 2 to 12 blocks belongs to an earlier marker. The lane's records run
        one or more intervals ahead without a sign at the ports, at some intervals it
        underflows, and the lanes in step overflow and lose blocks.
-     - Open. Three changes of the controller were tried and none is taken
-       (:doc:`../runs/late_join`). A complete fix must refuse a release when the marker
-       interval cannot tell an early lane from a late one, and must also refuse a lane whose
-       buffer overflowed while it was refused until the buffer holds only newer words.
+     - Open. Four changes were tried and none is taken (:doc:`../runs/late_join`). A complete
+       fix must refuse a release when the marker interval cannot tell an early lane from a late
+       one, and must empty a lane whose buffer overflowed while it was refused before it parks
+       again.
      - ``test=rearm``, late join phase: marker intervals of 2 to 61 blocks and an EIEOS after
        32 TS1, on a lane of each lane position and on two quads at once. Releases 1.0 to 1.2
        and the RTL of release 1.3 fail it at 2 to 12 blocks.

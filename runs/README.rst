@@ -695,7 +695,7 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - :doc:`seeds`
    * - late-join
      - both
-     - the late join phase of ``rearm`` (DR-29) on releases 1.0 to 1.2, and three changes of the controller tried against it; none taken
+     - the late join phase of ``rearm`` (DR-29) on releases 1.0 to 1.2, and four changes of the controller and the read side tried against it; none taken
      - -
      - -
      - -

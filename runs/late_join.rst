@@ -212,8 +212,10 @@ repeated misplaced joins and leaves. It was not traced cycle by cycle.
 Fixes tried
 -----------
 
-Three changes of ``osf_deskew_ctrl`` were written and run against the phase. None is in the
-project, because none meets the outcome that the phase checks at every interval and seed.
+Four changes were written and run against the phase, the first three in ``osf_deskew_ctrl``
+and the fourth in both levels. None is in the project, because none meets the outcome that the
+phase checks at every interval and seed, and the last needs an ECO of both levels of about 31
+flip-flops and 700 cells.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +244,24 @@ project, because none meets the outcome that the phase checks at every interval 
        overflowed lane was released off its marker at 2, 3, 4 and 8 blocks and every lane in
        step was then dropped by the window (``block_pct`` 99.19). The ``rearm`` run also took
        30 of the 40 seconds that sign-off allows all runs in Verilator.
+   * - The third change, and in each read side a flag set when the write side drops a word
+       while the lane seeks or is parked; while it is set the lane neither parks nor stays
+       parked, answers a release with a leave, and moves its read pointer to the write pointer
+       once, so that it seeks again from the threshold (16 flip-flops more in the partition)
+     - With a private copy of the phase that returns each short trial to a 33-block interval,
+       every trial from 2 to 61 blocks joins for good at the default seed and seeds 1 to 10, no
+       lane underflows and no lane in step is disturbed. The delivered phase still fails,
+       because it never returns to a legal interval, and at a disarm the last 4 or 5 blocks of
+       some lanes in step come out 1 or 2 cycles apart (default seed, seeds 6, 8 and 10), which
+       is not caused by the joining lane and was not traced to its end. Between 63 and about
+       77 reads a lane that joins during the lag with a PIPE skew above about 10 words can
+       still be released one interval early.
 
-The last result shows what a complete fix needs besides the interval gate: a lane whose buffer
-has overflowed while it was refused must not be released until its buffer again holds only
-words written after the overflow. The fix is open, with the ECO of the top that it will need.
+The results show what a complete fix needs besides the interval gate: a lane whose buffer
+overflowed while it was refused must be emptied before it parks again. The phase must also
+change, so that each short trial returns to a legal interval and the joining lane's own overflow
+during the short interval is allowed. The fix is open, with the ECO of both levels that it will
+need.
 
 Runs
 ----

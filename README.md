@@ -94,8 +94,8 @@ Release 1.3 is in progress and not released. Its bench and model now pass over s
 where release 1.2's failed on their own expectations (runs/seeds.rst), and a partition ECO of
 12 cells mends DR-32, a release that meets a stop in the same cycle and sent the lane past its
 stop entry (runs/eco_park_stop.rst). Its bench also has the failing test of DR-29, a late join
-phase in `rearm`, which every release so far fails at marker intervals of 2 to 12 blocks; three
-fixes of the deskew controller were tried and none is taken (runs/late_join.rst). Release 1.3's
+phase in `rearm`, which every release so far fails at marker intervals of 2 to 12 blocks; four
+fixes were tried and none is taken (runs/late_join.rst). Release 1.3's
 partition configuration therefore fails sign-off in the bench alone, and `make signoff` still
 signs off release 1.2.
 
