@@ -25,6 +25,29 @@ set before [instance_names]
 # stopped is the synchronizer's output, which holds QN as well.
 set reset_copies [buffered_copies [register_pin {u_core_reset_sync.stage[1]} QN]]
 
+# a load that only passes the register's state on to scan inputs, through
+# hold buffers, is part of the scan chain and keeps the ungated net
+proc scan_only {load} {
+  if {[[$load getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set name [[[$load getInst] getMaster] getName]
+  if {![string match BUF* $name] && ![string match HB* $name]} {
+    return 0
+  }
+  foreach output [[$load getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal] && ![scan_only $next]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc park_stop_edit {lane} {
   global reset_copies
   set release_pin [register_pin "dsk_release_q\[$lane\]" QN]
@@ -51,7 +74,7 @@ proc park_stop_edit {lane} {
       continue
     }
     set name [[$load getInst] getName]
-    if {[[$load getMTerm] getName] eq "SI" || $name eq "eco_release_stop_${lane}_release_inv"
+    if {[scan_only $load] || $name eq "eco_release_stop_${lane}_release_inv"
         || $name eq "${prefix}_release_gate"} {
       continue
     }

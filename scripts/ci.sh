@@ -94,6 +94,7 @@ step regression_eco3 make regression REGRESSION_RTL=1.3 REGRESSION_SEEDS="1 2 3"
   REGRESSION_TESTS="workload idle stall training l0_ssc eidle reset_core reset_rxq cfg overflow deskew"
 step eco3_osf_quad make eco3_quad eco3_synth
 step equivalence_eco3 make equivalence-eco3
+step scan_sim_osf_quad_eco3 make LEVEL=osf_quad eco3-scan_sim
 step early_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --early build/osf_quad_eco3/final/osf_quad.def \
   --out "$out/osf_quad_eco3.early"
 

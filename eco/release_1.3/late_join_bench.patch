@@ -1,6 +1,6 @@
 --- a/tb/osf_tb.sv
 +++ b/tb/osf_tb.sv
-@@ -1453,6 +1453,423 @@
+@@ -1453,6 +1453,499 @@
      chk.check_all();
      foreach (chk.windows[w]) require_joins(w, 16'hFFFF);
      expect_no_loss();
@@ -19,6 +19,14 @@
 +  localparam int LATE_RELOCK = 11;
 +  localparam int LATE_JOIN_LIMIT = 3000;
 +  localparam int LATE_TAIL = 200;
++
++  // a joining lane's marker can lie from DESKEW_WINDOW reads behind to SKP_DELETE_THRESHOLD - READ_THRESHOLD + 8
++  // reads ahead of the lanes in step, 64 reads in all. Below 17 blocks (66 words) a design may therefore refuse every
++  // release, and such a trial returns to the shortest legal interval before the lanes must join.
++  localparam int LATE_RETURN_BELOW = 17;
++  localparam int LATE_SHORT_SPAN = 600;
++  localparam int LATE_LEGAL_INTERVAL = 33;
++  localparam int LATE_RETURN_INTERVALS = 6;
 +
 +  // the first release waits DESKEW_WINDOW cycles, so the first records of the lanes in step come at least this much
 +  // later after their blocks than at an arm on which every lane parks
@@ -46,6 +54,10 @@
 +    logic [15:0] overflow;
 +    int errors;
 +    logic [15:0] discarded;
++    logic [15:0] dropped;
++    bit returned;
++    int return_marker;
++    int join_wait;
 +  } late_trial_t;
 +
 +  late_trial_t late_trials[$];
@@ -110,15 +122,29 @@
 +           !(plan.blocks[block].kind[0] inside {BLOCK_SKP, BLOCK_EIEOS});
 +  endfunction
 +
-+  // the blocks not yet sent are replaced by the trial's pattern, and more are added while it runs
-+  function automatic int late_plan();
++  function automatic int late_cut();
 +    int cut = 0;
 +    for (int lane = 0; lane < 16; lane++)
 +      if (tx[lane].block + 2 > cut) cut = tx[lane].block + 2;
 +    while (plan.size() > cut) void'(plan.blocks.pop_back());
++    return cut;
++  endfunction
++
++  // the blocks not yet sent are replaced by the trial's pattern, and more are added while it runs
++  function automatic int late_plan();
++    int cut = late_cut();
 +    plan.add_data(LATE_LEAD, seed);
 +    late_append(8 + 400 / late_interval);
 +    return cut + LATE_LEAD + 1;
++  endfunction
++
++  // return to the shortest legal interval, an SKP of two words and 32 TS1
++  function automatic int late_return();
++    int cut = late_cut();
++    late_interval = LATE_LEGAL_INTERVAL;
++    late_eieos = 0;
++    late_append(LATE_RETURN_INTERVALS);
++    return cut + 1;
 +  endfunction
 +
 +  function automatic void late_extend();
@@ -135,6 +161,15 @@
 +    end
 +  endtask
 +
++  task automatic late_read_drops(logic [15:0] lanes, output int counts[16]);
++    logic [31:0] value;
++    for (int lane = 0; lane < 16; lane++)
++      if (lanes[lane]) begin
++        cfg_read(quad_reg(lane / 4, QREG_WORD_DROPS + 8'(lane % 4)), value);
++        counts[lane] = int'(value[15:0]);
++      end
++  endtask
++
 +  task automatic late_read_in_step(output logic [15:0] lanes);
 +    logic [31:0] value;
 +    late_extend();
@@ -145,9 +180,13 @@
 +  task automatic late_trial(logic [15:0] lanes, int interval, bit eieos);
 +    late_trial_t trial;
 +    logic [15:0] in_step;
++    logic [15:0] seen = '0;
 +    logic [31:0] value;
 +    int first_discards[16];
 +    int last_discards[16];
++    int joined_drops[16];
++    int last_drops[16];
++    int tail_block;
 +    longint start;
 +    late_interval = interval;
 +    late_eieos = eieos;
@@ -158,6 +197,9 @@
 +    trial.discarded = '0;
 +    trial.underflow = '0;
 +    trial.overflow = '0;
++    trial.dropped = '0;
++    trial.returned = !eieos && interval < LATE_RETURN_BELOW;
++    trial.return_marker = -1;
 +
 +    // the lanes lose lock while disarmed and regain it at a marker well after the first one
 +    unlocked_lanes |= lanes;
@@ -180,19 +222,34 @@
 +    late_wait(20);
 +    read_counters(QREG_DISCARDS, first_discards);
 +
-+    // the lanes join, and stay
++    // short interval, at which the lanes may be refused and overflow, then the return
 +    start = core_cycle;
++    if (trial.returned) begin
++      do begin
++        late_read_in_step(in_step);
++        trial.left |= ~in_step & (~lanes | seen);
++        seen |= in_step & lanes;
++      end while (core_cycle - start < LATE_SHORT_SPAN);
++      trial.return_marker = late_return();
++      start = core_cycle;
++    end
++
++    // the lanes join, and stay
 +    do begin
 +      late_read_in_step(in_step);
-+      trial.left |= ~in_step & ~lanes;
++      trial.left |= ~in_step & (~lanes | seen);
++      if (trial.returned) seen |= in_step & lanes;
 +    end while (in_step != 16'hFFFF && core_cycle - start < LATE_JOIN_LIMIT);
 +    trial.joined = in_step == 16'hFFFF;
++    trial.join_wait = int'(core_cycle - start);
++    if (trial.returned) late_read_drops(lanes, joined_drops);
++    tail_block = trial.returned ? tx[0].block + 2 * LATE_LEGAL_INTERVAL : trial.join_marker + 3 * interval;
 +    start = core_cycle;
 +    do begin
 +      late_read_in_step(in_step);
 +      trial.left |= ~in_step & ~lanes;
 +      if (trial.joined) trial.left |= ~in_step & lanes;
-+    end while (core_cycle - start < LATE_TAIL || tx[0].block < trial.join_marker + 3 * interval);
++    end while (core_cycle - start < LATE_TAIL || tx[0].block < tail_block);
 +    for (int lane = 0; lane < 16; lane++)
 +      if (lanes[lane] && relock_cycle[lane] < 0) begin
 +        late_miss(trial, 0, lane, "lock did not come back");
@@ -210,11 +267,19 @@
 +    read_counters(QREG_DISCARDS, last_discards);
 +    foreach (last_discards[lane])
 +      if (!lanes[lane] && last_discards[lane] != first_discards[lane]) trial.discarded[lane] = 1;
++
++    // a joining lane may overflow while it is refused, but not once it is in step
++    if (trial.returned && trial.joined) begin
++      late_read_drops(lanes, last_drops);
++      foreach (last_drops[lane])
++        if (lanes[lane]) trial.dropped[lane] = last_drops[lane] != joined_drops[lane];
++    end
 +    late_trials.push_back(trial);
 +    if ($test$plusargs("verbose"))
-+      $display("late join %s interval %0d%s: first marker block %0d, joins from block %0d, in step %04h %s %04h, %s %04h, %s %0d",
++      $display("late join %s interval %0d%s: first marker block %0d, joins from block %0d, %s %0d, %s %0d cycles, in step %04h %s %04h, %s %04h, %s %04h, %s %0d",
 +               late_lanes(lanes), interval, eieos ? " EIEOS" : "", trial.first_marker, trial.join_marker,
-+               trial.boot_in_step, "at the first release, left", trial.left, "underflow", trial.underflow,
++               "returns at block", trial.return_marker, "in step after", trial.join_wait, trial.boot_in_step,
++               "at the first release, left", trial.left, "underflow", trial.underflow, "overflow", trial.overflow,
 +               "DESKEW_ERRORS", trial.errors);
 +
 +    // a trial that went wrong starts the next one from a fresh arm all the same
@@ -266,10 +331,18 @@
 +    return samples == 0 ? -1.0 : sum / real'(samples);
 +  endfunction
 +
++  // at a disarm each lane drains at its own pace, so runs that start after the window's earliest stop entry keep
++  // their own timestamps, as in the model
++  function automatic bit late_drained(int lane, int r, longint drain_from);
++    return drain_from >= 0 && chk.got[lane][r].ts + chk.ts_base[chk.got[lane][r].epoch] >= drain_from;
++  endfunction
++
 +  function automatic void late_check_trial(late_trial_t trial, real base, int starts[16][int], inout longint total,
 +                                           inout longint covered);
 +    int w = trial.window;
 +    real lag = late_join_latency(w, ~trial.lanes) - base;
++    logic [15:0] overflow = trial.overflow & ~(trial.returned ? trial.lanes : 16'h0);
++    longint drain_from = chk.earliest_stop(w);
 +    int passed = 0;
 +    bit released_late = 0;
 +    string where = "";
@@ -286,7 +359,10 @@
 +      late_miss(trial, 0, -1, "the first release did not wait DESKEW_WINDOW", $sformatf("lag %.1f cycles", lag));
 +
 +    // ports and registers
-+    if (!trial.joined)
++    if (!trial.joined && trial.returned)
++      late_miss(trial, 3, -1, $sformatf("not in step %0d cycles after the return to %0d blocks", LATE_JOIN_LIMIT,
++                                        LATE_LEGAL_INTERVAL));
++    if (!trial.joined && !trial.returned)
 +      late_miss(trial, 3, -1, $sformatf("not in step %0d cycles after the lock came back", LATE_JOIN_LIMIT));
 +    if ((trial.left & trial.lanes) != 0) late_miss(trial, 3, -1, "left LANE_IN_STEP after joining");
 +    if ((trial.left & ~trial.lanes) != 0)
@@ -297,8 +373,8 @@
 +    if ((trial.underflow & ~trial.lanes) != 0)
 +      late_miss(trial, 2, -1, "LANE_STATUS shows an underflow of lanes in step",
 +                $sformatf("%04h", trial.underflow & ~trial.lanes));
-+    if (trial.overflow != 0)
-+      late_miss(trial, 2, -1, "LANE_STATUS shows an overflow", $sformatf("%04h", trial.overflow));
++    if (overflow != 0) late_miss(trial, 2, -1, "LANE_STATUS shows an overflow", $sformatf("%04h", overflow));
++    if (trial.dropped != 0) late_miss(trial, 3, -1, "WORD_DROPS grew after joining");
 +
 +    for (int lane = 0; lane < 16; lane++) begin
 +      int first = -1;
@@ -319,11 +395,11 @@
 +        if (chk.got[lane][r].record[24 + FLAG_LOSS]) losses++;
 +
 +        // the lane's records start with those of the lanes in step at every block they share
-+        if (trial.lanes[lane] && !chk.offered[lane][q].guard)
++        if (trial.lanes[lane] && !chk.offered[lane][q].guard && !late_drained(lane, r, drain_from))
 +          for (int other = 0; other < 16; other++)
 +            if (!trial.lanes[other] && starts[other].exists(chk.offered[lane][q].block)) begin
 +              int r2 = starts[other][chk.offered[lane][q].block];
-+              if (chk.got[other][r2].ts != chk.got[lane][r].ts) begin
++              if (!late_drained(other, r2, drain_from) && chk.got[other][r2].ts != chk.got[lane][r].ts) begin
 +                if (misaligned == 0)
 +                  where = $sformatf("block %0d at ts %0d, lane %0d at %0d", chk.offered[lane][q].block,
 +                                    chk.got[lane][r].ts, other, chk.got[other][r2].ts);
@@ -424,7 +500,7 @@
    endtask
  
    task automatic run_cfg();
-@@ -2397,7 +2814,7 @@
+@@ -2397,7 +2890,7 @@
        end
        "rearm": begin
          plan_l0(1200, 40, 50, 4);
