@@ -924,9 +924,11 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
      - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block. From
        release 1.3 a late join phase follows: capture is armed while the joining lanes miss the
        first marker, and they join after the first release, at SKP intervals of 2 to 61 blocks
-       and an EIEOS after 32 TS1, on a lane of each lane position and on two quads at once. A
-       joining lane must be released on its own marker or dropped and counted, never underflow,
-       and join for good, while the other lanes read on (DR-29; fails on every release so far)
+       and an EIEOS after 32 TS1, on a lane of each lane position and on two quads at once.
+       Trials below 17 blocks return to SKP intervals of 33 blocks after 600 cycles. A joining
+       lane must be released on its own marker or dropped and counted, never underflow, and
+       join for good by 3,000 cycles after the return, while the other lanes read on (DR-29;
+       fails on every release so far)
    * - cfg
      - reads and writes of every register, while disarmed, during traffic, during a stall drain
        and in the first cycle after a stall and after each reset

@@ -79,8 +79,8 @@ ECO of the routed partition
 
 ``flow/eco_park_stop.tcl`` reads release 1.2's final partition. For each lane it moves every
 load of the QN net of ``dsk_release_q[lane]`` to a gated net, ``release_n | stopped``, except
-the scan chain's input and the inverter that release 1.2's ECO added, which keep the ungated
-release. It adds one term to the input of ``dsk_leave``::
+the scan chain's path (the next flip-flop's scan input, directly or through hold buffers) and the
+inverter that release 1.2's ECO added, which keep the ungated release. It adds one term to the input of ``dsk_leave``::
 
     release_n' = release_n | stopped
     dsk_leave |= !rst & release & stopped
@@ -91,10 +91,10 @@ lane's register, as in release 1.2. Three cells a lane (``INVx1``, ``OR2x2``, ``
 placed in free sites with the released cells locked, and the nets whose pins changed are routed
 again. The stage printed::
 
-    eco: lane 0 moved 3 loads of _05993_ to the gated release
+    eco: lane 0 moved 2 loads of _05993_ to the gated release
     eco: lane 1 moved 2 loads of _05994_ to the gated release
     eco: lane 2 moved 2 loads of _05995_ to the gated release
-    eco: lane 3 moved 3 loads of _05996_ to the gated release
+    eco: lane 3 moved 2 loads of _05996_ to the gated release
     eco: a stop wins over a release added 12 cells, 1.5 um2
     eco: 0 router violations
 
@@ -105,24 +105,40 @@ again. The stage printed::
      - Setup slack (ps)
      - Hold slack (ps)
    * - 0
-     - +376.5
-     - +23.5
+     - +376.6
+     - +25.7
    * - 1
      - +383.6
-     - +29.6
+     - +29.3
    * - 2
-     - +341.4
-     - +19.9
+     - +341.1
+     - +21.5
    * - 3
-     - +318.2
-     - +12.6
+     - +318.7
+     - +16.3
 
 The partition read +30.37 ps of setup at SS and +10.04 ps of hold at FF before the edit and
-+30.09 and +10.04 ps after it, so no repair was run. The gated release's paths into the read
++30.08 and +10.04 ps after it, so no repair was run. The gated release's paths into the read
 pointer and the memory's read address are inside that worst setup figure. Release 1.2 has no
 spare cells, so this is again an all-layer ECO. The top's own layout is not changed.
 
-The routed partition of the ECO is equivalent to the patched RTL (``make equivalence-eco3``)::
+The first form of the stage skipped only loads on a scan input pin. In lanes 0 and 3 the chain
+leaves ``dsk_release_q`` through a hold buffer (``hold6305``, ``hold6014``), which that form moved
+to the gated net, so the chain passed through the new OR gate. Sign-off traces no chain and the
+equivalence check holds ``scan_en`` at 0, so both passed, but the project's scan shift
+simulation of release 1.3 failed at those chains in both levels::
+
+    FAILED chain 0: open after 672 flops at net _05993_ in osf_quad
+    FAILED chain 3: open after 688 flops at net _05996_ in osf_quad
+
+The stage now keeps every load that leads only to scan inputs through buffers on the ungated
+net, and the shift simulations pass (``make LEVEL=osf_quad eco3-scan_sim``, ``eco3-scan_sim_timed``
+and ``LEVEL=osf_top eco3-scan_sim``)::
+
+    PASS scan shift of 4 chains and capture of 755 ungated registers
+    PASS scan shift of 16 chains and capture of 4505 ungated registers
+
+CI now runs the partition's shift simulation of release 1.3. The routed partition of the ECO is equivalent to the patched RTL (``make equivalence-eco3``)::
 
     Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
       boxes, compared at their pins alone: 4
@@ -130,25 +146,69 @@ The routed partition of the ECO is equivalent to the patched RTL (``make equival
 Sign-off
 --------
 
-``signoff run signoff/osf_quad_eco3.toml`` ran on this session's build of the ECO. Every check
+``signoff run signoff/osf_quad_eco3.toml`` ran on the present form of the ECO stage and the
+changed late join phase, on a build in the working folder. Every check
 of the layout, timing, equivalence and frozen tables passed. The bench and the gate-level runs
 fail in ``rearm`` alone, on the late join phase of DR-29, which no release mends yet
 (:doc:`late_join`)::
 
-    PASS  frozen       6 of 6 items passed, 90 s
-    PASS  slack        42 of 42 items passed, 109 s
-    FAIL  bench        16 of 17 items passed, 116 s
+    PASS  frozen       6 of 6 items passed, 111 s
+    PASS  slack        42 of 42 items passed, 141 s
+    FAIL  bench        16 of 17 items passed, 175 s
             fail run/test=rearm: BENCH FAIL lane 4: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11; ...
-    PASS  equiv        6 of 6 items passed, 157 s
-    PASS  rtl          6 of 6 items passed, 193 s
-    PASS  drc          3 of 3 items passed, 383 s
-    FAIL  gatesim      22 of 24 items passed, 459 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  rtl          6 of 6 items passed, 226 s
+    PASS  drc          3 of 3 items passed, 375 s
+    FAIL  gatesim      22 of 24 items passed, 506 s
     SIGNOFF FAIL osf_quad_eco3 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: antenna, rebuilt, levels, faults
 
 Coverage and mutants need a bench that passes, so they fail with it. The frozen table compared
 the layout with release 1.2's final DEF: ports, pins, pin order, outline, clock tree and
 placement unchanged, 12 cells added, none removed, resized or moved, and 33 nets routed again.
 The sign-off figures are +30.7 ps of setup at SS and +9.6 ps of hold at FF, as in release 1.2.
+
+make signoff of release 1.3 so far
+----------------------------------
+
+``make signoff SIGNOFF_RELEASES=1.3`` ran on a clean clone of commit 7c9ecd1, with the first
+form of the ECO stage and the phase before its return to a legal interval. It rebuilt every
+layout from the checkout and passed 21 of 27 steps in 45 minutes of steps::
+
+    build_osf_quad               pass 148 s
+    build_osf_top                pass 172 s
+    build_eco                    pass 67 s
+    build_eco2                   pass 76 s
+    build_eco3                   pass 73 s
+    signoff_osf_quad_eco3        FAIL 750 s
+    signoff_osf_top_eco3         FAIL 967 s
+    equivalence_eco3             pass 7 s
+    top_unchanged_eco3           pass 0 s
+    regression_eco3              FAIL 130 s
+    clock_osf_quad_eco3          pass 5 s
+    hold_osf_quad_eco3           pass 10 s
+    vt_osf_quad_eco3             pass 1 s
+    scan_osf_quad_eco3           FAIL 5 s
+    xprop_osf_quad_eco3          pass 2 s
+    clock_osf_top_eco3           pass 18 s
+    hold_osf_top_eco3            pass 5 s
+    vt_osf_top_eco3              pass 0 s
+    scan_osf_top_eco3            FAIL 13 s
+    xprop_osf_top_eco3           pass 18 s
+    scan_timed_osf_quad_eco3     FAIL 5 s
+    flat_timing_eco3             pass 32 s
+    power_block_eco3             pass 59 s
+    reports_eco3                 pass 99 s
+    handoff_eco3                 pass 18 s
+    readback_osf_quad_eco3       pass 7 s
+    readback_osf_top_eco3        pass 7 s
+
+Both sign-offs fail in the bench, coverage, mutants and gate-level runs of ``rearm`` (DR-29),
+and the top's ``levels`` check with them, since it reads the partition's failing report; every
+other check passed at both levels. ``regression_eco3`` fails in ``rearm`` alone. The three scan
+steps failed on the first form of the stage, as above, and pass on the present one. The clock,
+hold, Vt, four-state, flat timing, power, report, hand-off and read-back steps passed on
+release 1.3's layouts, among them flat setup +16.9 ps (func SS) and the top's hold cells at
+7.63% of its cell area, as in release 1.2.
 
 What was not checked
 --------------------

@@ -165,6 +165,150 @@ quad is set and stays set until the next arm. The lane leaves ``LANE_IN_STEP`` w
 Verilator 5.046 built the bench with ``--binary --timing -Wno-fatal`` (width warnings only, no
 error), and every run gave the same result as in the simulator.
 
+Return to a legal interval
+--------------------------
+
+The phase first demanded that a joining lane be in step within 3,000 cycles at the trial's own
+marker interval, however short. The specification (Deskew and common read) asks less of a design
+at intervals far below the legal ones: the joining lane is released on its own marker or dropped
+and counted, never underflows, no record of any lane is lost, doubled, misordered or corrupted,
+the other lanes read on, and the lane joins for good later, with JOIN on its first run. The phase
+now returns each short trial to a legal interval and checks the join only after that.
+
+The bound below which a design may refuse every release follows from the numbers in the
+specification. A joining lane is released on a window that closed up to ``DESKEW_WINDOW`` (24)
+reads before its park, so its marker can lie 24 reads behind the one that the lanes in step read.
+The lanes in step hold at most ``SKP_DELETE_THRESHOLD`` (48) words (Lane buffer budget), the
+joining lane parks at ``READ_THRESHOLD`` (16), and the lanes in step read a marker up to 8 words
+later than a seeking lane parks on it, so the marker can also lie 40 reads ahead. The span is 64
+reads. With a two-word SKP and four-word TS1 an interval of n blocks is 4n - 2 words, so 17
+blocks (66 words) is the shortest interval of the sweep that no other marker can fall into. The
+trials of 2 to 14 blocks therefore change (65 trials), and those of 17 to 61 blocks and the
+EIEOS trial keep their checks as they were.
+
+The changed phase
+~~~~~~~~~~~~~~~~~
+
+Only the testbench changes. The reference model and the RTL are not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Trials of 2 to 14 blocks
+   * - short interval
+     - 600 core cycles, counted from the read of ``DISCARDS`` after the first release (11
+       markers at 14 blocks, 100 at 2 blocks)
+   * - return
+     - the blocks not yet sent are removed from two blocks past the latest block sent, and six
+       intervals of 33 blocks (an SKP of two words and 32 TS1) follow, with more added at that
+       interval as the trial runs
+   * - joins for good
+     - ``LANE_IN_STEP`` reaches FFFFh within 3,000 cycles of the return (3,600 from the start
+       of the short interval), and keeps it for at least 200 cycles and two intervals of 33
+       blocks
+   * - own overflow
+     - the joining lanes' ``LANE_STATUS`` overflow bits are not checked. Their ``WORD_DROPS``
+       must not grow from the first poll that shows FFFFh to the end of the trial
+   * - leaving
+     - a joining lane that is seen in ``LANE_IN_STEP`` during the short interval and leaves it
+       fails as "left LANE_IN_STEP after joining"
+
+Every other check stays for every trial: the release on the lane's own marker (record
+timestamps), underflow of any lane, and for the lanes in step ``LANE_IN_STEP``, ``DISCARDS``,
+``LANE_STATUS`` overflow, one JOIN and no LOSS, missing blocks and ``block_pct``. The
+``DESKEW_ERRORS`` bounds are unchanged and count the markers of both intervals.
+
+One more change affects all trials. The comparison of record timestamps now leaves out runs that
+start after the earliest stop entry of the window at the disarm, as the model's comparison does,
+because each lane drains to its stop entry at its own pace (Deskew and common read). Without it
+the fix RTL failed at 9 blocks on lane 11. Its last three runs before the disarm (blocks 25147
+to 25149) came out 2 cycles ahead of lane 0 (ts 93933 against 93935), while the model passed
+them. Why lane 11 reached its drain 2 cycles earlier was not traced.
+
+Results of the changed phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed phase was run at the default seed with the RTL of releases 1.0, 1.1, 1.2 and 1.3
+and release 1.3's bench. The four logs are identical, each with 25 printed failures and ``BENCH
+FAIL 12105 failures in all``, so the phase fails on every release at the same intervals.
+
+On release 1.3's RTL (release 1.2's RTL with the DR-32 mend) the ``rearm`` run still fails,
+because DR-29 is not mended. The first 15 lines, at the default seed::
+
+    BENCH FAIL lane 4: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11
+    BENCH FAIL lane 13: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11
+    BENCH FAIL lane 2: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12
+    BENCH FAIL lane 11: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11
+    BENCH FAIL lane 7, joining with lane 10: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12
+    BENCH FAIL lane 10, joining with lane 7: released off its own marker (record timestamps) at marker intervals 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12
+    BENCH FAIL lane 4: LANE_STATUS shows an underflow at marker intervals 6, 11
+    BENCH FAIL lane 13: LANE_STATUS shows an underflow at marker intervals 6, 11
+    BENCH FAIL lane 11: LANE_STATUS shows an underflow at marker intervals 11
+    BENCH FAIL lane 2: LANE_STATUS shows an underflow at marker intervals 12
+    BENCH FAIL lanes 7 and 10: LANE_STATUS shows an underflow at marker intervals 12
+    BENCH FAIL lanes 7 and 10: lanes in step discarded words (DISCARDS) at marker intervals 4, 5, 6, 9, 10, 11, 12
+    BENCH FAIL lanes 7 and 10: LANE_STATUS shows an overflow at marker intervals 4, 5, 6, 9, 10, 11, 12
+    BENCH FAIL lanes 7 and 10: lanes in step joined again or closed runs with LOSS at marker intervals 4, 5, 6, 9, 10, 11, 12
+    BENCH FAIL lanes 7 and 10: blocks of lanes in step missing from the records at marker intervals 4, 5, 6, 9, 10, 11, 12
+    ...
+    BENCH FAIL 12105 failures in all
+
+The bench prints 25 failures and the total. A copy with the print limit raised gave 62 phase
+lines, and every one of them names intervals of 2 to 12 blocks only. The trials of 13 and 14
+blocks, which now return, pass, as do all trials from 17 blocks up. The rest of the 12,105 are
+the model's 12,043 timestamp mismatches between lanes, all in trials of 2 to 12 blocks. Besides
+the misplaced releases and underflows above, the phase lines show the disturbance of the lanes
+in step at 4 to 6 and 9 to 12 blocks, joining lanes that leave ``LANE_IN_STEP`` and join again
+at 2 to 12 blocks, ``WORD_DROPS`` of joining lanes growing after the join (3 to 6 and 9
+to 12 blocks), ``DESKEW_ERRORS`` above the markers passed at 5, 10, 11 and 12 blocks, and
+``block_pct`` 98.49 for the lanes in step. The other eleven runs pass at the default seed in the
+simulator and in Verilator.
+
+The RTL of the DR-29 fix that is not taken (the fourth change under Fixes tried below: the interval gate, the drop of a lane left parked alone, and the flush of a lane
+that overflowed while it sought or was parked, on release 1.2's RTL without the DR-32 mend) passes
+the changed phase::
+
+    FIGURE block_pct 100.00
+    BENCH PASS
+
+It refuses every release at 2 to 14 blocks, the joining lanes overflow in all 65 of these trials,
+``DESKEW_ERRORS`` ends at 5 to 20, and after the return every lane is in step 184 to 204 cycles
+later. From 17 blocks up it joins as release 1.3's RTL does. The final phase was run on it at the
+default seed and seed 3, both passing. A version with a short interval of 1,200 cycles and a tail
+of three intervals passed seeds 1 to 8. On that RTL ``eidle`` fails with 14 failures (DR-32, which
+it does not mend), as expected.
+
+.. list-table:: Cost, Verilator 5.046, one run at a time on one core of this machine
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after, release 1.3 RTL
+     - after, fix RTL
+   * - ``rearm`` core cycles
+     - 96,341
+     - 139,905
+     - about 151,000
+   * - ``rearm`` run time (s)
+     - 12.5
+     - 16.5
+     - 21.1
+   * - all twelve runs (s)
+     - 18.1
+     - 22.1
+     - 27.9
+
+This machine was also running other jobs and ran the unchanged ``rearm`` run in 12.5 s against
+the 8.35 s recorded before, so the times are higher than elsewhere. The "before" total adds the
+other eleven runs of the new build, whose code the change does not touch. A first version with a
+short interval of 1,200 cycles and a tail of three intervals took 33.7 s for ``rearm`` and 41.8 s
+for all runs on the fix RTL, which is over the 40 s. The short interval was halved and the tail cut
+to two intervals. The sweep itself is not trimmed, and no interval or lane set was dropped.
+Verilator built the bench with ``--binary --timing -Wno-fatal`` with width and timescale warnings
+only, and each run gave the same result as the simulator.
+
 Cause
 -----
 
@@ -289,3 +433,9 @@ What was not checked
   to 4 cycles later.
 - The run is 40 times longer than before, and gate-level and mutant runs repeat it.
 - One seed is in the run. Seeds 1 and 2 were run once on release 1.2 and are reported above.
+- The bound of 17 blocks is derived, not measured. Intervals of 15 and 16 blocks are not swept.
+- A joining lane's own overflow during a short interval is not checked, and its ``WORD_DROPS``
+  only from the poll that shows every lane in step (an 8-bit count).
+- The short interval lasts 600 cycles and the return is always to 33 blocks of SKP.
+- Runs that start after the earliest stop entry at a disarm are not compared.
+- DR-33 is not covered, and no RTL with both a DR-29 fix and the DR-32 mend was run.

@@ -219,7 +219,8 @@ training mend. ``make regression`` then ran every run over seeds 1 to 20 on a cl
        (DR-32)
    * - release 1.3 (DR-32 mended)
      - release 1.3
-     - 20: ``rearm`` at every seed (DR-29); the other 220 pass
+     - 20: ``rearm`` at every seed (DR-29); the other 220 pass, before and after the late join
+       phase's return to a legal interval
 
 Every failure there has the cause given above or in :doc:`late_join`. CI runs seeds 1 to 3 of
 every run but ``rearm`` on release 1.3's sources, and leaves ``rearm`` out while DR-29 is open.

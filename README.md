@@ -166,7 +166,7 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (21 minutes in the last clean run, of commit e26f611, on a machine shared with a sign-off run). It runs the bench, coverage and
+The test command is `make ci` (41 steps in 21 minutes in the last clean run, of commit 9f12ff0, with an empty environment). It runs the bench, coverage and
 mutants of both levels through `signoff`, the partition's synthesis and placement with the flow
 check and the floorplan check, equivalence of the placed partition with its RTL, the partition's
 route to its views and hand-off views with the Liberty read-back and its refusal of bad views,
