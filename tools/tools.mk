@@ -172,3 +172,27 @@ SIM_SDF_CHECK = bash tools/sdf_annotated.sh
 
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL :=
+
+# the logic of a functional ECO, a module of its own beside the release's
+# patches, mapped to LVT cells under the synthesis's own cell restrictions;
+# the ECO stage stitches it in
+ECO_LOGIC_DIR = $(BUILD_DIR)/eco_logic
+
+$(ECO_LOGIC_DIR)/%.v: eco/release_1.3/%.v
+	mkdir -p $(@D)
+	$(SYNTH) --top $* $(foreach lib,$(call kit_libs,LVT),--lib $(lib)) --same-polarity \
+		$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --threads 1 -o $@ $< > $(@D)/$*.log 2>&1
+
+# a routed top against its RTL, the partitions as boxes:
+# $(call equivalence_routed_top,CHECK_FOLDER,NETLIST,RTL,SYNTHESIS_STAGES,JOB_FOLDER)
+TOP_ROUTED_LIBS = $(SYNTH_LIBS) $(call kit_libs,SLVT) $(TOP_MACRO_LIBS)
+
+define equivalence_routed_top
+	mkdir -p $(1)
+	$(SYNTH) ref --top osf_top $(foreach lib,$(SYNTH_LIBS) $(TOP_MACRO_LIBS),--lib $(lib)) --blackbox osf_quad \
+		--remove-port scan_out --threads $(THREADS) --findings $(1)/reference.findings -o $(1)/reference.v $(3) \
+		> $(1)/reference.log 2>&1
+	$(TCLSH) tools/remove_ports.tcl $(2) $(1)/osf_top.v osf_top scan_out
+	EQ="taskset -c $(CPUS) $(EQ)" $(TCLSH) tools/eqcheck.tcl $(1) osf_top \
+		"core_clk rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3 scan_clk" "$(TOP_ROUTED_LIBS)" $(THREADS) $(4) $(5)
+endef
