@@ -19,8 +19,8 @@
 +  // pointer, so a marker read before the gap can be taken for a later one.
 +  // Such a lane neither parks nor stays parked, and it restarts its search at
 +  // the write pointer once no stop entry is left to read.
-+  assign flush = !rst && run && lane_enable && state == LANE_SEEK && stale && !stopped_sync;
-+  assign unpark = !rst && run && lane_enable && stale && (state == LANE_PARKED || (state == LANE_SEEK && seek_park));
++  assign flush = run && lane_enable && state == LANE_SEEK && stale && !stopped_sync;
++  assign unpark = run && lane_enable && stale && (state == LANE_PARKED || (state == LANE_SEEK && seek_park));
 +  assign rptr_load = flush ? wptr : rptr_next;
 +
    always_comb begin
