@@ -143,7 +143,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _F
   $(HANDOFF_VIEWS)
 export HANDOFF_SDC
 
-handoff: handoff_1.2
+handoff: handoff_1.3
 
 handoff_1.0:
 	$(MAKE) LEVEL=osf_quad handoff_level
@@ -575,13 +575,13 @@ ci:
 # newest release and the project's own checks. SIGNOFF_RELEASES names others,
 # each built from the checkout alone, and signoff_earlier signs off the
 # releases before the newest.
-SIGNOFF_RELEASES ?= 1.2
+SIGNOFF_RELEASES ?= 1.3
 
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_RELEASES)
 
 signoff_earlier:
-	bash scripts/signoff.sh 1.0 1.1
+	bash scripts/signoff.sh 1.0 1.1 1.2
 
 # Functional ECOs of the released partition. Each release's patches in
 # eco/release_N apply, after those of the releases before it, to copies of the
@@ -640,7 +640,7 @@ eco_view = $(call eco_session,osf_quad,$(1)/place,$(1)/final,views_$(2),views,CO
 
 .PHONY: eco eco_sources eco_synth eco_quad eco_views eco_top equivalence-eco \
 	eco2 eco2_sources eco2_synth eco2_quad eco2_views eco2_top equivalence-eco2 \
-	eco3 eco3_sources eco3_synth eco3_quad eco3_views eco3_top equivalence-eco3
+	eco3 eco3_sources eco3_synth eco3_quad eco3_views eco3_top equivalence-eco3 equivalence-eco3-top
 
 # a sub-make that reads the layouts of a release (ECO_READ) builds none of them
 ifndef ECO_READ
@@ -674,7 +674,7 @@ $(QUAD_ECO)/synth/osf_quad.v: $(ECO_STAMP) sdc/osf_quad.sdc tools/synth.tcl
 $(QUAD_ECO2)/synth/osf_quad.v: $(ECO2_STAMP) sdc/osf_quad.sdc tools/synth.tcl
 	$(MAKE) ECO_READ=1 RTL="$(ECO2_RTL)" QUAD_SYNTH=$(QUAD_ECO2)/synth $@
 
-eco3_synth: $(QUAD_ECO3)/synth/osf_quad.v
+eco3_synth: $(QUAD_ECO3)/synth/osf_quad.v $(TOP_ECO3)/synth/osf_top.v
 
 # the partition's edit on the database of the release before, then its final files
 eco_quad: $(QUAD_ECO)/final/osf_quad.odb
@@ -748,9 +748,18 @@ eco3_top: $(TOP_ECO3)/final/osf_top.odb
 $(QUAD_ECO3)/synth/osf_quad.v: $(ECO3_STAMP) sdc/osf_quad.sdc tools/synth.tcl
 	$(MAKE) ECO_READ=1 RTL="$(ECO3_RTL)" QUAD_SYNTH=$(QUAD_ECO3)/synth $@
 
-$(QUAD_ECO3)/place/11_eco.odb: flow/eco_park_stop.tcl flow/eco_edit.tcl $(QUAD_ECO2)/final/osf_quad.odb
-	$(call eco_session,osf_quad,$(QUAD_ECO3)/place,$(QUAD_ECO3)/final,11_eco,eco_park_stop,\
-	  ECO_START=$(QUAD_ECO2)/final/osf_quad.odb,$(QUAD_ECO3))
+$(TOP_ECO3)/synth/osf_top.v: $(ECO3_STAMP) sdc/osf_top.sdc tools/synth.tcl
+	$(MAKE) ECO_READ=1 RTL="$(ECO3_RTL)" TOP_SYNTH=$(TOP_ECO3)/synth $@
+
+# two edits, the stop over a release in PARKED, then the late join
+$(QUAD_ECO3)/place/11_eco_park_stop.odb: flow/eco_park_stop.tcl flow/eco_edit.tcl $(QUAD_ECO2)/final/osf_quad.odb
+	$(call eco_session,osf_quad,$(QUAD_ECO3)/place,$(QUAD_ECO3)/final,11_eco_park_stop,eco_park_stop,\
+	  ECO_START=$(QUAD_ECO2)/final/osf_quad.odb ECO_STAGE=11_eco_park_stop,$(QUAD_ECO3))
+
+$(QUAD_ECO3)/place/11_eco.odb: flow/eco_late_join.tcl flow/eco_edit.tcl $(QUAD_ECO3)/place/11_eco_park_stop.odb \
+  $(ECO_LOGIC_DIR)/late_join_read.v
+	$(call eco_session,osf_quad,$(QUAD_ECO3)/place,$(QUAD_ECO3)/final,11_eco,eco_late_join,\
+	  ECO_START=$(QUAD_ECO3)/place/11_eco_park_stop.odb ECO_STAGE=11_eco ECO_LOGIC=$(ECO_LOGIC_DIR)/late_join_read.v,$(QUAD_ECO3))
 
 $(QUAD_ECO3)/final/osf_quad.odb $(QUAD_ECO3)/final/osf_quad.def $(QUAD_ECO3)/final/osf_quad.gds \
   $(QUAD_ECO3)/final/osf_quad.v $(QUAD_ECO3)/final/osf_quad.spef &: flow/final.tcl flow/gds.py $(QUAD_ECO3)/place/11_eco.odb
@@ -770,11 +779,12 @@ $(QUAD_ECO3)/views/osf_quad_typical.lib: flow/views.tcl $(QUAD_ECO3)/final/osf_q
 $(QUAD_ECO3)/views/osf_quad_fast.lib: flow/views.tcl $(QUAD_ECO3)/final/osf_quad.odb $(QUAD_ECO3)/views/osf_quad.views.sdc
 	$(call eco_view,$(QUAD_ECO3),FF)
 
-# the top's database of release 1.2, unchanged, written again with the new
-# partition's views and layout merged into its GDS
-$(TOP_ECO3)/place/11_eco.odb: $(TOP_ECO2)/final/osf_top.odb
-	@mkdir -p $(@D)
-	cp $< $@
+# the controller's edit of the late join on the top of release 1.2, timed
+# with the new partition's views
+$(TOP_ECO3)/place/11_eco.odb: flow/eco_late_join_top.tcl flow/eco_edit.tcl $(TOP_ECO2)/final/osf_top.odb \
+  $(addprefix $(QUAD_ECO3)/views/osf_quad_,slow.lib typical.lib fast.lib) $(ECO_LOGIC_DIR)/eco_late_join_top.v
+	$(call eco_session,osf_top,$(TOP_ECO3)/place,$(TOP_ECO3)/final,11_eco,eco_late_join_top,\
+	  ECO_START=$(TOP_ECO2)/final/osf_top.odb ECO_STAGE=11_eco ECO_LOGIC=$(ECO_LOGIC_DIR)/eco_late_join_top.v,$(QUAD_ECO3))
 
 $(TOP_ECO3)/final/osf_top.odb $(TOP_ECO3)/final/osf_top.def $(TOP_ECO3)/final/osf_top.gds \
   $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/final/osf_top.spef &: flow/final.tcl flow/gds.py $(TOP_ECO3)/place/11_eco.odb \
@@ -840,7 +850,7 @@ eco3-%: $(ECO3_STAMP)
 ECO_TOP_BEFORE ?= $(TOP_RELEASED)
 ECO_TOP_FINAL ?= $(TOP_ECO)/final
 
-.PHONY: eco_top_unchanged eco2_top_unchanged eco3_top_unchanged eco_top_cases
+.PHONY: eco_top_unchanged eco2_top_unchanged eco_top_cases
 eco_top_unchanged:
 	@status=0; \
 	for ext in def v spef; do \
@@ -854,9 +864,6 @@ eco_top_unchanged:
 
 eco2_top_unchanged:
 	@$(MAKE) --no-print-directory ECO_TOP_BEFORE=$(TOP_ECO)/final/osf_top ECO_TOP_FINAL=$(TOP_ECO2)/final eco_top_unchanged
-
-eco3_top_unchanged:
-	@$(MAKE) --no-print-directory ECO_TOP_BEFORE=$(TOP_ECO2)/final/osf_top ECO_TOP_FINAL=$(TOP_ECO3)/final eco_top_unchanged
 
 # a top whose files differ from the release before must be refused
 eco_top_cases:
@@ -932,6 +939,11 @@ equivalence-eco: $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/synth/osf_quad.v
 
 equivalence-eco3: $(QUAD_ECO3)/final/osf_quad.v $(QUAD_ECO3)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO3)/equivalence,$(QUAD_ECO3)/final/osf_quad.v,$(ECO3_RTL),$(QUAD_ECO3)/synth/stages,eqcheck_eco3)
+
+# the routed top of release 1.3, its partitions as boxes, against the patched RTL
+TOP_ECO3_HINTS ?= $(TOP_ECO3)/synth/stages
+equivalence-eco3-top: $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/synth/osf_top.v
+	$(call equivalence_routed_top,$(TOP_ECO3)/equivalence,$(TOP_ECO3)/final/osf_top.v,$(ECO3_RTL),$(TOP_ECO3_HINTS),eqcheck_eco3_top)
 
 equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,eqcheck_eco2)

@@ -122,16 +122,16 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $place_dir/11_eco.drc.rpt -verbose 0
+detailed_route -output_drc $place_dir/$::env(ECO_STAGE).drc.rpt -verbose 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-save_stage 11_eco
+save_stage $::env(ECO_STAGE)
 
 set violations 0
-if {[file exists $place_dir/11_eco.drc.rpt]} {
-  set report [open $place_dir/11_eco.drc.rpt]
+if {[file exists $place_dir/$::env(ECO_STAGE).drc.rpt]} {
+  set report [open $place_dir/$::env(ECO_STAGE).drc.rpt]
   set violations [regexp -all -line {^violation type:} [read $report]]
   close $report
 }
@@ -140,7 +140,7 @@ extract_parasitics -for_timing
 report_clock_trees $corners
 report_corner_slack $scenes
 report_cell_mix
-report_stage_timing 11_eco
+report_stage_timing $::env(ECO_STAGE)
 
 # The edit needs repair only where it costs its register a margin: the stage
 # stops there, and the rest of the partition keeps its released cells.

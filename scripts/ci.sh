@@ -86,17 +86,25 @@ step equivalence_eco2 make equivalence-eco2
 step early_osf_quad_eco2 signoff run signoff/osf_quad_eco2.toml --early build/osf_quad_eco2/final/osf_quad.def \
   --out "$out/osf_quad_eco2.early"
 
-# release 1.3 so far: the bench over three seeds of every run but rearm,
-# whose late join phase fails on every release until DR-29 is mended, and the
-# partition's ECO stage on release 1.2's partition with its equivalence
+# release 1.3: the function of both levels' configurations, the bench over
+# three seeds of every run, and the ECO stages of both levels with their
+# equivalence, shift simulations and early sign-off
 step eco3_sources make eco3_sources
-step regression_eco3 make regression REGRESSION_RTL=1.3 REGRESSION_SEEDS="1 2 3" \
-  REGRESSION_TESTS="workload idle stall training l0_ssc eidle reset_core reset_rxq cfg overflow deskew"
-step eco3_osf_quad make eco3_quad eco3_synth
+step function_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --only lock,design,bench,coverage,mutants \
+  --out "$out/osf_quad_eco3.function"
+step function_osf_top_eco3 signoff run signoff/osf_top_eco3.toml --only lock,design,bench,coverage,mutants \
+  --out "$out/osf_top_eco3.function"
+step regression_eco3 make regression REGRESSION_RTL=1.3 REGRESSION_SEEDS="1 2 3"
+step eco3_osf_quad make eco3_quad eco3_views eco3_synth
 step equivalence_eco3 make equivalence-eco3
 step scan_sim_osf_quad_eco3 make LEVEL=osf_quad eco3-scan_sim
 step early_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --early build/osf_quad_eco3/final/osf_quad.def \
   --out "$out/osf_quad_eco3.early"
+step eco3_osf_top make eco3_top
+step equivalence_eco3_top make equivalence-eco3-top
+step scan_sim_osf_top_eco3 make LEVEL=osf_top eco3-scan_sim
+step early_osf_top_eco3 signoff run signoff/osf_top_eco3.toml --early build/osf_top_eco3/final/osf_top.def \
+  --out "$out/osf_top_eco3.early"
 
 echo
 [ -z "$failures" ] || echo "failed:$failures"

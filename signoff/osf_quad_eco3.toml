@@ -11,6 +11,8 @@ gds = "build/osf_quad_eco3/final/osf_quad.gds"
 [frozen]
 start = "build/osf_quad_eco2/final/osf_quad.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["*.u_read.stale*"]
+reason = "the late join's one register in each lane's read side is a new flip-flop on the leaf of its lane's state register"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -2,17 +2,17 @@ include = "signoff/osf_top.limits.toml"
 design = "designs/osf_top_eco3.json"
 
 [files]
-synth = "build/osf_top/synth/osf_top.v"
+synth = "build/osf_top_eco3/synth/osf_top.v"
 def = "build/osf_top_eco3/final/osf_top.def"
 gds = "build/osf_top_eco3/final/osf_top.gds"
 
-# The top's own layout is release 1.2's, file for file, with the partition of
-# release 1.3 in its places. Sign-off refuses a start that equals the final
-# layout, so the frozen table compares the routed netlist, and make's
-# eco3_top_unchanged shows the DEF, netlist and SPEF equal to release 1.2's.
+# release 1.3 is an ECO of release 1.2's top: the controller's new cells go
+# in free sites, and the start's cells, pins, outline and clock tree stay
 [frozen]
-start = "build/osf_top_eco2/final/osf_top.v"
-keep = ["ports", "netlist", "clock_tree"]
+start = "build/osf_top_eco2/final/osf_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_deskew_ctrl.marker_gap*", "u_deskew_ctrl.interval_long*", "u_deskew_ctrl.window_open_copy*"]
+reason = "the controller's marker interval counters and flags, and the copies of window_open that they read, are new flip-flops on the controller's clock leaves"
 
 [[macro]]
 name = "fakeregfile_64x64"

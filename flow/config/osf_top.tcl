@@ -171,6 +171,9 @@ set ::env(FILL_CELLS) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # the few shift hold misses that func repair leaves are mended on the routes
 set ::env(ECO_MODES) {func shift}
 set ::env(ECO_SETUP_MARGIN) 5
+# release 1.2's worst setup slack in the flow's own timing, which an ECO's
+# threshold swaps restore on the paths that its new wires slowed
+set ::env(ECO_SETUP_TARGET) 16
 # The flat reading of the top with its partitions puts the mean clock
 # arrival, from which port budgets count, elsewhere than the top alone, and
 # read shift hold from cfg_data 10 ps worse: the eco keeps 10 ps in hand
