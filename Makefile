@@ -935,15 +935,16 @@ eco_release_probe_cases:
 # equivalence of the ECO's routed partition with the patched RTL, as CI
 # proves the placed partition against the released RTL
 equivalence-eco: $(QUAD_ECO)/final/osf_quad.v $(QUAD_ECO)/synth/osf_quad.v
-	$(call equivalence_routed,$(QUAD_ECO)/equivalence,$(QUAD_ECO)/final/osf_quad.v,$(ECO_RTL),$(QUAD_ECO)/synth/stages,eqcheck_eco)
+	$(call equivalence_routed,$(QUAD_ECO)/equivalence,$(QUAD_ECO)/final/osf_quad.v,$(ECO_RTL),$(QUAD_ECO)/synth/stages,proof_eco)
 
 equivalence-eco3: $(QUAD_ECO3)/final/osf_quad.v $(QUAD_ECO3)/synth/osf_quad.v
-	$(call equivalence_routed,$(QUAD_ECO3)/equivalence,$(QUAD_ECO3)/final/osf_quad.v,$(ECO3_RTL),$(QUAD_ECO3)/synth/stages,eqcheck_eco3)
+	$(call equivalence_routed,$(QUAD_ECO3)/equivalence,$(QUAD_ECO3)/final/osf_quad.v,$(ECO3_RTL),$(QUAD_ECO3)/synth/stages,proof_eco3)
 
-# the routed top of release 1.3, its partitions as boxes, against the patched RTL
+# the routed top of release 1.3, its partitions as boxes, against the patched
+# RTL; it ends without an answer (exit 2), where release 1.2's top is proved
 TOP_ECO3_HINTS ?= $(TOP_ECO3)/synth/stages
 equivalence-eco3-top: $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/synth/osf_top.v
-	$(call equivalence_routed_top,$(TOP_ECO3)/equivalence,$(TOP_ECO3)/final/osf_top.v,$(ECO3_RTL),$(TOP_ECO3_HINTS),eqcheck_eco3_top)
+	$(call equivalence_routed_top,$(TOP_ECO3)/equivalence,$(TOP_ECO3)/final/osf_top.v,$(ECO3_RTL),$(TOP_ECO3_HINTS),proof_eco3_top)
 
 equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
-	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,eqcheck_eco2)
+	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,proof_eco2)

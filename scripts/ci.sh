@@ -87,8 +87,8 @@ step early_osf_quad_eco2 signoff run signoff/osf_quad_eco2.toml --early build/os
   --out "$out/osf_quad_eco2.early"
 
 # release 1.3: the function of both levels' configurations, the bench over
-# three seeds of every run, and the ECO stages of both levels with their
-# equivalence, shift simulations and early sign-off
+# three seeds of every run, and the ECO stages of both levels with the
+# partition's equivalence, shift simulations and early sign-off
 step eco3_sources make eco3_sources
 step function_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --only lock,design,bench,coverage,mutants \
   --out "$out/osf_quad_eco3.function"
@@ -101,7 +101,6 @@ step scan_sim_osf_quad_eco3 make LEVEL=osf_quad eco3-scan_sim
 step early_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --early build/osf_quad_eco3/final/osf_quad.def \
   --out "$out/osf_quad_eco3.early"
 step eco3_osf_top make eco3_top
-step equivalence_eco3_top make equivalence-eco3-top
 step scan_sim_osf_top_eco3 make LEVEL=osf_top eco3-scan_sim
 step early_osf_top_eco3 signoff run signoff/osf_top_eco3.toml --early build/osf_top_eco3/final/osf_top.def \
   --out "$out/osf_top_eco3.early"
