@@ -47,6 +47,22 @@ osf_quad_eco2,setup_slack_ns,0.030502
 osf_quad_eco2,synth_cells,23934
 osf_quad_eco2,timed_endpoints,27320
 osf_quad_eco2,wire_length_um,147279
+osf_quad_eco3,bench_beat_rate_pct,100
+osf_quad_eco3,bench_block_pct,100
+osf_quad_eco3,bench_cycles,6555
+osf_quad_eco3,cell_area_um2,4652.84
+osf_quad_eco3,core_area_um2,8658.77
+osf_quad_eco3,die_area_um2,9131.16
+osf_quad_eco3,excepted_endpoints,266
+osf_quad_eco3,exceptions,18
+osf_quad_eco3,hold_slack_ns,0.009621
+osf_quad_eco3,max_delays_ns,1
+osf_quad_eco3,period_ns,1
+osf_quad_eco3,power_mw,41.9913
+osf_quad_eco3,setup_slack_ns,0.017414
+osf_quad_eco3,synth_cells,23938
+osf_quad_eco3,timed_endpoints,27336
+osf_quad_eco3,wire_length_um,150444
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
@@ -95,3 +111,19 @@ osf_top_eco2,setup_slack_ns,0.025666
 osf_top_eco2,synth_cells,15941
 osf_top_eco2,timed_endpoints,22894
 osf_top_eco2,wire_length_um,268989
+osf_top_eco3,bench_beat_rate_pct,100
+osf_top_eco3,bench_block_pct,100
+osf_top_eco3,bench_cycles,6555
+osf_top_eco3,cell_area_um2,3461.03
+osf_top_eco3,core_area_um2,56896.6
+osf_top_eco3,die_area_um2,57933.7
+osf_top_eco3,excepted_endpoints,80
+osf_top_eco3,exceptions,6
+osf_top_eco3,hold_slack_ns,0.0069
+osf_top_eco3,max_delays_ns,2.5
+osf_top_eco3,period_ns,1
+osf_top_eco3,power_mw,265.868
+osf_top_eco3,setup_slack_ns,0.023711
+osf_top_eco3,synth_cells,15944
+osf_top_eco3,timed_endpoints,22958
+osf_top_eco3,wire_length_um,273223
