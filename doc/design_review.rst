@@ -277,13 +277,16 @@ runs of the top-level testbench, named by their ``test=`` argument.
        marker intervals of 2 to 12 blocks belongs to an earlier marker. The lane's records run
        one or more intervals ahead without a sign at the ports, at some intervals it
        underflows, and the lanes in step overflow and lose blocks.
-     - Open. Four changes were tried and none is taken (:doc:`../runs/late_join`). A complete
-       fix must refuse a release when the marker interval cannot tell an early lane from a late
-       one, and must empty a lane whose buffer overflowed while it was refused before it parks
-       again.
+     - Release 1.3 serves a release only from a window whose marker came at least 63 common
+       reads after the one before it of its kind, empties a read side that dropped words while
+       it sought or was parked by moving P to the write pointer, and drops a lane still parked
+       when the last lane in step leaves. The specification derives the bound from the window,
+       the lag of the lanes in step and the buffer depth. The change is an ECO of both levels:
+       4 flip-flops and 228 cells in each partition, 15 flip-flops and the controller's logic
+       at the top (:doc:`../runs/late_join`, :doc:`../runs/eco_late_join`).
      - ``test=rearm``, late join phase: marker intervals of 2 to 61 blocks and an EIEOS after
        32 TS1, on a lane of each lane position and on two quads at once. Releases 1.0 to 1.2
-       and the RTL of release 1.3 fail it at 2 to 12 blocks.
+       fail it at 2 to 12 blocks, release 1.3 passes it over seeds 1 to 20.
    * - DR-30
      - minor
      - A parked lane's release and its drop after ``DESKEW_WINDOW`` reads fall in one cycle when

@@ -384,10 +384,11 @@ record "Hold cells needed and power by unit" gives every unit and group.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of release 1.2 from their final databases into
-``build/handoff/release_1.2/LEVEL``, and ``make handoff_1.1`` and ``make handoff_1.0`` build
-those of the earlier releases into ``build/handoff/release_1.1/LEVEL`` and
-``build/handoff/LEVEL``. Chip integration takes release 1.2 (see Revisions). The views are built, not committed. The
+``make handoff`` builds the views of both levels of release 1.3 from their final databases into
+``build/handoff/release_1.3/LEVEL``, and ``make handoff_1.2``, ``make handoff_1.1`` and ``make
+handoff_1.0`` build those of the earlier releases into ``build/handoff/release_1.2/LEVEL``,
+``build/handoff/release_1.1/LEVEL`` and ``build/handoff/LEVEL``. Chip integration takes release
+1.3 (see Revisions). The views are built, not committed. The
 files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 .. list-table:: Hand-off files of a level
@@ -494,6 +495,42 @@ No other behaviour changed.
        written again from the same database with the partition's new views. No hold cell was
        added.
 
+Release 1.3 is a functional ECO of release 1.2's routed partition and, for the first time, of
+its routed top. It mends two faults of joining lanes. A release that meets a stop of the lane's
+write side in the same cycle no longer sets P past the stop entry (DR-32). A lane that joins
+after a boot on the timeout is no longer released against an earlier marker of its kind: the
+controller serves a release only from a window whose marker came at least 63 common reads after
+the one before it of its kind, and a read side whose buffer overflowed while it sought or was
+parked moves P to its write pointer and seeks again (DR-29). At marker intervals below 63 reads,
+which no link that keeps the PCIe Base Specification sends, a joining lane is now dropped and
+counted in ``DESKEW_ERRORS`` at each marker and joins once the interval is long again. No other
+behaviour changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Partition cells
+     - 244 cells added in free sites: 12 for DR-32 (:doc:`../runs/eco_park_stop`), and for DR-29
+       in each lane one scan flip-flop and 57 cells, six of them SLVT (:doc:`../runs/eco_late_join`).
+       No cell removed, resized or moved. Counts from sign-off's frozen check.
+   * - Top cells
+     - 201 cells added in free sites: 16 scan flip-flops of the controller (the two marker
+       interval counters, their two flags and two copies of ``window_open``), 67 buffers and
+       118 cells of logic. Two cells of the worst path (``window_open`` to ``skip``) took the
+       faster flavor of their footprint in place. No cell removed or moved, no hold cell added.
+   * - Scan chains
+     - each new flip-flop follows a register of its own clock leaf on that register's chain: the
+       four in each partition lie ahead of the lanes' ``state[0]``, and the top's 16 lengthen
+       its chains 8 (to 299 flip-flops after the partition) and 9 (to 286)
+   * - Views that changed
+     - GDS, routed netlists, SPEF, and the Liberty views of both levels
+   * - Views that did not change
+     - ports, pins, pin order, outlines, the partition's LEF abstract, the clock trees (but for
+       the new sinks) and the constraints
+
 The ECOs were made without spare cells, so every layer from the cells up changed where the new
 cells stand. A metal-only change of a later release would need spare gates placed in the
 partition ahead of time (some NAND, NOR, AO and inverter cells of each lane's read side, with
@@ -525,18 +562,24 @@ The following lie outside what that run covers, or pass with a caveat.
   buffers overflow (:doc:`design_review`, DR-28). Release 1.2 mends it.
 * Release 1.0 emits a released lane's first run without JOIN when the lane's stream stops before
   its first common read (DR-27). Releases 1.1 and 1.2 mend it.
-* A lane that joins after an arm at which another enabled lane missed the first marker is
-  released against an earlier marker of its kind at marker intervals of 2 to 12 blocks, which
-  no link that keeps the PCIe Base Specification sends. Its records then run one or more
-  intervals ahead without a sign at the ports, or it underflows, and the other lanes' buffers
-  can overflow (DR-29). No release mends it (:doc:`../runs/late_join`).
+* Releases 1.0 to 1.2 release a lane that joins after an arm at which another enabled lane
+  missed the first marker against an earlier marker of its kind at marker intervals of 2 to 12
+  blocks. Its records then run one or more intervals ahead without a sign at the ports, or it
+  underflows, and the other lanes' buffers can overflow (DR-29). Release 1.3 mends it. At marker
+  intervals of 63 to about 77 common reads a lane that joins during the lag after a boot on the
+  timeout with a PIPE lead above about 10 words can still be released one interval early in
+  release 1.3; no run of the bench reaches it (:doc:`../runs/late_join`).
+* In release 1.3 a joining lane is refused at every marker while markers of its kind come
+  less than 63 common reads apart, and its buffer overflows until the interval is long again.
 * A joining lane whose stream stops in the cycle in which its release arrives can skip past its
   stop entry and fold its next stream out of line with the lanes in step in releases 1.0 to 1.2
-  (DR-32). Release 1.3, not yet released, mends it in the partition. A stop seen one or more
-  cycles after the release can still do so (DR-33).
+  (DR-32). Release 1.3 mends it. A stop seen one or more cycles after the release can still do
+  so in every release, and the lane is then lost until the next arm and the busy status stays
+  set (DR-33). It was seen only with a trial copy of the bench.
 * The bench's ``+seed`` runs of release 1.2 fail at 8 of 60 seeded runs, each traced to an
   expectation of the bench or its model (:doc:`../runs/eco_release_stop`). Release 1.3's bench
-  mends them (:doc:`../runs/seeds`). The sign-off runs use the default stimulus, which passes.
+  mends them, and every run passes over seeds 1 to 20 on release 1.3 (:doc:`../runs/seeds`,
+  :doc:`../runs/late_join`). The sign-off runs use the default stimulus.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no

@@ -350,10 +350,29 @@ timeout while its lead over the latest lane in step, in words at the PIPE, is at
 park timeout at some clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later
 marker (DR-31).
 
-The controller cannot tell which marker a closed window belongs to. After a boot on the
-timeout, a lane that joins can therefore be released on an earlier marker of its kind when
-markers come less than about 13 blocks apart, which no link that keeps the PCIe Base
-Specification sends (DR-29, open; :doc:`../runs/late_join`).
+A closed window does not say which marker it belongs to, so a release is only safe when no
+other marker of the kind can fall where the joining lane's marker may lie. The joining lane parks
+at a fill of ``READ_THRESHOLD`` (16), while the lanes in step can hold up to
+``SKP_DELETE_THRESHOLD`` (48) words after a boot on the timeout, and they read a marker up to 8
+words later than a seeking lane parks on it. The lane's marker can therefore lie up to 40 reads
+ahead of the one that the lanes in step read, and up to ``DESKEW_WINDOW`` (24) reads behind it,
+because a release uses a window that closed up to that many reads before. The span is 64 reads.
+From release 1.3 the controller counts, for each kind, the common reads from one window opening
+to the next, and a closed window serves releases only when its marker came at least 63 reads
+after the one before it. Every marker interval that the PCIe Base Specification allows (33
+blocks and more) passes, and so does an SKP interval of 17 blocks or more.
+
+At shorter intervals every release is refused. A joining lane is dropped by the park timeout at
+each marker and counted in ``DESKEW_ERRORS``, and its buffer can overflow, which ``WORD_DROPS``
+and the overflow bit of ``LANE_STATUS`` show. A read side whose write side drops words while it
+seeks or is parked leaves its park, answers a release in flight with a leave report, and moves
+P to the write pointer, so that no word from before the gap is read. It then seeks again from
+``READ_THRESHOLD`` like a lane that has just become active. This waits while the write side is
+stopped, so the lane still drains to its stop entry. The lanes in step are never disturbed, and
+the joining lane joins at its first marker once the interval is long enough again, with JOIN on
+its first run (DR-29). A lane still parked when the last lane in step leaves is dropped, without
+a count in ``DESKEW_ERRORS``, instead of starting a common read of its own, because at a disarm
+its full buffer could not take its stop entry.
 
 The controller sees a park two cycles after the lane enters PARKED, so a release can be on its
 way when the lane's write side stops and the lane returns to SEEK. The controller counts a lane
@@ -912,7 +931,9 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
    * - eidle
      - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit. Its JOIN
        phase stops a joining lane's stream in the cycles around its release while the other
-       lanes pause, in a second sweep (from release 1.3) 17 words behind the lanes in step
+       lanes pause, in a second sweep (from release 1.3) 17 words behind the lanes in step, with
+       an SKP every 21 blocks (every 9 blocks before release 1.3, which the interval rule of
+       release 1.3 refuses)
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
        odd and even numbers of restarts. The first packet after each of these pulses reads
@@ -928,7 +949,7 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        Trials below 17 blocks return to SKP intervals of 33 blocks after 600 cycles. A joining
        lane must be released on its own marker or dropped and counted, never underflow, and
        join for good by 3,000 cycles after the return, while the other lanes read on (DR-29;
-       fails on every release so far)
+       releases 1.0 to 1.2 fail it)
    * - cfg
      - reads and writes of every register, while disarmed, during traffic, during a stall drain
        and in the first cycle after a stall and after each reset

@@ -713,3 +713,33 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 4,629
      - :doc:`eco_park_stop`
+   * - late-join-fix
+     - both
+     - the fix taken for DR-29 (interval gate and read-side flush), ``make regression`` 240 of 240 over seeds 1 to 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`late_join`
+   * - eco-late-join-quad
+     - osf_quad
+     - release 1.3: ECO of the partition after DR-32's edit, 232 cells (4 flip-flops), 0 moved; sign-off of the 1.3 configuration
+     - +5.4 (stage) / QSETUP (sign-off)
+     - 0
+     - QHOLD (sign-off)
+     - 0
+     - 0
+     - QAREA
+     - :doc:`eco_late_join`
+   * - eco-late-join-top
+     - osf_top
+     - release 1.3: ECO of release 1.2's routed top, 201 cells (16 flip-flops), two threshold swaps; sign-off of the 1.3 configuration
+     - +16.5 (stage) / TSETUP (sign-off)
+     - 0
+     - THOLD (sign-off)
+     - 0
+     - 0
+     - TAREA
+     - :doc:`eco_late_join`

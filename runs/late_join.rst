@@ -5,8 +5,8 @@ Release 1.2 listed DR-29 as open with no test: a lane that joins after an arm at
 enabled lane missed the first marker can be released against an older marker. A protocol
 analyzer records links that break the protocol as well as links that keep it, so a lane must
 never be misplaced silently, whatever the marker spacing. This record holds the failing test,
-the cause traced in the simulator, and the fixes tried so far. None of them is taken yet, so
-DR-29 stays open and release 1.3 is not released.
+the cause traced in the simulator, the fixes tried, and the one that release 1.3 takes. Its ECO
+of both levels is in :doc:`eco_late_join`.
 
 Bench phase
 -----------
@@ -404,8 +404,66 @@ flip-flops and 700 cells.
 The results show what a complete fix needs besides the interval gate: a lane whose buffer
 overflowed while it was refused must be emptied before it parks again. The phase must also
 change, so that each short trial returns to a legal interval and the joining lane's own overflow
-during the short interval is allowed. The fix is open, with the ECO of both levels that it will
-need.
+during the short interval is allowed.
+
+The fix taken
+-------------
+
+Release 1.3 takes the fourth change without the drop of a lane left parked alone, written so
+that each register's next state is the released one with a term added, as an ECO edits it
+(``eco/release_1.3/marker_interval_rtl.patch`` and ``read_flush_rtl.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Change
+   * - ``osf_deskew_ctrl``
+     - ``marker_gap`` (6 bits a kind) counts common reads from one window opening to the next
+       and stops at 63. ``interval_long`` keeps whether the last opening came after 63 reads or
+       more, and ``reference_defined`` is cleared whenever the interval of its kind is short,
+       so no closed window of a short interval serves a release.
+   * - ``osf_elastic_read``
+     - ``stale`` is set when the write side drops a word (``word_dropped`` while
+       ``overflow_sync``) and the lane is in SEEK or PARKED. While it is set, a parked lane and
+       a seeking lane that reads a marker return to SEEK, a release is answered with a leave,
+       and a seeking lane whose write side is not stopped loads P with the write pointer in one
+       cycle and clears the flag. The read address takes the same value in that cycle.
+
+The drop of a lane left parked when the last lane in step leaves was needed by the third change,
+whose overflowed lanes stayed parked with a full buffer. With the read side's flush such a lane
+leaves its park by itself, and ``make regression`` passed every run over seeds 1 to 20 without
+the drop, so it is not in the release. The ``eidle`` run's JOIN phase sent an SKP every 9
+blocks, which the interval rule refuses at every marker, so its lanes never joined (``BENCH
+FAIL LANE_IN_STEP 0000, expected ffff within 2000 cycles`` at every seed). The phase now sends
+an SKP every 21 blocks, with the same sweeps of the stop against each release
+(``join_interval_bench.patch``).
+
+.. list-table:: make regression REGRESSION_RTL=1.3, every run over seeds 1 to 20
+   :header-rows: 1
+
+   * - RTL and bench
+     - Passed
+     - Failed
+   * - release 1.3 before the fix, bench before ``join_interval_bench.patch``
+     - 220 of 240
+     - ``rearm`` at every seed (DR-29)
+   * - the fix with the drop of a lane left parked, bench with the 9-block ``eidle`` phase
+     - stopped early: ``rearm`` passed at seeds 1 to 18
+     - ``eidle`` at each of seeds 1 to 20, the lanes of the JOIN phase refused
+   * - the fix with the drop, bench of release 1.3
+     - 240 of 240
+     -
+   * - the fix as released (without the drop), bench of release 1.3
+     - 240 of 240
+     -
+
+The sign-off of the partition's 1.3 configuration ran the twelve runs on the patched RTL in
+Verilator with ``BENCH PASS`` as the last line of each, and on the routed netlist (gatesim, 24 of
+24). Its ``rtl_simulation_s`` figure was 39.8 s for the twelve runs while the machine ran other
+jobs, against the 40 s of the specification's bench rule, so the late join phase is close to
+the limit.
 
 Runs
 ----
@@ -438,4 +496,9 @@ What was not checked
   only from the poll that shows every lane in step (an 8-bit count).
 - The short interval lasts 600 cycles and the return is always to 33 blocks of SKP.
 - Runs that start after the earliest stop entry at a disarm are not compared.
-- DR-33 is not covered, and no RTL with both a DR-29 fix and the DR-32 mend was run.
+- DR-33 is not covered.
+- The 63 to 77 read window of the fourth change stays: a lane that joins during the lag after a
+  boot on the timeout, at a marker interval of 63 to about 77 reads and with a PIPE lead above
+  about 10 words, can still be released one interval early. No run of the bench reaches it.
+- A flush moves P past any words that the lane had not read, without counting them in
+  ``DISCARDS``. They lie behind a gap that ``WORD_DROPS`` counts.

@@ -8,7 +8,7 @@ ordered sets and idle blocks into records of type, count and start timestamp, an
 one 576-bit beat per cycle. It is built as two levels: `osf_quad`, a hardened partition with four
 lane memories that is placed four times, and `osf_top`, with the deskew controller, the timestamp,
 twelve queue memories, the merge and the configuration decoder. Both levels pass sign-off
-(`make signoff`, figures below), and this is release 1.2 of the block (see Release).
+(`make signoff`, figures below), and this is release 1.3 of the block (see Release).
 
 ![Routed top with its four partitions](doc/images/osf_top_routed.png)
 
@@ -74,74 +74,74 @@ needed share is a floor, and no cell is shown to be removable.
 
 ## Release
 
-Release 1.2 is the current release. It is a functional ECO of release 1.1's routed partition:
-a lane whose write side stops while the controller's release is on its way now answers the
-release with a leave report, so that the controller takes it out of step and the other lanes
-read on, where releases 1.0 and 1.1 stopped the common read until every other lane's buffer
-overflowed (doc/design_review.rst, DR-28; runs/eco_release_stop.rst). The bench's `deskew` run
-sweeps such a stop across the release on every lane position and on two quads at once, and
-releases 1.0 and 1.1 fail it. The RTL and the testbench of release 1.0 stay as they are, in the
-lock of the specification, and make applies the patches of `eco/release_1.1` and then those of
-`eco/release_1.2` to copies of them. The ECO adds 16 cells in free sites of the partition,
-moves, resizes and removes none, keeps its ports, pins, outline and clock tree, and leaves the
-top's own layout as it was. Its configurations `signoff/osf_quad_eco2.toml` and
-`signoff/osf_top_eco2.toml` gave SIGNOFF PASS in `make signoff` on a clean checkout of commit
-30ceb59 in the working folder, where their lock checks passed, and again with `--release` on the
-same layouts (runs/release.rst, runs/eco_release_stop.rst). The layout
-pictures above are those of release 1.0, which neither ECO changes at that scale.
+Release 1.3 is the current release. It is a functional ECO of release 1.2's routed partition
+and, for the first time, of its routed top, and it mends two faults of lanes that join the
+common read. A lane that joins after a boot on the timeout was released against an earlier
+marker of its kind when markers came less than about 13 blocks apart, silently or with an
+underflow (doc/design_review.rst, DR-29): the controller now serves a release only from a window
+whose marker came at least 63 common reads after the one before it of its kind, and a read side
+whose buffer overflowed while it sought or was parked moves its read pointer to the write pointer
+and seeks again (runs/late_join.rst). A release that met a stop of the lane's write side in the
+same cycle set the read pointer past the stop entry (DR-32, runs/eco_park_stop.rst). The bench's
+`rearm` run has a late join phase over marker intervals of 2 to 61 blocks that releases 1.0 to
+1.2 fail, and the bench and its model now pass every run over stimulus seeds 1 to 20 (`make
+regression`, runs/seeds.rst). The RTL and the testbench of release 1.0 stay as they are, in the
+lock of the specification, and make applies the patches of `eco/release_1.1`, `eco/release_1.2`
+and `eco/release_1.3` to copies of them. The ECO adds 244 cells to the partition and 201 to the
+top in free sites, moves and removes none, swaps two of the top's cells to a faster flavor of the
+same footprint, and keeps both levels' ports, pins, outlines and clock trees
+(runs/eco_late_join.rst). Its configurations `signoff/osf_quad_eco3.toml` and
+`signoff/osf_top_eco3.toml` give SIGNOFF PASS (see Targets and results). The layout pictures
+above are those of release 1.0, which no ECO changes at that scale.
 
-Release 1.3 is in progress and not released. Its bench and model now pass over stimulus seeds
-where release 1.2's failed on their own expectations (runs/seeds.rst), and a partition ECO of
-12 cells mends DR-32, a release that meets a stop in the same cycle and sent the lane past its
-stop entry (runs/eco_park_stop.rst). Its bench also has the failing test of DR-29, a late join
-phase in `rearm`, which every release so far fails at marker intervals of 2 to 12 blocks; four
-fixes were tried and none is taken (runs/late_join.rst). Release 1.3's
-partition configuration therefore fails sign-off in the bench alone, and `make signoff` still
-signs off release 1.2.
-
-Release 1.1 (commit 225c1f3) mended a released lane's first run without JOIN (DR-27,
-runs/eco_join.rst), and release 1.0 is commit 8d7cbb5. `make signoff_earlier` rebuilds and signs
-off both from the checkout; on a clean checkout of commit 30ceb59 it passed 45 of 45 steps, with
-SIGNOFF PASS at all four of their configurations and release 1.1's own checks on its own
-databases. runs/release.rst holds the figures of each release. `make
-handoff` builds the views of release 1.2 in `build/handoff/release_1.2`, and the integration
-notes (doc/integration.rst) list them with the block's ports, clocks, resets, modes, scan chains
-and supplies, and what changed in each release.
+Release 1.2 (commit 30ceb59) mended a stall of the common read on a stop around a lane's release
+(DR-28, runs/eco_release_stop.rst), release 1.1 (commit 225c1f3) a released lane's first run
+without JOIN (DR-27, runs/eco_join.rst), and release 1.0 is commit 8d7cbb5. `make
+signoff_earlier` rebuilds and signs off releases 1.0, 1.1 and 1.2 from the checkout.
+runs/release.rst holds the figures of each release. `make handoff` builds the views of release
+1.3 in `build/handoff/release_1.3`, and the integration notes (doc/integration.rst) list them with
+the block's ports, clocks, resets, modes, scan chains and supplies, and what changed in each
+release.
 
 Closed: every target of the specification at both levels in every release, as the table gives
-them for release 1.2, every item of sign-off, the missing JOIN of a drained first run (release
-1.1) and the stall of the common read on a stop around a lane's release (release 1.2). Open, and
-stated in the integration notes under what is not signed off:
+them for release 1.3, every item of sign-off, the missing JOIN of a drained first run (release
+1.1), the stall of the common read on a stop around a lane's release (release 1.2), a late
+joining lane released against an earlier marker and a release that skipped past a stop entry
+(release 1.3), and the bench's failures over seeds. Open, and stated in the integration notes
+under what is not signed off:
 
-- releases 1.0 and 1.1 keep the stall of DR-28, and release 1.0 the missing JOIN of DR-27;
-- a lane that joins after an arm at which another enabled lane missed the first marker is
-  released against an earlier marker at marker intervals of 2 to 12 blocks, silently or with an
-  underflow, and disturbs the lanes in step (DR-29); the late join phase of `rearm` in release
-  1.3's bench fails on every release, and no fix is taken yet (runs/late_join.rst);
+- releases 1.0 to 1.2 keep DR-29 and DR-32, releases 1.0 and 1.1 the stall of DR-28, and release
+  1.0 the missing JOIN of DR-27;
 - a release followed by a stop seen one or more cycles later, before the lane's first read, can
-  still set the read pointer past the stop entry (DR-33), seen only with a trial copy of the
-  bench;
-- release 1.2's bench fails 8 of 60 seeded runs on its own expectations; release 1.3's bench
-  mends them, and with release 1.3's RTL only `rearm` (DR-29) fails over seeds 1 to 20
-  (runs/seeds.rst); the sign-off runs use the default stimulus;
+  still set the read pointer past the stop entry, so that the lane is lost until the next arm
+  and the busy status stays set (DR-33); it was seen only with a trial copy of the bench, and no
+  run of the bench covers it;
+- at marker intervals of 63 to about 77 common reads, a lane that joins during the lag after a
+  boot on the timeout with a PIPE lead above about 10 words can still be released one interval
+  early; no run of the bench reaches it, and every interval that the PCIe Base Specification
+  allows lies above it (runs/late_join.rst);
+- at marker intervals below 63 common reads a joining lane is refused at every marker and its
+  buffer overflows until the interval is long again, by design;
+- the sign-off runs of the bench use the default stimulus; `make regression` runs them over
+  seeds 1 to 20 and CI over seeds 1 to 3;
+- the twelve bench runs took 39.8 s in Verilator in one sign-off run on a loaded machine, against
+  the 40 s of the specification's bench rule;
 - sign-off's DRC deck checks a sample of windows, not the whole die (below);
 - `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
-  112.4 ps at SS without it;
-- the top's hold cells stand at 7.63% against 8%;
+  112.5 ps at SS without it;
+- the top's hold cells stand at 7.59% against 8%;
 - the memories' views are typical only, so their paths, power and IR drop are estimates;
-- four mutants of the partition's draw and its control mutant 90, two mutants of the top and,
-  in release 1.2, the top's control mutant 102 survive, each traced to no behaviour at the
-  ports that the bench can see; release 1.3's bench catches 102 (runs/mutants.rst);
-- a drain that ends before any block is reached at the ports by release 1.3's bench, but its
-  records equal those of the other branch, so the partition's control mutant 90 still survives
-  (runs/seeds.rst);
-- the top's frozen tables compare its routed netlist only, because sign-off refuses a start
-  that equals the final layout; `make eco_top_unchanged` and `make eco2_top_unchanged` show the
-  top's DEF, netlist and SPEF equal to those of the release before;
+- four mutants of the partition's draw and its control mutant 90, and two mutants of the top
+  survive, each traced to no behaviour at the ports that the bench can see (runs/mutants.rst);
+  a drain that ends before any block is reached at the ports, but its records equal those of
+  the other branch, so mutant 90 still survives (runs/seeds.rst);
+- the equivalence tool proves release 1.3's routed partition equal to its patched RTL, but gives
+  no answer on the routed top (exit 2), where it proves release 1.2's; sign-off's `equiv` proves
+  both (runs/eco_late_join.rst);
 - 500 flip-flops of the partitions (first synchronizer stages and samplers of held
   configuration) are on no scan chain.
 
-RTL freeze: release 1.0's RTL is frozen at commit 8139aa4 and locked. Releases 1.1 and 1.2
+RTL freeze: release 1.0's RTL is frozen at commit 8139aa4 and locked. Releases 1.1 to 1.3
 change it only by the patches in `eco/`.
 
 ## Layout of the repository
@@ -178,21 +178,22 @@ routed partition, the equivalence of its netlist with the patched RTL, the refus
 top, `make eco_release_probe` (where the bench's stops fall after each joining lane's release,
 with its refusal of a run that reaches no early stop), and early sign-off of the ECO's layout,
 for release 1.2 the same bench, coverage, mutants, ECO stage, equivalence and early
-sign-off on release 1.1's routed partition, and for release 1.3 so far the bench over seeds 1
-to 3 of every run but `rearm` (left out while DR-29 is open), the ECO stage on release 1.2's
-routed partition, its equivalence and early sign-off. It ends with a count of passed and
-failed steps.
+sign-off on release 1.1's routed partition, and for release 1.3 the bench, coverage and mutants
+of both levels' configurations, every run of the bench over seeds 1 to 3, the ECO stages of both
+levels on release 1.2's routed layouts, the partition's equivalence, the shift simulations of
+both levels and early sign-off of both. It ends with a count of passed and failed steps.
 
 `make signoff` rebuilds release 1.0's layouts from the checkout to GDS, applies the ECOs of
-releases 1.1 and 1.2 on them (`make eco eco_synth`, then `make eco2 eco2_synth`), runs `signoff
-run` on release 1.2's configurations, the partition first, proves the ECO's netlist equal to the
-patched RTL, shows the top's own files equal to release 1.1's, and runs the project's own checks
-on release 1.2's layouts: `clock_report`, `hold_report`, `vt_report`, `scan_sim` and
-`xprop_sim` of each level, `scan_sim_timed` of the partition, `flat_timing`, `power_block`,
-`reports`, `handoff` and the `liberty_readback` of each level, each with `eco2-` in front.
-`make signoff_earlier` does the same for releases 1.0 and 1.1 (with the floorplan `check` of
-release 1.0 and `eco-` in front for release 1.1), and `make signoff SIGNOFF_RELEASES=1.0` signs
-off one release alone, with only the layouts that it needs. Each check prints the database and
+releases 1.1, 1.2 and 1.3 on them (`make eco eco_synth`, `make eco2 eco2_synth`, then `make
+eco3 eco3_synth`), runs `signoff run` on release 1.3's configurations, the partition first,
+proves the partition's routed netlist equal to the patched RTL, runs every run of the bench over
+seeds 1 to 20 (`make regression`), and runs the project's own checks on release 1.3's layouts:
+`clock_report`, `hold_report`, `vt_report`, `scan_sim` and `xprop_sim` of each level,
+`scan_sim_timed` of the partition, `flat_timing`, `power_block`, `reports`, `handoff` and the
+`liberty_readback` of each level, each with `eco3-` in front. `make signoff_earlier` does the
+same for releases 1.0, 1.1 and 1.2 (with the floorplan `check` of release 1.0, `eco-` in front
+for release 1.1 and `eco2-` for release 1.2), and `make signoff SIGNOFF_RELEASES=1.0` signs off
+one release alone, with only the layouts that it needs. Each check prints the database and
 parasitics that it read and refuses those of another release. The limits of the own checks are
 in `scripts/targets.tcl` and in the Makefile; `make report_cases`, `make power_cases` and `make
 power_block_cases` show the reports refusing bad inputs.
@@ -222,15 +223,20 @@ Release 1.2 starts from release 1.1's final databases:
     signoff run signoff/osf_quad_eco2.toml
     signoff run signoff/osf_top_eco2.toml
 
+Release 1.3 starts from release 1.2's final databases:
+
+    make LEVEL=osf_top final
+    make eco eco2 eco3 eco3_synth
+    signoff run signoff/osf_quad_eco3.toml
+    signoff run signoff/osf_top_eco3.toml
+
 The top's ECO configurations read the partition's run, so the partition goes first. The own
-checks of releases 1.1 and 1.2 are `make LEVEL=... eco-TARGET` and `eco2-TARGET` (for example
-`eco2-flat_timing`), and `make handoff_1.1` and `make handoff` write their views into
-`build/handoff/release_1.1` and `build/handoff/release_1.2`. `make regression` runs every run
-of the bench over stimulus seeds 1 to 20 with one release's RTL and another's bench and model
-(`REGRESSION_RTL=1.2 REGRESSION_BENCH=1.3`; `REGRESSION_SEEDS`, `REGRESSION_TESTS`), four runs
-at a time. Release 1.3 so far is `make eco eco2 eco3 eco3_synth` and `signoff run
-signoff/osf_quad_eco3.toml`; its top is release 1.2's, file for file (`make
-eco3_top_unchanged`).
+checks of releases 1.1 to 1.3 are `make LEVEL=... eco-TARGET`, `eco2-TARGET` and `eco3-TARGET`
+(for example `eco3-flat_timing`), and `make handoff_1.1`, `make handoff_1.2` and `make handoff`
+write their views into `build/handoff/release_1.1` to `build/handoff/release_1.3`. `make
+regression` runs every run of the bench over stimulus seeds 1 to 20 with one release's RTL and
+another's bench and model (`REGRESSION_RTL=1.2 REGRESSION_BENCH=1.3`; `REGRESSION_SEEDS`,
+`REGRESSION_TESTS`), four runs at a time.
 
 Other targets: `make synth-quad synth-top counts`, `make LEVEL=osf_quad place views picture
 check`, `make LEVEL=osf_top final` (the partition's views first, then the top), `make sim
@@ -238,5 +244,5 @@ TEST=workload`, and `make LEVEL=... power_report` for one level's idle and full-
 
 `make handoff` writes the views that chip integration takes for both levels of the newest
 release (GDS, abstract LEF, routed netlist, Liberty, SPEF and plain SDC) into
-`build/handoff/release_1.2`, as the document Hand-off views lists them. `make LEVEL=... liberty_readback` reads each Liberty view back against its
+`build/handoff/release_1.3`, as the document Hand-off views lists them. `make LEVEL=... liberty_readback` reads each Liberty view back against its
 level's routed database, and `make readback_cases` shows it refusing bad views.
