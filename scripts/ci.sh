@@ -100,6 +100,7 @@ step equivalence_eco3 make equivalence-eco3
 step scan_sim_osf_quad_eco3 make LEVEL=osf_quad eco3-scan_sim
 step early_osf_quad_eco3 signoff run signoff/osf_quad_eco3.toml --early build/osf_quad_eco3/final/osf_quad.def \
   --out "$out/osf_quad_eco3.early"
+step build_osf_top make LEVEL=osf_top final
 step eco3_osf_top make eco3_top
 step scan_sim_osf_top_eco3 make LEVEL=osf_top eco3-scan_sim
 step early_osf_top_eco3 signoff run signoff/osf_top_eco3.toml --early build/osf_top_eco3/final/osf_top.def \
