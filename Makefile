@@ -520,8 +520,10 @@ quad_writes = $(foreach load,0 1,--preset $(load):$(1)reg_valid_q=1 --preset $(l
 top_writes = $(foreach load,0 1,--preset $(load):u_cfg_decoder.word_valid=1 --preset $(load):u_cfg_decoder.word_is_data=1) \
   --preset 0:u_cfg_decoder.write_address=0x0006 --preset 1:u_cfg_decoder.write_address=0x0000
 
+# the top before routing is simulated placed, but a release's own checks
+# (ECO_READ) take its routed netlist or fail
 ifeq ($(LEVEL),osf_top)
-GATE_NETLIST = $(if $(wildcard $(FINAL_DIR)/osf_top.v),$(FINAL_DIR)/osf_top.v,$(PLACE_DIR)/8_detail_place.v)
+GATE_NETLIST = $(if $(or $(wildcard $(FINAL_DIR)/osf_top.v),$(ECO_READ)),$(FINAL_DIR)/osf_top.v,$(PLACE_DIR)/8_detail_place.v)
 GATE_PARTITION = $(BUILD_DIR)/osf_quad/final/osf_quad.v
 SCAN_OPTIONS = --chains 16 --partition u_quad:4 $(SCAN_GROUPS) $(call quad_writes,u_quad?/) $(top_writes)
 else
