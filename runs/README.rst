@@ -726,20 +726,20 @@ repeats exactly. The runs recorded before that setting name their own count; tho
    * - eco-late-join-quad
      - osf_quad
      - release 1.3: ECO of the partition after DR-32's edit, 232 cells (4 flip-flops), 0 moved; sign-off of the 1.3 configuration
-     - +5.4 (stage) / QSETUP (sign-off)
+     - +5.4 (stage) / +17.4 (sign-off)
      - 0
-     - QHOLD (sign-off)
+     - +9.6 (sign-off)
      - 0
      - 0
-     - QAREA
+     - 4,653
      - :doc:`eco_late_join`
    * - eco-late-join-top
      - osf_top
      - release 1.3: ECO of release 1.2's routed top, 201 cells (16 flip-flops), two threshold swaps; sign-off of the 1.3 configuration
-     - +16.5 (stage) / TSETUP (sign-off)
+     - +16.5 (stage) / +23.7 (sign-off)
      - 0
-     - THOLD (sign-off)
+     - +6.9 (sign-off)
      - 0
      - 0
-     - TAREA
+     - 3,461
      - :doc:`eco_late_join`

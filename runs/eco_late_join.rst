@@ -163,6 +163,28 @@ stages routed again (33 and 181 at the top). The top's hold cells rose by none a
 7.59% of its cell area (``eco3-hold_report``), against 7.63% in release 1.2, because the cell
 area grew.
 
+Flat timing
+-----------
+
+``make LEVEL=osf_top eco3-flat_timing`` reads the routed top with the routed partition in its four
+places at each corner. Every check passed::
+
+    PASS flat setup func SS: worst 5.0 ps, u_quad0/g_lane[1].u_read.rptr[1]$_SDFF_PP0_/QN to u_quad0/g_lane[1].u_ram.u_macro/raddr_in[4]
+    PASS flat hold func FF: worst 9.1 ps, u_deskew_ctrl.report_offset[37]$_SDFFE_PP0P_/QN to u_deskew_ctrl.window_offset[1]$_SDFF_PP0_/SI
+    PASS flat hold shift FF: worst 9.1 ps, u_deskew_ctrl.report_offset[37]$_SDFFE_PP0P_/QN to u_deskew_ctrl.window_offset[1]$_SDFF_PP0_/SI
+
+The worst flat setup path is now the partition's read address, which carries the new address
+select (+17.4 ps in the partition's own sign-off, +5.0 ps flat, where the top's clock reaches the
+partition's memory and its read pointer by different branches). Release 1.2's worst flat path,
+``window_open[0]`` to ``skip[91]`` at +16.9 ps, was read again with a copy of the script that
+takes only the paths from ``u_deskew_ctrl.window_open*``, at each corner in func::
+
+    PASS flat window setup func SS: worst 16.4 ps, u_deskew_ctrl.window_open[0]$_SDFF_PP0_/QN to u_deskew_ctrl.hold_left[80]$_SDFF_PP0_/D
+    PASS flat window hold func FF: worst 18.4 ps, u_deskew_ctrl.window_open_copy[1]$_SDFF_PP0_/QN to u_deskew_ctrl.report_offset[146]$_SDFFE_PP0P_/SI
+
+So the controller's window paths keep +16.4 ps flat, 0.5 ps less than in release 1.2, and the
+margin of the block's worst flat path fell from +16.9 to +5.0 ps.
+
 Equivalence
 -----------
 
