@@ -84,21 +84,27 @@ history) each feed one new BUFx2 beside the register.
        to five nets of the path, which kept their own wires
    * - the copies in the chain after another neighbour
      - +8.04 ps after routing
-   * - then eight cells of the failing paths in the fast flavor of their footprint
-       (``repair_timing -sequence vt_swap`` to the release's own 16 ps)
-     - +16.57 ps; FF hold +10.10 ps, as in release 1.2
+   * - then eight cells of the failing paths in a faster flavor of their footprint, by the
+       layout tool's timing repair limited to threshold swaps, to the release's own 16 ps
+     - +16.57 ps, but the repair also put in a hold buffer after routing, off the site grid,
+       unrouted and on no tap (sign-off's placement check failed it), so it was not used
+   * - instead, on the worst path alone, one cell at a time, the cell with the longest delay
+       takes the next faster flavor of its footprint until the worst slack is back at 16 ps
+     - +16.46 ps after two swaps; FF hold +9.13 ps (+10.10 in release 1.2)
 
-The Vt swaps change no placement or routing. They are the only change to released cells at
-either level: two FAx1, an OAI22x1 and a BUFx6f from LVT to SLVT, and an INVx1, an AND3x2, a
-NAND2x1 and a BUFx10 from RVT to LVT. The stage's log (``build/osf_top_eco3/place/11_eco.log``)::
+The swaps change no placement or routing. They are the only change to released cells at
+either level: a BUFx3 and an AO32x2 of the path from RVT to LVT. The stage's log
+(``build/osf_top_eco3/place/11_eco.log``)::
 
     eco: the late join at the top added 201 cells, 20.5 um2
     eco: 181 released nets routed again
     eco: 0 router violations
     timing SS setup: worst 8.04 ps, tns 0.0 ps, 0 failing ends
-    eco: 8 cells took another flavor
-    timing SS setup: worst 16.57 ps, tns 0.0 ps, 0 failing ends
-    timing FF hold: worst 10.1 ps, tns 0.0 ps, 0 failing ends
+    eco: load_slew9585 BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_L
+    eco: _22604_ AO32x2_ASAP7_75t_R to AO32x2_ASAP7_75t_L
+    eco: 2 cells took a faster flavor
+    timing SS setup: worst 16.46 ps, tns 0.0 ps, 0 failing ends
+    timing FF hold: worst 9.13 ps, tns 0.0 ps, 0 failing ends
 
 The 201 cells are the 16 flip-flops, 67 BUFx2 taps and 118 cells of logic. No hold cell was
 added.

@@ -411,3 +411,58 @@ applicable are those of release 1.1, for the same reasons. The top's frozen tabl
 ports, netlist and clock tree against release 1.1's routed netlist, and ``make
 eco2_top_unchanged`` in the clean run showed the top's DEF, routed netlist and SPEF equal to
 release 1.1's byte for byte.
+
+Release 1.3 sign-off
+--------------------
+
+Release 1.3 rests on one ``make signoff`` from a clean clone of commit 13082b4 in the project's
+working folder, with an empty build folder and an empty home folder, at six threads on six
+cores, and on ``signoff run --release`` of both of its configurations on the layouts that it
+built. ``make signoff`` now signs off release 1.3, and ``make signoff_earlier`` releases 1.0 to
+1.2.
+
+Clean sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run rebuilt release 1.0's layouts, applied the ECOs of releases 1.1, 1.2 and 1.3 (release
+1.3's at both levels, :doc:`eco_late_join`), signed off release 1.3 at both levels, ran every
+run of the bench over seeds 1 to 20 on release 1.3's sources, and ran the project's own checks on
+its layouts. CI ran beside it on six other cores. It took 54 minutes and passed all 26 steps::
+
+    build_osf_quad               pass 137 s
+    build_osf_top                pass 203 s
+    build_eco                    pass 83 s
+    build_eco2                   pass 72 s
+    build_eco3                   pass 153 s
+    signoff_osf_quad_eco3        pass 830 s
+    signoff_osf_top_eco3         pass 1088 s
+    equivalence_eco3             pass 6 s
+    regression_eco3              pass 113 s
+    clock_osf_quad_eco3          pass 5 s
+    hold_osf_quad_eco3           pass 12 s
+    vt_osf_quad_eco3             pass 0 s
+    scan_osf_quad_eco3           pass 12 s
+    xprop_osf_quad_eco3          pass 2 s
+    clock_osf_top_eco3           pass 17 s
+    hold_osf_top_eco3            pass 3 s
+    vt_osf_top_eco3              pass 1 s
+    scan_osf_top_eco3            pass 34 s
+    xprop_osf_top_eco3           pass 30 s
+    scan_timed_osf_quad_eco3     pass 191 s
+    flat_timing_eco3             pass 42 s
+    power_block_eco3             pass 68 s
+    reports_eco3                 pass 113 s
+    handoff_eco3                 pass 19 s
+    readback_osf_quad_eco3       pass 7 s
+    readback_osf_top_eco3        pass 11 s
+
+    SIGNOFF PASS osf_quad_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS hold_area SS: 3760 cells, 262.5 um2, 7.59% of 3461.0 um2 of standard cells, limit 8%   (osf_top_eco3)
+    PASS flat setup func SS: worst 5.0 ps, u_quad0/g_lane[1].u_read.rptr[1]$_SDFF_PP0_/QN to u_quad0/g_lane[1].u_ram.u_macro/raddr_in[4]
+    POWER block SS: idle 9.1041 mW, full load 69.1474 mW, ratio 13.17%, limit 15%: PASS
+
+The record check passed at both configurations (18 of 18 items each), with the figures that the
+working build's runs had recorded, so the layouts repeat. ``make regression`` passed 240 of 240
+runs. The equivalence tool's run on the top is not a step (:doc:`eco_late_join`). ``make
+signoff_earlier`` was not run on this commit.

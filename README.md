@@ -17,41 +17,42 @@ The routed partition alone is in `doc/images/osf_quad_routed.png`; both pictures
 
 ## Targets and results
 
-Figures are those of release 1.2, from `make signoff` on a clean checkout of commit 30ceb59
-(release 1.0's layouts, the ECOs of releases 1.1 and 1.2, release 1.2's sign-off at both levels,
-the project's own checks on its layouts, the per-corner reports and the hand-off views), with
-`signoff run --release` of both levels on the same layouts; runs/release.rst holds its summary
-and those of the earlier releases. Sign-off's record check found every figure of
-runs/signoff.csv repeated at both levels. After the machine was replaced, `make signoff` on a clean clone of commit 5d01806 passed
-the same 25 of 25 steps again, with SIGNOFF PASS at both levels. Release 1.1's figures differ in the partition's setup
-slack (+30.8 ps), cells at synthesis (23,958), coverage and the top's control mutants (20 of 20).
+Figures are those of release 1.3, from `make signoff` on a clean clone of commit 13082b4 with an
+empty build folder and an empty home folder (release 1.0's layouts, the ECOs of releases 1.1 to
+1.3, release 1.3's sign-off at both levels, the bench over seeds, the project's own checks on its
+layouts, the per-corner reports and the hand-off views): 26 of 26 steps passed in 54 minutes,
+with `signoff run --release` of both levels on the same layouts; runs/release.rst holds its
+summary and those of the earlier releases. Sign-off's record check found every figure of
+runs/signoff.csv repeated at both levels. Release 1.2's figures differ where the table names
+them.
 
 | Target | Limit | osf_quad | osf_top | Run |
 |---|---|---|---|---|
-| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, also with `--release` | PASS, also with `--release` | `make signoff`, `signoff run --release`, runs/release.rst |
+| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS | PASS | `make signoff`, `signoff run --release`, runs/release.rst |
 | Outline | <= 9,180 / 58,400 um2 | 9,131 um2 | 57,934 um2 | sign-off goals |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +30.5 ps | +25.7 ps | sign-off slack |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +17.4 ps (release 1.2: +30.5) | +23.7 ps (release 1.2: +25.7) | sign-off slack |
 | Hold, 10 ps uncertainty, SS/TT/FF, func and shift | >= 0 ps | +9.6 ps worst (FF) | +6.9 ps worst (FF) | sign-off slack |
-| Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +16.9 ps (func SS), hold +10.0 ps (FF); PIPE inputs through the port band +100.3 ps setup, +13.3 ps hold | `flat_timing` |
-| Hold buffers, SS/TT/FF | <= 8% of cell area | 3.16%; needed alone at SS/TT/FF 0.81/0.70/0.78% | 7.63% (boundary 3.77%, memory 2.24%, scan 1.61%); needed alone 0.09/0.34/1.63% | `make reports`, runs/reports.rst |
-| rxq_clk insertion / skew | <= 350 / 80 ps | 228.2 / 39.3 ps at SS (54.5 without credit) | 229.9 / 54.7 ps at SS, read flat | `clock_report` |
-| core_clk insertion / skew across levels | <= 590 / 100 ps | 246.2 / 52.7 ps at SS (partition's 250 ps share) | 479.6 / 89.5 ps at SS, 67.6 at TT, 56.2 at FF; without credit 112.4, 83.3 and 68.0 ps | `clock_report` |
-| Idle standard-cell power, SS/TT/FF | <= 15% of full load | 10.5%, 8.8%, 8.6% | block (top and four partitions): 13.2% SS, 11.3% TT, 11.2% FF; the top alone 31.6%, 29.5%, 29.4% | `make reports`, runs/reports.rst |
-| Hand-off Liberty read back against the level's own timing | no view better by more than 1 ps | pass, inputs within 0.1 ps, outputs 3 to 25 ps pessimistic | pass, inputs within 1.4 ps, outputs 18 to 38 ps pessimistic | `liberty_readback`, runs/handoff.rst |
-| SLVT share | <= 25% of cells | 2.8% | 6.7% | `vt_report` |
+| Flat timing of the top with its partitions, SS/TT/FF, func and shift | >= 0 ps | | pass: setup +5.0 ps (func SS, the partition's read address; release 1.2: +16.9), hold +9.1 ps (FF); PIPE inputs through the port band +100.2 ps setup, +13.9 ps hold | `flat_timing` |
+| Hold buffers, SS/TT/FF | <= 8% of cell area | 3.14%; needed alone at SS/TT/FF 0.80/0.68/0.77% | 7.59% (boundary 3.75%, memory 2.23%, scan 1.61%); needed alone 0.08/0.33/1.61% | `make reports`, runs/reports.rst |
+| rxq_clk insertion / skew | <= 350 / 80 ps | 228.2 / 39.3 ps at SS (54.5 without credit) | 229.8 / 54.7 ps at SS, read flat | `clock_report` |
+| core_clk insertion / skew across levels | <= 590 / 100 ps | 246.3 / 52.8 ps at SS (partition's 250 ps share) | 480.1 / 89.6 ps at SS, 67.7 at TT, 56.3 at FF; without credit 112.5, 83.4 and 68.1 ps | `clock_report` |
+| Idle standard-cell power, SS/TT/FF | <= 15% of full load | 10.5%, 8.7%, 8.6% | block (top and four partitions): 13.2% SS, 11.3% TT, 11.2% FF; the top alone 31.6%, 29.4%, 29.3% | `make reports`, runs/reports.rst |
+| Hand-off Liberty read back against the level's own timing | no view better by more than 1 ps | pass, inputs within 0.1 ps, outputs 5 to 25 ps pessimistic | pass, inputs within 1.4 ps, outputs 18 to 38 ps pessimistic | `liberty_readback`, runs/handoff.rst |
+| SLVT share | <= 25% of cells | 2.9% | 6.6% | `vt_report` |
 | Static IR drop | <= 0.5% / 2.5% | 0.35% | 1.65% | sign-off ir |
-| Cells at synthesis | about 25,000 / 14,000 | 23,934 (patched RTL) | 15,941 (own logic) | sign-off size |
-| RTL coverage, lines and branches | >= 90% | 98.2% / 96.4% | 98.4% / 96.6% | sign-off coverage |
-| Mutants caught | >= 85% | 26 of 30 (86.7%), control 19 of 20 | 28 of 30 (93.3%), control 19 of 20 | sign-off mutants, runs/mutants.rst |
+| Cells at synthesis | about 25,000 / 14,000 | 23,938 (patched RTL) | 15,944 (own logic) | sign-off size |
+| RTL coverage, lines and branches | >= 90% | 98.3% / 96.5% | 98.4% / 96.7% | sign-off coverage |
+| Mutants caught | >= 85% | 26 of 30 (86.7%), control 19 of 20 | 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, runs/mutants.rst |
+| Bench over stimulus seeds 1 to 20, every run | pass | 240 of 240 (both levels in one bench) | | `make regression`, runs/late_join.rst |
 | Scan shift and capture, every chain | pass | pass, 4 chains, 755 ungated registers captured | pass, routed, 16 chains, 4,505 ungated registers captured | `scan_sim`, runs/gate_sims.rst |
 | Control outputs known after reset, four-state | pass | pass, RTL and routed | pass, RTL and routed | `xprop_sim`, runs/gate_sims.rst |
 
 Clock skew is read as the specification states it under Budgets: latest late arrival less
 earliest early arrival over every register, latch and memory read clock pin, flat, with the
 spread of the path that every sink shares taken back; the figure without that credit stands
-beside it, and at SS it is above 100 ps at the top. The top's hold cells stand at 7.63% of its
+beside it, and at SS it is above 100 ps at the top. The top's hold cells stand at 7.59% of its
 cell area, close to the 8% limit, most of them at the boundary, where the partitions' flip-flops
 are clocked about 40 ps before the top's registers at SS (runs/clock_top.rst).
 
@@ -124,8 +125,11 @@ under what is not signed off:
   buffer overflows until the interval is long again, by design;
 - the sign-off runs of the bench use the default stimulus; `make regression` runs them over
   seeds 1 to 20 and CI over seeds 1 to 3;
-- the twelve bench runs took 39.8 s in Verilator in one sign-off run on a loaded machine, against
-  the 40 s of the specification's bench rule;
+- the twelve bench runs take 37.8 s together in Verilator on one core of this machine (`rearm`
+  24.0 s, `deskew` 11.6 s), and sign-off's figure was 34.5 and 39.4 s in the clean run while CI
+  shared the machine, against the 40 s of the specification's bench rule;
+- `make signoff_earlier` (releases 1.0 to 1.2) was not run on this commit; it passed on commit
+  30ceb59 for releases 1.0 and 1.1, and release 1.2 passed `make signoff` on commit 5d01806;
 - sign-off's DRC deck checks a sample of windows, not the whole die (below);
 - `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
   112.5 ps at SS without it;
