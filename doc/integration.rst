@@ -51,7 +51,7 @@ every sink adds (from the port to the first net that branches) taken back, as th
 back for each pair. The figure without that credit stands beside it. Every flip-flop, lockup
 latch and memory on the clock is counted, in all four partitions and at the top.
 
-.. list-table:: Clock insertion and skew of the routed block, in ps (5% derates)
+.. list-table:: Clock insertion and skew of the routed block of release 1.3, in ps (5% derates)
    :header-rows: 1
    :widths: 16 10 16 16 20 22
 
@@ -63,44 +63,44 @@ latch and memory on the clock is counted, in all four partitions and at the top.
      - Limit (insertion / skew)
    * - ``core_clk``
      - SS
-     - 479.6
-     - 89.5
-     - 112.4
+     - 480.1
+     - 89.6
+     - 112.5
      - 590 / 100
    * - ``core_clk``
      - TT
-     - 351.9
-     - 67.6
-     - 83.3
+     - 352.2
+     - 67.7
+     - 83.4
      - 590 / 100
    * - ``core_clk``
      - FF
-     - 281.3
-     - 56.2
-     - 68.0
+     - 281.6
+     - 56.3
+     - 68.1
      - 590 / 100
    * - ``rxq_clk_N``
      - SS
-     - 229.9
+     - 229.8
      - 54.7
      - 54.7
      - 350 / 80
    * - ``rxq_clk_N``
      - TT
-     - 164.2
-     - 38.7
-     - 38.7
+     - 164.1
+     - 38.8
+     - 38.8
      - 350 / 80
    * - ``rxq_clk_N``
      - FF
-     - 127.9
-     - 30.2
-     - 30.2
+     - 128.0
+     - 30.4
+     - 30.4
      - 350 / 80
 
 The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pin is a lane memory's read
 clock in a partition, which the tree schedules ahead of its registers on purpose, and the latest
-a record queue's prefetch register at the top. Inside a partition ``core_clk`` takes 246.2 ps at
+a record queue's prefetch register at the top. Inside a partition ``core_clk`` takes 246.3 ps at
 SS from the partition's pin, within its 250 ps share of the 590 ps.
 
 The uncredited ``core_clk`` skew at SS lies above 100 ps. It is the late and early derates applied
@@ -549,8 +549,8 @@ The following lie outside what that run covers, or pass with a caveat.
 * The memories' Liberty views are typical only, so their paths, their power and the IR drop are
   estimates. Sign-off derates them by 10%.
 * ``core_clk`` skew meets 100 ps at every corner as defined above, with the path that every sink
-  shares taken back. Without that credit it reads 112.4 ps at SS.
-* The top's hold cells take 7.63% of its standard-cell area against the 8% limit, most of them at
+  shares taken back. Without that credit it reads 112.5 ps at SS.
+* The top's hold cells take 7.59% of its standard-cell area against the 8% limit, most of them at
   the partition boundary, where the partitions' flip-flops are clocked about 40 ps before the
   top's registers at SS. A change of the top's tree or of the partition's insertion delay must be
   followed by a new count.

@@ -692,6 +692,15 @@ neither in step nor stopped while it drains, and stopped from its stop entry on.
 1.3 a release that reaches the read side in the cycle in which it first sees its write side
 stopped is answered in the same way, although ``dsk_parked`` was still 1 in the second cycle.
 
+From release 1.3 the controller counts, for each marker kind, the reads issued from one window
+opening to the next, up to 63, and issues ``dsk_release`` for a lane parked on a kind only while
+the last window of that kind opened 63 or more reads after the one before it. Below that a
+joining lane is dropped by its park timeout, counted in ``DESKEW_ERRORS``, at each marker. A read
+side whose write side drops a word (counted in ``WORD_DROPS``) while the lane seeks or is parked
+leaves PARKED without a ``dsk_drop``, answers a ``dsk_release`` in that state with ``dsk_leave``
+in the third cycle, and, once its write side is not stopped, sets P to its write pointer in one
+cycle without counting the skipped words in ``DISCARDS``. It then seeks from an empty buffer.
+
 When no lane is in step, ``dsk_read`` is 0. Otherwise ``dsk_read`` is 1 exactly when every lane
 in step reported ``dsk_fill_ok`` = 1 in the top's input register of the previous cycle.
 
@@ -740,6 +749,9 @@ Where requests meet
      - The lane is released and advances, discarding the entry consumed in that cycle.
    * - ``dsk_release`` and ``dsk_drop`` for one lane in one cycle
      - Never issued. An assertion checks it.
+   * - ``dsk_release`` to a parked lane whose write side has dropped a word since it began to
+       seek (release 1.3)
+     - The lane returns to SEEK, ignores the release and skip, and answers with ``dsk_leave``.
    * - SKP deletion at a full buffer
      - The deleted word is not written and is not counted as dropped.
    * - stop entry at a full buffer
