@@ -217,13 +217,16 @@ training mend. ``make regression`` then ran every run over seeds 1 to 20 on a cl
      - release 1.3 without the training mend
      - 23: ``rearm`` at every seed (DR-29), ``training`` 10, 16, 18 (DR-31), ``eidle`` 9
        (DR-32)
-   * - release 1.3 (DR-32 mended)
-     - release 1.3
+   * - release 1.3 before the DR-29 fix (DR-32 mended)
+     - release 1.3 before the ``eidle`` phase's 21-block SKPs
      - 20: ``rearm`` at every seed (DR-29); the other 220 pass, before and after the late join
        phase's return to a legal interval
+   * - release 1.3
+     - release 1.3
+     - none, in the working build and in the clean run of ``make signoff`` (:doc:`release`)
 
 Every failure there has the cause given above or in :doc:`late_join`. CI runs seeds 1 to 3 of
-every run but ``rearm`` on release 1.3's sources, and leaves ``rearm`` out while DR-29 is open.
+every run on release 1.3's sources.
 
 Changes to the default stimulus
 -------------------------------

@@ -170,7 +170,7 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (41 steps in 21 minutes in the last clean run, of commit 9f12ff0, with an empty environment). It runs the bench, coverage and
+The test command is `make ci` (47 steps in 49 minutes in the last clean run, of commit e133218, with an empty environment, beside another run on the machine; more than the 20 minutes aimed at, because release 1.3's top ECO needs the routed tops of releases 1.0 to 1.2). It runs the bench, coverage and
 mutants of both levels through `signoff`, the partition's synthesis and placement with the flow
 check and the floorplan check, equivalence of the placed partition with its RTL, the partition's
 route to its views and hand-off views with the Liberty read-back and its refusal of bad views,
