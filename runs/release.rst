@@ -466,3 +466,22 @@ The record check passed at both configurations (18 of 18 items each), with the f
 working build's runs had recorded, so the layouts repeat. ``make regression`` passed 240 of 240
 runs. The equivalence tool's run on the top is not a step (:doc:`eco_late_join`). ``make
 signoff_earlier`` was not run on this commit.
+
+Release runs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release`` ran on each configuration of release 1.3 in the
+same checkout, the partition first, each with its own output folder, on the layouts of the run
+above, while CI ran beside them::
+
+    SIGNOFF PASS osf_quad_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  lock         1 of 1 items passed        (both)
+    PASS  frozen       7 of 7 items passed        (both)
+    PASS  levels       1 of 1 items passed        (osf_top_eco3)
+    PASS  record       18 of 18 items passed      (both)
+
+Both reports carry ``release: true``, with the lock check applied. The frozen tables of both
+levels now hold ports, pins, pin order, outline, clock tree and placement against release 1.2's
+routed DEF, with the new flip-flops excepted from the clock tree by name (4 in the partition, 16
+at the top).
