@@ -28,7 +28,7 @@ them.
 
 | Target | Limit | osf_quad | osf_top | Run |
 |---|---|---|---|---|
-| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS | PASS | `make signoff`, `signoff run --release`, runs/release.rst |
+| Sign-off (`signoff run`, every check) | SIGNOFF PASS | PASS, also with `--release` | PASS, also with `--release` | `make signoff`, `signoff run --release`, runs/release.rst |
 | Outline | <= 9,180 / 58,400 um2 | 9,131 um2 | 57,934 um2 | sign-off goals |
 | Sustained throughput (`block_pct`) | 100 | 100 (tested at the top) | 100 | sign-off bench |
 | Output beats while draining (`beat_rate_pct`) | 100 | | 100 | sign-off bench |
