@@ -580,6 +580,10 @@ The following lie outside what that run covers, or pass with a caveat.
   expectation of the bench or its model (:doc:`../runs/eco_release_stop`). Release 1.3's bench
   mends them, and every run passes over seeds 1 to 20 on release 1.3 (:doc:`../runs/seeds`,
   :doc:`../runs/late_join`). The sign-off runs use the default stimulus.
+* The equivalence tool proves release 1.3's routed partition equal to its patched RTL but gives
+  no answer on its routed top, where sign-off's own check proves it (:doc:`../runs/eco_late_join`).
+* The twelve runs of the testbench take 37.8 s together in Verilator on one core, against the
+  specification's 40 s.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no
