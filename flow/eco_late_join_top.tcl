@@ -94,7 +94,7 @@ foreach kind {0 1} {
 }
 
 # window_open starts the top's worst path (to skip, +16.9 ps at SS), so the
-# logic reads a copy of it, a new flip-flop on the same D, clock and chain
+# logic reads a copy of it, a new flip-flop on the same D
 set copies {}
 foreach kind {0 1} {
   set register [[controller_pin "window_open\[$kind\]" D] getInst]
