@@ -278,12 +278,12 @@ runs of the top-level testbench, named by their ``test=`` argument.
        one or more intervals ahead without a sign at the ports, at some intervals it
        underflows, and the lanes in step overflow and lose blocks.
      - Release 1.3 serves a release only from a window whose marker came at least 63 common
-       reads after the one before it of its kind, empties a read side that dropped words while
-       it sought or was parked by moving P to the write pointer, and drops a lane still parked
-       when the last lane in step leaves. The specification derives the bound from the window,
-       the lag of the lanes in step and the buffer depth. The change is an ECO of both levels:
-       4 flip-flops and 228 cells in each partition, 15 flip-flops and the controller's logic
-       at the top (:doc:`../runs/late_join`, :doc:`../runs/eco_late_join`).
+       reads after the one before it of its kind, and empties a read side that dropped words
+       while it sought or was parked by moving P to the write pointer. The specification derives
+       the bound from the window, the lag of the lanes in step and the buffer depth. The change
+       is an ECO of both levels: 4 flip-flops and 228 cells in each partition, and 16 flip-flops
+       (the interval counters, their flags and two copies of ``window_open``) and 185 cells at
+       the top (:doc:`../runs/late_join`, :doc:`../runs/eco_late_join`).
      - ``test=rearm``, late join phase: marker intervals of 2 to 61 blocks and an EIEOS after
        32 TS1, on a lane of each lane position and on two quads at once. Releases 1.0 to 1.2
        fail it at 2 to 12 blocks, release 1.3 passes it over seeds 1 to 20.

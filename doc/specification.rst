@@ -370,9 +370,7 @@ P to the write pointer, so that no word from before the gap is read. It then see
 ``READ_THRESHOLD`` like a lane that has just become active. This waits while the write side is
 stopped, so the lane still drains to its stop entry. The lanes in step are never disturbed, and
 the joining lane joins at its first marker once the interval is long enough again, with JOIN on
-its first run (DR-29). A lane still parked when the last lane in step leaves is dropped, without
-a count in ``DESKEW_ERRORS``, instead of starting a common read of its own, because at a disarm
-its full buffer could not take its stop entry.
+its first run (DR-29).
 
 The controller sees a park two cycles after the lane enters PARKED, so a release can be on its
 way when the lane's write side stops and the lane returns to SEEK. The controller counts a lane
