@@ -266,9 +266,9 @@ to 12 blocks), ``DESKEW_ERRORS`` above the markers passed at 5, 10, 11 and 12 bl
 ``block_pct`` 98.49 for the lanes in step. The other eleven runs pass at the default seed in the
 simulator and in Verilator.
 
-The RTL of the DR-29 fix that is not taken (the fourth change under Fixes tried below: the interval gate, the drop of a lane left parked alone, and the flush of a lane
-that overflowed while it sought or was parked, on release 1.2's RTL without the DR-32 mend) passes
-the changed phase::
+The fourth change under Fixes tried below, in its first form (the interval gate, the drop of a
+lane left parked alone, and the flush of a lane that overflowed while it sought or was parked,
+on release 1.2's RTL without the DR-32 mend), passes the changed phase::
 
     FIGURE block_pct 100.00
     BENCH PASS
