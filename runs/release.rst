@@ -464,8 +464,24 @@ its layouts. CI ran beside it on six other cores. It took 54 minutes and passed 
 
 The record check passed at both configurations (18 of 18 items each), with the figures that the
 working build's runs had recorded, so the layouts repeat. ``make regression`` passed 240 of 240
-runs. The equivalence tool's run on the top is not a step (:doc:`eco_late_join`). ``make
-signoff_earlier`` was not run on this commit.
+runs. The equivalence tool's run on the top is not a step (:doc:`eco_late_join`).
+
+Clean sign-off of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff_earlier`` ran on a clean clone of commit 1b9f221 in the working folder, with its
+own empty build and home folders, while the release runs of release 1.3 and CI shared the
+machine. It rebuilt release 1.0, applied the ECOs of releases 1.1 and 1.2 from their own patches
+alone, and signed off each release with its own checks. It took 121 minutes and passed all 67
+steps::
+
+    SIGNOFF PASS osf_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS osf_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS osf_quad_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    67 passed, 0 failed
 
 Release runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,7 +98,9 @@ above are those of release 1.0, which no ECO changes at that scale.
 Release 1.2 (commit 30ceb59) mended a stall of the common read on a stop around a lane's release
 (DR-28, runs/eco_release_stop.rst), release 1.1 (commit 225c1f3) a released lane's first run
 without JOIN (DR-27, runs/eco_join.rst), and release 1.0 is commit 8d7cbb5. `make
-signoff_earlier` rebuilds and signs off releases 1.0, 1.1 and 1.2 from the checkout.
+signoff_earlier` rebuilds and signs off releases 1.0, 1.1 and 1.2 from the checkout; on a clean
+clone of commit 1b9f221 it passed 67 of 67 steps in 121 minutes, with SIGNOFF PASS at all six
+of their configurations.
 runs/release.rst holds the figures of each release. `make handoff` builds the views of release
 1.3 in `build/handoff/release_1.3`, and the integration notes (doc/integration.rst) list them with
 the block's ports, clocks, resets, modes, scan chains and supplies, and what changed in each
@@ -128,8 +130,6 @@ under what is not signed off:
 - the twelve bench runs take 37.8 s together in Verilator on one core of this machine (`rearm`
   24.0 s, `deskew` 11.6 s), and sign-off's figure was 34.5 and 39.4 s in the clean run while CI
   shared the machine, against the 40 s of the specification's bench rule;
-- `make signoff_earlier` (releases 1.0 to 1.2) was not run on this commit; it passed on commit
-  30ceb59 for releases 1.0 and 1.1, and release 1.2 passed `make signoff` on commit 5d01806;
 - sign-off's DRC deck checks a sample of windows, not the whole die (below);
 - `core_clk` skew meets 100 ps with the credit of the path that every sink shares, and reads
   112.5 ps at SS without it;
