@@ -905,6 +905,31 @@ regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENC
 	  SIM_FILES="$(patsubst rtl/%,$(REGRESSION_RTL_DIR)/rtl/%,$(RTL)) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) \
 	    $(REGRESSION_BENCH_DIR)/model/osf_model_pkg.sv $(REGRESSION_BENCH_DIR)/tb/osf_tb.sv" seeds
 
+# The eidle run's second JOIN sweep with the joining lanes 19 and 20 words
+# behind the lanes in step, where the bench holds them 17 behind. Their skip
+# then ends at or past the write pointer, and a stop that the lane sees before
+# its first read leaves its read pointer past the stop entry (DR-33, open).
+# It fails on release 1.3, so neither CI nor make signoff runs it.
+LATE_STOP_DIR = $(BUILD_DIR)/late_stop
+LATE_STOP_LAGS ?= 19 20
+LATE_STOP_SEEDS ?= $(shell seq 1 20)
+
+.PHONY: late_stop_lag
+late_stop_lag: $(ECO3_STAMP)
+	@status=0; \
+	for lag in $(LATE_STOP_LAGS); do \
+	  dir=$(LATE_STOP_DIR)/lag_$$lag; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO3_DIR)/rtl $(ECO3_DIR)/tb $(ECO3_DIR)/model $$dir/ && \
+	  sed -i "s/localparam int LOCK_LAG = 17;/localparam int LOCK_LAG = $$lag;/" $$dir/tb/osf_tb.sv && \
+	  grep -q "localparam int LOCK_LAG = $$lag;" $$dir/tb/osf_tb.sv || \
+	    { echo "FAIL late_stop_lag: the bench has no LOCK_LAG of 17 to change"; exit 1; }; \
+	  echo "late_stop_lag: joining lanes $$lag words behind"; \
+	  $(MAKE) --no-print-directory ECO_READ=1 SEEDS="$(LATE_STOP_SEEDS)" SEED_TESTS=eidle SEEDS_DIR=$$dir/seeds \
+	    SIM_FILES="$(patsubst rtl/%,$$dir/rtl/%,$(RTL)) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) \
+	      $$dir/model/osf_model_pkg.sv $$dir/tb/osf_tb.sv" seeds || status=1; \
+	done; \
+	exit $$status
+
 # Where the stops of the eidle run's join phase fall against each joining
 # lane's release: a copy of the patched RTL prints the read side's state
 # changes, and the script counts the cycles from each release to the stop

@@ -322,10 +322,12 @@ runs of the top-level testbench, named by their ``test=`` argument.
    * - DR-33
      - serious
      - As DR-32, but the stop is seen one or more cycles after the release and before the lane's
-       first common read, while the skip has already set P at or past the write pointer. A
-       trial bench with the joining lanes 18 to 20 words behind failed 1, 7 and 16 of 21 runs on
-       release 1.3's RTL; at 19 words the lane was lost until the next arm and
-       ``STATUS.busy`` stayed set after the disarm.
+       first common read, while the skip has already set P at or past the write pointer. With
+       the joining lanes 19 words behind the lanes in step, 5 of 20 seeded ``eidle`` runs fail
+       on release 1.3: the lane folds its next stream without a park, or stays in DRAIN until
+       the next arm with ``STATUS.busy`` set after the disarm.
      - Open. A fix needs a comparison of the skip with the fill at the release, or a load of P
        when DRAIN finds P past a stopped write pointer.
-     - not covered by a run of the bench; found with a trial copy of the JOIN phase
+     - ``make late_stop_lag`` (the JOIN phase with the lanes 19 and 20 words behind, seeds 1
+       to 20) fails 5 and 15 runs on release 1.3; a listed miss, run by neither CI nor
+       sign-off (:doc:`../runs/late_stop`)

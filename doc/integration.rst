@@ -575,7 +575,8 @@ The following lie outside what that run covers, or pass with a caveat.
   stop entry and fold its next stream out of line with the lanes in step in releases 1.0 to 1.2
   (DR-32). Release 1.3 mends it. A stop seen one or more cycles after the release can still do
   so in every release, and the lane is then lost until the next arm and the busy status stays
-  set (DR-33). It was seen only with a trial copy of the bench.
+  set (DR-33). Its failing test, ``make late_stop_lag``, holds the joining lanes 19 and 20
+  words behind the lanes in step, two and three more than the bench (:doc:`../runs/late_stop`).
 * The bench's ``+seed`` runs of release 1.2 fail at 8 of 60 seeded runs, each traced to an
   expectation of the bench or its model (:doc:`../runs/eco_release_stop`). Release 1.3's bench
   mends them, and every run passes over seeds 1 to 20 on release 1.3 (:doc:`../runs/seeds`,

@@ -743,3 +743,13 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 3,461
      - :doc:`eco_late_join`
+   * - late-stop
+     - both
+     - DR-33's failing test on release 1.3, ``eidle`` with the joining lanes 19 and 20 words behind over seeds 1 to 20: 5 and 15 runs fail (a listed miss)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`late_stop`

@@ -117,8 +117,9 @@ under what is not signed off:
   1.0 the missing JOIN of DR-27;
 - a release followed by a stop seen one or more cycles later, before the lane's first read, can
   still set the read pointer past the stop entry, so that the lane is lost until the next arm
-  and the busy status stays set (DR-33); it was seen only with a trial copy of the bench, and no
-  run of the bench covers it;
+  and the busy status stays set (DR-33); its failing test, `make late_stop_lag`, fails 5 and 15
+  of 20 seeded `eidle` runs with the joining lanes 19 and 20 words behind, where the bench holds
+  them 17 behind, and neither CI nor `make signoff` runs it (runs/late_stop.rst);
 - at marker intervals of 63 to about 77 common reads, a lane that joins during the lag after a
   boot on the timeout with a PIPE lead above about 10 words can still be released one interval
   early; no run of the bench reaches it, and every interval that the PCIe Base Specification
