@@ -74,7 +74,9 @@ The core clock is ``core_clk`` in func and the shift clock in shift; the rxq
 clock is ``rxq_clk`` at the quad and ``rxq_clk_0`` to ``rxq_clk_3`` at the top.
 
 Resets are asynchronous. Each reset port has a ``set_max_delay`` of one period
-with ``-ignore_clock_latency`` and no hold check, and no input delay.
+with ``-ignore_clock_latency`` and no hold check. At the top each reset port
+also has an input delay of 0 ps on its own clock (``scan_clk`` in shift), and
+the partition's constraints set none.
 
 Partition ports
 ---------------

@@ -123,7 +123,7 @@ both modes are in the hand-off views.
      - Clock
      - Budget
      - Drive and load in the constraints
-   * - ``pipe_rx_*_N`` (37 a lane, 148 a quad) and ``rxq_rst_n_N``
+   * - ``pipe_rx_*_N`` (37 a lane, 148 a quad)
      - ``rxq_clk_N``
      - input delay 450 ps maximum, 60 ps minimum
      - BUFx2_ASAP7_75t_R driving each input
@@ -154,8 +154,9 @@ both modes are in the hand-off views.
      - 10 fF
    * - ``core_rst_n``, ``rxq_rst_n_N``
      - asynchronous
-     - asserted asynchronously; the wire to each reset synchronizer is bounded to one period,
-       with no hold requirement
+     - input delay 0 ps on the reset's own clock (``scan_clk`` in shift), asserted
+       asynchronously, the wire to each reset synchronizer bounded to one period with no hold
+       requirement
      - BUFx2_ASAP7_75t_R
 
 In shift, ``cfg_valid``, ``cfg_data``, ``rec_ready`` and the outputs take 60% of the 10 ns period.
@@ -196,10 +197,16 @@ Resets
 
 Each clock domain has its own active-low reset: ``core_rst_n`` for the top and all four
 partitions, and ``rxq_rst_n_N`` for quad N's receive domain. Each may be asserted at any time and
-alone. Assertion is asynchronous, and release is synchronized inside the block, so the chip's
-reset controller needs no relation between a reset and its clock. A pulse must last at least
-one period of its clock. The clock of a domain should run while its reset is released, because
-the release takes ``SYNC_STAGES`` edges.
+alone. Assertion is asynchronous, and release is synchronized inside the block. A pulse must
+last at least one period of its clock. The clock of a domain should run while its reset is
+released, because the release takes ``SYNC_STAGES`` edges. The rxq side reports its reset to the
+core side through a request register that an edge of ``rxq_clk_N`` sets, and the first edge after
+the assertion may miss it. ``rxq_clk_N`` must therefore give at least two rising edges after
+``rxq_rst_n_N`` is asserted, and may stop only while ``rxq_rst_n_N`` is held.
+
+``STATUS.busy`` stays 1 while any ``rxq_rst_n_N`` is held, because the handshakes of that quad
+cannot complete. A quad that carries no lanes of the link must therefore be clocked and
+released, with its lanes disabled in ``LANE_ENABLE``.
 
 A ``core_rst_n`` pulse leaves capture disarmed, so the capture controller must arm again after
 it. After a ``rxq_rst_n_N`` pulse the lanes of quad N rejoin at their next marker without help

@@ -68,12 +68,14 @@ osf_top ports
      - in
      - 128
      - rxq_clk_N
-     - lane L of the quad in bits 32L+31:32L, symbol 0 in bits 7:0 of a lane
+     - lane L of the quad in bits 32L+31:32L, symbol 0 in bits 7:0 of a lane. The lanes of
+       the link may be skewed by up to 20 words against each other.
    * - ``pipe_rx_data_valid_N``
      - in
      - 4
      - rxq_clk_N
-     - word valid per lane, low for the bubble in every 65 cycles at 32 GT/s
+     - word valid per lane, low for the bubble in every 65 cycles at 32 GT/s. It may be low in
+       other cycles too, and each of them delays the lane and counts against the 20-word skew.
    * - ``pipe_rx_start_block_N``
      - in
      - 4
@@ -83,8 +85,8 @@ osf_top ports
      - in
      - 8
      - rxq_clk_N
-     - lane L in bits 2L+1:2L, valid with start_block, 10 data block, 01 ordered set block
-       (bit 0 received first)
+     - lane L in bits 2L+1:2L, valid with start_block, 2 (bit 2L+1 = 1, bit 2L = 0) data
+       block, 1 ordered set block, bit 2L received first
    * - ``pipe_rx_valid_N``
      - in
      - 4
@@ -478,7 +480,7 @@ A read returns the register's value as it stood at the start of the cycle in whi
 performed. A top register is read and written in the cycle after its header or data word is
 accepted. A quad register is read and written in the cycle in which the access is in the quad's
 input register, and the quad answers a read with exactly one ``reg_rvalid`` pulse three cycles
-after ``reg_valid`` at its pins.
+after ``reg_valid`` at its pins. Bits outside the fields listed below read 0 and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -501,7 +503,8 @@ Top registers
      - STATUS
      - RO
      - 0
-     - [0] armed, [1] busy (a quad busy, a queue not empty, the merge or a response busy)
+     - [0] armed, [1] busy (a quad busy, a queue not empty, the merge or a response busy).
+       A read performed in the four cycles after a write of ARM can still show the earlier busy.
    * - 02h
      - LANE_IN_STEP
      - RO
@@ -563,8 +566,9 @@ when ``ctl_arm`` goes from 0 to 1.
      - LANE_STATUS
      - RO
      - 0
-     - [3:0] lane in step, [7:4] overflow seen, [11:8] underflow seen, [15:12] lane stopped.
-       Bits 7:4 and 11:8 are sticky and clear when ``ctl_arm`` goes from 0 to 1.
+     - [3:0] lane in step, [7:4] overflow seen, [11:8] underflow seen, [15:12] lane stopped,
+       also for an enabled lane without a stream since its restart. Bits 7:4 and 11:8 are
+       sticky and clear when ``ctl_arm`` goes from 0 to 1.
    * - 04h + L
      - RECORD_DROPS_L
      - RO
@@ -580,7 +584,8 @@ when ``ctl_arm`` goes from 0 to 1.
      - RO
      - 0
      - [15:0] words consumed but not folded, while seeking or before the first block
-       after a join
+       after a join. The marker word of a park is counted, also when a release with a skip of
+       0 reads it again and folds it.
 
 ``LANE_ENABLE`` and ``LANE_NUMBER`` may be written only while capture is disarmed and
 ``STATUS.busy`` is 0. The write side samples both at every restart.
@@ -594,7 +599,8 @@ the quads and ``DESKEW_ERRORS`` clear. Each enabled lane then starts a stream at
 start with ``pipe_rx_valid`` set, seeks its first marker and parks there. When no lane is in
 step, the controller releases together the lanes parked on the first lane's marker kind,
 ``DESKEW_WINDOW`` cycles after the first lane parks or as soon as every enabled lane has parked.
-Records follow from the first block after the release.
+This release has a skip of 0, so each lane's first run starts at the block that carries its
+marker, with JOIN.
 
 Capture is disarmed by writing 0 to ``CTRL.ARM``. The rxq side sees capture off after its
 synchronizer, ends every stream at the next block start and writes a stop entry. The read side
@@ -610,7 +616,8 @@ Reset of one domain alone
 -------------------------
 
 Each reset is asserted asynchronously and released after ``SYNC_STAGES`` edges of its own clock.
-"The end of a reset" below is that release.
+The cycle in which a reset ends is the cycle that ends at its release edge, the
+``SYNC_STAGES``-th edge after the port is deasserted. Registers still see the reset at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +766,8 @@ Where requests meet
    * - write and read of one lane memory entry at one edge
      - Cannot occur, because the read side reads only entries whose write pointer it has seen.
    * - PIPE word in the cycle in which ``rxq_rst_n_N`` ends
-     - The word is not written. It is not counted either, because ``capture_on`` is 0 until
-       its synchronizer has seen ``ctl_arm`` again.
+     - The word is neither written nor counted, because the capture registers are still reset
+       at the release edge.
    * - PIPE word in the cycle in which ``core_rst_n`` ends
      - The word is dropped by the restarting write side and counted if ``capture_on`` is still
        1. Capture is disarmed after a core reset, so later words are not written.

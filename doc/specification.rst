@@ -170,7 +170,7 @@ A control SKP loads nothing. Sync header bits never advance the LFSR.
        parity and is ignored)
    * - EIEOS (00h)
      - none
-     - set to the lane's seed after the last symbol
+     - loaded with the lane's seed at every word from the first, so a cut EIEOS also reseeds
    * - EIOS (66h), SDS (E1h), other
      - none
      - advances on every symbol
@@ -275,7 +275,8 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
    * - Lane state
      - Behaviour
    * - OFF
-     - Handshake not in RUN, or lane disabled. P = 0.
+     - Handshake not in RUN, or lane disabled. P = 0. Left for STOPPED once the handshake is in
+       RUN and the lane is enabled.
    * - SEEK
      - Advances by itself while the fill is at least ``READ_THRESHOLD``, or at least 1 once
        the write side has stopped. Entries are discarded and counted. A marker in D1 parks
@@ -368,9 +369,11 @@ and the overflow bit of ``LANE_STATUS`` show. A read side whose write side drops
 seeks or is parked leaves its park, answers a release in flight with a leave report, and moves
 P to the write pointer, so that no word from before the gap is read. It then seeks again from
 ``READ_THRESHOLD`` like a lane that has just become active. This waits while the write side is
-stopped, so the lane still drains to its stop entry. The lanes in step are never disturbed, and
-the joining lane joins at its first marker once the interval is long enough again, with JOIN on
-its first run (DR-29).
+stopped, so the lane still drains to its stop entry. The joining lane never disturbs the lanes in
+step, and it joins at its first marker once the interval is long enough again, with JOIN on its
+first run (DR-29). Marker intervals below 17 blocks with SKP blocks of different lengths on
+different lanes lie outside the PCIe Base Specification and outside the range of the deskew.
+Lanes in step can then be dropped, and their buffers overflow.
 
 The controller sees a park two cycles after the lane enters PARKED, so a release can be on its
 way when the lane's write side stops and the lane returns to SEEK. The controller counts a lane
