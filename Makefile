@@ -143,7 +143,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _F
   $(HANDOFF_VIEWS)
 export HANDOFF_SDC
 
-handoff: handoff_1.3
+handoff: handoff_1.4
 
 handoff_1.0:
 	$(MAKE) LEVEL=osf_quad handoff_level
@@ -577,13 +577,13 @@ ci:
 # newest release and the project's own checks. SIGNOFF_RELEASES names others,
 # each built from the checkout alone, and signoff_earlier signs off the
 # releases before the newest.
-SIGNOFF_RELEASES ?= 1.3
+SIGNOFF_RELEASES ?= 1.4
 
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_RELEASES)
 
 signoff_earlier:
-	bash scripts/signoff.sh 1.0 1.1 1.2
+	bash scripts/signoff.sh 1.0 1.1 1.2 1.3
 
 # Functional ECOs of the released partition. Each release's patches in
 # eco/release_N apply, after those of the releases before it, to copies of the
@@ -883,12 +883,14 @@ release_sources_1.0 = .
 release_sources_1.1 = $(ECO_DIR)
 release_sources_1.2 = $(ECO2_DIR)
 release_sources_1.3 = $(ECO3_DIR)
+release_sources_1.4 = $(ECO4_DIR)
 release_stamp_1.0 =
 release_stamp_1.1 = $(ECO_STAMP)
 release_stamp_1.2 = $(ECO2_STAMP)
 release_stamp_1.3 = $(ECO3_STAMP)
+release_stamp_1.4 = $(ECO4_STAMP)
 BENCH_RUNS = workload idle stall training l0_ssc eidle reset_core reset_rxq rearm cfg overflow deskew
-REGRESSION_RTL ?= 1.3
+REGRESSION_RTL ?= 1.4
 REGRESSION_BENCH ?= $(REGRESSION_RTL)
 REGRESSION_SEEDS ?= $(shell seq 1 20)
 REGRESSION_TESTS ?= $(BENCH_RUNS)
@@ -898,7 +900,7 @@ REGRESSION_BENCH_DIR = $(release_sources_$(REGRESSION_BENCH))
 .PHONY: regression
 regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENCH))
 	@test -n "$(REGRESSION_RTL_DIR)" -a -n "$(REGRESSION_BENCH_DIR)" || \
-	  { echo "FAIL regression: releases are 1.0, 1.1, 1.2 and 1.3"; exit 1; }
+	  { echo "FAIL regression: releases are 1.0 to 1.4"; exit 1; }
 	@echo "regression: RTL of release $(REGRESSION_RTL), bench and model of release $(REGRESSION_BENCH)"
 	@$(MAKE) --no-print-directory ECO_READ=1 SEEDS="$(REGRESSION_SEEDS)" SEED_TESTS="$(REGRESSION_TESTS)" \
 	  SEEDS_DIR=$(BUILD_DIR)/regression/rtl_$(REGRESSION_RTL)_bench_$(REGRESSION_BENCH) \
@@ -975,3 +977,56 @@ equivalence-eco3-top: $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/synth/osf_top.v
 
 equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,proof_eco2)
+
+# Release 1.4, a new layout of both levels from release 1.0's sources with the
+# patches of releases 1.1 to 1.4. Its flow is the one of release 1.0, run by a
+# sub-make with a build folder of its own, so every stage and check of the
+# flow takes the release's sources: make LEVEL=osf_top r14-final builds the
+# partition and then the top, and make LEVEL=... r14-TARGET runs any target on
+# the release's layouts.
+ECO4_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
+ECO4_DIR = $(BUILD_DIR)/eco4
+ECO4_STAMP = $(ECO4_DIR)/patched
+ECO4_RTL = $(patsubst rtl/%,$(ECO4_DIR)/rtl/%,$(RTL))
+R14_BUILD = $(BUILD_DIR)/release_1.4
+R14_QUAD = $(R14_BUILD)/osf_quad
+R14_SIM_FILES = $(ECO4_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) $(ECO4_DIR)/model/osf_model_pkg.sv \
+  $(ECO4_DIR)/tb/osf_tb.sv
+
+# paths that this make exported for its own build folder stay out of the sub-make
+R14_UNEXPORT = VIEWS_DIR REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION POWER_DIR POWER_DB POWER_STAGE
+
+# the own checks read the layouts as built (R14_KEEP), so that a check never
+# starts a stage of the flow
+R14_KEEP = $(foreach level,osf_quad osf_top,$(foreach file,$(addprefix $(R14_BUILD)/$(level)/final/$(level).,odb def gds v spef) \
+  $(R14_BUILD)/$(level)/place/11_eco.odb,-o $(file)))
+r14_make = env $(addprefix -u ,$(R14_UNEXPORT)) $(MAKE) --no-print-directory BUILD_DIR=$(R14_BUILD) ECO_READ=1 RTL="$(ECO4_RTL)" SIM_FILES="$(R14_SIM_FILES)" \
+  'HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.4/$$(LEVEL)'
+
+.PHONY: eco4_sources handoff_1.4
+ifndef ECO_READ
+eco4_sources: $(ECO4_STAMP)
+
+$(ECO4_STAMP): $(ECO_SOURCES) $(ECO4_PATCHES)
+	$(call eco_copy,$(ECO4_DIR),$(ECO4_PATCHES))
+endif
+
+handoff_1.4:
+	$(MAKE) LEVEL=osf_quad r14-handoff_level
+	$(MAKE) LEVEL=osf_top r14-handoff_level
+
+# the routed partition against the release's sources, as CI proves the placed one
+.PHONY: equivalence-r14
+equivalence-r14: $(ECO4_STAMP)
+	$(call equivalence_routed,$(R14_QUAD)/equivalence,$(R14_QUAD)/final/osf_quad.v,$(ECO4_RTL),$(R14_QUAD)/synth/stages,proof_r14)
+
+# layout stages and the partition's own flow checks
+R14_BUILDS = final views synth-quad synth-top detail_place place cts route flow_check flow_check_cases check picture \
+  routed_picture equivalence-placed
+
+$(addprefix r14-,$(R14_BUILDS)): r14-%: $(ECO4_STAMP)
+	@$(r14_make) $*
+
+# every other target on the layouts as they stand
+r14-%: $(ECO4_STAMP)
+	@$(r14_make) KEEP_LAYOUTS="$(R14_KEEP)" $(R14_KEEP) $*

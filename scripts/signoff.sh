@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# sign-off of the releases named as arguments (1.0 to 1.3): the layouts
+# sign-off of the releases named as arguments (1.0 to 1.4): the layouts
 # from the checkout to GDS with the ECOs that they need, the sign-off command
 # on each level of each release, then the project's own checks; every step
 # runs, and the summary line counts them
@@ -8,12 +8,12 @@ cd "$(dirname "$0")/.."
 
 releases=("$@")
 if [ ${#releases[@]} -eq 0 ]; then
-  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0, 1.1, 1.2 and 1.3"
+  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0 to 1.4"
   exit 2
 fi
 for release in "${releases[@]}"; do
   case $release in
-    1.0|1.1|1.2|1.3) ;;
+    1.0|1.1|1.2|1.3|1.4) ;;
     *) echo "no release $release"; exit 2 ;;
   esac
 done
@@ -54,9 +54,12 @@ step() {
   grep -E "^(PASS|FAIL|SIGNOFF|POWER|FAULT)" "$out/$name.log" | sed 's/^/      /' | head -n 40
 }
 
-# layouts: release 1.0 from the checkout, then each ECO on the release before it
-step build_osf_quad make LEVEL=osf_quad final views
-step build_osf_top make LEVEL=osf_top final
+# layouts: release 1.0 from the checkout, then each ECO on the release before
+# it, and release 1.4's own layout from its patched sources
+if wants 1.0 || wants 1.1 || wants 1.2 || wants 1.3; then
+  step build_osf_quad make LEVEL=osf_quad final views
+  step build_osf_top make LEVEL=osf_top final
+fi
 if wants 1.1 || wants 1.2 || wants 1.3; then
   step build_eco make eco eco_synth
 fi
@@ -65,6 +68,9 @@ if wants 1.2 || wants 1.3; then
 fi
 if wants 1.3; then
   step build_eco3 make eco3 eco3_synth
+fi
+if wants 1.4; then
+  step build_r14 make LEVEL=osf_top r14-final
 fi
 
 # the project's own checks of one release's layouts; PREFIX is the make
@@ -129,6 +135,19 @@ if wants 1.3; then
   step equivalence_eco3 make equivalence-eco3
   step regression_eco3 make regression REGRESSION_RTL=1.3
   own_checks eco3- _eco3 handoff_1.3
+fi
+
+# release 1.4: a new layout of both levels, signed off and checked as
+# release 1.0 was, and the bench over seeds
+if wants 1.4; then
+  step signoff_osf_quad_r14 signoff run signoff/osf_quad_r14.toml --out build/signoff/osf_quad_r14
+  step signoff_osf_top_r14 signoff run signoff/osf_top_r14.toml --out build/signoff/osf_top_r14
+  for level in osf_quad osf_top; do
+    step floorplan_${level}_r14 make LEVEL=$level r14-check
+  done
+  step equivalence_r14 make equivalence-r14
+  step regression_r14 make regression REGRESSION_RTL=1.4
+  own_checks r14- _r14 handoff_1.4
 fi
 
 echo
