@@ -615,6 +615,12 @@ ECO3_RTL = $(patsubst rtl/%,$(ECO3_DIR)/rtl/%,$(RTL))
 QUAD_ECO3 = $(BUILD_DIR)/osf_quad_eco3
 TOP_ECO3 = $(BUILD_DIR)/osf_top_eco3
 
+# release 1.4, a new layout of the patched sources (below)
+ECO4_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
+ECO4_DIR = $(BUILD_DIR)/eco4
+ECO4_STAMP = $(ECO4_DIR)/patched
+ECO4_RTL = $(patsubst rtl/%,$(ECO4_DIR)/rtl/%,$(RTL))
+
 QUAD_RELEASED = $(BUILD_DIR)/osf_quad/final/osf_quad
 TOP_RELEASED = $(BUILD_DIR)/osf_top/final/osf_top
 
@@ -908,24 +914,29 @@ regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENC
 	    $(REGRESSION_BENCH_DIR)/model/osf_model_pkg.sv $(REGRESSION_BENCH_DIR)/tb/osf_tb.sv" seeds
 
 # The eidle run's second JOIN sweep with the joining lanes 19 and 20 words
-# behind the lanes in step, where the bench holds them 17 behind. Their skip
-# then ends at or past the write pointer, and a stop that the lane sees before
-# its first read leaves its read pointer past the stop entry (DR-33, open).
-# It fails on release 1.3, so neither CI nor make signoff runs it.
+# behind the lanes in step, where the bench holds them 17 behind, on one
+# release's sources (LATE_STOP_RELEASE). Their skip then ends at or past the
+# write pointer, and on releases 1.0 to 1.3 a stop that the lane sees before its
+# first read leaves its read pointer past the stop entry (DR-33); release 1.4
+# passes it, and make signoff runs it.
 LATE_STOP_DIR = $(BUILD_DIR)/late_stop
 LATE_STOP_LAGS ?= 19 20
 LATE_STOP_SEEDS ?= $(shell seq 1 20)
+LATE_STOP_RELEASE ?= 1.4
+LATE_STOP_SOURCES = $(release_sources_$(LATE_STOP_RELEASE))
 
 .PHONY: late_stop_lag
-late_stop_lag: $(ECO3_STAMP)
+late_stop_lag: $(release_stamp_$(LATE_STOP_RELEASE))
+	@test -n "$(release_stamp_$(LATE_STOP_RELEASE))" || \
+	  { echo "FAIL late_stop_lag: releases are 1.1 to 1.4"; exit 1; }
 	@status=0; \
 	for lag in $(LATE_STOP_LAGS); do \
-	  dir=$(LATE_STOP_DIR)/lag_$$lag; \
-	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO3_DIR)/rtl $(ECO3_DIR)/tb $(ECO3_DIR)/model $$dir/ && \
+	  dir=$(LATE_STOP_DIR)/release_$(LATE_STOP_RELEASE)/lag_$$lag; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(LATE_STOP_SOURCES)/rtl $(LATE_STOP_SOURCES)/tb $(LATE_STOP_SOURCES)/model $$dir/ && \
 	  sed -i "s/localparam int LOCK_LAG = 17;/localparam int LOCK_LAG = $$lag;/" $$dir/tb/osf_tb.sv && \
 	  grep -q "localparam int LOCK_LAG = $$lag;" $$dir/tb/osf_tb.sv || \
 	    { echo "FAIL late_stop_lag: the bench has no LOCK_LAG of 17 to change"; exit 1; }; \
-	  echo "late_stop_lag: joining lanes $$lag words behind"; \
+	  echo "late_stop_lag: release $(LATE_STOP_RELEASE), joining lanes $$lag words behind"; \
 	  $(MAKE) --no-print-directory ECO_READ=1 SEEDS="$(LATE_STOP_SEEDS)" SEED_TESTS=eidle SEEDS_DIR=$$dir/seeds \
 	    SIM_FILES="$(patsubst rtl/%,$$dir/rtl/%,$(RTL)) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) \
 	      $$dir/model/osf_model_pkg.sv $$dir/tb/osf_tb.sv" seeds || status=1; \
@@ -984,10 +995,6 @@ equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
 # flow takes the release's sources: make LEVEL=osf_top r14-final builds the
 # partition and then the top, and make LEVEL=... r14-TARGET runs any target on
 # the release's layouts.
-ECO4_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
-ECO4_DIR = $(BUILD_DIR)/eco4
-ECO4_STAMP = $(ECO4_DIR)/patched
-ECO4_RTL = $(patsubst rtl/%,$(ECO4_DIR)/rtl/%,$(RTL))
 R14_BUILD = $(BUILD_DIR)/release_1.4
 R14_QUAD = $(R14_BUILD)/osf_quad
 R14_SIM_FILES = $(ECO4_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) $(ECO4_DIR)/model/osf_model_pkg.sv \
@@ -1015,10 +1022,15 @@ handoff_1.4:
 	$(MAKE) LEVEL=osf_quad r14-handoff_level
 	$(MAKE) LEVEL=osf_top r14-handoff_level
 
-# the routed partition against the release's sources, as CI proves the placed one
-.PHONY: equivalence-r14
+# the routed partition against the release's sources, as CI proves the placed one,
+# and the routed top with its partitions as boxes
+.PHONY: equivalence-r14 equivalence-r14-top
 equivalence-r14: $(ECO4_STAMP)
 	$(call equivalence_routed,$(R14_QUAD)/equivalence,$(R14_QUAD)/final/osf_quad.v,$(ECO4_RTL),$(R14_QUAD)/synth/stages,proof_r14)
+
+equivalence-r14-top: $(ECO4_STAMP)
+	$(call equivalence_routed_top,$(R14_BUILD)/osf_top/equivalence,$(R14_BUILD)/osf_top/final/osf_top.v,$(ECO4_RTL),\
+	  $(R14_BUILD)/osf_top/synth/stages,proof_r14_top)
 
 # layout stages and the partition's own flow checks
 R14_BUILDS = final views synth-quad synth-top detail_place place cts route flow_check flow_check_cases check picture \

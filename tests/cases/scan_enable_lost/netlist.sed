@@ -1,2 +1,3 @@
-# the flip-flops behind the first scan-enable buffer lose their scan enable
-s/\.SE(scan_enable_0_0)/.SE(1'b0)/
+# the flip-flops behind the first tree of scan-enable buffers lose their scan enable; the
+# layout names those buffers' nets scan_enable_0_N
+s/\.SE(scan_enable_0_[0-9]*)/.SE(1'b0)/
