@@ -11,8 +11,10 @@ arrives, which the plan had registered before use. DR-27 is the functional miss 
 that release 1.1 mends by an ECO of the routed partition, and DR-28 a case that the testbench
 probes of that release found, which release 1.2 mends by an ECO of release 1.1's partition.
 DR-29 and DR-30 were found while writing and running DR-28's bench phase, and DR-31 to DR-33
-while running the bench over stimulus seeds for release 1.3 (:doc:`../runs/seeds`). Tests are
-runs of the top-level testbench, named by their ``test=`` argument.
+while running the bench over stimulus seeds for release 1.3 (:doc:`../runs/seeds`). DR-34 to
+DR-40 are faults of release 1.3 with input that the documents allow, which release 1.4 mends in
+a new layout of both levels (:doc:`../runs/release_1_4`), and DR-41 a weakness seen while
+testing them. Tests are runs of the top-level testbench, named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +328,95 @@ runs of the top-level testbench, named by their ``test=`` argument.
        the joining lanes 19 words behind the lanes in step, 5 of 20 seeded ``eidle`` runs fail
        on release 1.3: the lane folds its next stream without a park, or stays in DRAIN until
        the next arm with ``STATUS.busy`` set after the disarm.
-     - Open. A fix needs a comparison of the skip with the fill at the release, or a load of P
-       when DRAIN finds P past a stopped write pointer.
+     - Release 1.4 mends it at its cause with DR-34: P never passes the write pointer, so the
+       stop entry can no longer lie behind it.
      - ``make late_stop_lag`` (the JOIN phase with the lanes 19 and 20 words behind, seeds 1
-       to 20) fails 5 and 15 runs on release 1.3; a listed miss, run by neither CI nor
-       sign-off (:doc:`../runs/late_stop`)
+       to 20) fails 5 and 15 runs on release 1.3 and passes on release 1.4, where ``make
+       signoff`` runs it (:doc:`../runs/late_stop`)
+   * - DR-34
+     - serious
+     - A quad or a lane rejoins after an ``rxq_rst_n_N`` pulse or a loss of lock 16 to 20 words
+       behind the lanes in step. Its release sets P to the marker plus a skip larger than its
+       fill, and common reads issued on fill reports from its park advance it at zero fill, so
+       it underflows and leaves the common read at every marker from 17 words on. At 19 and 20
+       words the controller's release reach of 24 reads also refuses it. Once the published read
+       pointer passed the write pointer, so the write side dropped every word until the next
+       arm. This is the cause of DR-33.
+     - A release whose P lies past the write pointer moves P back to it in the next cycle and
+       owes the difference; reads before the lane's first consumed entry at a fill of
+       ``READ_THRESHOLD`` only add owed entries, which are discarded as they arrive; the fill
+       report is withheld while anything is owed. The release reach is ``DESKEW_WINDOW`` + 8
+       reads (32). Assertions check that neither pointer passes the write pointer.
+     - ``test=reset_rxq``, rejoin phase: quads 18, 19 and 20 words behind after an rxq reset,
+       and lanes 20 words behind after a loss of lock; ``make late_stop_lag``. Release 1.3
+       fails both.
+   * - DR-35
+     - serious
+     - A boot on the window timeout releases lanes that gathered ``DESKEW_WINDOW`` words above
+       ``READ_THRESHOLD``, which the spare read duty removes only in about 1,600 cycles. Lanes
+       that get lock three blocks after the first marker are dropped by their park timeout
+       (``DESKEW_ERRORS`` 6 on a healthy link), and lanes that lead by 11 to 16 words join near
+       the top of their buffer and drop words.
+     - The boot gives every lane it releases one skip, the cycles since the latest of them was
+       seen parked, so that lane starts from its fill at the park and the others from their
+       lead. The boot marker counts as the last window opening of its kind.
+     - ``test=training``, boot timeout phase: six lanes locked three blocks after the first
+       EIEOS or SKP marker, and four lanes locked after a timeout boot leading by 11 to 16
+       words. Release 1.3 fails it.
+   * - DR-36
+     - moderate
+     - A lane dropped by its park timeout seeks on from the fill that it gathered while parked,
+       24 to 30 words behind the lanes in step, parks at the next good marker after the window
+       of the lanes in step has closed, is refused and overflows.
+     - A drop of a parked lane whose write side runs sets P to the write pointer less
+       ``READ_THRESHOLD``, so it seeks on like a lane that has just become active.
+     - ``test=deskew``, double-miss trials: lane A misses marker M1 and lane B marker M2 by a
+       broken sync header; A joins by M3 with ``DESKEW_ERRORS`` equal to the drops. Release 1.3
+       fails it.
+   * - DR-37
+     - serious
+     - After an EIOS with ``pipe_rx_valid`` held high, the write side's hold blocked every
+       stream start until ``pipe_rx_valid`` fell, so a link that trains again without a fall of
+       ``pipe_rx_valid`` is never captured.
+     - A stream starts at the next block start. The hold now keeps the marker flag off the
+       written words until an EIEOS word arrives or ``pipe_rx_valid`` falls, so noise passed on
+       in electrical idle cannot start a boot.
+     - ``test=eidle``, EIOS phase with ``pipe_rx_valid`` high through 0 to 6 blocks of noise and
+       a training: every lane joins at the first training marker. Release 1.3 fails it.
+   * - DR-38
+     - moderate
+     - At marker intervals of 3 to 8 blocks the boot releases lanes parked on consecutive
+       markers together, silently out of line by one interval, because the boot has no interval
+       rule.
+     - The write side marks a marker long when 64 or more words came since the last marker of
+       its kind since the restart, the read side reports it with its park
+       (``dsk_parked_boot``), and with no lane in step only parks on long markers boot. Other
+       parks are dropped at once without an error count.
+     - ``test=deskew``, short-interval boot trials: SKP every 3 and 4 blocks, skews of 0 to 16
+       words, armed with traffic on; no records out of line. ``test=rearm``, late join phase.
+       Release 1.3 fails the first.
+   * - DR-39
+     - minor
+     - At power-up with ``rec_valid`` 1 and the top's gate-enable register 0, ``rec_valid``
+       stays 1 at the first edge of the core reset, because the output register's gate takes
+       the reset only through that register.
+     - The output gate's enable is the reset or the branch enable with the output free. The
+       other gated branches were checked; none drives a port at the first edge.
+     - ``test=reset_core``, power-up phase: ``rec_valid`` and ``cfg_ready`` 0 from the first
+       edge. Release 1.3 fails it.
+   * - DR-40
+     - minor
+     - Words received just before the rxq gate closed stay in the capture, descrambler and
+       classifier registers, and the next arm counts them as dropped: ``WORD_DROPS`` reads 2
+       on every lane after an arm on a silent link.
+     - The last edge before the rxq gate closes clears those registers' valid bits.
+     - ``test=rearm``, arm after silence phase: ``WORD_DROPS`` 0. Release 1.3 fails it.
+   * - DR-41
+     - moderate
+     - Open. When a restart ends while the first word of an SKP lies between the descrambler and
+       the write side, the stream starts at that SKP but the descrambler has not loaded its LFSR
+       from it, so the lane descrambles wrongly until its next SKP. It was traced once, after
+       an rxq reset at a random phase. An arm that fell on an SKP once gave a first run of idle
+       blocks folded as 40 data blocks, which was not traced and may have the same cause.
+     - None in release 1.4. The bench places its resets and arms away from SKP blocks.
+     - not covered by a test

@@ -267,7 +267,7 @@ core tree. Directions are those of the quad.
      - out
      - 4
      - core
-     - per lane, fill at least ``READ_THRESHOLD``
+     - per lane, fill at least ``READ_THRESHOLD`` and no entry owed after a release
    * - ``dsk_marker``
      - out
      - 4
@@ -288,6 +288,11 @@ core tree. Directions are those of the quad.
      - 4
      - core
      - kind of that marker
+   * - ``dsk_parked_boot``
+     - out
+     - 4
+     - core
+     - per lane, with ``dsk_parked``, the park can start the common read (Arm and disarm)
    * - ``dsk_leave``
      - out
      - 4
@@ -566,9 +571,10 @@ when ``ctl_arm`` goes from 0 to 1.
      - LANE_STATUS
      - RO
      - 0
-     - [3:0] lane in step, [7:4] overflow seen, [11:8] underflow seen, [15:12] lane stopped,
-       also for an enabled lane without a stream since its restart. Bits 7:4 and 11:8 are
-       sticky and clear when ``ctl_arm`` goes from 0 to 1.
+     - [3:0] lane in step, [7:4] overflow seen, [11:8] underflow seen (a common read at zero
+       fill after the join with no entry owed), [15:12] lane stopped, also for an enabled lane
+       without a stream since its restart. Bits 7:4 and 11:8 are sticky and clear when
+       ``ctl_arm`` goes from 0 to 1.
    * - 04h + L
      - RECORD_DROPS_L
      - RO
@@ -583,9 +589,10 @@ when ``ctl_arm`` goes from 0 to 1.
      - DISCARDS_L
      - RO
      - 0
-     - [15:0] words consumed but not folded, while seeking or before the first block
-       after a join. The marker word of a park is counted, also when a release with a skip of
-       0 reads it again and folds it.
+     - [15:0] words consumed but not folded, while seeking, as entries owed after a release,
+       or before the first block after a join. The marker word of a park is counted, also when
+       a release with a skip of 0 reads it again and folds it. Words that P moves over on a
+       release, on a drop from a park or after a word drop are not counted.
 
 ``LANE_ENABLE`` and ``LANE_NUMBER`` may be written only while capture is disarmed and
 ``STATUS.busy`` is 0. The write side samples both at every restart.
@@ -596,11 +603,21 @@ Arm and disarm
 Capture is armed by writing 1 to ``CTRL.ARM``. When ``ctl_arm`` rises, every lane handshake
 restarts, the deskew controller clears its state, and the sticky status bits and counters of
 the quads and ``DESKEW_ERRORS`` clear. Each enabled lane then starts a stream at its next block
-start with ``pipe_rx_valid`` set, seeks its first marker and parks there. When no lane is in
-step, the controller releases together the lanes parked on the first lane's marker kind,
-``DESKEW_WINDOW`` cycles after the first lane parks or as soon as every enabled lane has parked.
-This release has a skip of 0, so each lane's first run starts at the block that carries its
-marker, with JOIN.
+start with ``pipe_rx_valid`` set, seeks its first marker and parks there.
+
+While no lane is in step, only a park that can boot counts (``dsk_parked_boot``). A park can
+boot when the lane's write side received 64 words or more between its marker and the last marker
+of the same kind, or before its marker since the restart when that is the first of its kind. Any
+other park is dropped, and the lane seeks its next marker. A lane whose first marker comes less
+than 64 words after the arm's restart therefore boots at a later marker. The controller waits ``DESKEW_WINDOW`` cycles after it first
+sees a park that can boot, or until all 16 lanes are on such parks, and then releases together
+every such lane parked on the first lane's marker kind. Such lanes parked on the other kind are
+dropped without a count. The controller has no lane enables, so with a lane disabled the boot
+waits the full ``DESKEW_WINDOW`` cycles. Every lane of the boot gets the same skip, the cycles
+since the latest of them was first seen parked. The skip is 0 when the boot fires as the last of
+the 16 lanes parks on the boot's marker kind. Each lane's first run carries JOIN. It starts at
+the first block start at or after the entry at its marker address plus the skip, unless the lane
+first discards entries owed (Deskew interface).
 
 Capture is disarmed by writing 0 to ``CTRL.ARM``. The rxq side sees capture off after its
 synchronizer, ends every stream at the next block start and writes a stop entry. The read side
@@ -628,10 +645,10 @@ The cycle in which a reset ends is the cycle that ends at its release edge, the
      - After the reset
    * - ``core_rst_n``
      - Every core register of the top and the quads returns to its reset value, so capture is
-       disarmed. ``cfg_ready``, ``rec_valid`` and ``qrec_ready`` are 0. Queues, merge, folders
-       and FIFOs are empty, and records not yet sent are lost. Every lane handshake is held in
-       RESTART, so the rxq sides stop writing and drop PIPE words, counting them while their
-       ``capture_on`` is still 1.
+       disarmed. ``cfg_ready``, ``rec_valid`` and ``qrec_ready`` are 0 from the first edge of
+       the reset. Queues, merge, folders and FIFOs are empty, and records not yet sent are
+       lost. Every lane handshake is held in RESTART, so the rxq sides stop writing and drop
+       PIPE words, counting them while their ``capture_on`` is still 1.
      - ``cfg_ready`` stays 0 for one more cycle. The timestamp starts from 0. The handshakes
        complete and the lanes wait, disarmed, until capture is armed.
    * - ``rxq_rst_n_N``
@@ -686,27 +703,38 @@ cycle t rests on the fill that the quad computed in cycle t-3.
 the next h issued reads. On ``dsk_release`` a parked lane sets P to its marker address plus
 ``dsk_skip`` and enters IN_STEP. If ``dsk_read`` is 1 and ``dsk_hold`` is 0 in that cycle it
 also advances, and the entry it consumes is discarded because it was read from the old address.
-On ``dsk_drop`` a lane in step closes its open run with LOSS and seeks, and a parked lane seeks
-again. A ``dsk_leave`` report puts the lane out of step in the controller without an error
-count. ``LANE_IN_STEP`` shows the controller's view.
+If P then lies past the write pointer, P is set to the write pointer in the next cycle and the
+difference becomes entries owed. Until the lane consumes its first entry after the release, a
+read with ``dsk_hold`` at 0 consumes only when no entry is owed and the fill is at least
+``READ_THRESHOLD``, and otherwise adds one entry owed. Owed entries are discarded one a cycle
+while the fill is at least 1, and counted in ``DISCARDS``. ``dsk_fill_ok`` is 0 while any entry
+is owed, and a stop entry among them stops the lane. On ``dsk_drop`` a lane in step closes its
+open run with LOSS and seeks, and a parked lane seeks again. When the parked lane's write side
+has not stopped and its fill is at least ``READ_THRESHOLD``, it seeks on from its write pointer
+less ``READ_THRESHOLD``. A ``dsk_leave`` report puts the lane out of step in the controller
+without an error count. ``LANE_IN_STEP`` shows the controller's view.
 
 A lane whose write side stops while it is parked returns to SEEK, and the ``dsk_release`` that
 the controller may have issued on its earlier ``dsk_parked`` then finds it outside PARKED. The
 lane ignores the release and skip and answers with ``dsk_leave`` in the third cycle after the
-release at its port, when ``dsk_parked`` was 0 in the second. The controller counts the lane in
-step from the cycle after the release until five cycles after it. ``LANE_STATUS`` shows the lane
-neither in step nor stopped while it drains, and stopped from its stop entry on. Releases 1.0 and 1.1 sent no ``dsk_leave`` here. From release
-1.3 a release that reaches the read side in the cycle in which it first sees its write side
-stopped is answered in the same way, although ``dsk_parked`` was still 1 in the second cycle.
+release at its port, when ``dsk_parked`` was 0 in the second. A release that reaches the read
+side in the cycle in which it first sees its write side stopped is answered in the same way,
+although ``dsk_parked`` was still 1 in the second cycle. The controller counts the lane in step
+from the cycle after the release until five cycles after it. ``LANE_STATUS`` shows the lane
+neither in step nor stopped while it drains, and stopped from its stop entry on.
 
-From release 1.3 the controller counts, for each marker kind, the reads issued from one window
-opening to the next, up to 63, and issues ``dsk_release`` for a lane parked on a kind only while
-the last window of that kind opened 63 or more reads after the one before it. Below that a
-joining lane is dropped by its park timeout, counted in ``DESKEW_ERRORS``, at each marker. A read
-side whose write side drops a word (counted in ``WORD_DROPS``) while the lane seeks or is parked
-leaves PARKED without a ``dsk_drop``, answers a ``dsk_release`` in that state with ``dsk_leave``
-in the third cycle, and, once its write side is not stopped, sets P to its write pointer in one
-cycle without counting the skipped words in ``DISCARDS``. It then seeks from an empty buffer.
+The controller counts, for each marker kind, the reads issued from one window opening to the
+next, up to 63. It issues ``dsk_release`` for a lane parked on a kind only while the last window
+of that kind opened 63 or more reads after the one before it, and while at most
+``DESKEW_WINDOW`` + 8 (32) reads have been issued since the latest report of that window. A
+boot's marker counts as an opening of its kind, as many reads before the boot as its skip.
+Outside these limits a joining lane is dropped by its park timeout, counted in
+``DESKEW_ERRORS``. While no lane is in step, a park with ``dsk_parked_boot`` at 0 gets
+``dsk_drop`` at once, without an error count. A read side whose write side drops a word (counted
+in ``WORD_DROPS``) while the lane seeks or is parked leaves PARKED without a ``dsk_drop``,
+answers a ``dsk_release`` in that state with ``dsk_leave`` in the third cycle, and, once its
+write side is not stopped, sets P to its write pointer in one cycle without counting the skipped
+words in ``DISCARDS``. It then seeks from an empty buffer.
 
 When no lane is in step, ``dsk_read`` is 0. Otherwise ``dsk_read`` is 1 exactly when every lane
 in step reported ``dsk_fill_ok`` = 1 in the top's input register of the previous cycle.
@@ -753,16 +781,29 @@ Where requests meet
    * - marker report from a lane whose hold is not yet used up
      - The report is not measured and the lane is exempt from that window.
    * - ``dsk_release`` with ``dsk_read`` in one cycle
-     - The lane is released and advances, discarding the entry consumed in that cycle.
+     - The lane is released and advances, discarding the entry consumed in that cycle. When
+       that entry lies at or past the write pointer, it is owed with the rest of the skip.
+   * - ``dsk_release`` whose skip passes the write pointer
+     - P lies past the write pointer in the cycle after the release only. It is then set to
+       the write pointer of the release cycle, and the difference is owed. ``dsk_fill_ok`` is 0
+       until the owed entries have arrived and been discarded.
+   * - stop entry among the owed entries
+     - The lane stops without folding a run, and a lane in IN_STEP answers with ``dsk_leave``.
+       Its next run, which follows its next release, carries JOIN.
    * - ``dsk_release`` and ``dsk_drop`` for one lane in one cycle
      - Never issued. An assertion checks it.
    * - ``dsk_release`` to a parked lane whose write side has dropped a word since it began to
-       seek (release 1.3)
+       seek
      - The lane returns to SEEK, ignores the release and skip, and answers with ``dsk_leave``.
    * - SKP deletion at a full buffer
      - The deleted word is not written and is not counted as dropped.
    * - stop entry at a full buffer
      - The stop entry waits for space, and later PIPE words are not written.
+   * - EIOS followed by a block start while ``pipe_rx_valid`` stays 1
+     - The stop entry takes the cycle after the EIOS's end word. A word in that cycle is
+       neither written nor counted, and a block that starts in it starts no stream. The next
+       block start starts a new stream, whose words carry no marker until a word of an EIEOS
+       block arrives or ``pipe_rx_valid`` falls.
    * - write and read of one lane memory entry at one edge
      - Cannot occur, because the read side reads only entries whose write pointer it has seen.
    * - PIPE word in the cycle in which ``rxq_rst_n_N`` ends

@@ -219,16 +219,29 @@ Write side and restart handshake
 
 Each lane has a 64-entry memory written on ``rxq_clk`` and read on ``core_clk``. An entry holds
 the descrambled word, its sync header, the block start and end flags, the block type, the
-marker and its kind, the information byte, and the stop, error and lost flags. Pointers are 7
-bits, binary inside each domain and Gray coded across.
+marker with its kind and its long flag, the information byte, and the stop, error and lost
+flags. Pointers are 7 bits, binary inside each domain and Gray coded across.
 
 The write side starts a stream at a block start while ``pipe_rx_valid``, capture and the lane
 enable are all set, and writes every classified word. A stream ends after the end word of an
 EIOS, when ``pipe_rx_valid`` falls, or at the next block start after capture is disarmed. The
-write side then writes one stop entry. When the fill that the write side sees exceeds
-``SKP_DELETE_THRESHOLD``, the second word of an SKP block is not written if it is all AAh. At
-most one word is deleted from an SKP block, and never its first or end word. When the
-write-side fill is 64, the word is dropped, counted, and the next written entry is marked lost.
+write side then writes one stop entry. After an EIOS the stop entry takes the cycle of the next
+word, so that word is not written and a block that starts in that cycle starts no stream. The
+next block start can start a new stream while ``pipe_rx_valid`` stays 1. When the fill that the
+write side sees exceeds ``SKP_DELETE_THRESHOLD``, the second word of an SKP block is not written
+if it is all AAh. At most one word is deleted from an SKP block, and never its first or end
+word. When the write-side fill is 64, the word is dropped, counted, and the next written entry
+is marked lost.
+
+From the end word of an EIOS until a word of an EIEOS block arrives or ``pipe_rx_valid`` falls,
+words are written without their marker flag. A receiver may pass noise in electrical idle with
+``pipe_rx_valid`` set, and every exit from electrical idle starts with an EIEOS. For each marker
+kind the write side counts the words that it receives from the classifier since the last marker
+of that kind, in a stream or between streams, from 0 at each restart and saturating at 64. A
+marker entry is long when the count of its kind is 64. The first marker of a kind after a
+restart is therefore long only when 64 words or more came before it, and a later one only when
+64 words or more lie between it and the last marker of its kind. Only a park on a long marker
+can start the common read.
 
 A lane buffer is restarted whenever either of its domains is reset and whenever capture is
 armed. The restart uses a four-phase handshake on levels. The core side drives the request R,
@@ -282,35 +295,52 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
        the write side has stopped. Entries are discarded and counted. A marker in D1 parks
        the lane, and a stop entry in D1 stops it.
    * - PARKED
-     - Holds, and reports its marker kind to the deskew controller. A release sets P to the
-       marker's address plus the skip and enters IN_STEP. A drop, or a stopped write side,
-       returns it to SEEK. From release 1.3 a stopped write side is taken ahead of a release
-       in the same cycle, because the skip can set P beyond the stop entry. A release that the
-       lane does not take, in that cycle or after it has left PARKED, is answered with a leave
-       report.
+     - Holds, and reports its marker kind to the deskew controller and whether the park can
+       boot. It can when its marker is long. A release sets P to the marker's address plus the skip
+       and enters IN_STEP. A drop, or a stopped write side, returns it to SEEK. A stopped write
+       side is taken ahead of a release in the same cycle, because the skip can set P beyond
+       the stop entry. A drop while the write side runs and the fill is at least
+       ``READ_THRESHOLD`` sets P to the write pointer less ``READ_THRESHOLD``, and the words
+       passed over are not counted in ``DISCARDS``. A release that the lane does not take, in
+       that cycle or after it has left PARKED, is answered with a leave report.
    * - IN_STEP
-     - Advances exactly when the common read is issued and the lane is not held. Entries go
-       to the folder. An advance at zero fill is an underflow and returns the lane to SEEK.
-       A stopped write side sends it to DRAIN.
+     - Advances when the common read is issued and the lane is not held, and passes the entry
+       to the folder. After a release it first discards the entries it owes. A common read at
+       zero fill with no entry owed and the join done is an underflow. P then holds and the
+       lane returns to SEEK. A stopped write side sends it to DRAIN.
    * - DRAIN
-     - Advances by itself while the fill is at least 1, and folds, until the stop entry.
+     - Advances by itself while the fill is at least 1 until the stop entry. It discards the
+       entries it owes and folds the others.
    * - STOPPED
      - Holds until the write side starts its next stream.
 
-The folder starts at the first block start after the lane enters IN_STEP, and the first run
-after a release carries JOIN. A release leaves the join pending until the lane consumes its
-first entry, in IN_STEP or, when the write side stops before the lane's first common read, in
-DRAIN. The first entry consumed starts the join in the folder, and the first run folded after
-it carries JOIN. When that entry is the stop entry, no run is folded and the join stays pending
-in the folder until the lane's next run, which follows its next release. Release 1.0 cleared
-the pending join on the way into DRAIN, so such a lane's first run came without JOIN
-(:doc:`integration`, Revisions). At each block's end entry it decides in one cycle whether the
-block extends the open run. It does when the block type and information byte are equal, for
-TS1 and TS2 also symbols 1 to 13, and the count is below 65,535. Otherwise the open run is
-emitted and the block opens a new run. A run whose count reaches 65,535 is emitted with
-SATURATED. A stop entry closes the open run, a loss event closes it with LOSS, and a block cut
-short sets ERROR. The start timestamp of a run is the quad's registered timestamp in the cycle
-in which the start word of its first block is in D1.
+A release sets P to the marker's address plus the skip, and one entry further when a common read
+without hold falls in the same cycle. That entry is discarded. When the new P lies past the
+write pointer seen in the release cycle, P is set to that write pointer in the next cycle and
+the difference becomes entries owed. Until the lane consumes its first entry after the release,
+a common read consumes only when no entry is owed and the fill is at least ``READ_THRESHOLD``,
+and otherwise adds one entry owed. Such reads were issued on fill reports from the park, and
+this keeps them from finding the lane empty. In IN_STEP and DRAIN the owed entries are discarded
+one a cycle while the fill is at least 1. They are counted in ``DISCARDS`` from D1, a cycle
+after they are consumed, and are neither folded nor reported as markers. A stop entry among them
+stops the lane. ``dsk_fill_ok`` is 0 while any entry is owed. P never passes the write pointer
+except in the cycle after a release that ran past it, and the read pointer that the write side
+sees never passes it. RTL assertions check both.
+
+A release leaves the join pending until the lane consumes its first entry that is not owed, in
+IN_STEP or, when the write side stops before then, in DRAIN. That entry starts the join in the
+folder. The folder starts at the first block start from that entry on, and the first run it
+folds carries JOIN. When that entry is the stop entry, or the stop entry is among the owed
+entries, no run is folded, and the lane's next run, which follows its next release, carries
+JOIN.
+
+At each block's end entry the folder decides in one cycle whether the block extends the open
+run. It does when the block type and information byte are equal, for TS1 and TS2 also symbols
+1 to 13, and the count is below 65,535. Otherwise the open run is emitted and the block opens a
+new run. A run whose count reaches 65,535 is emitted with SATURATED. A stop entry closes the
+open run, a loss event closes it with LOSS, and a block cut short sets ERROR. The start
+timestamp of a run is the quad's registered timestamp in the cycle in which the start word of
+its first block is in D1.
 
 A full lane FIFO drops the emitted record, counts it in ``RECORD_DROPS_L`` and sets LOSS in the
 lane's next record. Nothing pushes back on the PIPE side. The packer takes, in a cycle in which
@@ -333,64 +363,79 @@ other. A report made before the lane's outstanding hold has been used up is not 
 because its lead is not yet final.
 
 A lane that becomes active seeks its first marker and parks there. It is active while its
-``pipe_rx_valid`` is asserted, it is enabled, and its handshake is done. When no lane is in
-step, the controller waits ``DESKEW_WINDOW`` cycles after the first lane parks, or until every
-enabled lane has parked, and releases together every lane parked on the first lane's kind.
-When lanes are in step, a parked lane is released with a skip equal to the common reads issued
-since the latest report of the last closed window of its kind. The lanes in step never wait for
-a joining lane, and a lane that is not released within ``DESKEW_WINDOW`` reads is dropped back
-to SEEK. When its release and that drop fall in one cycle, the release is issued.
+``pipe_rx_valid`` is asserted, it is enabled, and its handshake is done. When lanes are in step,
+a parked lane is released with a skip equal to the common reads issued since the latest report
+of the last closed window of its kind. The lanes in step never wait for a joining lane, and a
+lane that is not released within ``DESKEW_WINDOW`` reads is dropped back to SEEK. When its
+release and that drop fall in one cycle, the release is issued.
 
-A joining lane is released only once the window of its marker kind has closed, and its park
+When no lane is in step, the first release (the boot) takes only parks that can boot. Any other
+park is dropped at once, without a count in ``DESKEW_ERRORS``, and the lane seeks its next
+marker. A park on a short marker interval may lie on another marker than the others, and a park
+at a high fill would leave every lane of the boot at a high fill. The controller waits
+``DESKEW_WINDOW`` cycles after it first sees a park that can boot, or until all 16 lanes are on
+such parks. It has no lane enables, so with a lane disabled the boot always waits the full
+window. It then releases every such lane parked on the first lane's kind and drops the others
+without a count. The released lanes get one skip, the cycles since the latest of them was first
+seen parked. That lane then starts from its fill at the park and the others from their lead over
+it, as if the boot had fired at that park. The skip is 0 when the boot fires as the last of the
+16 lanes parks on the boot's kind. The boot marker counts as the last window opening of its
+kind, as many reads back as the skip. The interval to the next marker of the kind, and the reads
+that later releases count from the last report, start from it.
+
+A joining lane is released only once the window of its marker kind has closed, and only while at
+most ``DESKEW_WINDOW`` + 8 (32) reads have been issued since the latest report of that window.
+The controller sees a lane 20 words behind the lanes in step parked some 24 reads after their
+report, so a lane up to the 20-word lane skew behind them joins at its first marker. The park
 timeout counts reads from the cycle in which the controller sees the park. A seeking lane
 advances as soon as its fill reaches ``READ_THRESHOLD``, while the common read follows fill
 reports that are up to four cycles old, so the lanes in step read a marker up to eight words
-later than a seeking lane of the same skew parks on it. A lane therefore joins without a
-timeout while its lead over the latest lane in step, in words at the PIPE, is at most
-``DESKEW_WINDOW`` less 8, which is 16 words. A lane that leads by more can be dropped by the
-park timeout at some clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later
-marker (DR-31).
+later than a seeking lane of the same skew parks on it. A lane therefore joins without a timeout
+while its lead over the latest lane in step, in words at the PIPE, is at most ``DESKEW_WINDOW``
+less 8, which is 16 words. A lane that leads by more can be dropped by the park timeout at some
+clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later marker (DR-31).
 
-A closed window does not say which marker it belongs to, so a release is only safe when no
-other marker of the kind can fall where the joining lane's marker may lie. The joining lane parks
-at a fill of ``READ_THRESHOLD`` (16), while the lanes in step can hold up to
-``SKP_DELETE_THRESHOLD`` (48) words after a boot on the timeout, and they read a marker up to 8
-words later than a seeking lane parks on it. The lane's marker can therefore lie up to 40 reads
-ahead of the one that the lanes in step read, and up to ``DESKEW_WINDOW`` (24) reads behind it,
-because a release uses a window that closed up to that many reads before. The span is 64 reads.
-From release 1.3 the controller counts, for each kind, the common reads from one window opening
-to the next, and a closed window serves releases only when its marker came at least 63 reads
-after the one before it. Every marker interval that the PCIe Base Specification allows (33
-blocks and more) passes, and so does an SKP interval of 17 blocks or more.
+A closed window does not say which marker it belongs to, so a release is only safe when no other
+marker of the kind can fall where the joining lane's marker may lie. The joining lane parks at a
+fill of ``READ_THRESHOLD`` (16), and a boot starts the latest lane from its fill at its park,
+which is ``READ_THRESHOLD`` when the lane sought from the start of its stream. A joining lane
+leads the latest lane in step by at most the 20-word lane skew, and the lanes in step read a
+marker up to 8 words later than a seeking lane parks on it. The lane's marker can therefore lie
+up to 28 reads ahead of the one that the lanes in step read, and up to 32 reads behind it, the
+reach of a release. The span is 60 reads. The controller counts, for each kind, the common reads from one window opening to the
+next, and a closed window serves releases only when its marker came at least 63 reads after the
+one before it. Every marker interval that the PCIe Base Specification allows (33 blocks and
+more) passes, and so does an SKP interval of 17 blocks or more.
 
 At shorter intervals every release is refused. A joining lane is dropped by the park timeout at
-each marker and counted in ``DESKEW_ERRORS``, and its buffer can overflow, which ``WORD_DROPS``
-and the overflow bit of ``LANE_STATUS`` show. A read side whose write side drops words while it
-seeks or is parked leaves its park, answers a release in flight with a leave report, and moves
-P to the write pointer, so that no word from before the gap is read. It then seeks again from
-``READ_THRESHOLD`` like a lane that has just become active. This waits while the write side is
-stopped, so the lane still drains to its stop entry. The joining lane never disturbs the lanes in
-step, and it joins at its first marker once the interval is long enough again, with JOIN on its
-first run (DR-29). Marker intervals below 17 blocks with SKP blocks of different lengths on
-different lanes lie outside the PCIe Base Specification and outside the range of the deskew.
-Lanes in step can then be dropped, and their buffers overflow.
+each marker and counted in ``DESKEW_ERRORS``, and each drop returns it to a fill of at most
+``READ_THRESHOLD``. A read side whose write side drops words while it seeks or is parked leaves
+its park, answers a release in flight with a leave report, and moves P to the write pointer, so
+that no word from before the gap is read. It then seeks again from ``READ_THRESHOLD`` like a
+lane that has just become active. This waits while the write side is stopped, so the lane still
+drains to its stop entry. The joining lane never disturbs the lanes in step, and it joins at its
+first marker once the interval is long enough again, with JOIN on its first run (DR-29). With no
+lane in step, a marker interval of 64 words or less (16 blocks of four words) leaves no marker
+long, so every park is dropped at once and no boot happens until the interval is long again.
+Marker intervals below 17 blocks with SKP blocks of different lengths on different lanes lie
+outside the PCIe Base Specification and outside the range of the deskew. Lanes in step can then
+be dropped, and their buffers overflow.
 
 The controller sees a park two cycles after the lane enters PARKED, so a release can be on its
 way when the lane's write side stops and the lane returns to SEEK. The controller counts a lane
 in step from the cycle after it issues the release. The read side therefore answers a release
-that finds the lane outside PARKED with a leave report, as for a lane that leaves the common read
-by itself, and the controller takes the lane out of step five cycles after the release. From release 1.3 a
-release that reaches the lane in the first cycle in which it sees its write side stopped is
-handled in the same way: the lane returns to SEEK with P at its park, drains to its stop entry
-by discarding, and answers the release with a leave report. A lane that joins about
-``READ_THRESHOLD`` words behind the lanes in step has its skip end at or past its write
-pointer, so a release taken in that cycle could set P beyond the stop entry (DR-32). A stop
-seen one or more cycles after such a release still can (DR-33, open). In those
-cycles the common read can pause on the lane's fill report, which the other lanes' buffers
+that finds the lane outside PARKED with a leave report, as for a lane that leaves the common
+read by itself, and the controller takes the lane out of step five cycles after the release. In
+those cycles the common read can pause on the lane's fill report, which the other lanes' buffers
 absorb. The lane drains to its stop entry and joins again at its next park, with JOIN on its
-first run. Releases 1.0 and 1.1 ignored such a release, so the controller kept the lane in step
-while it drained, and the common read stopped until every other lane's buffer overflowed
-(:doc:`integration`, Revisions).
+first run. A release that reaches the lane in the first cycle in which it sees its write side
+stopped is handled in the same way. The lane returns to SEEK with P at its park, drains to its
+stop entry by discarding, and answers the release with a leave report. A lane that joins about
+``READ_THRESHOLD`` words behind the lanes in step has its skip end at or past its write pointer,
+so a release taken in that cycle could set P beyond the stop entry (DR-32). A release taken
+before the stop is seen leaves P at most at the write pointer from the next cycle on. The read
+side sees its write side stopped no later than its write pointer covers the stop entry, so the
+stop entry lies at or ahead of P and the lane reaches it (DR-33).
 
 The loop from a marker in D1 to the read pointer that a hold stops is six core cycles, within
 the eight that the requirements allow.
@@ -574,7 +619,7 @@ the clock tree can balance them.
    * - top core, output
      - the merge's output register: ``rec_valid``, ``rec_header``, ``rec_payload`` and the
        response flag
-     - the gated branch's enable, and ``rec_valid`` = 0 or ``rec_ready`` = 1 or core reset;
+     - core reset, or the gated branch's enable with ``rec_valid`` = 0 or ``rec_ready`` = 1.
        ``rec_ready`` is used in the cycle in which it arrives
    * - top core, free
      - configuration decoder, timestamp, top registers, gate-enable register, ``cfg_`` port
@@ -585,8 +630,17 @@ The test enable of every gate is ``scan_en``. Free branches take ``~scan_en`` as
 they are clocked in functional mode, in shift, and in a scan capture cycle. No gate enable is a
 constant, because the timer passes no edge through an ASAP7 gate whose enable is tied high and
 the registers behind it would be left untimed. Gate-enable registers sit on free branches and
-reset to 1, so that synchronous resets reach the gated flip-flops. Both gated roots of a quad
-stay open while either of its domains or any of its handshakes is in reset.
+reset to 1, so that synchronous resets reach the gated flip-flops. Gated flip-flops whose gate
+was closed when a reset begins take the reset from its second edge, after their gate-enable
+register, and none of them drives a port at the first edge. The gate of the merge's output
+register also opens on the core reset itself, so ``rec_valid`` clears at the first edge. Both
+gated roots of a quad stay open while either of its domains or any of its handshakes is in
+reset.
+
+The last rxq edge before a quad's rxq gate closes clears the valid and ``pipe_rx_valid`` bits of
+the capture, descrambler and classifier registers. No PIPE word therefore waits in a lane while
+the gate is closed, and no word from before a disarm is counted in ``WORD_DROPS`` at the next
+arm.
 
 With capture disarmed and every lane in electrical idle, the standard-cell power must be at most
 15% of the full-load workload at every corner. Only the free branches are clocked then, and
