@@ -196,3 +196,43 @@ define equivalence_routed_top
 	EQ="taskset -c $(CPUS) $(EQ)" $(TCLSH) tools/eqcheck.tcl $(1) osf_top \
 		"core_clk rxq_clk_0 rxq_clk_1 rxq_clk_2 rxq_clk_3 scan_clk" "$(TOP_ROUTED_LIBS)" $(THREADS) $(4) $(5)
 endef
+
+# The top's RTL from a random register state at power-up, a seed a run: the core reset must
+# clear rec_valid and cfg_ready from its first edge. A run in which no seed starts with
+# rec_valid 1 behind a closed gated branch has not reached the case and fails.
+POWERUP_SEEDS ?= $(shell seq 1 16)
+POWERUP_DIR ?= $(BUILD_DIR)/powerup
+
+.PHONY: powerup_sim powerup_cases
+powerup_sim:
+	@rm -rf $(POWERUP_DIR)
+	@mkdir -p $(POWERUP_DIR)
+	@status=0; reached=0; \
+	for seed in $(POWERUP_SEEDS); do \
+	  log=$(POWERUP_DIR)/seed_$$seed.log; \
+	  taskset -c $(CPUS) $(SIM) --two-state=random:$$seed --two-state-module osf_top $(RTL) $(wildcard rtl/models/*.v) \
+	    $(wildcard tb/cells/*.sv) tests/gate/powerup_top_tb.sv --top powerup_top_tb > $$log 2>&1; \
+	  if grep -q '^PASS powerup' $$log && ! grep -q '^FAIL' $$log; then \
+	    echo "PASS powerup seed $$seed"; \
+	  else \
+	    echo "FAIL powerup seed $$seed: $$(grep -m 1 '^FAIL\|rror' $$log)"; status=1; \
+	  fi; \
+	  if grep -q 'start rec_valid 1 gate_enable 0' $$log; then reached=$$((reached + 1)); fi; \
+	done; \
+	if [ $$reached -eq 0 ]; then \
+	  echo "FAIL powerup: no seed started with rec_valid 1 behind a closed gated branch"; status=1; \
+	else \
+	  echo "powerup: $$reached of $(words $(POWERUP_SEEDS)) seeds started with rec_valid 1 behind a closed gated branch"; \
+	fi; \
+	exit $$status
+
+# release 1.3's RTL, whose output gate takes the reset only through the gated branch's
+# enable, must be refused
+powerup_cases:
+	@if $(MAKE) --no-print-directory eco3-powerup_sim > $(BUILD_DIR)/powerup_cases.log 2>&1; then \
+	  echo "release 1.3 at power-up: not refused, see $(BUILD_DIR)/powerup_cases.log"; exit 1; \
+	elif grep -q "after reset edge 1" $(BUILD_DIR)/powerup_cases.log; then \
+	  grep -m 1 "^FAIL powerup seed" $(BUILD_DIR)/powerup_cases.log; echo "release 1.3 at power-up: refused as expected"; \
+	else \
+	  echo "release 1.3 at power-up: failed without the first-edge reason, see $(BUILD_DIR)/powerup_cases.log"; exit 1; \
+	fi
