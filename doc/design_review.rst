@@ -402,8 +402,10 @@ testing them. Tests are runs of the top-level testbench, named by their ``test=`
        the reset only through that register.
      - The output gate's enable is the reset or the branch enable with the output free. The
        other gated branches were checked; none drives a port at the first edge.
-     - ``test=reset_core``, power-up phase: ``rec_valid`` and ``cfg_ready`` 0 from the first
-       edge. Release 1.3 fails it.
+     - ``make powerup_sim``: the top's RTL from a random register state at power-up over seeds
+       1 to 16, ``rec_valid`` and ``cfg_ready`` 0 from the first reset edge, with at least one
+       seed starting with ``rec_valid`` 1 behind a closed gated branch. Release 1.3 fails it
+       (``make powerup_cases``).
    * - DR-40
      - minor
      - Words received just before the rxq gate closed stay in the capture, descrambler and

@@ -42,6 +42,8 @@ step function_osf_quad signoff run signoff/osf_quad_r14.toml --only lock,design,
 step function_osf_top signoff run signoff/osf_top_r14.toml --only lock,design,bench,coverage,mutants \
   --out "$out/osf_top_r14.function"
 step regression make regression REGRESSION_RTL=1.4 REGRESSION_SEEDS="1 2 3"
+step powerup_sim make r14-powerup_sim
+step powerup_cases make powerup_cases
 
 # the partition's flow through placement
 step synth_osf_quad make r14-synth-quad

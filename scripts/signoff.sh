@@ -148,6 +148,7 @@ if wants 1.4; then
   step equivalence_r14 make equivalence-r14
   step regression_r14 make regression REGRESSION_RTL=1.4
   step late_stop_lag_r14 make late_stop_lag LATE_STOP_RELEASE=1.4
+  step powerup_r14 make r14-powerup_sim
   own_checks r14- _r14 handoff_1.4
 fi
 
