@@ -38,10 +38,11 @@ ends at detailed placement against 7), and laid again with their taps before fil
 Partition height
 ----------------
 
-The partition's cells take 3,685 um2 and its four lane memories 936 um2. At 54% starting
-utilization (cells, taps and memories over the core) and a core 52.92 um wide, the core is
-163.62 um high, and the die 55.08 x 165.78 um with a margin of 1.08 um. The check of the placed
-design reads 54.1% at the start.
+The partition's cells take 3,800 um2 and its four lane memories 936 um2. At 54% starting
+utilization (cells, taps and memories over the core), a die 55.08 um wide and a margin of two
+rows (0.54 um) between core and die, the core is 54.00 x 164.70 um and the die 55.08 x
+165.78 um, 9,131 um2 within the frozen outline of 9,180 um2. The check of the placed design
+reads 54.0% at the start.
 
 Partition placement
 -------------------
