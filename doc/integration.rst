@@ -543,6 +543,37 @@ cells stand. A metal-only change of a later release would need spare gates place
 partition ahead of time (some NAND, NOR, AO and inverter cells of each lane's read side, with
 inputs tied), and none are there.
 
+Release 1.4 is a new layout of both levels from release 1.0's sources with the patches of
+releases 1.1 to 1.4, made by the flow of release 1.0 (:doc:`../runs/release_1_4`). It mends seven
+faults of release 1.3 (:doc:`design_review`, DR-34 to DR-40), each with input that the documents
+allow. A quad or lane that rejoins 16 to 20 words behind the lanes in step no longer underflows
+and joins at its first marker, and a stop seen after such a release no longer loses the lane
+(DR-33). A boot on the window timeout no longer leaves the lanes in step ``DESKEW_WINDOW`` words
+deep, so lanes that get lock late join at their first marker. A lane dropped by its park timeout
+seeks on from ``READ_THRESHOLD``. A stream that starts after an EIOS while ``pipe_rx_valid``
+stays 1 is captured. At marker intervals of 64 words or less no boot happens, so no lanes are
+released on different markers. ``rec_valid`` is 0 from the first edge of a core reset, and
+``WORD_DROPS`` no longer counts words that arrived before the gate closed. No other behaviour
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4 against release 1.3
+   * - Top ports, pins and outline
+     - unchanged ports and port sides; a new layout of the same floorplan scripts, so pin
+       positions, cells, the clock trees and the scan chains differ from release 1.3
+   * - Partition ports
+     - one new output bus, ``dsk_parked_boot[3:0]`` (:doc:`interface`), beside
+       ``dsk_parked_kind``, registered in the partition and in the top
+   * - Partition outline
+     - 55.08 x 165.78 um, as in release 1.0, with a margin of two rows between core and die
+       (:doc:`floorplan`)
+   * - Views
+     - every hand-off view is new (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels)
+
 What is not signed off
 ----------------------
 

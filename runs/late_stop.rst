@@ -4,13 +4,15 @@ DR-33: a stop after a late lane's release
 A joining lane that is released with its skip ending at or past its write pointer, and whose
 write side stops before its first common read, enters DRAIN with its read pointer P past the
 stop entry (doc/design_review.rst, DR-33). It then either waits in DRAIN for good or folds its
-next stream without a park. Release 1.3 has this fault. ``make late_stop_lag`` is its failing
-test and is kept as a listed miss. Neither CI nor ``make signoff`` runs it.
+next stream without a park. Releases 1.0 to 1.3 have this fault, and release 1.4 mends it at
+its cause (DR-34, :doc:`release_1_4`). ``make late_stop_lag`` is its test. It fails on release
+1.3 and passes on release 1.4, and ``make signoff`` runs it on release 1.4.
 
 The test
 --------
 
-The target copies release 1.3's patched RTL, bench and model, sets the ``eidle`` run's
+The target copies one release's patched RTL, bench and model (``LATE_STOP_RELEASE``, 1.4
+unless given), sets the ``eidle`` run's
 ``LOCK_LAG`` from 17 to each of ``LATE_STOP_LAGS`` (19 and 20), and runs ``eidle`` over
 ``LATE_STOP_SEEDS`` (1 to 20) through ``make seeds``. ``LOCK_LAG`` is how many words the
 second sweep of the JOIN phase holds the four lanes of quad 3 behind the lanes in step before
@@ -90,10 +92,10 @@ lane's fill report pauses the common read until the lane holds ``READ_THRESHOLD`
 the lanes stay in step. The fault needs the stop within the few cycles between the release and
 that pause's end.
 
-Fix directions
---------------
+Fix directions on release 1.3
+-----------------------------
 
-No fix was written or run. Two places were read in the RTL. A comparison of the skip with the
+No fix was written or run on release 1.3. Two places were read in the RTL. A comparison of the skip with the
 fill at the release lies on the path from the release to the lane memory's read address,
 which holds the partition's worst flat setup slack (+5.0 ps, :doc:`eco_late_join`). A load of
 P with the write pointer when DRAIN finds P past it needs the published read pointer never to
@@ -109,3 +111,13 @@ What was not run
 - The printing copy was run at 19 words for seeds 1 and 9 only.
 - Releases 1.0 to 1.2 were not run with the target. They lack DR-32's fix, so a stop in the
   cycle of the release already fails there (:doc:`eco_park_stop`).
+
+Release 1.4
+-----------
+
+Release 1.4 keeps P from passing the write pointer: a release whose skip runs past it moves P
+back to it in the next cycle and owes the rest, and the lane discards owed entries as they
+arrive, so a stop entry among them is read and stops the lane. Its release reach of 32 reads
+also serves the lanes 20 words behind that release 1.3 never released (seed 9 at 20 words). On
+release 1.4's sources at commit 5e3cf59, ``make late_stop_lag`` passed all 40 runs (19 and 20
+words, seeds 1 to 20), where release 1.3 failed 5 and 15.

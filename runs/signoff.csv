@@ -63,6 +63,22 @@ osf_quad_eco3,setup_slack_ns,0.017414
 osf_quad_eco3,synth_cells,23938
 osf_quad_eco3,timed_endpoints,27336
 osf_quad_eco3,wire_length_um,150444
+osf_quad_r14,bench_beat_rate_pct,100
+osf_quad_r14,bench_block_pct,100
+osf_quad_r14,bench_cycles,6555
+osf_quad_r14,cell_area_um2,4740.18
+osf_quad_r14,core_area_um2,8893.8
+osf_quad_r14,die_area_um2,9131.16
+osf_quad_r14,excepted_endpoints,266
+osf_quad_r14,exceptions,18
+osf_quad_r14,hold_slack_ns,0.003088
+osf_quad_r14,max_delays_ns,1
+osf_quad_r14,period_ns,1
+osf_quad_r14,power_mw,42.0688
+osf_quad_r14,setup_slack_ns,0.025539
+osf_quad_r14,synth_cells,25690
+osf_quad_r14,timed_endpoints,27784
+osf_quad_r14,wire_length_um,150201
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
@@ -127,3 +143,19 @@ osf_top_eco3,setup_slack_ns,0.023711
 osf_top_eco3,synth_cells,15944
 osf_top_eco3,timed_endpoints,22958
 osf_top_eco3,wire_length_um,273223
+osf_top_r14,bench_beat_rate_pct,100
+osf_top_r14,bench_block_pct,100
+osf_top_r14,bench_cycles,6555
+osf_top_r14,cell_area_um2,3369.67
+osf_top_r14,core_area_um2,56896.6
+osf_top_r14,die_area_um2,57933.7
+osf_top_r14,excepted_endpoints,80
+osf_top_r14,exceptions,6
+osf_top_r14,hold_slack_ns,0.007091
+osf_top_r14,max_delays_ns,2.5
+osf_top_r14,period_ns,1
+osf_top_r14,power_mw,266.082
+osf_top_r14,setup_slack_ns,0.018815
+osf_top_r14,synth_cells,16297
+osf_top_r14,timed_endpoints,23158
+osf_top_r14,wire_length_um,280975

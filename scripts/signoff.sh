@@ -146,6 +146,7 @@ if wants 1.4; then
     step floorplan_${level}_r14 make LEVEL=$level r14-check
   done
   step equivalence_r14 make equivalence-r14
+  step equivalence_r14_top make equivalence-r14-top
   step regression_r14 make regression REGRESSION_RTL=1.4
   step late_stop_lag_r14 make late_stop_lag LATE_STOP_RELEASE=1.4
   step powerup_r14 make r14-powerup_sim
