@@ -111,7 +111,9 @@ foreach port $::env(TREE_MOVED_ROOTS) {
 # reference register, which cost rec_ready its hold, and the far
 # partition's rxq side took the shift clock so late that PIPE hold in shift
 # missed by 18 ps in the flat reading. The small buffers are taken out, and
-# one strong buffer at the pin drives the arm and the partitions' pins.
+# one strong buffer at the pin drives the arm and the partitions' pins. The
+# buffer and its net are kept from the later repair, which strung seven
+# buffers along them again, 560 ps to the far partition's pin at SS.
 foreach port $::env(TREE_TEST_CLOCK_PORTS) {
   set test_buffers {}
   set queue [list [[$block findBTerm $port] getNet]]
@@ -148,6 +150,8 @@ foreach port $::env(TREE_TEST_CLOCK_PORTS) {
       $iterm connect $net
     }
   }
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
 }
 
 # The root gates take the clock long before the registers, while the scan
