@@ -146,16 +146,16 @@ osf_top_eco3,wire_length_um,273223
 osf_top_r14,bench_beat_rate_pct,100
 osf_top_r14,bench_block_pct,100
 osf_top_r14,bench_cycles,6555
-osf_top_r14,cell_area_um2,3369.67
+osf_top_r14,cell_area_um2,3421.23
 osf_top_r14,core_area_um2,56896.6
 osf_top_r14,die_area_um2,57933.7
 osf_top_r14,excepted_endpoints,80
 osf_top_r14,exceptions,6
-osf_top_r14,hold_slack_ns,0.007091
+osf_top_r14,hold_slack_ns,0.008095
 osf_top_r14,max_delays_ns,2.5
 osf_top_r14,period_ns,1
-osf_top_r14,power_mw,266.082
-osf_top_r14,setup_slack_ns,0.018815
+osf_top_r14,power_mw,266.087
+osf_top_r14,setup_slack_ns,0.021592
 osf_top_r14,synth_cells,16297
 osf_top_r14,timed_endpoints,23158
-osf_top_r14,wire_length_um,280975
+osf_top_r14,wire_length_um,282114
