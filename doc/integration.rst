@@ -51,7 +51,7 @@ every sink adds (from the port to the first net that branches) taken back, as th
 back for each pair. The figure without that credit stands beside it. Every flip-flop, lockup
 latch and memory on the clock is counted, in all four partitions and at the top.
 
-.. list-table:: Clock insertion and skew of the routed block of release 1.3, in ps (5% derates)
+.. list-table:: Clock insertion and skew of the routed block of release 1.4, in ps (5% derates)
    :header-rows: 1
    :widths: 16 10 16 16 20 22
 
@@ -63,45 +63,46 @@ latch and memory on the clock is counted, in all four partitions and at the top.
      - Limit (insertion / skew)
    * - ``core_clk``
      - SS
-     - 480.1
-     - 89.6
-     - 112.5
+     - 443.8
+     - 91.5
+     - 114.4
      - 590 / 100
    * - ``core_clk``
      - TT
-     - 352.2
-     - 67.7
-     - 83.4
+     - 324.6
+     - 71.6
+     - 87.1
      - 590 / 100
    * - ``core_clk``
      - FF
-     - 281.6
-     - 56.3
-     - 68.1
+     - 259.0
+     - 60.7
+     - 72.3
      - 590 / 100
    * - ``rxq_clk_N``
      - SS
-     - 229.8
-     - 54.7
-     - 54.7
+     - 230.7
+     - 51.0
+     - 51.0
      - 350 / 80
    * - ``rxq_clk_N``
      - TT
-     - 164.1
-     - 38.8
-     - 38.8
+     - 165.5
+     - 36.5
+     - 36.5
      - 350 / 80
    * - ``rxq_clk_N``
      - FF
-     - 128.0
-     - 30.4
-     - 30.4
+     - 129.3
+     - 28.4
+     - 28.4
      - 350 / 80
 
-The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pin is a lane memory's read
-clock in a partition, which the tree schedules ahead of its registers on purpose, and the latest
-a record queue's prefetch register at the top. Inside a partition ``core_clk`` takes 246.3 ps at
-SS from the partition's pin, within its 250 ps share of the 590 ps.
+The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pin is a record queue
+memory's read clock at the top, which the tree
+schedules ahead of its registers on purpose, and the latest a register of the deskew controller.
+Inside a partition ``core_clk`` takes 247.6 ps at SS from the partition's pin, within its 250 ps
+share of the 590 ps.
 
 The uncredited ``core_clk`` skew at SS lies above 100 ps. It is the late and early derates applied
 to the 200 ps or so of tree that every sink shares, which no pair of registers sees, since the
@@ -344,17 +345,17 @@ partitions' pins and its own cells. Each rail thus stays within 3%. IR analysis 
 for each ``fakeregfile_64x64`` and 1.8 mW for each ``fakeregfile_128x64``, and the other cells'
 power from the workload run of the testbench.
 
-Sign-off read 0.35% of drop inside a partition and 1.65% at the top, with the bumps above as the
+Sign-off read 0.37% of drop inside a partition and 1.66% at the top, with the bumps above as the
 sources and each memory at the power stated above. The figure rests on the memories'
 typical-only views and is an estimate.
 
-While capture is disarmed and every lane is in electrical idle, the block draws 13.2% of its
-full-load standard-cell power at SS, 11.3% at TT and 11.2% at FF, against a limit of 15%. The
+While capture is disarmed and every lane is in electrical idle, the block draws 13.1% of its
+full-load standard-cell power at SS, 11.2% at TT and 11.1% at FF, against a limit of 15%. The
 partitions draw about 70% of it. At the top, the free clock root and its branches, the
 registers of the quad records (``qrec_data_q``), the timestamp and the configuration decoder
 keep running, and the queues, the deskew controller and the merge draw leakage alone. The
-figures below are from ``make reports`` at commit 2d78927 on the routed layouts, in mW. The run
-record "Hold cells needed and power by unit" gives every unit and group.
+figures below are from ``make r14-reports`` on release 1.4's routed layouts, in mW
+(:doc:`../runs/release_1_4`).
 
 .. list-table:: Idle standard-cell power of the top
    :header-rows: 1
@@ -364,38 +365,37 @@ record "Hold cells needed and power by unit" gives every unit and group.
      - TT
      - FF
    * - clock network (tree buffers, clock gates, root multiplexer)
-     - 1.044
-     - 1.294
-     - 1.722
+     - 0.975
+     - 1.206
+     - 1.605
    * - ``qrec_data_q``
      - 0.652
      - 0.784
-     - 1.008
+     - 1.010
    * - ``u_timestamp``
-     - 0.319
-     - 0.375
-     - 0.480
+     - 0.329
+     - 0.385
+     - 0.494
    * - ``u_cfg_decoder``
-     - 0.262
-     - 0.298
-     - 0.382
+     - 0.270
+     - 0.306
+     - 0.394
    * - other units, port buffers and the rest
-     - 0.481
-     - 0.336
-     - 0.414
-   * - total, against a full load of 8.717, 10.460 and 13.616
-     - 2.758
-     - 3.087
-     - 4.006
+     - 0.536
+     - 0.358
+     - 0.437
+   * - total, against a full load of 8.725, 10.409 and 13.557
+     - 2.762
+     - 3.039
+     - 3.940
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of release 1.3 from their final databases into
-``build/handoff/release_1.3/LEVEL``, and ``make handoff_1.2``, ``make handoff_1.1`` and ``make
-handoff_1.0`` build those of the earlier releases into ``build/handoff/release_1.2/LEVEL``,
-``build/handoff/release_1.1/LEVEL`` and ``build/handoff/LEVEL``. Chip integration takes release
-1.3 (see Revisions). The views are built, not committed. The
+``make handoff`` builds the views of both levels of release 1.4 from their final databases into
+``build/handoff/release_1.4/LEVEL``, and ``make handoff_1.3`` to ``make handoff_1.0`` build those
+of the earlier releases into ``build/handoff/release_1.N/LEVEL`` and ``build/handoff/LEVEL``.
+Chip integration takes release 1.4 (see Revisions). The views are built, not committed. The
 files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 .. list-table:: Hand-off files of a level
@@ -435,10 +435,11 @@ files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_t
      - func or shift, port budgets from the SS reference register
 
 Each Liberty view is read back against its level's routed database at its corner (``make
-LEVEL=... liberty_readback``). Inputs agree within 1.4 ps. Outputs read 3 to 38 ps worse through
+LEVEL=... liberty_readback``). On release 1.4 the inputs agree within 0.1 ps at the partition,
+and at the top read up to 3.2 ps worse through the views. Outputs read 3 to 33 ps worse through
 the views, because a Liberty cell gives no credit for the clock path that the launching register
 shares with the register from which the budgets count. The top's ``rec_*`` outputs therefore
-read -1.9 ps of hold at FF through the fast view, where the routed top reads +18.3 ps.
+read +8.6 ps of hold at FF through the fast view, where the routed top reads +25.1 ps.
 :doc:`handoff` gives the read-back and the reference registers of the plain SDC files.
 
 Revisions
@@ -587,42 +588,26 @@ The following lie outside what that run covers, or pass with a caveat.
 * The memories' Liberty views are typical only, so their paths, their power and the IR drop are
   estimates. Sign-off derates them by 10%.
 * ``core_clk`` skew meets 100 ps at every corner as defined above, with the path that every sink
-  shares taken back. Without that credit it reads 112.5 ps at SS.
-* The top's hold cells take 7.59% of its standard-cell area against the 8% limit, most of them at
-  the partition boundary, where the partitions' flip-flops are clocked about 40 ps before the
-  top's registers at SS. A change of the top's tree or of the partition's insertion delay must be
-  followed by a new count.
+  shares taken back. Without that credit it reads 114.4 ps at SS.
 * Idle power is met for the block as a whole. The top alone idles at about a third of its own
   full load, because the timestamp, the configuration decoder and the free branch of its tree
   run while its queues and merge stop.
-* Releases 1.0 and 1.1 keep a parked lane whose write side stops a few cycles before its
-  release counted in step while it seeks, which stops the common read until the other lanes'
-  buffers overflow (:doc:`design_review`, DR-28). Release 1.2 mends it.
-* Release 1.0 emits a released lane's first run without JOIN when the lane's stream stops before
-  its first common read (DR-27). Releases 1.1 and 1.2 mend it.
-* Releases 1.0 to 1.2 release a lane that joins after an arm at which another enabled lane
-  missed the first marker against an earlier marker of its kind at marker intervals of 2 to 12
-  blocks. Its records then run one or more intervals ahead without a sign at the ports, or it
-  underflows, and the other lanes' buffers can overflow (DR-29). Release 1.3 mends it. At marker
-  intervals of 63 to about 77 common reads a lane that joins during the lag after a boot on the
-  timeout with a PIPE lead above about 10 words can still be released one interval early in
-  release 1.3; no run of the bench reaches it (:doc:`../runs/late_join`).
-* In release 1.3 a joining lane is refused at every marker while markers of its kind come
-  less than 63 common reads apart, and its buffer overflows until the interval is long again.
-* A joining lane whose stream stops in the cycle in which its release arrives can skip past its
-  stop entry and fold its next stream out of line with the lanes in step in releases 1.0 to 1.2
-  (DR-32). Release 1.3 mends it. A stop seen one or more cycles after the release can still do
-  so in every release, and the lane is then lost until the next arm and the busy status stays
-  set (DR-33). Its failing test, ``make late_stop_lag``, holds the joining lanes 19 and 20
-  words behind the lanes in step, two and three more than the bench (:doc:`../runs/late_stop`).
-* The bench's ``+seed`` runs of release 1.2 fail at 8 of 60 seeded runs, each traced to an
-  expectation of the bench or its model (:doc:`../runs/eco_release_stop`). Release 1.3's bench
-  mends them, and every run passes over seeds 1 to 20 on release 1.3 (:doc:`../runs/seeds`,
-  :doc:`../runs/late_join`). The sign-off runs use the default stimulus.
-* The equivalence tool proves release 1.3's routed partition equal to its patched RTL but gives
-  no answer on its routed top, where sign-off's own check proves it (:doc:`../runs/eco_late_join`).
-* The twelve runs of the testbench take 37.8 s together in Verilator on one core, against the
-  specification's 40 s.
+* Releases 1.0 to 1.3 keep the faults that later releases mend, as Revisions and
+  :doc:`design_review` list them (DR-27 to DR-40). Release 1.4 mends DR-33 to DR-40.
+* A restart that ends while the first word of an SKP lies between the descrambler and the write
+  side leaves the lane descrambling wrongly until its next SKP (DR-41, open in release 1.4).
+* A boot that follows an EIOS exit can start its latest lane a few words above
+  ``READ_THRESHOLD``, since the lane drains its last stream while the next one arrives. Until the
+  spare read duty removes those words, a lane that joins with a lead near 20 words at a marker
+  interval of 63 to about 68 reads could be released one interval early. No run of the bench
+  reaches it, and no interval that the PCIe Base Specification allows lies there
+  (:doc:`../runs/release_1_4`).
+* The controller has no lane enables, so a boot waits ``DESKEW_WINDOW`` cycles whenever a lane is
+  disabled or lacks lock, and its lanes' first runs start that many words after the marker.
+* At marker intervals of 64 words or less no boot happens, and a joining lane is refused while
+  markers of its kind come less than 63 common reads apart.
+* The sign-off runs of the bench use the default stimulus; ``make regression`` runs every run
+  over seeds 1 to 20.
 * The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no

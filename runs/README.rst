@@ -753,3 +753,33 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - -
      - -
      - :doc:`late_stop`
+   * - r14-margin-4
+     - osf_quad
+     - release 1.4's first layout, margin of four rows: sign-off FAIL on the die goal (9,369 um2 against 9,180); the top 59,039 um2
+     - +19.9 (stage)
+     - 0
+     - +10.1 (stage)
+     - 0
+     - 0
+     - 4,732
+     - :doc:`release_1_4`
+   * - r14-quad
+     - osf_quad
+     - release 1.4, new layout with a margin of two rows; SIGNOFF PASS of ``osf_quad_r14``
+     - +17.2 (stage) / +25.5 (sign-off)
+     - 0
+     - +10.1 (stage) / +3.1 (sign-off)
+     - 0
+     - 0
+     - 4,740
+     - :doc:`release_1_4`
+   * - r14-top
+     - osf_top
+     - release 1.4, new layout on the partition of r14-quad; SIGNOFF PASS of ``osf_top_r14``
+     - +6.6 (stage) / +18.8 (sign-off)
+     - 0
+     - +10.0 (stage) / +7.1 (sign-off)
+     - 0
+     - 0
+     - 3,370
+     - :doc:`release_1_4`
