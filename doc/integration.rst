@@ -578,8 +578,14 @@ changed.
 What is not signed off
 ----------------------
 
-Both levels pass sign-off, and the project's own checks pass, in the run named in the README.
-The following lie outside what that run covers, or pass with a caveat.
+Both levels pass sign-off in the run named in the README, and the project's own checks pass
+there but for the Liberty read-back of the top below. The following lie outside what that run
+covers, or pass with a caveat.
+
+* The top's fast view reads ``cfg_*`` input setup 5.3 ps better than the routed database at FF
+  (301.7 against 296.4 ps), and its typical view ``cfg_*`` input hold 1.2 ps better at TT,
+  against the read-back's tolerance of 1 ps. Every other group of both levels passes. The cause
+  is not traced, and the item stands open in ``signoff/pending``.
 
 * Sign-off's DRC deck checks a sample of windows of 10 um, not the whole die: 120 of the top's
   598 windows and 36 of the partition's 102. A clean DRC covers those windows only. Every marker

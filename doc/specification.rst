@@ -979,32 +979,39 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        1, 5 and 20 words after an EIEOS with no lane of it more than 16 words ahead of the
        latest lane in step.
        The last TS2 before the final SKP is cut after its first word and ends a run whose symbols
-       4 to 13 are 0, so it must extend that run and set ERROR
+       4 to 13 are 0, so it must extend that run and set ERROR. A boot timeout phase gives six
+       lanes lock three blocks after the first EIEOS or SKP marker, and four lanes lock after a
+       boot on the timeout 11 to 16 words ahead; no ``DESKEW_ERRORS``, no word dropped and every
+       late lane joined at its first marker (DR-35)
    * - l0_ssc
      - L0 with spread spectrum and the short SKP interval of separate reference clocks, for 40
        SKP intervals at +300 ppm
    * - eidle
      - entry to electrical idle with a complete and a cut EIOS, 20 us idle, then exit. Its JOIN
        phase stops a joining lane's stream in the cycles around its release while the other
-       lanes pause, in a second sweep (from release 1.3) 17 words behind the lanes in step, with
-       an SKP every 21 blocks (every 9 blocks before release 1.3, which the interval rule of
-       release 1.3 refuses)
+       lanes pause, in three sweeps with the joining lanes level with the lanes in step, 17
+       words behind them and 20 words behind them, and an SKP every 21 blocks (DR-27, DR-32,
+       DR-34). Then an EIOS
+       with ``pipe_rx_valid`` held high through noise that holds an SKP, and a training: every
+       lane joins at the first training marker (DR-37)
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
        odd and even numbers of restarts. The first packet after each of these pulses reads
        ``LANE_STATUS`` of one quad, which must still be 0 because no lane handshake can have
        completed its round trip
    * - reset_rxq
-     - each ``rxq_rst_n_N`` alone, with pulses as for reset_core
+     - each ``rxq_rst_n_N`` alone, with pulses as for reset_core. A rejoin phase brings quads
+       back from an rxq reset 18 to 20 words behind the lanes in step, and single lanes from a
+       loss of lock 20 words behind; each joins at its first marker without an underflow (DR-34)
    * - rearm
-     - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block. From
-       release 1.3 a late join phase follows: capture is armed while the joining lanes miss the
-       first marker, and they join after the first release, at SKP intervals of 2 to 61 blocks
-       and an EIEOS after 32 TS1, on a lane of each lane position and on two quads at once.
-       Trials below 17 blocks return to SKP intervals of 33 blocks after 600 cycles. A joining
-       lane must be released on its own marker or dropped and counted, never underflow, and
-       join for good by 3,000 cycles after the return, while the other lanes read on (DR-29;
-       releases 1.0 to 1.2 fail it)
+     - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block. A
+       late join phase follows: capture is armed while the joining lanes miss the first marker,
+       at SKP intervals of 2 to 61 blocks and an EIEOS after 32 TS1, on a lane of each lane
+       position and on two quads at once. Below 17 blocks no lane may be in step until the
+       return to 33 blocks; above, the boot leaves out exactly the lanes without lock and leaves
+       no lag, and every joining lane is released on its own marker, never underflows and
+       joins for good by 3,000 cycles (DR-29, DR-38). Last, capture is armed after a silence
+       that follows disarmed traffic, and ``WORD_DROPS`` must read 0 (DR-40)
    * - cfg
      - reads and writes of every register, while disarmed, during traffic, during a stall drain
        and in the first cycle after a stall and after each reset
@@ -1015,14 +1022,17 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        misses. At the EIEOS marker and at one SKP marker another lane leads by four words, and
        it must line up exactly when its window times out ``DESKEW_WINDOW`` reads after its own
        report, however late the other lanes report. A fourth missed marker leaves a lane
-       seeking, and it parks on the next marker 24 words ahead of the lanes in step (32 words
-       from release 1.3). It must be dropped by the park timeout and not released when their
+       seeking, and it parks on the next marker 32 words ahead of the lanes in step. It must be
+       dropped by the park timeout and not released when their
        window for that marker closes a few cycles later, while its parked report is still up,
-       and join at the marker after. From release 1.3 a sweep then parks the same lane 18 to 28
+       and join at the marker after. A sweep then parks the same lane 18 to 28
        words ahead, so that the close of the window of the lanes in step moves from before its
        park timeout to a few cycles after it. ``LANE_IN_STEP``, read every four cycles across
        the close, must never show the lane in step and then out again, and ``DESKEW_ERRORS``
-       must count the timeout exactly when the lane stays out of step
+       must count the timeout exactly when the lane stays out of step. Double-miss trials then
+       break lane A's SKP at one marker and lane B's at the next, and A must join by the third
+       (DR-36), and boots at SKP intervals of 3 and 4 blocks must release no lanes on different
+       markers (DR-38)
 
 Every run starts with its resets released and asserts them 0.1 ns later, before the first clock
 edge, so that each reset synchronizer sees an asserting edge from any start state. After each
@@ -1030,4 +1040,7 @@ reset a PIPE word and a configuration packet are offered in the first cycle afte
 workload prints ``FIGURE block_pct``, the blocks and ordered sets accounted for in emitted records
 as a percentage of those offered on all 16 lanes, and a run prints ``FIGURE beat_rate_pct``, the
 output beats per cycle in per cent while the backlog of a stall drains with ``rec_ready`` high.
-Both must be 100. The runs last under 40 seconds together.
+Both must be 100. The runs last under 40 seconds together. The power-up state of DR-39 is
+tested by a bench of its own, ``tests/gate/powerup_top_tb.sv``, which takes the top's RTL from
+the simulator's random register values, because the top-level bench may not set the design's
+state.
