@@ -436,10 +436,10 @@ files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_t
 
 Each Liberty view is read back against its level's routed database at its corner (``make
 LEVEL=... liberty_readback``). On release 1.4 the inputs agree within 0.1 ps at the partition,
-and at the top read up to 3.2 ps worse through the views. Outputs read 3 to 33 ps worse through
+and at the top read up to 1.2 ps worse through the views. Outputs read 3 to 33 ps worse through
 the views, because a Liberty cell gives no credit for the clock path that the launching register
 shares with the register from which the budgets count. The top's ``rec_*`` outputs therefore
-read +8.6 ps of hold at FF through the fast view, where the routed top reads +25.1 ps.
+read +5.5 ps of hold at FF through the fast view, where the routed top reads +21.7 ps.
 :doc:`handoff` gives the read-back and the reference registers of the plain SDC files.
 
 Revisions
@@ -578,14 +578,8 @@ changed.
 What is not signed off
 ----------------------
 
-Both levels pass sign-off in the run named in the README, and the project's own checks pass
-there but for the Liberty read-back of the top below. The following lie outside what that run
-covers, or pass with a caveat.
-
-* The top's fast view reads ``cfg_*`` input setup 5.3 ps better than the routed database at FF
-  (301.7 against 296.4 ps), and its typical view ``cfg_*`` input hold 1.2 ps better at TT,
-  against the read-back's tolerance of 1 ps. Every other group of both levels passes. The cause
-  is not traced, and the item stands open in ``signoff/pending``.
+Both levels pass sign-off, and the project's own checks pass, in the run named in the README.
+The following lie outside what that run covers, or pass with a caveat.
 
 * Sign-off's DRC deck checks a sample of windows of 10 um, not the whole die: 120 of the top's
   598 windows and 36 of the partition's 102. A clean DRC covers those windows only. Every marker

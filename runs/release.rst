@@ -412,6 +412,48 @@ ports, netlist and clock tree against release 1.1's routed netlist, and ``make
 eco2_top_unchanged`` in the clean run showed the top's DEF, routed netlist and SPEF equal to
 release 1.1's byte for byte.
 
+Release 1.4 sign-off
+--------------------
+
+Release 1.4 rests on one ``make signoff`` from a clean clone of commit e25b0c4, outside the
+project's folder, with an empty build folder and an empty home folder, at six threads, while a
+``signoff run --release`` of the top shared the machine, and on ``signoff run --release`` of
+both levels on the working build's layouts, which are the same files. It took 53 minutes and
+passed all 27 of its steps::
+
+    build_r14                  pass 514 s
+    signoff_osf_quad_r14       pass 970 s
+    signoff_osf_top_r14        pass 1007 s
+    floorplan_osf_quad_r14     pass 2 s
+    floorplan_osf_top_r14      pass 3 s
+    equivalence_r14            pass 6 s
+    equivalence_r14_top        pass 5 s
+    regression_r14             pass 133 s
+    late_stop_lag_r14          pass 20 s
+    powerup_r14                pass 2 s
+    clock_osf_quad_r14         pass 5 s
+    hold_osf_quad_r14          pass 11 s
+    vt_osf_quad_r14            pass 1 s
+    scan_osf_quad_r14          pass 12 s
+    xprop_osf_quad_r14         pass 2 s
+    clock_osf_top_r14          pass 16 s
+    hold_osf_top_r14           pass 5 s
+    vt_osf_top_r14             pass 1 s
+    scan_osf_top_r14           pass 34 s
+    xprop_osf_top_r14          pass 13 s
+    scan_timed_osf_quad_r14    pass 192 s
+    flat_timing_r14            pass 31 s
+    power_block_r14            pass 59 s
+    reports_r14                pass 97 s
+    handoff_r14                pass 17 s
+    readback_osf_quad_r14      pass 5 s
+    readback_osf_top_r14       pass 6 s
+
+Both sign-off runs gave SIGNOFF PASS, with the record check at 18 of 18 figures; the lock check
+had no lock beside the clone to compare. The two ``--release`` runs gave SIGNOFF PASS with 29
+checks at the partition and 30 at the top, the lock and the record among them. Figures and the
+runs that led to the layout are in :doc:`release_1_4`.
+
 Release 1.3 sign-off
 --------------------
 

@@ -125,11 +125,12 @@ from later repair. The far partition's pin then takes the shift clock early, and
 reads +222.1 ps at SS (+123.0 at TT, +93.6 at FF). The first layout of release 1.4, with the
 margin of four rows, had met it (+103.4 ps at SS); its test clock net was not read.
 
-The new top layout fails one figure of the Liberty read-back, which the layout before it passed:
-the fast view reads ``cfg_*`` input setup 5.3 ps better than the routed database (301.7
-against 296.4 ps) and the typical view ``cfg_*`` input hold 1.2 ps better (71.6 against
-70.4 ps), where the tolerance is 1 ps. The cause is not traced. It stands in
-``signoff/pending`` under ``liberty_readback``.
+In the working build the new top's Liberty read-back then failed two groups by 5.3 and 1.2 ps
+(``cfg_*`` input setup of the fast view, input hold of the typical view). Its views were those
+of the top before the change: the own checks keep the layouts as built, so the hand-off took
+the existing views although the final database was newer. Written again (``make LEVEL=osf_top
+r14-views``), they equal the clean run's, and the read-back passes there and in the working
+build. ``make signoff`` now builds the top's views with its layout.
 
 Mutants. The first sign-off runs left two new control mutants: the partition's 99 (the EIEOS
 test that ends the marker hold, stuck at 1) and the top's 99 (the release's test for a skip past

@@ -70,7 +70,7 @@ if wants 1.3; then
   step build_eco3 make eco3 eco3_synth
 fi
 if wants 1.4; then
-  step build_r14 make LEVEL=osf_top r14-final
+  step build_r14 make LEVEL=osf_top r14-final r14-views
 fi
 
 # the project's own checks of one release's layouts; PREFIX is the make
