@@ -166,9 +166,9 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (28 steps in 25 minutes in the last clean run, of commit
-f9b3d8e, with an empty environment, beside a run of `make signoff` on the machine; more than
-the 20 minutes aimed at). It runs on release 1.4: the bench, coverage and mutants of both levels
+The test command is `make ci` (28 steps in 19 minutes in the last clean run, of commit
+4292c00, with an empty environment, alone on the machine; within the 20 minutes aimed at). It
+runs on release 1.4: the bench, coverage and mutants of both levels
 through `signoff`, every run of the bench over seeds 1 to 3, the power-up bench and its refusal
 of release 1.3, the partition's synthesis and placement with the flow check and the floorplan
 check and their bad inputs, equivalence of the placed partition with its RTL, the partition's
