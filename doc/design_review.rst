@@ -14,7 +14,9 @@ DR-29 and DR-30 were found while writing and running DR-28's bench phase, and DR
 while running the bench over stimulus seeds for release 1.3 (:doc:`../runs/seeds`). DR-34 to
 DR-40 are faults of release 1.3 with input that the documents allow, which release 1.4 mends in
 a new layout of both levels (:doc:`../runs/release_1_4`), and DR-41 a weakness seen while
-testing them. Tests are runs of the top-level testbench, named by their ``test=`` argument.
+testing them. Release 1.5 mends DR-41 to DR-44, faults of release 1.4, in a new layout of both
+levels (:doc:`../runs/release_1_5`). Tests are runs of the top-level testbench, named by their
+``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -414,11 +416,54 @@ testing them. Tests are runs of the top-level testbench, named by their ``test=`
      - The last edge before the rxq gate closes clears those registers' valid bits.
      - ``test=rearm``, arm after silence phase: ``WORD_DROPS`` 0. Release 1.3 fails it.
    * - DR-41
+     - serious
+     - When a restart ends while the first word of an SKP lies between the descrambler and the
+       write side, the stream starts at that SKP but the descrambler, which every restart
+       reseeded, has not loaded its LFSR from it, and the classifier has lost the block, so the
+       lane folds idle blocks as data until its next SKP. An SKP that passes before the rxq
+       gate opens, followed by a control SKP, gives the same after an arm.
+     - A restart leaves the descrambler and the classifier's block state alone. An rxq reset
+       seeds the LFSR, and the closing of the rxq gate clears the block state. The LFSR counts
+       as known only after an EIEOS or a standard SKP since the rxq reset, the gate's closing or
+       a fall of ``pipe_rx_valid``, and a lane parks only on markers of blocks after that.
+     - ``test=rearm``, arm sweep on an SKP, and ``test=reset_rxq``, rxq reset sweep on an SKP:
+       the SKP's first word at every position from 17 words before the first word taken to 4
+       after it; every record matches the blocks offered. Release 1.4 fails both.
+   * - DR-42
+     - serious
+     - After an exit from electrical idle with ``pipe_rx_valid`` low, every lane parks on the
+       first EIEOS but cannot boot, because the write side cleared its marker interval count
+       while ``pipe_rx_valid`` was low. The lanes boot 33 blocks later, and a short recovery
+       from a low-power state is lost whole.
+     - The count takes only words received with ``pipe_rx_valid`` set and holds while it is 0.
+       It still starts from 0 at each restart, so DR-38's short intervals stay refused.
+     - ``test=eidle``, idle exit phase: idles of 12, 16, 25 and 40 blocks and a short
+       recovery; every lane's first run starts at the first EIEOS marker with one timestamp on
+       all 16 lanes. Release 1.4 fails it.
+   * - DR-43
+     - serious
+     - After a release with a skip, the read pointer that the write side sees trails P by the
+       skip and one for 1,300 to 2,000 cycles, because it moves one entry a cycle toward P and
+       P moves too in every common read. Lanes in step see fills near 50 where they hold 28,
+       delete an SKP word and read the next blocks one cycle ahead of the other lanes.
+     - The read side publishes its position as the sum of two Gray counts, each crossing in
+       synchronizers of its own and stepping at most once a cycle, so the position catches up
+       at up to two entries a cycle, within the skip and one after a release.
+     - ``test=rearm``, boot on the timeout 72 ns after a disarm, and a join 16 words ahead
+       after a boot, each followed by a three-word SKP: every block has one timestamp on every
+       lane in step and leaves in one beat. Release 1.4 fails both.
+   * - DR-44
      - moderate
-     - Open. When a restart ends while the first word of an SKP lies between the descrambler and
-       the write side, the stream starts at that SKP but the descrambler has not loaded its LFSR
-       from it, so the lane descrambles wrongly until its next SKP. It was traced once, after
-       an rxq reset at a random phase. An arm that fell on an SKP once gave a first run of idle
-       blocks folded as 40 data blocks, which was not traced and may have the same cause.
-     - None in release 1.4. The bench places its resets and arms away from SKP blocks.
-     - not covered by a test
+     - Exits from electrical idle that follow their EIOS closely with ``pipe_rx_valid`` held
+       high keep each lane as deep as its last stream left it, because the noise before the
+       EIEOS was written, and every boot adds its lag of 5 to 7 words. After four such exits
+       the lanes in step stand 18 to 31 words above ``READ_THRESHOLD``, a lane 20 words ahead
+       is released one marker interval early at SKP intervals of 16 to 18 blocks, and the
+       buffers overflow. One exit alone does not reach the early release listed for release
+       1.4 at 63 to 68 reads.
+     - After an EIOS no stream starts until an EIEOS block, and a park can boot only at a fill
+       of at most ``READ_THRESHOLD`` + 1. A deeper park is dropped and sought again from
+       ``READ_THRESHOLD``, so the boot lag never adds up.
+     - ``test=eidle``, join after exits phase: four exits 2 to 16 blocks of noise apart, then
+       lanes 9 to 20 words ahead at SKP intervals of 16 to 18 blocks; no record out of line, no
+       word dropped, no overflow, and leads of 16 words or less join. Release 1.4 fails it.

@@ -606,8 +606,12 @@ the quads and ``DESKEW_ERRORS`` clear. Each enabled lane then starts a stream at
 start with ``pipe_rx_valid`` set, seeks its first marker and parks there.
 
 While no lane is in step, only a park that can boot counts (``dsk_parked_boot``). A park can
-boot when the lane's write side received 64 words or more between its marker and the last marker
-of the same kind, or before its marker since the restart when that is the first of its kind. Any
+boot when the lane's write side received 64 words or more with ``pipe_rx_valid`` set between its
+marker and the last marker of the same kind, or before its marker since the restart when that is
+the first of its kind, and when the lane's fill at the park is at most ``READ_THRESHOLD`` + 1
+(17). An electrical idle adds no words and clears none, so the first EIEOS after an exit from
+electrical idle can boot. A lane that parks deeper, because the exit followed the EIOS by fewer
+words than the lane held, has its park dropped and boots at its next marker. Any
 other park is dropped, and the lane seeks its next marker. A lane whose first marker comes less
 than 64 words after the arm's restart therefore boots at a later marker. The controller waits ``DESKEW_WINDOW`` cycles after it first
 sees a park that can boot, or until all 16 lanes are on such parks, and then releases together
@@ -801,9 +805,9 @@ Where requests meet
      - The stop entry waits for space, and later PIPE words are not written.
    * - EIOS followed by a block start while ``pipe_rx_valid`` stays 1
      - The stop entry takes the cycle after the EIOS's end word. A word in that cycle is
-       neither written nor counted, and a block that starts in it starts no stream. The next
-       block start starts a new stream, whose words carry no marker until a word of an EIEOS
-       block arrives or ``pipe_rx_valid`` falls.
+       neither written nor counted, and a block that starts in it starts no stream. Words are
+       neither written nor counted until an EIEOS block starts, which starts the next stream, or
+       until ``pipe_rx_valid`` falls.
    * - write and read of one lane memory entry at one edge
      - Cannot occur, because the read side reads only entries whose write pointer it has seen.
    * - PIPE word in the cycle in which ``rxq_rst_n_N`` ends

@@ -146,9 +146,17 @@ Descrambler and classifier
 PIPE data is scrambled at 32 GT/s. Each lane has its own descrambler with the LFSR of the
 PCIe Base Specification for 8.0 GT/s and above (the section on scrambling with 128b/130b
 encoding). It is seeded from the logical lane number in the quad's ``LANE_NUMBER`` register,
-which the write side samples at every restart. The seed is loaded again after every EIEOS,
-and the LFSR is loaded from the LFSR symbols of the last word of a standard SKP ordered set.
-A control SKP loads nothing. Sync header bits never advance the LFSR.
+which the write side samples at every restart. The seed is loaded at an rxq reset and at every
+EIEOS, and the LFSR is loaded from the LFSR symbols of the last word of a standard SKP ordered
+set. A control SKP loads nothing. Sync header bits never advance the LFSR. A restart leaves the
+descrambler and the classifier's block state alone, so a stream that starts at a block already
+under way when the restart ends, an SKP among them, is descrambled and typed as the link sent
+it. Only an rxq reset and the last edge before the quad's rxq gate closes clear the block state.
+The LFSR follows the link only after an EIEOS or a standard SKP that arrives with
+``pipe_rx_valid`` set since the rxq reset, the last closing of the rxq gate or the last fall of
+``pipe_rx_valid``. After such a closing or fall, the words up to the next block start neither
+seed nor load it. A marker on a block before that counts for the marker interval but is written
+without its marker flag, so no lane parks on it or folds blocks descrambled from an unknown state.
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +234,29 @@ The write side starts a stream at a block start while ``pipe_rx_valid``, capture
 enable are all set, and writes every classified word. A stream ends after the end word of an
 EIOS, when ``pipe_rx_valid`` falls, or at the next block start after capture is disarmed. The
 write side then writes one stop entry. After an EIOS the stop entry takes the cycle of the next
-word, so that word is not written and a block that starts in that cycle starts no stream. The
-next block start can start a new stream while ``pipe_rx_valid`` stays 1. When the fill that the
+word, so that word is not written and a block that starts in that cycle starts no stream. While
+``pipe_rx_valid`` stays 1 after an EIOS, the next stream starts at the first EIEOS block, and the
+words before it are not written. When the fill that the
 write side sees exceeds ``SKP_DELETE_THRESHOLD``, the second word of an SKP block is not written
 if it is all AAh. At most one word is deleted from an SKP block, and never its first or end
 word. When the write-side fill is 64, the word is dropped, counted, and the next written entry
 is marked lost.
 
 From the end word of an EIOS until a word of an EIEOS block arrives or ``pipe_rx_valid`` falls,
-words are written without their marker flag. A receiver may pass noise in electrical idle with
-``pipe_rx_valid`` set, and every exit from electrical idle starts with an EIEOS. For each marker
-kind the write side counts the words that it receives from the classifier since the last marker
-of that kind, in a stream or between streams, from 0 at each restart and saturating at 64. A
-marker entry is long when the count of its kind is 64. The first marker of a kind after a
+no stream starts and no marker counts. A receiver may pass noise in electrical idle with
+``pipe_rx_valid`` set, and every exit from electrical idle starts with an EIEOS. The lanes
+therefore drain their last stream while the noise arrives, and a lane starts its next stream
+from the fill that the drain left. For each marker
+kind the write side counts the words that it receives from the classifier with
+``pipe_rx_valid`` set since the last marker of that kind, in a stream or between streams, from 0
+at each restart and saturating at 64. The count holds while ``pipe_rx_valid`` is 0, so an
+electrical idle neither adds to it nor clears it, and the EIEOS that ends an idle is long after
+any stream that had 64 words or more since its last EIEOS. A marker entry is long when the count
+of its kind is 64. The first marker of a kind after a
 restart is therefore long only when 64 words or more came before it, and a later one only when
 64 words or more lie between it and the last marker of its kind. Only a park on a long marker
-can start the common read.
+can start the common read, and only when the lane's fill at the park is at most
+``READ_THRESHOLD`` + 1 (17).
 
 A lane buffer is restarted whenever either of its domains is reset and whenever capture is
 armed. The restart uses a four-phase handshake on levels. The core side drives the request R,
@@ -263,8 +278,8 @@ an ``osf_sync`` of its own. The reset value of each side means restart.
      - R = 0. The only state in which the read side uses the synchronized write pointer.
 
 At rxq reset the rxq side sets A = 0 and Q = 1 and writes nothing. When it sees R = 1 it clears
-its pointers, samples ``LANE_NUMBER`` and ``LANE_ENABLE``, seeds the LFSR, and sets A = 1 and
-Q = 0. When it then sees R = 0 it sets A = 0 and waits for the next block start. Outside RUN
+its pointers, samples ``LANE_NUMBER`` and ``LANE_ENABLE``, and sets A = 1 and Q = 0. When it
+then sees R = 0 it sets A = 0 and waits for the next block start. Outside RUN
 the core side holds its read pointer and its copy of the write pointer at 0, so the fill counts
 as zero. Nothing is read, no SKP word is deleted and no overflow is flagged, and PIPE words that
 arrive while capture is on are dropped and counted. A level handshake has no state that an odd
@@ -273,6 +288,16 @@ have passed through the handshake, so a synchronized Gray pointer never jumps wh
 It moves forward by at most two steps in one cycle of its destination, because the clocks differ
 by up to a few thousand ppm and two source steps can fall between two samples. RTL assertions on
 both sides check this bound, which a restart jump or a step back would break.
+
+The read side publishes its position to the write side as the sum of two 7-bit counts, each Gray
+coded and crossing in synchronizers of its own, and the write side adds the two synchronized
+counts. The published position follows P, or the marker's address while the lane is parked. In
+each core cycle in which it is short of that target the first count steps by one, and the second
+count also steps while the position is short by two or more, except in the cycle after a release
+whose P ran past the write pointer. A release moves P ahead of the published position by the
+skip and one, and the position catches up within that many cycles, common reads or not. The fill
+that the write side sees therefore falls from the parked lane's fill to the lane's own, and never
+rises above what the deletion threshold's budget allows for a parked lane.
 
 Read side and folder
 ~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +321,8 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
        the lane, and a stop entry in D1 stops it.
    * - PARKED
      - Holds, and reports its marker kind to the deskew controller and whether the park can
-       boot. It can when its marker is long. A release sets P to the marker's address plus the skip
+       boot. It can when its marker is long and the fill in the park's first cycle is at most
+       ``READ_THRESHOLD`` + 1. A release sets P to the marker's address plus the skip
        and enters IN_STEP. A drop, or a stopped write side, returns it to SEEK. A stopped write
        side is taken ahead of a release in the same cycle, because the skip can set P beyond
        the stop entry. A drop while the write side runs and the fill is at least
@@ -372,14 +398,21 @@ release and that drop fall in one cycle, the release is issued.
 When no lane is in step, the first release (the boot) takes only parks that can boot. Any other
 park is dropped at once, without a count in ``DESKEW_ERRORS``, and the lane seeks its next
 marker. A park on a short marker interval may lie on another marker than the others, and a park
-at a high fill would leave every lane of the boot at a high fill. The controller waits
+at a high fill would leave every lane of the boot at a high fill. A lane parks above
+``READ_THRESHOLD`` + 1 when it started its stream with more words than that, which happens when an
+exit from electrical idle follows the EIOS by fewer words than the lane held. Its drop moves P to
+``READ_THRESHOLD`` below the write pointer, so it boots at its next marker. The controller waits
 ``DESKEW_WINDOW`` cycles after it first sees a park that can boot, or until all 16 lanes are on
 such parks. It has no lane enables, so with a lane disabled the boot always waits the full
 window. It then releases every such lane parked on the first lane's kind and drops the others
 without a count. The released lanes get one skip, the cycles since the latest of them was first
 seen parked. That lane then starts from its fill at the park and the others from their lead over
 it, as if the boot had fired at that park. The skip is 0 when the boot fires as the last of the
-16 lanes parks on the boot's kind. The boot marker counts as the last window opening of its
+16 lanes parks on the boot's kind. The latest lane also keeps the words that arrive while its
+park report and its release travel, so after a boot the lanes in step stand 5 to 7 words above
+``READ_THRESHOLD`` (the boot lag) until the spare read duty removes them, one word in about 65
+cycles. Because a boot takes only parks at ``READ_THRESHOLD`` + 1 at most, the lag never adds up
+from one boot to the next. The boot marker counts as the last window opening of its
 kind, as many reads back as the skip. The interval to the next marker of the kind, and the reads
 that later releases count from the last report, start from it.
 
@@ -388,17 +421,19 @@ most ``DESKEW_WINDOW`` + 8 (32) reads have been issued since the latest report o
 The controller sees a lane 20 words behind the lanes in step parked some 24 reads after their
 report, so a lane up to the 20-word lane skew behind them joins at its first marker. The park
 timeout counts reads from the cycle in which the controller sees the park. A seeking lane
-advances as soon as its fill reaches ``READ_THRESHOLD``, while the common read follows fill
-reports that are up to four cycles old, so the lanes in step read a marker up to eight words
-later than a seeking lane of the same skew parks on it. A lane therefore joins without a timeout
+advances as soon as its fill reaches ``READ_THRESHOLD``, while the lanes in step keep the boot
+lag and follow fill reports that are up to four cycles old, so they read a marker up to eight
+words later than a seeking lane of the same skew parks on it. A lane therefore joins without a timeout
 while its lead over the latest lane in step, in words at the PIPE, is at most ``DESKEW_WINDOW``
-less 8, which is 16 words. A lane that leads by more can be dropped by the park timeout at some
-clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later marker (DR-31).
+less 8, which is 16 words. While the boot lag lasts, a lane 16 words ahead can be dropped once
+by the park timeout and joins at its next marker. A lane that leads by more can be dropped by
+the park timeout at some clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later
+marker (DR-31).
 
 A closed window does not say which marker it belongs to, so a release is only safe when no other
 marker of the kind can fall where the joining lane's marker may lie. The joining lane parks at a
-fill of ``READ_THRESHOLD`` (16), and a boot starts the latest lane from its fill at its park,
-which is ``READ_THRESHOLD`` when the lane sought from the start of its stream. A joining lane
+fill of ``READ_THRESHOLD`` (16), and a boot starts the latest lane at most 7 words above it,
+because it takes only parks at ``READ_THRESHOLD`` + 1 at most. A joining lane
 leads the latest lane in step by at most the 20-word lane skew, and the lanes in step read a
 marker up to 8 words later than a seeking lane parks on it. The lane's marker can therefore lie
 up to 28 reads ahead of the one that the lanes in step read, and up to 32 reads behind it, the
@@ -746,6 +781,11 @@ second. Level signals are bounded by how often their protocol lets them change.
      - 112
      - rxq
      - 1.0e9 over the 7 bits
+   * - read pointer catch-up count, per lane
+     - 7
+     - 112
+     - rxq
+     - 1.0e9 over the 7 bits
    * - word-drop count, per lane
      - 8
      - 128
@@ -783,9 +823,9 @@ second. Level signals are bounded by how often their protocol lets them change.
      - 0.5e9
    * - block
      -
-     - 445
+     - 557
      -
-     - 90.5e9 in all
+     - 106.5e9 in all
 
 .. list-table:: Block MTBF at 1.0 GHz (``synchronizer_mtbf.py``)
    :header-rows: 1
@@ -797,15 +837,15 @@ second. Level signals are bounded by how often their protocol lets them change.
    * - 2
      - 902.3
      - 77.1
-     - 3.0e17
+     - 2.5e17
    * - 3
      - 1804.7
      - 154.2
-     - 9.2e50
+     - 7.8e50
 
 Two stages give far more than the required 1,000 years for all synchronizers of one block
 together, so ``SYNC_STAGES`` is 2. With every bit counted at 1.0e9 transitions a second, two
-stages still give 6.0e16 years, and they would reach 1,000 years up to a tau of 20.6
+stages still give 4.8e16 years, and they would reach 1,000 years up to a tau of 20.5
 ps. The figures hold for the measured cell. A synchronizer stage that the flow maps to a slower
 flavour or swaps to a scan flip-flop must keep tau below that limit.
 

@@ -188,6 +188,7 @@ def crossings():
     rows = []
     rows += [("write pointer bit %d" % k, lanes, "core", f) for k, f in enumerate(gray7)]
     rows += [("read pointer bit %d" % k, lanes, "rxq", f) for k, f in enumerate(gray7)]
+    rows += [("read pointer catch-up count bit %d" % k, lanes, "rxq", f) for k, f in enumerate(gray7)]
     rows += [("word drop count bit %d" % k, lanes, "core", f) for k, f in enumerate(gray8)]
     rows += [("stopped", lanes, "core", 0.5e9),
              ("overflow", lanes, "core", 1.0e9),
