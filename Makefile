@@ -143,7 +143,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _F
   $(HANDOFF_VIEWS)
 export HANDOFF_SDC
 
-handoff: handoff_1.4
+handoff: handoff_1.5
 
 handoff_1.0:
 	$(MAKE) LEVEL=osf_quad handoff_level
@@ -577,13 +577,13 @@ ci:
 # newest release and the project's own checks. SIGNOFF_RELEASES names others,
 # each built from the checkout alone, and signoff_earlier signs off the
 # releases before the newest.
-SIGNOFF_RELEASES ?= 1.4
+SIGNOFF_RELEASES ?= 1.5
 
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_RELEASES)
 
 signoff_earlier:
-	bash scripts/signoff.sh 1.0 1.1 1.2 1.3
+	bash scripts/signoff.sh 1.0 1.1 1.2 1.3 1.4
 
 # Functional ECOs of the released partition. Each release's patches in
 # eco/release_N apply, after those of the releases before it, to copies of the
@@ -615,11 +615,15 @@ ECO3_RTL = $(patsubst rtl/%,$(ECO3_DIR)/rtl/%,$(RTL))
 QUAD_ECO3 = $(BUILD_DIR)/osf_quad_eco3
 TOP_ECO3 = $(BUILD_DIR)/osf_top_eco3
 
-# release 1.4, a new layout of the patched sources (below)
+# releases 1.4 and 1.5, new layouts of the patched sources (below)
 ECO4_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
 ECO4_DIR = $(BUILD_DIR)/eco4
 ECO4_STAMP = $(ECO4_DIR)/patched
 ECO4_RTL = $(patsubst rtl/%,$(ECO4_DIR)/rtl/%,$(RTL))
+ECO5_PATCHES = $(ECO4_PATCHES) $(sort $(wildcard eco/release_1.5/*.patch))
+ECO5_DIR = $(BUILD_DIR)/eco5
+ECO5_STAMP = $(ECO5_DIR)/patched
+ECO5_RTL = $(patsubst rtl/%,$(ECO5_DIR)/rtl/%,$(RTL))
 
 QUAD_RELEASED = $(BUILD_DIR)/osf_quad/final/osf_quad
 TOP_RELEASED = $(BUILD_DIR)/osf_top/final/osf_top
@@ -890,13 +894,15 @@ release_sources_1.1 = $(ECO_DIR)
 release_sources_1.2 = $(ECO2_DIR)
 release_sources_1.3 = $(ECO3_DIR)
 release_sources_1.4 = $(ECO4_DIR)
+release_sources_1.5 = $(ECO5_DIR)
 release_stamp_1.0 =
 release_stamp_1.1 = $(ECO_STAMP)
 release_stamp_1.2 = $(ECO2_STAMP)
 release_stamp_1.3 = $(ECO3_STAMP)
 release_stamp_1.4 = $(ECO4_STAMP)
+release_stamp_1.5 = $(ECO5_STAMP)
 BENCH_RUNS = workload idle stall training l0_ssc eidle reset_core reset_rxq rearm cfg overflow deskew
-REGRESSION_RTL ?= 1.4
+REGRESSION_RTL ?= 1.5
 REGRESSION_BENCH ?= $(REGRESSION_RTL)
 REGRESSION_SEEDS ?= $(shell seq 1 20)
 REGRESSION_TESTS ?= $(BENCH_RUNS)
@@ -906,7 +912,7 @@ REGRESSION_BENCH_DIR = $(release_sources_$(REGRESSION_BENCH))
 .PHONY: regression
 regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENCH))
 	@test -n "$(REGRESSION_RTL_DIR)" -a -n "$(REGRESSION_BENCH_DIR)" || \
-	  { echo "FAIL regression: releases are 1.0 to 1.4"; exit 1; }
+	  { echo "FAIL regression: releases are 1.0 to 1.5"; exit 1; }
 	@echo "regression: RTL of release $(REGRESSION_RTL), bench and model of release $(REGRESSION_BENCH)"
 	@$(MAKE) --no-print-directory ECO_READ=1 SEEDS="$(REGRESSION_SEEDS)" SEED_TESTS="$(REGRESSION_TESTS)" \
 	  SEEDS_DIR=$(BUILD_DIR)/regression/rtl_$(REGRESSION_RTL)_bench_$(REGRESSION_BENCH) \
@@ -922,13 +928,13 @@ regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENC
 LATE_STOP_DIR = $(BUILD_DIR)/late_stop
 LATE_STOP_LAGS ?= 19 20
 LATE_STOP_SEEDS ?= $(shell seq 1 20)
-LATE_STOP_RELEASE ?= 1.4
+LATE_STOP_RELEASE ?= 1.5
 LATE_STOP_SOURCES = $(release_sources_$(LATE_STOP_RELEASE))
 
 .PHONY: late_stop_lag
 late_stop_lag: $(release_stamp_$(LATE_STOP_RELEASE))
 	@test -n "$(release_stamp_$(LATE_STOP_RELEASE))" || \
-	  { echo "FAIL late_stop_lag: releases are 1.1 to 1.4"; exit 1; }
+	  { echo "FAIL late_stop_lag: releases are 1.1 to 1.5"; exit 1; }
 	@status=0; \
 	for lag in $(LATE_STOP_LAGS); do \
 	  dir=$(LATE_STOP_DIR)/release_$(LATE_STOP_RELEASE)/lag_$$lag; \
@@ -989,56 +995,66 @@ equivalence-eco3-top: $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/synth/osf_top.v
 equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,proof_eco2)
 
-# Release 1.4, a new layout of both levels from release 1.0's sources with the
-# patches of releases 1.1 to 1.4. Its flow is the one of release 1.0, run by a
-# sub-make with a build folder of its own, so every stage and check of the
-# flow takes the release's sources: make LEVEL=osf_top r14-final builds the
-# partition and then the top, and make LEVEL=... r14-TARGET runs any target on
-# the release's layouts.
-R14_BUILD = $(BUILD_DIR)/release_1.4
-R14_QUAD = $(R14_BUILD)/osf_quad
-R14_SIM_FILES = $(ECO4_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.sv) $(ECO4_DIR)/model/osf_model_pkg.sv \
-  $(ECO4_DIR)/tb/osf_tb.sv
+# Releases 1.4 and 1.5 are new layouts of both levels from release 1.0's
+# sources with the patches of the releases up to them. Their flow is the one
+# of release 1.0, run by a sub-make with a build folder of its own, so every
+# stage and check of the flow takes the release's sources: make LEVEL=osf_top
+# r15-final builds the partition and then the top, and make LEVEL=...
+# r15-TARGET runs any target on the release's layouts.
 
 # paths that this make exported for its own build folder stay out of the sub-make
-R14_UNEXPORT = VIEWS_DIR REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION POWER_DIR POWER_DB POWER_STAGE
+RELEASE_UNEXPORT = VIEWS_DIR REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION POWER_DIR POWER_DB POWER_STAGE
 
-# the own checks read the layouts as built (R14_KEEP), so that a check never
-# starts a stage of the flow
-R14_KEEP = $(foreach level,osf_quad osf_top,$(foreach file,$(addprefix $(R14_BUILD)/$(level)/final/$(level).,odb def gds v spef) \
-  $(R14_BUILD)/$(level)/place/11_eco.odb,-o $(file)))
-r14_make = env $(addprefix -u ,$(R14_UNEXPORT)) $(MAKE) --no-print-directory BUILD_DIR=$(R14_BUILD) ECO_READ=1 RTL="$(ECO4_RTL)" SIM_FILES="$(R14_SIM_FILES)" \
-  'HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.4/$$(LEVEL)'
+# layout stages and the partition's own flow checks
+RELEASE_BUILDS = final views synth-quad synth-top detail_place place cts route flow_check flow_check_cases check picture \
+  routed_picture equivalence-placed
 
-.PHONY: eco4_sources handoff_1.4
+# $(call release_layout,PREFIX,RELEASE,SOURCES,PATCHES)
+define release_layout
+$(1)_BUILD = $$(BUILD_DIR)/release_$(2)
+$(1)_QUAD = $$($(1)_BUILD)/osf_quad
+$(1)_RTL = $$(patsubst rtl/%,$(3)/rtl/%,$$(RTL))
+$(1)_SIM_FILES = $$($(1)_RTL) $$(wildcard rtl/models/*.v) $$(wildcard tb/cells/*.sv) $(3)/model/osf_model_pkg.sv \
+  $(3)/tb/osf_tb.sv
+
+# the own checks read the layouts as built, so that a check never starts a stage of the flow
+$(1)_KEEP = $$(foreach level,osf_quad osf_top,$$(foreach file,$$(addprefix $$($(1)_BUILD)/$$(level)/final/$$(level).,odb def gds v spef) \
+  $$($(1)_BUILD)/$$(level)/place/11_eco.odb,-o $$(file)))
+$(1)_make = env $$(addprefix -u ,$$(RELEASE_UNEXPORT)) $$(MAKE) --no-print-directory BUILD_DIR=$$($(1)_BUILD) ECO_READ=1 \
+  RTL="$$($(1)_RTL)" SIM_FILES="$$($(1)_SIM_FILES)" 'HANDOFF_DIR=$$(BUILD_DIR)/handoff/release_$(2)/$$$$(LEVEL)'
+
+.PHONY: $(1)_sources handoff_$(2) equivalence-$(1) equivalence-$(1)-top
 ifndef ECO_READ
-eco4_sources: $(ECO4_STAMP)
+$(1)_sources: $(3)/patched
 
-$(ECO4_STAMP): $(ECO_SOURCES) $(ECO4_PATCHES)
-	$(call eco_copy,$(ECO4_DIR),$(ECO4_PATCHES))
+$(3)/patched: $$(ECO_SOURCES) $(4)
+	$$(call eco_copy,$(3),$(4))
 endif
 
-handoff_1.4:
-	$(MAKE) LEVEL=osf_quad r14-handoff_level
-	$(MAKE) LEVEL=osf_top r14-handoff_level
+handoff_$(2):
+	$$(MAKE) LEVEL=osf_quad $(1)-handoff_level
+	$$(MAKE) LEVEL=osf_top $(1)-handoff_level
 
 # the routed partition against the release's sources, as CI proves the placed one,
 # and the routed top with its partitions as boxes
-.PHONY: equivalence-r14 equivalence-r14-top
-equivalence-r14: $(ECO4_STAMP)
-	$(call equivalence_routed,$(R14_QUAD)/equivalence,$(R14_QUAD)/final/osf_quad.v,$(ECO4_RTL),$(R14_QUAD)/synth/stages,proof_r14)
+equivalence-$(1): $(3)/patched
+	$$(call equivalence_routed,$$($(1)_QUAD)/equivalence,$$($(1)_QUAD)/final/osf_quad.v,$$($(1)_RTL),$$($(1)_QUAD)/synth/stages,proof_$(1))
 
-equivalence-r14-top: $(ECO4_STAMP)
-	$(call equivalence_routed_top,$(R14_BUILD)/osf_top/equivalence,$(R14_BUILD)/osf_top/final/osf_top.v,$(ECO4_RTL),\
-	  $(R14_BUILD)/osf_top/synth/stages,proof_r14_top)
+equivalence-$(1)-top: $(3)/patched
+	$$(call equivalence_routed_top,$$($(1)_BUILD)/osf_top/equivalence,$$($(1)_BUILD)/osf_top/final/osf_top.v,$$($(1)_RTL),\
+	  $$($(1)_BUILD)/osf_top/synth/stages,proof_$(1)_top)
 
-# layout stages and the partition's own flow checks
-R14_BUILDS = final views synth-quad synth-top detail_place place cts route flow_check flow_check_cases check picture \
-  routed_picture equivalence-placed
-
-$(addprefix r14-,$(R14_BUILDS)): r14-%: $(ECO4_STAMP)
-	@$(r14_make) $*
+$$(addprefix $(1)-,$$(RELEASE_BUILDS)): $(1)-%: $(3)/patched
+	@$$($(1)_make) $$*
 
 # every other target on the layouts as they stand
-r14-%: $(ECO4_STAMP)
-	@$(r14_make) KEEP_LAYOUTS="$(R14_KEEP)" $(R14_KEEP) $*
+$(1)-%: $(3)/patched
+	@$$($(1)_make) KEEP_LAYOUTS="$$($(1)_KEEP)" $$($(1)_KEEP) $$*
+endef
+
+$(eval $(call release_layout,r14,1.4,$(ECO4_DIR),$(ECO4_PATCHES)))
+$(eval $(call release_layout,r15,1.5,$(ECO5_DIR),$(ECO5_PATCHES)))
+
+eco4_sources: r14_sources
+eco5_sources: r15_sources
+.PHONY: eco4_sources eco5_sources

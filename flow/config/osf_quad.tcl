@@ -111,7 +111,10 @@ set ::env(ROOT_ENABLE_INVERTER) INVx4_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
 set ::env(CTS_MAX_SKEW) 30
-set ::env(CTS_CLUSTER_SIZE) 24
+# 32 sinks a cluster keep the rxq tree at seven levels: with 24, the synchronizers of
+# the second read pointer count took it to eight and the capture band 25 ps later,
+# and the PIPE inputs' hold cells no longer fitted beside the band
+set ::env(CTS_CLUSTER_SIZE) 32
 
 # hung pins: wire delay in ps per um at the aim corner, reach in um, leads in ps
 set ::env(CLOCK_WIRE_DELAY) 0.05
