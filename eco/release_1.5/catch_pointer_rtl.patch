@@ -9,14 +9,12 @@ diff -ru a/rtl/osf_elastic_read.sv b/rtl/osf_elastic_read.sv
    output logic restart_req,
  
    // lane memory read port
-@@ -99,7 +100,14 @@
+@@ -99,7 +100,12 @@
    logic [BUF_PTR_BITS-1:0] rptr_next;
    logic [BUF_PTR_BITS-1:0] rptr_step;
    logic [BUF_PTR_BITS-1:0] rptr_public;
-+  logic [BUF_PTR_BITS-1:0] rptr_count;
-+  logic [BUF_PTR_BITS-1:0] rptr_count_next;
-+  logic [BUF_PTR_BITS-1:0] rptr_catch;
-+  logic [BUF_PTR_BITS-1:0] rptr_catch_next;
++  logic [BUF_PTR_BITS-1:0] rptr_gray_next;
++  logic [BUF_PTR_BITS-1:0] rptr_catch_gray_next;
    logic [BUF_PTR_BITS-1:0] rptr_public_next;
 +  logic [BUF_PTR_BITS-1:0] rptr_public_step;
 +  logic publish_one;
@@ -24,16 +22,16 @@ diff -ru a/rtl/osf_elastic_read.sv b/rtl/osf_elastic_read.sv
    logic [BUF_PTR_BITS-1:0] rptr_target;
    logic [BUF_PTR_BITS-1:0] fill;
    logic fill_negative;
-@@ -221,7 +229,7 @@
+@@ -221,7 +227,7 @@
      hs_next = hs_state;
      case (hs_state)
        HS_RESTART: begin
 -        if (ack_sync && ack_settle == '0 && state == LANE_OFF && rptr_public == '0) begin
-+        if (ack_sync && ack_settle == '0 && state == LANE_OFF && rptr_count == '0 && rptr_catch == '0) begin
++        if (ack_sync && ack_settle == '0 && state == LANE_OFF && rptr_gray == '0 && rptr_catch_gray == '0) begin
            hs_next = HS_RELEASE;
          end
        end
-@@ -456,13 +464,38 @@
+@@ -456,13 +462,51 @@
      end
    end
  
@@ -47,10 +45,23 @@ diff -ru a/rtl/osf_elastic_read.sv b/rtl/osf_elastic_read.sv
 +  // cycle to keep the sum behind the write pointer.
 +  assign publish_two = publish_one && rptr_public_step != rptr_target && !rewind;
 +
++  function automatic logic [BUF_PTR_BITS-1:0] gray_count(input logic [BUF_PTR_BITS-1:0] gray);
++    gray_count[BUF_PTR_BITS-1] = gray[BUF_PTR_BITS-1];
++    for (int bit_index = BUF_PTR_BITS - 2; bit_index >= 0; bit_index--) begin
++      gray_count[bit_index] = gray_count[bit_index + 1] ^ gray[bit_index];
++    end
++  endfunction
++
++  function automatic logic [BUF_PTR_BITS-1:0] gray_step(input logic [BUF_PTR_BITS-1:0] gray);
++    logic [BUF_PTR_BITS-1:0] count;
++    count = gray_count(gray) + BUF_PTR_BITS'(1);
++    gray_step = count ^ (count >> 1);
++  endfunction
++
    always_comb begin
 +    rptr_public_next = rptr_public;
-+    rptr_count_next = rptr_count;
-+    rptr_catch_next = rptr_catch;
++    rptr_gray_next = rptr_gray;
++    rptr_catch_gray_next = rptr_catch_gray;
      if (!handshake_run) begin
 -      rptr_public_next = ack_sync ? '0 : rptr_public;
 -    end else if (!run || !lane_enable || rptr_public == rptr_target) begin
@@ -59,8 +70,8 @@ diff -ru a/rtl/osf_elastic_read.sv b/rtl/osf_elastic_read.sv
 -      rptr_public_next = rptr_public + BUF_PTR_BITS'(1);
 +      if (ack_sync) begin
 +        rptr_public_next = '0;
-+        rptr_count_next = '0;
-+        rptr_catch_next = '0;
++        rptr_gray_next = '0;
++        rptr_catch_gray_next = '0;
 +      end
 +    end else if (run && lane_enable) begin
 +      if (publish_two) begin
@@ -69,38 +80,33 @@ diff -ru a/rtl/osf_elastic_read.sv b/rtl/osf_elastic_read.sv
 +        rptr_public_next = rptr_public_step;
 +      end
 +      if (publish_one) begin
-+        rptr_count_next = rptr_count + BUF_PTR_BITS'(1);
++        rptr_gray_next = gray_step(rptr_gray);
 +      end
 +      if (publish_two) begin
-+        rptr_catch_next = rptr_catch + BUF_PTR_BITS'(1);
++        rptr_catch_gray_next = gray_step(rptr_catch_gray);
 +      end
      end
    end
  
-@@ -472,7 +505,10 @@
-       wptr <= '0;
+@@ -473,6 +517,7 @@
        rptr <= '0;
        rptr_public <= '0;
-+      rptr_count <= '0;
-+      rptr_catch <= '0;
        rptr_gray <= '0;
 +      rptr_catch_gray <= '0;
        marker_addr <= '0;
        marker_kind <= 1'b0;
        boot_park <= 1'b0;
-@@ -496,7 +532,10 @@
+@@ -496,7 +541,8 @@
        wptr <= run ? wptr_sync_bin : '0;
        rptr <= rptr_load;
        rptr_public <= rptr_public_next;
 -      rptr_gray <= rptr_public_next ^ (rptr_public_next >> 1);
-+      rptr_count <= rptr_count_next;
-+      rptr_catch <= rptr_catch_next;
-+      rptr_gray <= rptr_count_next ^ (rptr_count_next >> 1);
-+      rptr_catch_gray <= rptr_catch_next ^ (rptr_catch_next >> 1);
++      rptr_gray <= rptr_gray_next;
++      rptr_catch_gray <= rptr_catch_gray_next;
  
        if (seek_park && state == LANE_SEEK) begin
          marker_addr <= d1_addr;
-@@ -606,4 +645,14 @@
+@@ -606,4 +652,14 @@
      run |-> BUF_PTR_BITS'(wptr - rptr_public) <= BUF_PTR_BITS'(BUF_DEPTH)
    );
  
@@ -111,7 +117,7 @@ diff -ru a/rtl/osf_elastic_read.sv b/rtl/osf_elastic_read.sv
 +
 +  public_sum: assert property (
 +    @(posedge clk) disable iff (rst)
-+    rptr_public == BUF_PTR_BITS'(rptr_count + rptr_catch)
++    rptr_public == BUF_PTR_BITS'(gray_count(rptr_gray) + gray_count(rptr_catch_gray))
 +  );
 +
  endmodule
