@@ -203,8 +203,15 @@ if {[info exists ::env(LANES)]} {
   }
 }
 
+# The core straps end a row short of each memory's halo, so the rail between
+# that row and the halo has no strap via over the memory's width; where the
+# level asks for it, the row is cut with the halo.
+set halo_y $halo
+if {[info exists ::env(MEMORY_EDGE_ROWS)]} {
+  set halo_y [expr {$halo + $::env(MEMORY_EDGE_ROWS) * $row_height}]
+}
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo_y
 
 
 # Port band: every pipe port's buffer stands on its bit's column, between

@@ -51,6 +51,8 @@ set ::env(NORTH_CENTRE_PINS) {core_clk core_rst_n}
 set ::env(LANE_MACRO) fakeregfile_64x64
 set ::env(LANE_MACRO_ORIENTATIONS) {MY R0 MY R0}
 set ::env(MACRO_HALO) 1.08
+# a clock buffer on the rail at the halo's edge drew 3.6 mV of drop there
+set ::env(MEMORY_EDGE_ROWS) 1
 set ::env(MACRO_GRID) 0.054
 set ::env(WRITE_CLOCK) rxq_clk
 set ::env(CAPTURE_BAND_DENSITY) 0.5
@@ -111,10 +113,7 @@ set ::env(ROOT_ENABLE_INVERTER) INVx4_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
 set ::env(CTS_MAX_SKEW) 30
-# 32 sinks a cluster keep the rxq tree at seven levels: with 24, the synchronizers of
-# the second read pointer count took it to eight and the capture band 25 ps later,
-# and the PIPE inputs' hold cells no longer fitted beside the band
-set ::env(CTS_CLUSTER_SIZE) 32
+set ::env(CTS_CLUSTER_SIZE) 24
 
 # hung pins: wire delay in ps per um at the aim corner, reach in um, leads in ps
 set ::env(CLOCK_WIRE_DELAY) 0.05
