@@ -939,7 +939,7 @@ All timing targets are at SS, 0.63 V and 100 C with OCV, unless noted.
    * - hold
      - 10 ps uncertainty, met at SS, TT and FF in both modes
    * - core clock insertion, top root to partition flip-flops
-     - at most 590 ps, planned as about 340 ps in the top and 250 ps in the partition
+     - at most 590 ps, planned as about 335 ps in the top and 255 ps in the partition
    * - core clock skew across both levels
      - at most 100 ps at each corner
    * - ``rxq_clk`` insertion, top port to flip-flops
@@ -1033,7 +1033,14 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        words behind them and 20 words behind them, and an SKP every 21 blocks (DR-27, DR-32,
        DR-34). Then an EIOS
        with ``pipe_rx_valid`` held high through noise that holds an SKP, and a training: every
-       lane joins at the first training marker (DR-37)
+       lane joins at the first training marker (DR-37). An idle exit phase holds
+       ``pipe_rx_valid`` low for 12, 16, 25 and 40 blocks after an EIOS, with a training or a
+       short recovery after it: every lane's first run starts at the first EIEOS marker with
+       one timestamp on all 16 lanes (DR-42). A join after exits phase makes four exits 2 to 16
+       blocks of noise apart and then brings lanes 9 to 20 words ahead in at SKP intervals of
+       16 to 18 blocks: no record out of line, no word dropped, no overflow, and every lead of
+       16 words or less joins (DR-44). Last, two exits close together whose first SKP marker is
+       long only because an SKP in the noise does not count
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
        odd and even numbers of restarts. The first packet after each of these pulses reads
@@ -1042,7 +1049,10 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
    * - reset_rxq
      - each ``rxq_rst_n_N`` alone, with pulses as for reset_core. A rejoin phase brings quads
        back from an rxq reset 18 to 20 words behind the lanes in step, and single lanes from a
-       loss of lock 20 words behind; each joins at its first marker without an underflow (DR-34)
+       loss of lock 20 words behind; each joins at its first marker without an underflow (DR-34).
+       An SKP sweep releases a quad's rxq reset with the SKP's first word at every position from
+       17 words before the first word taken to 4 after it, and every record must match the
+       blocks offered (DR-41)
    * - rearm
      - disarm in mid-block on every lane with the output stalled, then re-arm in mid-block. A
        late join phase follows: capture is armed while the joining lanes miss the first marker,
@@ -1050,8 +1060,14 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        position and on two quads at once. Below 17 blocks no lane may be in step until the
        return to 33 blocks; above, the boot leaves out exactly the lanes without lock and leaves
        no lag, and every joining lane is released on its own marker, never underflows and
-       joins for good by 3,000 cycles (DR-29, DR-38). Last, capture is armed after a silence
-       that follows disarmed traffic, and ``WORD_DROPS`` must read 0 (DR-40)
+       joins for good by 3,000 cycles (DR-29, DR-38). Then capture is armed after a silence
+       that follows disarmed traffic, and ``WORD_DROPS`` must read 0 (DR-40). An SKP sweep
+       arms capture with the SKP's first word at every position from 17 words before the first
+       word taken to 4 after it, and lanes silent from inside an EIEOS to inside a data block
+       come back before a control SKP; every record must match the blocks offered (DR-41). A
+       boot on the timeout 72 ns after a disarm and a join 16 words ahead after a boot, each
+       followed by a three-word SKP, must give every block one timestamp on every lane in step
+       and one beat (DR-43)
    * - cfg
      - reads and writes of every register, while disarmed, during traffic, during a stall drain
        and in the first cycle after a stall and after each reset
