@@ -38,11 +38,11 @@ ends at detailed placement against 7), and laid again with their taps before fil
 Partition height
 ----------------
 
-The partition's cells take 3,800 um2 and its four lane memories 936 um2. At 54% starting
-utilization (cells, taps and memories over the core), a die 55.08 um wide and a margin of two
-rows (0.54 um) between core and die, the core is 54.00 x 164.70 um and the die 55.08 x
-165.78 um, 9,131 um2 within the frozen outline of 9,180 um2. The check of the placed design
-reads 54.0% at the start.
+The partition's cells take 3,883 um2 and its four lane memories 936 um2. At 54% starting
+utilization (cells, taps and memories over the core), a die 55.08 um wide and a margin of one
+row (0.27 um) between core and die, the core is 54.54 x 165.78 um and the die 55.08 x
+166.32 um, 9,161 um2 within the frozen outline of 9,180 um2. The check of the placed design
+reads 53.9% at the start.
 
 Partition placement
 -------------------
@@ -61,7 +61,10 @@ Partition placement
      - a region 1.89 um high directly behind the lane's pins
    * - Lane memories
      - one row above the write logic, in the order MY, R0, MY, R0, so that each memory's pins
-       face its lane's logic and memories 1 and 2 stand back to back at the centre
+       face its lane's logic and memories 1 and 2 stand back to back at the centre; the rows
+       in a memory's halo of 1.08 um and the row just below and above it are cut over the
+       memory's width, because the core's M5 straps end a row short of the halo and that row's
+       outer rail has no strap via there
    * - Read side, folders, FIFOs
      - above the memories
    * - Packer and north pins
@@ -74,7 +77,7 @@ Partition placement
 Top placement
 -------------
 
-The top's core is 253.58 x 224.37 um and its die 255.74 x 226.53 um (57,933 um2, within the
+The top's core is 253.58 x 224.91 um and its die 255.74 x 227.07 um (58,071 um2, within the
 outline of 58,400 um2). The partitions fill its south part, above the PIPE port band described
 below. A port band 10.8 um high lies along their north edges, and above it each partition's queue memories stand in a row,
 and above them the payload slice of the output register, fenced to its quad's slice with its

@@ -51,7 +51,7 @@ every sink adds (from the port to the first net that branches) taken back, as th
 back for each pair. The figure without that credit stands beside it. Every flip-flop, lockup
 latch and memory on the clock is counted, in all four partitions and at the top.
 
-.. list-table:: Clock insertion and skew of the routed block of release 1.4, in ps (5% derates)
+.. list-table:: Clock insertion and skew of the routed block of release 1.5, in ps (5% derates)
    :header-rows: 1
    :widths: 16 10 16 16 20 22
 
@@ -63,48 +63,48 @@ latch and memory on the clock is counted, in all four partitions and at the top.
      - Limit (insertion / skew)
    * - ``core_clk``
      - SS
-     - 443.8
-     - 91.5
-     - 114.4
+     - 438.7
+     - 81.4
+     - 101.2
      - 590 / 100
    * - ``core_clk``
      - TT
-     - 324.6
-     - 71.6
-     - 87.1
+     - 323.1
+     - 65.4
+     - 78.7
      - 590 / 100
    * - ``core_clk``
      - FF
-     - 259.0
-     - 60.7
-     - 72.3
+     - 259.4
+     - 57.4
+     - 67.2
      - 590 / 100
    * - ``rxq_clk_N``
      - SS
-     - 230.7
-     - 51.0
-     - 51.0
+     - 240.5
+     - 61.6
+     - 61.6
      - 350 / 80
    * - ``rxq_clk_N``
      - TT
-     - 165.5
-     - 36.5
-     - 36.5
+     - 170.8
+     - 42.8
+     - 42.8
      - 350 / 80
    * - ``rxq_clk_N``
      - FF
-     - 129.3
-     - 28.4
-     - 28.4
+     - 133.5
+     - 33.8
+     - 33.8
      - 350 / 80
 
 The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pin is a record queue
 memory's read clock at the top, which the tree
 schedules ahead of its registers on purpose, and the latest a register of the deskew controller.
-Inside a partition ``core_clk`` takes 247.6 ps at SS from the partition's pin, within its 250 ps
+Inside a partition ``core_clk`` takes 251.1 ps at SS from the partition's pin, within its 255 ps
 share of the 590 ps.
 
-The uncredited ``core_clk`` skew at SS lies above 100 ps. It is the late and early derates applied
+The uncredited ``core_clk`` skew at SS lies just above 100 ps. It is the late and early derates applied
 to the 200 ps or so of tree that every sink shares, which no pair of registers sees, since the
 timer credits that common path in every setup and hold check.
 
@@ -275,7 +275,7 @@ continues through top flip-flops to ``scan_out[C]``. Inside the partition the ch
 share of the rxq flip-flops first and then its share of the core flip-flops, with a DLLx1 lockup
 latch where it passes from the rxq tree to the core tree, and a second lockup latch at the top
 where it leaves the partition. The chains are stitched by location, so their lengths follow the
-placement. The figures below are from the stitch logs of the build of commit c4703b0 (``make signoff`` with an empty build folder).
+placement. The figures below are from the final netlists of release 1.5 in the working build of commit 5c8dd20, which the clean run of the README repeats.
 
 .. list-table::
    :header-rows: 1
@@ -285,27 +285,27 @@ placement. The figures below are from the stitch logs of the build of commit c47
      - Count
      - Note
    * - chain length in a partition
-     - 1,624 to 1,625
-     - four chains a partition, 6,499 scan flip-flops
+     - 1,669 to 1,670
+     - four chains a partition, 6,679 scan flip-flops
    * - top flip-flops on each chain
-     - 284 to 285
-     - 4,559 scan flip-flops at the top
+     - 288 to 289
+     - 4,617 scan flip-flops at the top
    * - chain length, ``scan_in[C]`` to ``scan_out[C]``
-     - 1,909 to 1,910 flip-flops and two latches
+     - 1,957 to 1,959 flip-flops and two latches
      - shifted end to end by the gate-level shift simulation of the top
    * - lockup latches
      - 32
      - 16 in the partitions (one a chain), 16 at the top
    * - flip-flops on no chain
-     - 500
-     - 125 in each partition, none at the top
+     - 612
+     - 153 in each partition, none at the top
 
 A flip-flop whose data input has a path from a register of another clock stays a plain
 flip-flop and joins no chain. These are the first stages of the synchronizers and the registers
-that sample held configuration across the clock boundary, 125 in each partition. A chain that
+that sample held configuration across the clock boundary, 153 in each partition. A chain that
 ended on, or passed through, a first stage would put the stage's unsettled value into the chain,
 and the crossing checks refuse it. The second and later synchronizer stages are on the chains.
-The 500 plain flip-flops are not controllable or observable by scan, and the ATPG of the chip
+The 612 plain flip-flops are not controllable or observable by scan, and the ATPG of the chip
 treats them as unknown in capture.
 
 Power
@@ -355,7 +355,8 @@ partitions draw about 70% of it. At the top, the free clock root and its branche
 registers of the quad records (``qrec_data_q``), the timestamp and the configuration decoder
 keep running, and the queues, the deskew controller and the merge draw leakage alone. The
 figures below are from ``make r14-reports`` on release 1.4's routed layouts, in mW
-(:doc:`../runs/release_1_4`).
+(:doc:`../runs/release_1_4`); release 1.5's top idles at 2.770, 3.047 and 3.951 mW against a
+full load of 8.860, 10.599 and 13.786 mW (``make r15-reports``).
 
 .. list-table:: Idle standard-cell power of the top
    :header-rows: 1
@@ -392,10 +393,10 @@ figures below are from ``make r14-reports`` on release 1.4's routed layouts, in 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of release 1.4 from their final databases into
-``build/handoff/release_1.4/LEVEL``, and ``make handoff_1.3`` to ``make handoff_1.0`` build those
+``make handoff`` builds the views of both levels of release 1.5 from their final databases into
+``build/handoff/release_1.5/LEVEL``, and ``make handoff_1.4`` to ``make handoff_1.0`` build those
 of the earlier releases into ``build/handoff/release_1.N/LEVEL`` and ``build/handoff/LEVEL``.
-Chip integration takes release 1.4 (see Revisions). The views are built, not committed. The
+Chip integration takes release 1.5 (see Revisions). The views are built, not committed. The
 files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 .. list-table:: Hand-off files of a level
@@ -435,11 +436,11 @@ files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_t
      - func or shift, port budgets from the SS reference register
 
 Each Liberty view is read back against its level's routed database at its corner (``make
-LEVEL=... liberty_readback``). On release 1.4 the inputs agree within 0.1 ps at the partition,
-and at the top read up to 1.2 ps worse through the views. Outputs read 3 to 33 ps worse through
+LEVEL=... liberty_readback``). On release 1.5 the inputs agree within 0.1 ps at the partition,
+and at the top read up to 1.5 ps worse through the views. Outputs read 3 to 50 ps worse through
 the views, because a Liberty cell gives no credit for the clock path that the launching register
 shares with the register from which the budgets count. The top's ``rec_*`` outputs therefore
-read +5.5 ps of hold at FF through the fast view, where the routed top reads +21.7 ps.
+read +12.7 ps of hold at FF through the fast view, where the routed top reads +35.9 ps.
 :doc:`handoff` gives the read-back and the reference registers of the plain SDC files.
 
 Revisions
@@ -575,6 +576,38 @@ changed.
    * - Views
      - every hand-off view is new (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels)
 
+Release 1.5 is a new layout of both levels from release 1.0's sources with the patches of
+releases 1.1 to 1.5, made by the flow of release 1.0 (:doc:`../runs/release_1_5`). It mends four
+faults of release 1.4 (:doc:`design_review`, DR-41 to DR-44). Every lane boots on the first EIEOS
+after an exit from electrical idle with ``pipe_rx_valid`` low, so a training or a short recovery
+after an idle is recorded from its first EIEOS. After a release with a skip the write side sees
+the lane's fill within the skip and one cycle, so lanes in step no longer delete SKP words or run
+a cycle apart. A restart at any phase against an SKP leaves the lane descrambling correctly, and
+no lane folds blocks before its descrambler has seen an EIEOS or a standard SKP. After an EIOS no
+stream starts before an EIEOS, and a boot takes only parks at ``READ_THRESHOLD`` + 1 at most, so
+rapid exits from electrical idle no longer leave the lanes ever deeper. No other behaviour
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.5 against release 1.4
+   * - Top ports, pins and outline
+     - unchanged ports and port sides; the top's die is 255.74 x 227.07 um (58,071 um2), and
+       pin positions, cells, the clock trees and the scan chains differ from release 1.4
+   * - Partition ports
+     - unchanged
+   * - Partition outline
+     - 55.08 x 166.32 um (9,161 um2), with a margin of one row between core and die
+       (:doc:`floorplan`)
+   * - ``core_clk`` inside a partition
+     - 251.1 ps at SS from the partition's pin, within a share of 255 ps (release 1.4: 247.6
+       ps within 250)
+   * - Views
+     - every hand-off view is new (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels)
+
 What is not signed off
 ----------------------
 
@@ -592,23 +625,22 @@ The following lie outside what that run covers, or pass with a caveat.
 * Idle power is met for the block as a whole. The top alone idles at about a third of its own
   full load, because the timestamp, the configuration decoder and the free branch of its tree
   run while its queues and merge stop.
-* Releases 1.0 to 1.3 keep the faults that later releases mend, as Revisions and
-  :doc:`design_review` list them (DR-27 to DR-40). Release 1.4 mends DR-33 to DR-40.
-* A restart that ends while the first word of an SKP lies between the descrambler and the write
-  side leaves the lane descrambling wrongly until its next SKP (DR-41, open in release 1.4).
-* A boot that follows an EIOS exit can start its latest lane a few words above
-  ``READ_THRESHOLD``, since the lane drains its last stream while the next one arrives. Until the
-  spare read duty removes those words, a lane that joins with a lead near 20 words at a marker
-  interval of 63 to about 68 reads could be released one interval early. No run of the bench
-  reaches it, and no interval that the PCIe Base Specification allows lies there
-  (:doc:`../runs/release_1_4`).
+* Releases 1.0 to 1.4 keep the faults that later releases mend, as Revisions and
+  :doc:`design_review` list them (DR-27 to DR-44). Release 1.4 mends DR-33 to DR-40 and release
+  1.5 DR-41 to DR-44.
+* After a boot the lanes in step stand 5 to 7 words above ``READ_THRESHOLD`` until the spare
+  read duty removes them. In that time a lane 16 words ahead can be dropped once by the park
+  timeout, and at the full 20-word lane skew the earliest lane in step can stand up to 3 words
+  above the 24 that the SKP deletion threshold's budget allows for it.
+* A brief loss of ``pipe_rx_valid`` that hides a marker of a short interval can make the next
+  marker of that kind long, because the interval count holds while ``pipe_rx_valid`` is 0.
 * The controller has no lane enables, so a boot waits ``DESKEW_WINDOW`` cycles whenever a lane is
   disabled or lacks lock, and its lanes' first runs start that many words after the marker.
 * At marker intervals of 64 words or less no boot happens, and a joining lane is refused while
   markers of its kind come less than 63 common reads apart.
 * The sign-off runs of the bench use the default stimulus; ``make regression`` runs every run
   over seeds 1 to 20.
-* The 500 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
+* The 612 flip-flops on no scan chain (see Scan) are neither controlled nor observed by scan.
 * The gate-level simulations of scan and reset run without timing, except the partition's timed
   shift run. Sign-off has no antenna rules for the kit, so no antenna check was run, and no
   analysis of the package or bumps beyond the static IR drop was run.

@@ -783,3 +783,73 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 3,370
      - :doc:`release_1_4`
+   * - r15-tree-8
+     - osf_quad
+     - release 1.5's first layout (two-count RTL kept in binary, margin of two rows): the rxq tree at eight levels; sign-off FAIL on PIPE hold (-181.8 ps at SS), IR drop (0.58%), the die goal (9,309.6 um2) and mutants (80%)
+     - 
+     - 
+     - -182.9 (stage, SS)
+     - 0
+     - 
+     - 
+     - :doc:`release_1_5`
+   * - r15-cluster-28
+     - osf_quad
+     - experiment, 28 sinks a tree cluster: seven levels, routed repair leaves PIPE hold misses
+     - 
+     - 
+     - -144.8 (stage, SS)
+     - 0
+     - 
+     - 
+     - :doc:`release_1_5`
+   * - r15-cluster-32
+     - osf_quad
+     - experiment, 32 sinks a tree cluster: seven levels; slack and IR checks of sign-off pass (IR 0.36%)
+     - +27.3 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 
+     - 
+     - :doc:`release_1_5`
+   * - r15-margin-1
+     - osf_quad
+     - counts in Gray code alone, margin of one row, 32 sinks a cluster: die 9,160.9 um2; sign-off FAIL on IR drop (0.52%, VSS, a clock buffer at a memory halo's edge) and mutants (83.3%)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`release_1_5`
+   * - r15-cluster-24
+     - osf_quad
+     - experiment, 24 sinks a cluster with the margin of one row: hold met after the routed repair (+19.9 ps at SS), IR 0.52% at a memory halo's edge
+     - +26.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 
+     - 
+     - :doc:`release_1_5`
+   * - r15-quad
+     - osf_quad
+     - release 1.5, rows at the memories' halo edges cut, 24 sinks a cluster; SIGNOFF PASS of ``osf_quad_r15`` (IR 0.36%)
+     - +26.7 (stage) / +24.3 (sign-off)
+     - 0
+     - +10.1 (stage) / +7.1 (sign-off)
+     - 0
+     - 0
+     - 4,819
+     - :doc:`release_1_5`
+   * - r15-top
+     - osf_top
+     - release 1.5, new layout on the partition of r15-quad; SIGNOFF PASS of ``osf_top_r15``
+     - +18.7 (stage) / +39.3 (sign-off)
+     - 0
+     - +10.0 (stage) / +6.0 (sign-off)
+     - 0
+     - 0
+     - 3,385
+     - :doc:`release_1_5`

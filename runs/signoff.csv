@@ -79,6 +79,24 @@ osf_quad_r14,setup_slack_ns,0.025539
 osf_quad_r14,synth_cells,25690
 osf_quad_r14,timed_endpoints,27784
 osf_quad_r14,wire_length_um,150201
+osf_quad_r15,bench_beat_rate_pct,100
+osf_quad_r15,bench_block_pct,100
+osf_quad_r15,bench_cycles,6555
+osf_quad_r15,bench_join_lead_after_boot,16
+osf_quad_r15,bench_join_lead_drained,19
+osf_quad_r15,cell_area_um2,4819.43
+osf_quad_r15,core_area_um2,9041.64
+osf_quad_r15,die_area_um2,9160.91
+osf_quad_r15,excepted_endpoints,322
+osf_quad_r15,exceptions,18
+osf_quad_r15,hold_slack_ns,0.007089
+osf_quad_r15,max_delays_ns,1
+osf_quad_r15,period_ns,1
+osf_quad_r15,power_mw,42.322
+osf_quad_r15,setup_slack_ns,0.024255
+osf_quad_r15,synth_cells,26050
+osf_quad_r15,timed_endpoints,28112
+osf_quad_r15,wire_length_um,152087
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
@@ -159,3 +177,21 @@ osf_top_r14,setup_slack_ns,0.021592
 osf_top_r14,synth_cells,16297
 osf_top_r14,timed_endpoints,23158
 osf_top_r14,wire_length_um,282114
+osf_top_r15,bench_beat_rate_pct,100
+osf_top_r15,bench_block_pct,100
+osf_top_r15,bench_cycles,6555
+osf_top_r15,bench_join_lead_after_boot,16
+osf_top_r15,bench_join_lead_drained,19
+osf_top_r15,cell_area_um2,3384.54
+osf_top_r15,core_area_um2,57033.6
+osf_top_r15,die_area_um2,58071.8
+osf_top_r15,excepted_endpoints,80
+osf_top_r15,exceptions,6
+osf_top_r15,hold_slack_ns,0.005971
+osf_top_r15,max_delays_ns,2.5
+osf_top_r15,period_ns,1
+osf_top_r15,power_mw,267.298
+osf_top_r15,setup_slack_ns,0.039348
+osf_top_r15,synth_cells,16297
+osf_top_r15,timed_endpoints,23158
+osf_top_r15,wire_length_um,281832
