@@ -1039,8 +1039,9 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        one timestamp on all 16 lanes (DR-42). A join after exits phase makes four exits 2 to 16
        blocks of noise apart and then brings lanes 9 to 20 words ahead in at SKP intervals of
        16 to 18 blocks: no record out of line, no word dropped, no overflow, and every lead of
-       16 words or less joins (DR-44). Last, two exits close together whose first SKP marker is
-       long only because an SKP in the noise does not count
+       16 words or less joins (DR-44). Last come two exits close together, after which the first
+       SKP marker is long only because an SKP in the noise does not count, and every lane's
+       first run must start at that marker
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
        odd and even numbers of restarts. The first packet after each of these pulses reads

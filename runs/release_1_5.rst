@@ -28,9 +28,9 @@ Each fault has a phase of the bench that fails on release 1.4 and passes on rele
      - ``rearm``, arm sweep on an SKP; ``reset_rxq``, rxq reset sweep on an SKP; ``rearm``,
        silent lanes back before a control SKP
      - ``rxq reset of quad 0 on an SKP at block 2931: lane 0 at -16: 82 records match no blocks
-       offered, the first record 04001500 (type 0, count 21)``; ``arm on an SKP ...: lane 0 at
-       -17: 16 records match no blocks offered``; ``silent lanes back before a control SKP:
-       LANE_IN_STEP 9999``
+       offered, the first record 04001500 at ts 12175 (type 0, count 21)``; ``arm on an SKP at
+       block 43763: lane 0 at -6: 31 records match no blocks offered``; ``silent lanes back
+       before a control SKP: LANE_IN_STEP 9999``
      - passes, seeds 1 to 20
    * - DR-42
      - ``eidle``, idle exit
@@ -40,13 +40,17 @@ Each fault has a phase of the bench that fails on release 1.4 and passes on rele
      - passes
    * - DR-43
      - ``rearm``, boot on the timeout 72 ns after a disarm; join 16 words ahead after a boot
-     - ``21 records out of line, first block 44529 (BLOCK_EIEOS) on lane 1 ..., 1 cycles
-       before the latest lane``, ``30 quad records of one block in two beats``
+     - ``rearm 72 ns after a disarm, boot on the timeout: 26 records out of line, first block
+       45359 (BLOCK_EIEOS) on lane 1 at ts 176550, 1 cycles before the latest lane``, ``34 quad
+       records of one block in two beats``, ``join 20 words behind the lanes in step: 3 records
+       out of line``
      - passes
    * - DR-44
      - ``eidle``, join after exits
-     - ``lane 5 has 55 records out of line by up to 63 cycles``, ``WORD_DROPS grew on every
-       lane, lane 0 from 6 to 59``, ``quad N LANE_STATUS f0f0``
+     - ``exits from electrical idle: WORD_DROPS grew on every lane, lane 0 from 6 to 70``,
+       ``quad 0 LANE_STATUS 00ff reports a buffer overflow or underflow``; the run prints 25
+       lines, and a version of the bench that printed fewer ahead of the phase's own showed
+       ``lane 5 has 55 records out of line by up to 63 cycles``
      - passes
 
 Decisions in the mend
@@ -217,7 +221,5 @@ What was not run or stays open
   already holds its copy of the read pointer at 0 when the change could reach it. The top's
   control mutant 98 (release 1.4's 99) is reached only through the read side's pointer
   assertion, which sign-off's runs of the bench do not evaluate.
-- The fault 2 test's normal release 20 words behind detects nothing on release 1.4; the join 16
-  words ahead after a boot is the test that fails there.
 - The bench's arm sweep arms inside a pause of nine words on every lane, so that each trial's
   position comes from its own ``WORD_DROPS``; no arm on continuous data falls on an SKP.
