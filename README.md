@@ -20,7 +20,14 @@ The routed partition alone is in `doc/images/osf_quad_routed.png`; both pictures
 Figures are those of release 1.5 in the working build of commit 5c8dd20: both levels laid out by
 `make LEVEL=osf_quad r15-final r15-views` and `make LEVEL=osf_top r15-final r15-views`, `signoff
 run --record` of each level, and the project's own checks with `r15-` in front.
-runs/release_1_5.rst records the release.
+runs/release_1_5.rst records the release. `make signoff` on a clean clone of commit 1cf41ca, with
+an empty build folder and an empty environment and home folder, repeated them: 27 of 27 steps
+passed in 53 minutes (release 1.5's layouts of both levels, SIGNOFF PASS of both with sign-off's
+record check passing 20 of 20 figures at each level, the floorplan checks, the equivalence of
+both routed levels, the bench over seeds 1 to 20, `late_stop_lag`, `powerup_sim`, the project's
+own checks, the per-corner reports, the hand-off views and their read-back). The clone lay
+outside the checkout's folder, so sign-off's lock check had nothing to compare there; `signoff
+lock` in the checkout passes.
 
 | Target | Limit | osf_quad | osf_top | Run |
 |---|---|---|---|---|
@@ -158,8 +165,9 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (28 steps in 19 minutes in the last clean run, of commit
-4292c00, with an empty environment, alone on the machine; within the 20 minutes aimed at). It
+The test command is `make ci` (28 steps in 27 minutes on a clean clone of commit 1cf41ca with an
+empty environment, while `make signoff` ran beside it on the same machine; release 1.4's run
+alone took 19 minutes, within the 20 minutes aimed at). It
 runs on release 1.5: the bench, coverage and mutants of both levels
 through `signoff`, every run of the bench over seeds 1 to 3, the power-up bench and its refusal
 of release 1.3, the partition's synthesis and placement with the flow check and the floorplan
