@@ -165,9 +165,9 @@ The project needs the installed tools named in `tools/README.rst`, the ASAP7 pla
 OpenROAD flow under `$FLOW_HOME`, Verilator, and the machine's sign-off command `signoff`, which
 is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
-The test command is `make ci` (28 steps in 27 minutes on a clean clone of commit 1cf41ca with an
-empty environment, while `make signoff` ran beside it on the same machine; release 1.4's run
-alone took 19 minutes, within the 20 minutes aimed at). It
+The test command is `make ci` (28 steps in 24 minutes on a clean clone of commit 47e7f07 with
+an empty environment, alone on the machine, over the 20 minutes aimed at: the bench and mutants
+of both levels take 14 of them; release 1.4's run took 19). It
 runs on release 1.5: the bench, coverage and mutants of both levels
 through `signoff`, every run of the bench over seeds 1 to 3, the power-up bench and its refusal
 of release 1.3, the partition's synthesis and placement with the flow check and the floorplan
