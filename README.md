@@ -167,7 +167,7 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
 The test command is `make ci` (28 steps in 24 minutes on a clean clone of commit 47e7f07 with
 an empty environment, alone on the machine, over the 20 minutes aimed at: the bench and mutants
-of both levels take 14 of them; release 1.4's run took 19). It
+of both levels take 13 of them; release 1.4's run took 19). It
 runs on release 1.5: the bench, coverage and mutants of both levels
 through `signoff`, every run of the bench over seeds 1 to 3, the power-up bench and its refusal
 of release 1.3, the partition's synthesis and placement with the flow check and the floorplan
