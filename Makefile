@@ -143,7 +143,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v _SS.spef _TT.spef _F
   $(HANDOFF_VIEWS)
 export HANDOFF_SDC
 
-handoff: handoff_1.5
+handoff: handoff_1.6
 
 handoff_1.0:
 	$(MAKE) LEVEL=osf_quad handoff_level
@@ -577,13 +577,13 @@ ci:
 # newest release and the project's own checks. SIGNOFF_RELEASES names others,
 # each built from the checkout alone, and signoff_earlier signs off the
 # releases before the newest.
-SIGNOFF_RELEASES ?= 1.5
+SIGNOFF_RELEASES ?= 1.6
 
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_RELEASES)
 
 signoff_earlier:
-	bash scripts/signoff.sh 1.0 1.1 1.2 1.3 1.4
+	bash scripts/signoff.sh 1.0 1.1 1.2 1.3 1.4 1.5
 
 # Functional ECOs of the released partition. Each release's patches in
 # eco/release_N apply, after those of the releases before it, to copies of the
@@ -615,7 +615,7 @@ ECO3_RTL = $(patsubst rtl/%,$(ECO3_DIR)/rtl/%,$(RTL))
 QUAD_ECO3 = $(BUILD_DIR)/osf_quad_eco3
 TOP_ECO3 = $(BUILD_DIR)/osf_top_eco3
 
-# releases 1.4 and 1.5, new layouts of the patched sources (below)
+# releases 1.4 to 1.6, new layouts of the patched sources (below)
 ECO4_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
 ECO4_DIR = $(BUILD_DIR)/eco4
 ECO4_STAMP = $(ECO4_DIR)/patched
@@ -624,6 +624,10 @@ ECO5_PATCHES = $(ECO4_PATCHES) $(sort $(wildcard eco/release_1.5/*.patch))
 ECO5_DIR = $(BUILD_DIR)/eco5
 ECO5_STAMP = $(ECO5_DIR)/patched
 ECO5_RTL = $(patsubst rtl/%,$(ECO5_DIR)/rtl/%,$(RTL))
+ECO6_PATCHES = $(ECO5_PATCHES) $(sort $(wildcard eco/release_1.6/*.patch))
+ECO6_DIR = $(BUILD_DIR)/eco6
+ECO6_STAMP = $(ECO6_DIR)/patched
+ECO6_RTL = $(patsubst rtl/%,$(ECO6_DIR)/rtl/%,$(RTL))
 
 QUAD_RELEASED = $(BUILD_DIR)/osf_quad/final/osf_quad
 TOP_RELEASED = $(BUILD_DIR)/osf_top/final/osf_top
@@ -895,14 +899,16 @@ release_sources_1.2 = $(ECO2_DIR)
 release_sources_1.3 = $(ECO3_DIR)
 release_sources_1.4 = $(ECO4_DIR)
 release_sources_1.5 = $(ECO5_DIR)
+release_sources_1.6 = $(ECO6_DIR)
 release_stamp_1.0 =
 release_stamp_1.1 = $(ECO_STAMP)
 release_stamp_1.2 = $(ECO2_STAMP)
 release_stamp_1.3 = $(ECO3_STAMP)
 release_stamp_1.4 = $(ECO4_STAMP)
 release_stamp_1.5 = $(ECO5_STAMP)
+release_stamp_1.6 = $(ECO6_STAMP)
 BENCH_RUNS = workload idle stall training l0_ssc eidle reset_core reset_rxq rearm cfg overflow deskew
-REGRESSION_RTL ?= 1.5
+REGRESSION_RTL ?= 1.6
 REGRESSION_BENCH ?= $(REGRESSION_RTL)
 REGRESSION_SEEDS ?= $(shell seq 1 20)
 REGRESSION_TESTS ?= $(BENCH_RUNS)
@@ -912,7 +918,7 @@ REGRESSION_BENCH_DIR = $(release_sources_$(REGRESSION_BENCH))
 .PHONY: regression
 regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENCH))
 	@test -n "$(REGRESSION_RTL_DIR)" -a -n "$(REGRESSION_BENCH_DIR)" || \
-	  { echo "FAIL regression: releases are 1.0 to 1.5"; exit 1; }
+	  { echo "FAIL regression: releases are 1.0 to 1.6"; exit 1; }
 	@echo "regression: RTL of release $(REGRESSION_RTL), bench and model of release $(REGRESSION_BENCH)"
 	@$(MAKE) --no-print-directory ECO_READ=1 SEEDS="$(REGRESSION_SEEDS)" SEED_TESTS="$(REGRESSION_TESTS)" \
 	  SEEDS_DIR=$(BUILD_DIR)/regression/rtl_$(REGRESSION_RTL)_bench_$(REGRESSION_BENCH) \
@@ -928,13 +934,13 @@ regression: $(release_stamp_$(REGRESSION_RTL)) $(release_stamp_$(REGRESSION_BENC
 LATE_STOP_DIR = $(BUILD_DIR)/late_stop
 LATE_STOP_LAGS ?= 19 20
 LATE_STOP_SEEDS ?= $(shell seq 1 20)
-LATE_STOP_RELEASE ?= 1.5
+LATE_STOP_RELEASE ?= 1.6
 LATE_STOP_SOURCES = $(release_sources_$(LATE_STOP_RELEASE))
 
 .PHONY: late_stop_lag
 late_stop_lag: $(release_stamp_$(LATE_STOP_RELEASE))
 	@test -n "$(release_stamp_$(LATE_STOP_RELEASE))" || \
-	  { echo "FAIL late_stop_lag: releases are 1.1 to 1.5"; exit 1; }
+	  { echo "FAIL late_stop_lag: releases are 1.1 to 1.6"; exit 1; }
 	@status=0; \
 	for lag in $(LATE_STOP_LAGS); do \
 	  dir=$(LATE_STOP_DIR)/release_$(LATE_STOP_RELEASE)/lag_$$lag; \
@@ -995,12 +1001,12 @@ equivalence-eco3-top: $(TOP_ECO3)/final/osf_top.v $(TOP_ECO3)/synth/osf_top.v
 equivalence-eco2: $(QUAD_ECO2)/final/osf_quad.v $(QUAD_ECO2)/synth/osf_quad.v
 	$(call equivalence_routed,$(QUAD_ECO2)/equivalence,$(QUAD_ECO2)/final/osf_quad.v,$(ECO2_RTL),$(QUAD_ECO2)/synth/stages,proof_eco2)
 
-# Releases 1.4 and 1.5 are new layouts of both levels from release 1.0's
+# Releases 1.4 to 1.6 are new layouts of both levels from release 1.0's
 # sources with the patches of the releases up to them. Their flow is the one
 # of release 1.0, run by a sub-make with a build folder of its own, so every
 # stage and check of the flow takes the release's sources: make LEVEL=osf_top
-# r15-final builds the partition and then the top, and make LEVEL=...
-# r15-TARGET runs any target on the release's layouts.
+# r16-final builds the partition and then the top, and make LEVEL=...
+# r16-TARGET runs any target on the release's layouts.
 
 # paths that this make exported for its own build folder stay out of the sub-make
 RELEASE_UNEXPORT = VIEWS_DIR REPORT_DB FLOORPLAN_LOG FLAT_TOP FLAT_PARTITION POWER_DIR POWER_DB POWER_STAGE
@@ -1054,7 +1060,9 @@ endef
 
 $(eval $(call release_layout,r14,1.4,$(ECO4_DIR),$(ECO4_PATCHES)))
 $(eval $(call release_layout,r15,1.5,$(ECO5_DIR),$(ECO5_PATCHES)))
+$(eval $(call release_layout,r16,1.6,$(ECO6_DIR),$(ECO6_PATCHES)))
 
 eco4_sources: r14_sources
 eco5_sources: r15_sources
-.PHONY: eco4_sources eco5_sources
+eco6_sources: r16_sources
+.PHONY: eco4_sources eco5_sources eco6_sources

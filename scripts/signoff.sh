@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# sign-off of the releases named as arguments (1.0 to 1.5): the layouts
+# sign-off of the releases named as arguments (1.0 to 1.6): the layouts
 # from the checkout to GDS with the ECOs that they need, the sign-off command
 # on each level of each release, then the project's own checks; every step
 # runs, and the summary line counts them
@@ -8,12 +8,12 @@ cd "$(dirname "$0")/.."
 
 releases=("$@")
 if [ ${#releases[@]} -eq 0 ]; then
-  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0 to 1.5"
+  echo "usage: scripts/signoff.sh RELEASE..., with releases 1.0 to 1.6"
   exit 2
 fi
 for release in "${releases[@]}"; do
   case $release in
-    1.0|1.1|1.2|1.3|1.4|1.5) ;;
+    1.0|1.1|1.2|1.3|1.4|1.5|1.6) ;;
     *) echo "no release $release"; exit 2 ;;
   esac
 done
@@ -55,7 +55,7 @@ step() {
 }
 
 # layouts: release 1.0 from the checkout, then each ECO on the release before
-# it, and the own layouts of releases 1.4 and 1.5 from their patched sources
+# it, and the own layouts of releases 1.4 to 1.6 from their patched sources
 if wants 1.0 || wants 1.1 || wants 1.2 || wants 1.3; then
   step build_osf_quad make LEVEL=osf_quad final views
   step build_osf_top make LEVEL=osf_top final
@@ -74,6 +74,9 @@ if wants 1.4; then
 fi
 if wants 1.5; then
   step build_r15 make LEVEL=osf_top r15-final r15-views
+fi
+if wants 1.6; then
+  step build_r16 make LEVEL=osf_top r16-final r16-views
 fi
 
 # the project's own checks of one release's layouts; PREFIX is the make
@@ -169,6 +172,21 @@ if wants 1.5; then
   step late_stop_lag_r15 make late_stop_lag LATE_STOP_RELEASE=1.5
   step powerup_r15 make r15-powerup_sim
   own_checks r15- _r15 handoff_1.5
+fi
+
+# release 1.6: a new layout of both levels, checked as release 1.5 was
+if wants 1.6; then
+  step signoff_osf_quad_r16 signoff run signoff/osf_quad_r16.toml --out build/signoff/osf_quad_r16
+  step signoff_osf_top_r16 signoff run signoff/osf_top_r16.toml --out build/signoff/osf_top_r16
+  for level in osf_quad osf_top; do
+    step floorplan_${level}_r16 make LEVEL=$level r16-check
+  done
+  step equivalence_r16 make equivalence-r16
+  step equivalence_r16_top make equivalence-r16-top
+  step regression_r16 make regression REGRESSION_RTL=1.6
+  step late_stop_lag_r16 make late_stop_lag LATE_STOP_RELEASE=1.6
+  step powerup_r16 make r16-powerup_sim
+  own_checks r16- _r16 handoff_1.6
 fi
 
 echo
