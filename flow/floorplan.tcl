@@ -17,7 +17,9 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set margin $::env(CORE_MARGIN)
+# the core keeps to the site and row grid, on which the rows are made
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
 
 # areas of the synthesized netlist
 set cell_area 0.0
@@ -46,7 +48,7 @@ if {[info exists ::env(TOP_QUEUE_MACRO)]} {
   set slice [expr {max($pin_span, $queue_span)}]
   set parts $::env(TOP_PARTITIONS)
   set die_width [expr {($parts * $slice - ($parts - 1) * $::env(TOP_PARTITION_CHANNEL)) / $parts}]
-  set core_width [snap [expr {$die_width - 2 * $margin}] $site_width]
+  set core_width [snap [expr {$die_width - 2 * $margin_x}] $site_width]
   puts "floorplan: top slice [format %.2f $slice] um (pins [format %.2f $pin_span], queues [format %.2f $queue_span])"
 } else {
   # the last slice holds its queue memories too
@@ -55,7 +57,7 @@ if {[info exists ::env(TOP_QUEUE_MACRO)]} {
   set queues [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $::env(QUEUE_MACRO)]]
   set queue_span [expr {$queues / $parts * ([um [$queue_master getWidth]] + $::env(QUEUE_PIN_CHANNEL))}]
   set last_x [expr {[lindex [partition_origin [expr {$parts - 1}]] 0] + max($partition_width, $queue_span)}]
-  set core_width [expr {[snap [expr {$last_x - $margin}] $site_width] + $site_width}]
+  set core_width [expr {[snap [expr {$last_x - $margin_x}] $site_width] + $site_width}]
 }
 
 # core height: the cells, macros and taps at the starting utilization; a
@@ -75,10 +77,10 @@ proc core_height {tap_share} {
 }
 
 proc make_core {core_height} {
-  global margin core_width
+  global margin_x margin_y core_width
   initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 }
 
 # the taps' share of the core from a first cut

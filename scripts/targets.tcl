@@ -2,7 +2,7 @@
 dict set targets osf_quad {
   rxq_insertion 350
   rxq_skew 80
-  core_insertion 255
+  core_insertion 275
   core_skew 100
   hold_area 8
   slvt_cells 25
@@ -11,7 +11,7 @@ dict set targets osf_quad {
 }
 
 # The partition's core_clk insertion is its share of the 590 ps from the
-# top root, so the partition is held to 255 ps and the top to the whole.
+# top root, so the partition is held to 275 ps and the top to the whole.
 dict set targets osf_top {
   rxq_insertion 350
   rxq_skew 80

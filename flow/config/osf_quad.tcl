@@ -13,8 +13,9 @@ set ::env(REPORT_PATHS) 20
 # floorplan
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(CORE_UTILIZATION) 54
-# one row between core and die keeps the frozen outline at 54% with release 1.5's cells
-set ::env(CORE_MARGIN) 0.27
+# three sites beside the core and one row above and below keep the frozen
+# outline at 54% with release 1.6's cells
+set ::env(CORE_MARGIN) 0.135
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAP_DISTANCE) 25
 
