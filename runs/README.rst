@@ -853,3 +853,53 @@ repeats exactly. The runs recorded before that setting name their own count; tho
      - 0
      - 3,385
      - :doc:`release_1_5`
+   * - r16-first
+     - osf_quad
+     - release 1.6's first layout (the read side's drop depth in a register of its own, margin of one row): 616 rows, die 9,190.6 um2 over the frozen 9,180; not signed off
+     - +20.0 (stage)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`release_1_6`
+   * - r16-seek-9
+     - osf_quad
+     - ``BOOT_SEEK_THRESHOLD`` 9, margin on the site and row grid: the clock tree stage's hold repair stopped short; sign-off FAIL on hold (PIPE inputs, 171 endpoints)
+     - +25.7 (sign-off)
+     - 0
+     - -136.4 (sign-off, SS)
+     - 0
+     - 
+     - 
+     - :doc:`release_1_6`
+   * - r16-stale-views
+     - osf_top
+     - top built on the partition's views of an earlier layout: sign-off FAIL on LVS, 1,583 nets open at the partitions' pins
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_6`
+   * - r16-quad
+     - osf_quad
+     - release 1.6, three sites beside the core and one row above and below; SIGNOFF PASS of ``osf_quad_r16`` (IR 0.36%)
+     - +26.8 (stage) / +25.5 (sign-off)
+     - 0
+     - +10.0 (stage) / +9.6 (sign-off)
+     - 0
+     - 0
+     - 4,824
+     - :doc:`release_1_6`
+   * - r16-top
+     - osf_top
+     - release 1.6, new layout on the partition of r16-quad; SIGNOFF PASS of ``osf_top_r16``
+     - +19.4 (stage) / +31.5 (sign-off)
+     - 0
+     - +10.1 (stage) / +8.3 (sign-off)
+     - 0
+     - 0
+     - 3,363
+     - :doc:`release_1_6`

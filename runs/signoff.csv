@@ -97,6 +97,24 @@ osf_quad_r15,setup_slack_ns,0.024255
 osf_quad_r15,synth_cells,26050
 osf_quad_r15,timed_endpoints,28112
 osf_quad_r15,wire_length_um,152087
+osf_quad_r16,bench_beat_rate_pct,100
+osf_quad_r16,bench_block_pct,100
+osf_quad_r16,bench_cycles,6555
+osf_quad_r16,bench_join_lead_after_boot,20
+osf_quad_r16,bench_join_lead_drained,17
+osf_quad_r16,cell_area_um2,4823.57
+osf_quad_r16,core_area_um2,9077.45
+osf_quad_r16,die_area_um2,9160.91
+osf_quad_r16,excepted_endpoints,322
+osf_quad_r16,exceptions,18
+osf_quad_r16,hold_slack_ns,0.009559
+osf_quad_r16,max_delays_ns,1
+osf_quad_r16,period_ns,1
+osf_quad_r16,power_mw,42.3608
+osf_quad_r16,setup_slack_ns,0.025502
+osf_quad_r16,synth_cells,26081
+osf_quad_r16,timed_endpoints,28148
+osf_quad_r16,wire_length_um,147770
 osf_top,bench_beat_rate_pct,100
 osf_top,bench_block_pct,100
 osf_top,bench_cycles,6555
@@ -195,3 +213,21 @@ osf_top_r15,setup_slack_ns,0.039348
 osf_top_r15,synth_cells,16297
 osf_top_r15,timed_endpoints,23158
 osf_top_r15,wire_length_um,281832
+osf_top_r16,bench_beat_rate_pct,100
+osf_top_r16,bench_block_pct,100
+osf_top_r16,bench_cycles,6555
+osf_top_r16,bench_join_lead_after_boot,20
+osf_top_r16,bench_join_lead_drained,17
+osf_top_r16,cell_area_um2,3362.79
+osf_top_r16,core_area_um2,57033.6
+osf_top_r16,die_area_um2,58071.8
+osf_top_r16,excepted_endpoints,80
+osf_top_r16,exceptions,6
+osf_top_r16,hold_slack_ns,0.008348
+osf_top_r16,max_delays_ns,2.5
+osf_top_r16,period_ns,1
+osf_top_r16,power_mw,267.315
+osf_top_r16,setup_slack_ns,0.031524
+osf_top_r16,synth_cells,16126
+osf_top_r16,timed_endpoints,23194
+osf_top_r16,wire_length_um,278553
