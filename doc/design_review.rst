@@ -15,8 +15,9 @@ while running the bench over stimulus seeds for release 1.3 (:doc:`../runs/seeds
 DR-40 are faults of release 1.3 with input that the documents allow, which release 1.4 mends in
 a new layout of both levels (:doc:`../runs/release_1_4`), and DR-41 a weakness seen while
 testing them. Release 1.5 mends DR-41 to DR-44, faults of release 1.4, in a new layout of both
-levels (:doc:`../runs/release_1_5`). Tests are runs of the top-level testbench, named by their
-``test=`` argument.
+levels (:doc:`../runs/release_1_5`). Release 1.6 mends DR-45 to DR-48, faults of release 1.5, in
+a new layout of both levels (:doc:`../runs/release_1_6`). Tests are runs of the top-level
+testbench, named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +468,52 @@ levels (:doc:`../runs/release_1_5`). Tests are runs of the top-level testbench, 
      - ``test=eidle``, join after exits phase: four exits 2 to 16 blocks of noise apart, then
        lanes 9 to 20 words ahead at SKP intervals of 16 to 18 blocks; no record out of line, no
        word dropped, no overflow, and leads of 16 words or less join. Release 1.4 fails it.
+   * - DR-45
+     - serious
+     - Three forms of exit from electrical idle keep some or all lanes from booting on the
+       exit's first EIEOS marker, so the first EIEOS interval is lost, and with it a short
+       recovery. An EIOS that follows an EIEOS by fewer than 64 words leaves the exit's EIEOS
+       marker short. Noise passed on with ``pipe_rx_valid`` set inside the idle leaves a short
+       stream in the buffer ahead of the exit's stream. An idle of the 20-word minimum at the
+       full 20-word skew leaves the early lanes holding part of their last stream, so they park
+       above the fill limit of DR-44 and are dropped.
+     - From an EIOS until an EIEOS word or a written marker, both marker counts stand at 64.
+       The fill limit of DR-44 is gone. While no lane is in step a lane seeks at
+       ``BOOT_SEEK_THRESHOLD`` (10), and a boot is refused only when all its parks are deep. A
+       stopped lane seeks at once when entries follow its stop entry.
+     - ``test=eidle``, EIEOS exit phase, cases A, B and C (the three forms): every lane's first
+       run after each exit starts at the first EIEOS marker. Release 1.5 fails it.
+   * - DR-46
+     - moderate
+     - After a boot the lanes in step stand 5 to 7 words above ``READ_THRESHOLD`` (the boot
+       lag). The earliest lane, 20 words ahead, then deletes an SKP word within the lag and
+       reads the next block a cycle ahead of the other lanes.
+     - While no lane is in step a lane seeks at ``BOOT_SEEK_THRESHOLD`` (10), and the common
+       read runs for the four cycles after a boot's release without waiting for fill reports,
+       which the boot's lanes take from their release on. The boot lag is 0 to 3 words.
+     - ``test=rearm``, boot-lag phase: boots with lanes up to 20 words apart, each followed by
+       an SKP within the lag; no SKP word deleted in step and no record out of line. Release
+       1.5 fails it.
+   * - DR-47
+     - moderate
+     - At SKP intervals of 40 words, a marker that a lane misses makes its next marker long.
+       Two lanes 16 to 20 words apart that each miss one marker park on different markers, and
+       the boot releases both, with their records one interval apart. The first form misses
+       the marker by a corrupt block. The second, with ``pipe_rx_valid`` at 0 for the block,
+       fails only on release 1.5, whose count held while ``pipe_rx_valid`` was 0 (DR-42).
+     - Outside an electrical idle announced by an EIOS, a word typed BAD or OTHER_OS or a cycle
+       with ``pipe_rx_valid`` at 0 restarts both marker counts.
+     - ``test=deskew``, missed-marker trials: no lane boots while the interval stays at 40
+       words, and all 16 boot together at the first long marker. Release 1.4 fails the first
+       form and release 1.5 both.
+   * - DR-48
+     - minor
+     - With the lanes in step at ``READ_THRESHOLD``, a lane that sees its stream end during a
+       pause of the common read drains ahead of the others, and the last blocks of the stream
+       carry start timestamps one to three cycles apart. The boot lag of release 1.5 kept the
+       lanes deeper after each boot and hid it. Found while mending DR-46.
+     - A draining lane keeps to the common read while any lane is in step, and reports a full
+       fill so that it never holds the common read back.
+     - ``test=eidle`` over seeds 1 to 40: the last blocks of each stream carry one timestamp on
+       every lane that was in step. With the boot of release 1.6 and the draining rule of
+       release 1.5 it fails at 8 of 40 seeds, on the run's first EIOS.

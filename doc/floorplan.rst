@@ -38,11 +38,12 @@ ends at detailed placement against 7), and laid again with their taps before fil
 Partition height
 ----------------
 
-The partition's cells take 3,883 um2 and its four lane memories 936 um2. At 54% starting
-utilization (cells, taps and memories over the core), a die 55.08 um wide and a margin of one
-row (0.27 um) between core and die, the core is 54.54 x 165.78 um and the die 55.08 x
-166.32 um, 9,161 um2 within the frozen outline of 9,180 um2. The check of the placed design
-reads 53.9% at the start.
+The partition's cells take 3,909 um2 and its four lane memories 936 um2. The margin between
+core and die keeps to the site and row grid: three sites (0.162 um) at the sides and one row
+(0.27 um) above and below. At 54% starting utilization (cells, taps and memories over the
+core) and a die 55.08 um wide, the core is 54.756 x 165.78 um (1,014 sites by 614 rows) and the
+die 55.08 x 166.32 um, 9,161 um2 within the frozen outline of 9,180 um2. The floorplan reads
+54.0% at the start.
 
 Partition placement
 -------------------

@@ -3,9 +3,9 @@ Hand-off views
 
 Chip integration takes ``osf_top`` as a hardened block, and ``osf_quad`` for a reading of the
 top with its partitions. Both levels are handed over as the same set of views, which
-``make handoff`` builds for the newest release, 1.5, into ``build/handoff/release_1.5/LEVEL``
-from that release's own layouts in ``build/release_1.5``. ``make handoff_1.0`` to ``make
-handoff_1.4`` build the earlier releases into ``build/handoff/LEVEL`` and
+``make handoff`` builds for the newest release, 1.6, into ``build/handoff/release_1.6/LEVEL``
+from that release's own layouts in ``build/release_1.6``. ``make handoff_1.0`` to ``make
+handoff_1.5`` build the earlier releases into ``build/handoff/LEVEL`` and
 ``build/handoff/release_1.N/LEVEL`` from their layouts and ECOs.
 The files carry the level's name in front (``osf_top_slow.lib``,
 ``osf_top_SS.spef``, ``osf_top_func.sdc``).

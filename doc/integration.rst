@@ -51,7 +51,7 @@ every sink adds (from the port to the first net that branches) taken back, as th
 back for each pair. The figure without that credit stands beside it. Every flip-flop, lockup
 latch and memory on the clock is counted, in all four partitions and at the top.
 
-.. list-table:: Clock insertion and skew of the routed block of release 1.5, in ps (5% derates)
+.. list-table:: Clock insertion and skew of the routed block of release 1.6, in ps (5% derates)
    :header-rows: 1
    :widths: 16 10 16 16 20 22
 
@@ -63,50 +63,50 @@ latch and memory on the clock is counted, in all four partitions and at the top.
      - Limit (insertion / skew)
    * - ``core_clk``
      - SS
-     - 438.7
-     - 81.4
-     - 101.2
+     - 453.1
+     - 91.4
+     - 113.6
      - 590 / 100
    * - ``core_clk``
      - TT
-     - 323.1
-     - 65.4
-     - 78.7
+     - 332.7
+     - 70.1
+     - 85.2
      - 590 / 100
    * - ``core_clk``
      - FF
-     - 259.4
-     - 57.4
-     - 67.2
+     - 266.1
+     - 60.0
+     - 71.2
      - 590 / 100
    * - ``rxq_clk_N``
      - SS
-     - 240.5
-     - 61.6
-     - 61.6
+     - 240.2
+     - 54.8
+     - 54.8
      - 350 / 80
    * - ``rxq_clk_N``
      - TT
-     - 170.8
-     - 42.8
-     - 42.8
+     - 171.2
+     - 38.8
+     - 38.8
      - 350 / 80
    * - ``rxq_clk_N``
      - FF
-     - 133.5
-     - 33.8
-     - 33.8
+     - 133.2
+     - 30.6
+     - 30.6
      - 350 / 80
 
-The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pin is a record queue
-memory's read clock at the top, which the tree
-schedules ahead of its registers on purpose, and the latest a register of the deskew controller.
-Inside a partition ``core_clk`` takes 251.1 ps at SS from the partition's pin, within its 255 ps
-share of the 590 ps.
+The four ``rxq_clk_N`` read alike to 0.1 ps. The earliest ``core_clk`` pins are a register of the
+merge at SS and record queue memories' read clocks at TT and FF, which the tree schedules ahead
+of their registers on purpose, and the latest a partition's lane memory read clock. Inside a
+partition ``core_clk`` takes 270.6 ps at SS from the partition's pin, within its 275 ps share of
+the 590 ps.
 
-The uncredited ``core_clk`` skew at SS lies just above 100 ps. It is the late and early derates applied
-to the 200 ps or so of tree that every sink shares, which no pair of registers sees, since the
-timer credits that common path in every setup and hold check.
+The uncredited ``core_clk`` skew at SS is 113.6 ps, over 100 ps. It is the late and early derates
+applied to the 200 ps or so of tree that every sink shares, which no pair of registers sees, since
+the timer credits that common path in every setup and hold check.
 
 Ports and budgets
 -----------------
@@ -275,7 +275,7 @@ continues through top flip-flops to ``scan_out[C]``. Inside the partition the ch
 share of the rxq flip-flops first and then its share of the core flip-flops, with a DLLx1 lockup
 latch where it passes from the rxq tree to the core tree, and a second lockup latch at the top
 where it leaves the partition. The chains are stitched by location, so their lengths follow the
-placement. The figures below are from the final netlists of release 1.5 in the working build of commit 5c8dd20, which the clean run of the README repeats.
+placement. The figures below are from the final netlists of release 1.6 in the working build of the README.
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +285,13 @@ placement. The figures below are from the final netlists of release 1.5 in the w
      - Count
      - Note
    * - chain length in a partition
-     - 1,669 to 1,670
-     - four chains a partition, 6,679 scan flip-flops
+     - 1,671 to 1,673
+     - four chains a partition, 6,688 scan flip-flops
    * - top flip-flops on each chain
-     - 288 to 289
-     - 4,617 scan flip-flops at the top
+     - 289
+     - 4,624 scan flip-flops at the top
    * - chain length, ``scan_in[C]`` to ``scan_out[C]``
-     - 1,957 to 1,959 flip-flops and two latches
+     - 1,960 to 1,962 flip-flops and two latches
      - shifted end to end by the gate-level shift simulation of the top
    * - lockup latches
      - 32
@@ -345,18 +345,18 @@ partitions' pins and its own cells. Each rail thus stays within 3%. IR analysis 
 for each ``fakeregfile_64x64`` and 1.8 mW for each ``fakeregfile_128x64``, and the other cells'
 power from the workload run of the testbench.
 
-Sign-off read 0.37% of drop inside a partition and 1.66% at the top, with the bumps above as the
+Sign-off read 0.36% of drop inside a partition and 1.67% at the top, with the bumps above as the
 sources and each memory at the power stated above. The figure rests on the memories'
 typical-only views and is an estimate.
 
-While capture is disarmed and every lane is in electrical idle, the block draws 13.1% of its
-full-load standard-cell power at SS, 11.2% at TT and 11.1% at FF, against a limit of 15%. The
+While capture is disarmed and every lane is in electrical idle, the block draws 13.7% of its
+full-load standard-cell power at SS, 11.7% at TT and 11.6% at FF, against a limit of 15%. The
 partitions draw about 70% of it. At the top, the free clock root and its branches, the
 registers of the quad records (``qrec_data_q``), the timestamp and the configuration decoder
 keep running, and the queues, the deskew controller and the merge draw leakage alone. The
 figures below are from ``make r14-reports`` on release 1.4's routed layouts, in mW
-(:doc:`../runs/release_1_4`); release 1.5's top idles at 2.770, 3.047 and 3.951 mW against a
-full load of 8.860, 10.599 and 13.786 mW (``make r15-reports``).
+(:doc:`../runs/release_1_4`); release 1.6's top idles at 2.881, 3.089 and 4.002 mW against a
+full load of 8.846, 10.467 and 13.627 mW (``make r16-reports``).
 
 .. list-table:: Idle standard-cell power of the top
    :header-rows: 1
@@ -393,10 +393,10 @@ full load of 8.860, 10.599 and 13.786 mW (``make r15-reports``).
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of release 1.5 from their final databases into
-``build/handoff/release_1.5/LEVEL``, and ``make handoff_1.4`` to ``make handoff_1.0`` build those
+``make handoff`` builds the views of both levels of release 1.6 from their final databases into
+``build/handoff/release_1.6/LEVEL``, and ``make handoff_1.5`` to ``make handoff_1.0`` build those
 of the earlier releases into ``build/handoff/release_1.N/LEVEL`` and ``build/handoff/LEVEL``.
-Chip integration takes release 1.5 (see Revisions). The views are built, not committed. The
+Chip integration takes release 1.6 (see Revisions). The views are built, not committed. The
 files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_top_func.sdc``).
 
 .. list-table:: Hand-off files of a level
@@ -436,11 +436,11 @@ files carry the level's name (``osf_top_slow.lib``, ``osf_top_SS.spef``, ``osf_t
      - func or shift, port budgets from the SS reference register
 
 Each Liberty view is read back against its level's routed database at its corner (``make
-LEVEL=... liberty_readback``). On release 1.5 the inputs agree within 0.1 ps at the partition,
-and at the top read up to 1.5 ps worse through the views. Outputs read 3 to 50 ps worse through
+LEVEL=... liberty_readback``). On release 1.6 the inputs agree within 0.1 ps at the partition,
+and at the top read up to 0.8 ps worse through the views. Outputs read 3 to 58 ps worse through
 the views, because a Liberty cell gives no credit for the clock path that the launching register
 shares with the register from which the budgets count. The top's ``rec_*`` outputs therefore
-read +12.7 ps of hold at FF through the fast view, where the routed top reads +35.9 ps.
+read +3.4 ps of hold at FF through the fast view, where the routed top reads +20.3 ps.
 :doc:`handoff` gives the read-back and the reference registers of the plain SDC files.
 
 Revisions
@@ -584,9 +584,9 @@ after an idle is recorded from its first EIEOS. After a release with a skip the 
 the lane's fill within the skip and one cycle, so lanes in step no longer delete SKP words or run
 a cycle apart. A restart at any phase against an SKP leaves the lane descrambling correctly, and
 no lane folds blocks before its descrambler has seen an EIEOS or a standard SKP. After an EIOS no
-stream starts before an EIEOS, and a boot takes only parks at ``READ_THRESHOLD`` + 1 at most, so
-rapid exits from electrical idle no longer leave the lanes ever deeper. No other behaviour
-changed.
+stream starts before an EIEOS, and a boot took only parks at ``READ_THRESHOLD`` + 1 at most (in
+release 1.6 a boot on deep parks is refused instead), so rapid exits from electrical idle no
+longer leave the lanes ever deeper. No other behaviour changed.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +608,38 @@ changed.
    * - Views
      - every hand-off view is new (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels)
 
+Release 1.6 is a new layout of both levels from release 1.0's sources with the patches of
+releases 1.1 to 1.6 (:doc:`../runs/release_1_6`). It mends four faults of release 1.5
+(:doc:`design_review`, DR-45 to DR-48). Every exit from electrical idle that an EIOS announced
+boots every lane on its first EIEOS marker, however soon the EIOS followed the last EIEOS, with
+noise passed on in the idle, and at the 20-word minimum idle with the full 20-word lane skew.
+After a boot the latest lane in step stands 0 to 3 words above ``READ_THRESHOLD``, so the
+earliest lane at the full skew stays within the SKP deletion threshold's budget and deletes no
+SKP word. A marker that a lane misses no longer makes its next marker long, so no boot releases
+lanes parked on different markers. The last blocks of a stream carry one start timestamp on every
+lane that was in step. No other behaviour changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.6 against release 1.5
+   * - Top ports, pins and outline
+     - unchanged ports, port sides and outline (255.74 x 227.07 um, 58,071 um2); pin positions,
+       cells, the clock trees and the scan chains differ from release 1.5
+   * - Partition ports
+     - one new input, ``dsk_boot`` (:doc:`interface`), the same value to all four quads beside
+       ``dsk_read``, registered in the top and in the partition
+   * - Partition outline
+     - 55.08 x 166.32 um (9,161 um2), as in release 1.5, with a core four sites wider: three
+       sites beside the core and one row above and below (:doc:`floorplan`)
+   * - ``core_clk`` inside a partition
+     - 270.6 ps at SS from the partition's pin, within a share of 275 ps (release 1.5: 251.1
+       ps within 255 ps); the top's share is now 315 ps
+   * - Views
+     - every hand-off view is new (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels)
+
 What is not signed off
 ----------------------
 
@@ -621,19 +653,22 @@ The following lie outside what that run covers, or pass with a caveat.
 * The memories' Liberty views are typical only, so their paths, their power and the IR drop are
   estimates. Sign-off derates them by 10%.
 * ``core_clk`` skew meets 100 ps at every corner as defined above, with the path that every sink
-  shares taken back. Without that credit it reads 114.4 ps at SS.
+  shares taken back. Without that credit it reads 113.6 ps at SS.
 * Idle power is met for the block as a whole. The top alone idles at about a third of its own
   full load, because the timestamp, the configuration decoder and the free branch of its tree
   run while its queues and merge stop.
-* Releases 1.0 to 1.4 keep the faults that later releases mend, as Revisions and
-  :doc:`design_review` list them (DR-27 to DR-44). Release 1.4 mends DR-33 to DR-40 and release
-  1.5 DR-41 to DR-44.
-* After a boot the lanes in step stand 5 to 7 words above ``READ_THRESHOLD`` until the spare
-  read duty removes them. In that time a lane 16 words ahead can be dropped once by the park
-  timeout, and at the full 20-word lane skew the earliest lane in step can stand up to 3 words
-  above the 24 that the SKP deletion threshold's budget allows for it.
-* A brief loss of ``pipe_rx_valid`` that hides a marker of a short interval can make the next
-  marker of that kind long, because the interval count holds while ``pipe_rx_valid`` is 0.
+* Releases 1.0 to 1.5 keep the faults that later releases mend, as Revisions and
+  :doc:`design_review` list them (DR-27 to DR-48). Release 1.4 mends DR-33 to DR-40, release
+  1.5 DR-41 to DR-44 and release 1.6 DR-45 to DR-48.
+* The boot lag, 0 to 3 words above ``READ_THRESHOLD`` for the latest lane in step, is measured
+  over every boot of the testbench's runs at two seeds, and bounded by the refusal of deep parks,
+  not derived cycle by cycle. At the full 20-word lane skew it leaves the earliest lane in step
+  within the 16 + 24 that the SKP deletion threshold's budget allows for it. In the testbench's
+  boot-lag phase the earliest lane's write side reached a fill of 48, the threshold itself, while
+  the common read paused, so the deletion budget has no word to spare there.
+* After an idle shorter than the lanes' own depth (about 18 words, under the 20-word minimum of
+  the PCIe Base Specification), the boot on the exit's first EIEOS marker can be refused,
+  depending on the clock phases, and the lanes then boot at a later marker.
 * The controller has no lane enables, so a boot waits ``DESKEW_WINDOW`` cycles whenever a lane is
   disabled or lacks lock, and its lanes' first runs start that many words after the marker.
 * At marker intervals of 64 words or less no boot happens, and a joining lane is refused while

@@ -243,6 +243,13 @@ core tree. Directions are those of the quad.
      - 1
      - core
      - common read, the same value to all four quads
+   * - ``dsk_boot``
+     - in
+     - 1
+     - core
+     - 1 while no lane is in step, the same value to all four quads. The top's register and
+       the quad's input register reset to 1. It sets the seek depth and what a parked lane
+       reports on ``dsk_fill_ok``.
    * - ``dsk_hold``
      - in
      - 4
@@ -267,7 +274,9 @@ core tree. Directions are those of the quad.
      - out
      - 4
      - core
-     - per lane, fill at least ``READ_THRESHOLD`` and no entry owed after a release
+     - per lane, fill at least ``READ_THRESHOLD`` and no entry owed after a release. A
+       draining lane reports 1. While ``dsk_boot`` is 1 a parked lane reports 1 only at a fill
+       of at least ``BOOT_SEEK_THRESHOLD`` + 4 (14), a deep park.
    * - ``dsk_marker``
      - out
      - 4
@@ -292,7 +301,8 @@ core tree. Directions are those of the quad.
      - out
      - 4
      - core
-     - per lane, with ``dsk_parked``, the park can start the common read (Arm and disarm)
+     - per lane, with ``dsk_parked``, the park lies on a long marker and can start the common
+       read (Arm and disarm)
    * - ``dsk_leave``
      - out
      - 4
@@ -605,23 +615,30 @@ restarts, the deskew controller clears its state, and the sticky status bits and
 the quads and ``DESKEW_ERRORS`` clear. Each enabled lane then starts a stream at its next block
 start with ``pipe_rx_valid`` set, seeks its first marker and parks there.
 
-While no lane is in step, only a park that can boot counts (``dsk_parked_boot``). A park can
-boot when the lane's write side received 64 words or more with ``pipe_rx_valid`` set between its
-marker and the last marker of the same kind, or before its marker since the restart when that is
-the first of its kind, and when the lane's fill at the park is at most ``READ_THRESHOLD`` + 1
-(17). An electrical idle adds no words and clears none, so the first EIEOS after an exit from
-electrical idle can boot. A lane that parks deeper, because the exit followed the EIOS by fewer
-words than the lane held, has its park dropped and boots at its next marker. Any
-other park is dropped, and the lane seeks its next marker. A lane whose first marker comes less
-than 64 words after the arm's restart therefore boots at a later marker. The controller waits ``DESKEW_WINDOW`` cycles after it first
-sees a park that can boot, or until all 16 lanes are on such parks, and then releases together
-every such lane parked on the first lane's marker kind. Such lanes parked on the other kind are
-dropped without a count. The controller has no lane enables, so with a lane disabled the boot
-waits the full ``DESKEW_WINDOW`` cycles. Every lane of the boot gets the same skip, the cycles
-since the latest of them was first seen parked. The skip is 0 when the boot fires as the last of
-the 16 lanes parks on the boot's marker kind. Each lane's first run carries JOIN. It starts at
-the first block start at or after the entry at its marker address plus the skip, unless the lane
-first discards entries owed (Deskew interface).
+While no lane is in step, ``dsk_boot`` is 1, every lane seeks at ``BOOT_SEEK_THRESHOLD`` (10), and
+only a park that can boot counts (``dsk_parked_boot``). A park can boot when its marker is long,
+that is, when the lane's write side received 64 words or more between the marker and the last
+marker of its kind, or the restart, with no word typed BAD or OTHER_OS and no cycle with
+``pipe_rx_valid`` at 0 among them. From an EIOS until an EIEOS word arrives or a marker is written,
+the write side holds both counts at 64, so the first EIEOS marker after every exit from electrical
+idle that an EIOS announced can boot. Any other park is dropped, and the lane seeks its next
+marker. A lane whose first marker comes less than 64 words after the arm's restart therefore boots
+at a later marker. The controller waits ``DESKEW_WINDOW`` cycles after it first sees a park that
+can boot, or until all 16 lanes are on such parks, and then releases together every such lane
+parked on the first lane's marker kind. Such lanes parked on the other kind are dropped without a
+count. The controller has no lane enables, so with a lane disabled the boot waits the full
+``DESKEW_WINDOW`` cycles. Every lane of the boot gets the same skip, the cycles since the latest of
+them was first seen parked. The skip is 0 when the boot fires as the last of the 16 lanes parks on
+the boot's marker kind. Each lane's first run carries JOIN. It starts at the first block start at
+or after the entry at its marker address plus the skip, unless the lane first discards entries owed
+(Deskew interface).
+
+The boot is refused when every lane of its marker kind reported ``dsk_fill_ok`` = 1, a deep park,
+in the cycle in which the latest of them was first seen parked. Every park is then dropped
+without a count, the lanes seek again from their write pointer less ``BOOT_SEEK_THRESHOLD``, and
+they boot at a later marker. This can happen only after an idle shorter than the lanes' own
+depth, about 18 words, where every lane still holds part of its last stream when the EIEOS of
+the exit arrives.
 
 Capture is disarmed by writing 0 to ``CTRL.ARM``. The rxq side sees capture off after its
 synchronizer, ends every stream at the next block start and writes a stop entry. The read side
@@ -675,7 +692,9 @@ Deskew interface
 The deskew controller works in issued reads. A read is issued in cycle t when the top's
 ``dsk_read`` output register holds 1 in cycle t, and it has index C, the number of reads issued
 before cycle t. ``dsk_hold``, ``dsk_release``, ``dsk_skip`` and ``dsk_drop`` come from output
-registers beside ``dsk_read`` and apply to the read issued in the same cycle.
+registers beside ``dsk_read`` and apply to the read issued in the same cycle. ``dsk_boot`` comes
+from a register beside them too, and falls in the cycle after the one in which a boot's
+``dsk_release`` is issued.
 
 .. list-table:: Cycle accounting of one issued read
    :header-rows: 1
@@ -710,12 +729,16 @@ also advances, and the entry it consumes is discarded because it was read from t
 If P then lies past the write pointer, P is set to the write pointer in the next cycle and the
 difference becomes entries owed. Until the lane consumes its first entry after the release, a
 read with ``dsk_hold`` at 0 consumes only when no entry is owed and the fill is at least
-``READ_THRESHOLD``, and otherwise adds one entry owed. Owed entries are discarded one a cycle
-while the fill is at least 1, and counted in ``DISCARDS``. ``dsk_fill_ok`` is 0 while any entry
-is owed, and a stop entry among them stops the lane. On ``dsk_drop`` a lane in step closes its
-open run with LOSS and seeks, and a parked lane seeks again. When the parked lane's write side
-has not stopped and its fill is at least ``READ_THRESHOLD``, it seeks on from its write pointer
-less ``READ_THRESHOLD``. A ``dsk_leave`` report puts the lane out of step in the controller
+``READ_THRESHOLD``, and otherwise adds one entry owed. A lane released by a boot, with
+``dsk_boot`` still at 1 in the cycle of its release, is exempt from this rule and consumes on every
+such read from its release on. Only the entries owed from a skip past the write pointer are
+discarded first. Owed entries are discarded one a cycle while the fill is at least 1, and counted
+in ``DISCARDS``. In IN_STEP ``dsk_fill_ok`` is 0 while any entry is owed, and a stop entry among
+them stops the lane. On ``dsk_drop`` a lane in step closes its open run with LOSS and seeks, and
+a parked lane seeks again. When the parked lane's write side has not stopped and its fill is at
+least its seek depth, it seeks on from its write pointer less that depth. The seek depth is
+``READ_THRESHOLD`` while ``dsk_boot`` is 0 and ``BOOT_SEEK_THRESHOLD`` (10) while it is 1. A
+``dsk_leave`` report puts the lane out of step in the controller
 without an error count. ``LANE_IN_STEP`` shows the controller's view.
 
 A lane whose write side stops while it is parked returns to SEEK, and the ``dsk_release`` that
@@ -726,6 +749,14 @@ side in the cycle in which it first sees its write side stopped is answered in t
 although ``dsk_parked`` was still 1 in the second cycle. The controller counts the lane in step
 from the cycle after the release until five cycles after it. ``LANE_STATUS`` shows the lane
 neither in step nor stopped while it drains, and stopped from its stop entry on.
+
+A lane in step whose write side stops enters DRAIN and answers with ``dsk_leave``. While
+``dsk_boot`` is 0 it advances on each read with ``dsk_hold`` at 0, so the last blocks of its
+stream keep in line with the lanes in step, and while ``dsk_boot`` is 1 it advances by itself.
+The lane discards entries owed by itself, one a cycle as they arrive, and a read while any entry
+is owed adds one more. ``dsk_fill_ok`` is 1 in DRAIN, so the lane never holds the common read
+back before its leave reaches the controller. When words of a new stream already follow the stop
+entry that the lane consumes, it seeks at once.
 
 The controller counts, for each marker kind, the reads issued from one window opening to the
 next, up to 63. It issues ``dsk_release`` for a lane parked on a kind only while the last window
@@ -741,7 +772,9 @@ write side is not stopped, sets P to its write pointer in one cycle without coun
 words in ``DISCARDS``. It then seeks from an empty buffer.
 
 When no lane is in step, ``dsk_read`` is 0. Otherwise ``dsk_read`` is 1 exactly when every lane
-in step reported ``dsk_fill_ok`` = 1 in the top's input register of the previous cycle.
+in step reported ``dsk_fill_ok`` = 1 in the top's input register of the previous cycle, or when
+the cycle is one of the four after a boot's ``dsk_release``. The fill reports of those cycles come
+from the parks, whose fill the release moves, so the first reads of a boot do not wait for them.
 
 Where requests meet
 -------------------
@@ -789,11 +822,24 @@ Where requests meet
        that entry lies at or past the write pointer, it is owed with the rest of the skip.
    * - ``dsk_release`` whose skip passes the write pointer
      - P lies past the write pointer in the cycle after the release only. It is then set to
-       the write pointer of the release cycle, and the difference is owed. ``dsk_fill_ok`` is 0
-       until the owed entries have arrived and been discarded.
+       the write pointer of the release cycle, and the difference is owed. In IN_STEP
+       ``dsk_fill_ok`` is 0 until the owed entries have arrived and been discarded.
+   * - reads in the four cycles after a boot's ``dsk_release``, at a fill below
+       ``READ_THRESHOLD``
+     - The lanes of the boot consume on each of them. Only entries owed from a skip past the
+       write pointer are discarded first.
+   * - a boot whose parks all reported ``dsk_fill_ok`` = 1 when the latest was first seen
+     - The boot is refused. Every park gets ``dsk_drop`` without an error count, and each lane
+       seeks again from its write pointer less ``BOOT_SEEK_THRESHOLD``.
+   * - read while a draining lane owes entries
+     - The read adds one entry owed, and the lane discards the owed entries by itself as they
+       arrive.
    * - stop entry among the owed entries
      - The lane stops without folding a run, and a lane in IN_STEP answers with ``dsk_leave``.
        Its next run, which follows its next release, carries JOIN.
+   * - a new stream written while the lane drains the one before
+     - The lane consumes the stop entry and seeks at once, without waiting for the write side
+       to start again.
    * - ``dsk_release`` and ``dsk_drop`` for one lane in one cycle
      - Never issued. An assertion checks it.
    * - ``dsk_release`` to a parked lane whose write side has dropped a word since it began to

@@ -246,17 +246,27 @@ From the end word of an EIOS until a word of an EIEOS block arrives or ``pipe_rx
 no stream starts and no marker counts. A receiver may pass noise in electrical idle with
 ``pipe_rx_valid`` set, and every exit from electrical idle starts with an EIEOS. The lanes
 therefore drain their last stream while the noise arrives, and a lane starts its next stream
-from the fill that the drain left. For each marker
-kind the write side counts the words that it receives from the classifier with
-``pipe_rx_valid`` set since the last marker of that kind, in a stream or between streams, from 0
-at each restart and saturating at 64. The count holds while ``pipe_rx_valid`` is 0, so an
-electrical idle neither adds to it nor clears it, and the EIEOS that ends an idle is long after
-any stream that had 64 words or more since its last EIEOS. A marker entry is long when the count
-of its kind is 64. The first marker of a kind after a
-restart is therefore long only when 64 words or more came before it, and a later one only when
-64 words or more lie between it and the last marker of its kind. Only a park on a long marker
-can start the common read, and only when the lane's fill at the park is at most
-``READ_THRESHOLD`` + 1 (17).
+from the fill that the drain left.
+
+For each marker kind the write side keeps a count of the words that it receives from the
+classifier since the last marker of that kind, in a stream or between streams. The counts start
+from 0 at each restart and saturate at 64, and a marker entry is long when the count of its kind
+is 64. The counts move as follows:
+
+* From the first word of an EIOS received with ``pipe_rx_valid`` set until a word of an EIEOS
+  block arrives or a marker is written with its flag, both counts stand at 64, whatever comes in
+  between (noise with ``pipe_rx_valid`` set, or electrical idle). A marker written in that time
+  restarts the count of its own kind from 0.
+* Outside that time a cycle with ``pipe_rx_valid`` at 0, or a word typed BAD or OTHER_OS,
+  restarts both counts from 0, because a marker may be hidden there. A marker restarts the count
+  of its own kind, also one written without its flag, and every other word received with
+  ``pipe_rx_valid`` set adds one.
+
+The link sends no marker in electrical idle, so the first EIEOS marker after an exit that an EIOS
+announced is long, however soon the EIOS followed the last EIEOS. Outside such an idle a marker
+is long only when 64 words or more lie between it and the last marker of its kind, or the restart,
+with no word or cycle that could hide a marker among them. A lane that misses a marker therefore
+does not take the next one for long. Only a park on a long marker can start the common read.
 
 A lane buffer is restarted whenever either of its domains is reset and whenever capture is
 armed. The restart uses a four-phase handshake on levels. The core side drives the request R,
@@ -316,29 +326,36 @@ consumed entry is registered into D1, which feeds the folder and the marker and 
      - Handshake not in RUN, or lane disabled. P = 0. Left for STOPPED once the handshake is in
        RUN and the lane is enabled.
    * - SEEK
-     - Advances by itself while the fill is at least ``READ_THRESHOLD``, or at least 1 once
-       the write side has stopped. Entries are discarded and counted. A marker in D1 parks
-       the lane, and a stop entry in D1 stops it.
+     - Advances by itself while the fill is at least the seek depth, or at least 1 once the
+       write side has stopped. The seek depth is ``READ_THRESHOLD`` while ``dsk_boot`` is 0 and
+       ``BOOT_SEEK_THRESHOLD`` (10) while it is 1, that is, while no lane is in step. Entries
+       are discarded and counted. A marker in D1 parks the lane, and a stop entry in D1 stops
+       it.
    * - PARKED
      - Holds, and reports its marker kind to the deskew controller and whether the park can
-       boot. It can when its marker is long and the fill in the park's first cycle is at most
-       ``READ_THRESHOLD`` + 1. A release sets P to the marker's address plus the skip
-       and enters IN_STEP. A drop, or a stopped write side, returns it to SEEK. A stopped write
-       side is taken ahead of a release in the same cycle, because the skip can set P beyond
-       the stop entry. A drop while the write side runs and the fill is at least
-       ``READ_THRESHOLD`` sets P to the write pointer less ``READ_THRESHOLD``, and the words
-       passed over are not counted in ``DISCARDS``. A release that the lane does not take, in
-       that cycle or after it has left PARKED, is answered with a leave report.
+       boot, which it can when its marker is long. While ``dsk_boot`` is 1 its fill report
+       tells whether the park is deep, with a fill of at least ``BOOT_SEEK_THRESHOLD`` + 4
+       (14). A release sets P to the marker's address plus the skip and enters IN_STEP. A drop,
+       or a stopped write side, returns it to SEEK. A stopped write side is taken ahead of a
+       release in the same cycle, because the skip can set P beyond the stop entry. A drop
+       while the write side runs and the fill is at least the seek depth sets P to the write
+       pointer less the seek depth, and the words passed over are not counted in
+       ``DISCARDS``. A release that the lane does not take, in that cycle or after it has left
+       PARKED, is answered with a leave report.
    * - IN_STEP
      - Advances when the common read is issued and the lane is not held, and passes the entry
        to the folder. After a release it first discards the entries it owes. A common read at
        zero fill with no entry owed and the join done is an underflow. P then holds and the
        lane returns to SEEK. A stopped write side sends it to DRAIN.
    * - DRAIN
-     - Advances by itself while the fill is at least 1 until the stop entry. It discards the
-       entries it owes and folds the others.
+     - Advances with the common read while ``dsk_boot`` is 0, and by itself while it is 1,
+       until the stop entry. It discards the entries it owes by itself, one a cycle as they
+       arrive, and a common read while any entry is owed adds one more. It folds the other
+       entries, and its fill report is 1.
    * - STOPPED
-     - Holds until the write side starts its next stream.
+     - Holds until the write side starts its next stream. When entries already follow the
+       stop entry just consumed, as after a short stream that was written while the lane
+       drained (noise passed on in electrical idle), it returns to SEEK at once.
 
 A release sets P to the marker's address plus the skip, and one entry further when a common read
 without hold falls in the same cycle. That entry is discarded. When the new P lies past the
@@ -346,12 +363,15 @@ write pointer seen in the release cycle, P is set to that write pointer in the n
 the difference becomes entries owed. Until the lane consumes its first entry after the release,
 a common read consumes only when no entry is owed and the fill is at least ``READ_THRESHOLD``,
 and otherwise adds one entry owed. Such reads were issued on fill reports from the park, and
-this keeps them from finding the lane empty. In IN_STEP and DRAIN the owed entries are discarded
-one a cycle while the fill is at least 1. They are counted in ``DISCARDS`` from D1, a cycle
-after they are consumed, and are neither folded nor reported as markers. A stop entry among them
-stops the lane. ``dsk_fill_ok`` is 0 while any entry is owed. P never passes the write pointer
-except in the cycle after a release that ran past it, and the read pointer that the write side
-sees never passes it. RTL assertions check both.
+this keeps them from finding the lane empty. A lane released by a boot, with ``dsk_boot`` still at 1
+in the cycle of its release, is exempt from this rule. The boot's first reads are issued on the
+release and not on fill reports, so the lane takes every common read from its release on, and
+only entries owed from a skip past the write pointer are discarded first. In IN_STEP and DRAIN
+the owed entries are discarded one a cycle while the fill is at least 1. They are counted in
+``DISCARDS`` from D1, a cycle after they are consumed, and are neither folded nor reported as
+markers. A stop entry among them stops the lane. In IN_STEP ``dsk_fill_ok`` is 0 while any
+entry is owed. P never passes the write pointer except in the cycle after a release that ran past
+it, and the read pointer that the write side sees never passes it. RTL assertions check both.
 
 A release leaves the join pending until the lane consumes its first entry that is not owed, in
 IN_STEP or, when the write side stops before then, in DRAIN. That entry starts the join in the
@@ -377,8 +397,9 @@ Deskew and common read
 ----------------------
 
 All lanes in step are read by one common read, which ``osf_deskew_ctrl`` issues while at least
-one lane is in step and every lane in step reports a fill of at least ``READ_THRESHOLD``. Lanes
-in step read straight through a marker and lose no read cycle. Each lane in step reports the
+one lane is in step and every lane in step reports a fill of at least ``READ_THRESHOLD``, except
+in the first cycles after a boot (below). Lanes in step read straight through a marker and lose
+no read cycle. Each lane in step reports the
 markers that it consumes. For each marker kind the controller opens a window at the first
 report, records the read index of every lane's report, and closes the window when every lane
 in step has reported or ``DESKEW_WINDOW`` reads have been issued since it opened. Each lane then
@@ -395,63 +416,77 @@ of the last closed window of its kind. The lanes in step never wait for a joinin
 lane that is not released within ``DESKEW_WINDOW`` reads is dropped back to SEEK. When its
 release and that drop fall in one cycle, the release is issued.
 
-When no lane is in step, the first release (the boot) takes only parks that can boot. Any other
-park is dropped at once, without a count in ``DESKEW_ERRORS``, and the lane seeks its next
-marker. A park on a short marker interval may lie on another marker than the others, and a park
-at a high fill would leave every lane of the boot at a high fill. A lane parks above
-``READ_THRESHOLD`` + 1 when it started its stream with more words than that, which happens when an
-exit from electrical idle follows the EIOS by fewer words than the lane held. Its drop moves P to
-``READ_THRESHOLD`` below the write pointer, so it boots at its next marker. The controller waits
-``DESKEW_WINDOW`` cycles after it first sees a park that can boot, or until all 16 lanes are on
-such parks. It has no lane enables, so with a lane disabled the boot always waits the full
-window. It then releases every such lane parked on the first lane's kind and drops the others
-without a count. The released lanes get one skip, the cycles since the latest of them was first
-seen parked. That lane then starts from its fill at the park and the others from their lead over
-it, as if the boot had fired at that park. The skip is 0 when the boot fires as the last of the
-16 lanes parks on the boot's kind. The latest lane also keeps the words that arrive while its
-park report and its release travel, so after a boot the lanes in step stand 5 to 7 words above
-``READ_THRESHOLD`` (the boot lag) until the spare read duty removes them, one word in about 65
-cycles. Because a boot takes only parks at ``READ_THRESHOLD`` + 1 at most, the lag never adds up
-from one boot to the next. The boot marker counts as the last window opening of its
-kind, as many reads back as the skip. The interval to the next marker of the kind, and the reads
-that later releases count from the last report, start from it.
+While no lane is in step, the controller holds ``dsk_boot`` at 1 and every lane seeks at
+``BOOT_SEEK_THRESHOLD`` (10) instead of ``READ_THRESHOLD``. The first release (the boot) takes
+only parks that can boot. Any other park is dropped at once, without a count in
+``DESKEW_ERRORS``, and the lane seeks its next marker, because a park on a short marker interval
+may lie on another marker than the others. The controller waits ``DESKEW_WINDOW`` cycles after it
+first sees a park that can boot, or until all 16 lanes are on such parks. It has no lane enables,
+so with a lane disabled the boot always waits the full window. It then releases every such lane
+parked on the first lane's kind and drops the others without a count. The released lanes get one
+skip, the cycles since the latest of them was first seen parked. That lane then starts from its
+fill at the park and the others from their lead over it, as if the boot had fired at that park.
+The skip is 0 when the boot fires as the last of the 16 lanes parks on the boot's kind.
+
+A boot on deep parks would leave every lane in step that deep. The controller therefore refuses a
+boot when every park of the boot's kind reported a deep fill in the cycle in which the latest of
+them was first seen. A park is deep at ``BOOT_SEEK_THRESHOLD`` + 4 (14) words or more. The margin
+of four covers the words that arrive while the marker is decoded, and a seek that paused on its
+way, as at a stop entry, and parked up to two words deeper. On a refusal every park is dropped
+without a count, each lane seeks again from its write pointer less ``BOOT_SEEK_THRESHOLD``, and the
+lanes boot at a later marker. All parks lie deep only after an idle shorter than the lanes' own
+depth (about 18 words, under the 20-word minimum of the PCIe Base Specification), where every lane
+still holds part of its last stream when the exit's EIEOS arrives.
+
+The fill reports that the controller holds when a boot fires come from the parks, and the release
+moves their fill. For the four cycles after a boot's release, the age of a fill report, the
+controller therefore issues the common read without waiting for fill reports, and the lanes of
+the boot take every one of these reads. After that the common read follows the fill reports
+again. The latest lane parks near ``BOOT_SEEK_THRESHOLD`` and keeps the words that arrive while
+its park report and its release travel, so at the first common read it stands 0 to 3 words above
+``READ_THRESHOLD`` (the boot lag), measured over every boot of the testbench's runs. The spare
+read duty removes the lag at one word in about 65 cycles. Because a boot on deep parks is
+refused, the lag never adds up from one boot to the next, however rapidly the link leaves and
+enters electrical idle. The boot marker counts as the last window opening of its kind, as many
+reads back as the skip. The interval to the next marker of the kind, and the reads that later
+releases count from the last report, start from it.
 
 A joining lane is released only once the window of its marker kind has closed, and only while at
 most ``DESKEW_WINDOW`` + 8 (32) reads have been issued since the latest report of that window.
 The controller sees a lane 20 words behind the lanes in step parked some 24 reads after their
 report, so a lane up to the 20-word lane skew behind them joins at its first marker. The park
 timeout counts reads from the cycle in which the controller sees the park. A seeking lane
-advances as soon as its fill reaches ``READ_THRESHOLD``, while the lanes in step keep the boot
-lag and follow fill reports that are up to four cycles old, so they read a marker up to eight
-words later than a seeking lane of the same skew parks on it. A lane therefore joins without a timeout
-while its lead over the latest lane in step, in words at the PIPE, is at most ``DESKEW_WINDOW``
-less 8, which is 16 words. While the boot lag lasts, a lane 16 words ahead can be dropped once
-by the park timeout and joins at its next marker. A lane that leads by more can be dropped by
-the park timeout at some clock phases. It is counted in ``DESKEW_ERRORS`` and joins at a later
-marker (DR-31).
+advances as soon as its fill reaches ``READ_THRESHOLD``, while the lanes in step may keep the
+boot lag and follow fill reports that are up to four cycles old, so they read a marker up to
+eight words later than a seeking lane of the same skew parks on it. A lane therefore joins
+without a timeout while its lead over the latest lane in step, in words at the PIPE, is at most
+``DESKEW_WINDOW`` less 8, which is 16 words. A lane that leads by more can be dropped by the park timeout at some clock phases.
+It is counted in ``DESKEW_ERRORS`` and joins at a later marker (DR-31).
 
 A closed window does not say which marker it belongs to, so a release is only safe when no other
 marker of the kind can fall where the joining lane's marker may lie. The joining lane parks at a
-fill of ``READ_THRESHOLD`` (16), and a boot starts the latest lane at most 7 words above it,
-because it takes only parks at ``READ_THRESHOLD`` + 1 at most. A joining lane
-leads the latest lane in step by at most the 20-word lane skew, and the lanes in step read a
-marker up to 8 words later than a seeking lane parks on it. The lane's marker can therefore lie
-up to 28 reads ahead of the one that the lanes in step read, and up to 32 reads behind it, the
-reach of a release. The span is 60 reads. The controller counts, for each kind, the common reads from one window opening to the
-next, and a closed window serves releases only when its marker came at least 63 reads after the
-one before it. Every marker interval that the PCIe Base Specification allows (33 blocks and
-more) passes, and so does an SKP interval of 17 blocks or more.
+fill of ``READ_THRESHOLD`` (16), and a boot starts the latest lane at most 3 words above it. A
+joining lane leads the latest lane in step by at most the 20-word lane skew, and the lanes in step
+read a marker up to 8 words later than a seeking lane parks on it. The lane's marker can therefore
+lie up to 28 reads ahead of the one that the lanes in step read, and up to 32 reads behind it, the
+reach of a release. The span is 60 reads. The controller counts, for each kind, the common reads
+from one window opening to the next, and a closed window serves releases only when its marker came
+at least 63 reads after the one before it. Every marker interval that the PCIe Base Specification
+allows (33 blocks and more) passes, and so does an SKP interval of 17 blocks or more.
 
 At shorter intervals every release is refused. A joining lane is dropped by the park timeout at
 each marker and counted in ``DESKEW_ERRORS``, and each drop returns it to a fill of at most
 ``READ_THRESHOLD``. A read side whose write side drops words while it seeks or is parked leaves
 its park, answers a release in flight with a leave report, and moves P to the write pointer, so
-that no word from before the gap is read. It then seeks again from ``READ_THRESHOLD`` like a
-lane that has just become active. This waits while the write side is stopped, so the lane still
+that no word from before the gap is read. It then seeks again from its seek depth like a lane
+that has just become active. This waits while the write side is stopped, so the lane still
 drains to its stop entry. The joining lane never disturbs the lanes in step, and it joins at its
 first marker once the interval is long enough again, with JOIN on its first run (DR-29). With no
 lane in step, a marker interval of 64 words or less (16 blocks of four words) leaves no marker
-long, so every park is dropped at once and no boot happens until the interval is long again.
+long, so every park is dropped at once and no boot happens until the interval is long again. A
+marker that a lane misses (by a corrupt sync header or first symbol, or with ``pipe_rx_valid`` at
+0 for its block) restarts that lane's counts and makes no later marker long, so no boot releases
+lanes parked on different markers.
 Marker intervals below 17 blocks with SKP blocks of different lengths on different lanes lie
 outside the PCIe Base Specification and outside the range of the deskew. Lanes in step can then
 be dropped, and their buffers overflow.
@@ -499,9 +534,11 @@ fill report takes the same path, from the fill computed in the partition to the 
 that a withheld common read stops.
 
 A stream ends when ``pipe_rx_valid`` falls, after an EIOS, or when capture is disarmed. The read
-side drains every lane to its stop entry whatever the threshold, so the last blocks are folded
-and their runs close with their own timestamps. Only then do the FIFOs and queues drain and the
-root gates close.
+side drains every lane to its stop entry whatever its fill, so the last blocks are folded and
+their runs close. A draining lane keeps to the common read while any lane is in step, so the last
+blocks of a stream carry one start timestamp on every lane that was in step, and it drains by
+itself once none is. Its fill report is 1, so it never holds the common read back. Only then do
+the FIFOs and queues drain and the root gates close.
 
 Lane buffer budget
 ~~~~~~~~~~~~~~~~~~
@@ -552,9 +589,12 @@ threshold still holds a word for each of the eight reads that can follow it.
    * - ``SKP_DELETE_THRESHOLD``
      - 48
 
-An aligned or parked lane therefore never deletes an SKP word. A deletion moves a lane by one
-word against the others and costs a hold of one at the next marker, so deletion is left to
-lanes whose fill has risen for another reason.
+After a boot the latest lane in step stands up to 3 words above ``READ_THRESHOLD`` until the
+spare read duty removes the boot lag, so the earliest lane at the full 20-word lane skew holds at
+most 39 words, within the 16 + 24 of the first two rows. An aligned or parked lane therefore
+never deletes an SKP word. A deletion moves a lane by one word against the others and costs a
+hold of one at the next marker, so deletion is left to lanes whose fill has risen for another
+reason.
 
 .. list-table:: Overflow margin
    :header-rows: 1
@@ -939,7 +979,7 @@ All timing targets are at SS, 0.63 V and 100 C with OCV, unless noted.
    * - hold
      - 10 ps uncertainty, met at SS, TT and FF in both modes
    * - core clock insertion, top root to partition flip-flops
-     - at most 590 ps, planned as about 335 ps in the top and 255 ps in the partition
+     - at most 590 ps, planned as about 315 ps in the top and 275 ps in the partition
    * - core clock skew across both levels
      - at most 100 ps at each corner
    * - ``rxq_clk`` insertion, top port to flip-flops
@@ -1031,7 +1071,8 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        phase stops a joining lane's stream in the cycles around its release while the other
        lanes pause, in three sweeps with the joining lanes level with the lanes in step, 17
        words behind them and 20 words behind them, and an SKP every 21 blocks (DR-27, DR-32,
-       DR-34). Then an EIOS
+       DR-34); each record of the lane that loses lock must start when the lanes in step read
+       the same block (DR-48). Then an EIOS
        with ``pipe_rx_valid`` held high through noise that holds an SKP, and a training: every
        lane joins at the first training marker (DR-37). An idle exit phase holds
        ``pipe_rx_valid`` low for 12, 16, 25 and 40 blocks after an EIOS, with a training or a
@@ -1039,9 +1080,16 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        one timestamp on all 16 lanes (DR-42). A join after exits phase makes four exits 2 to 16
        blocks of noise apart and then brings lanes 9 to 20 words ahead in at SKP intervals of
        16 to 18 blocks: no record out of line, no word dropped, no overflow, and every lead of
-       16 words or less joins (DR-44). Last come two exits close together, after which the first
-       SKP marker is long only because an SKP in the noise does not count, and every lane's
-       first run must start at that marker
+       16 words or less joins (DR-44). Three exits with ``pipe_rx_valid`` high through noise of
+       64, 20 and 12 words that holds an SKP follow: after the two of 20 words or more every
+       lane's first run starts at the exit's first EIEOS marker, and after the shorter one the
+       lanes boot together and in line (DR-37, DR-45). An EIEOS exit phase then makes exits
+       whose EIOS follows the last EIEOS by 2 to 14 blocks, with idles of 12 and 40 blocks and
+       one training of 35 blocks between two idles; exits whose ``pipe_rx_valid`` falls inside
+       the EIOS, with one to three blocks of noise and idles of 12 to 55 blocks; and exits of 20
+       and 24 words at the full 20-word lane skew. After each, every lane's first run starts at
+       the first EIEOS marker with one timestamp on all 16 lanes, and no block after it is lost
+       (DR-45)
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, pulses of 1, 3 and 200 cycles, armed and disarmed,
        odd and even numbers of restarts. The first packet after each of these pulses reads
@@ -1068,7 +1116,10 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        come back before a control SKP; every record must match the blocks offered (DR-41). A
        boot on the timeout 72 ns after a disarm and a join 16 words ahead after a boot, each
        followed by a three-word SKP, must give every block one timestamp on every lane in step
-       and one beat (DR-43)
+       and one beat (DR-43). A boot-lag phase arms with the lanes 0 to 20 words apart just after
+       a marker, so that all 16 boot together on the next, with standard SKPs of 3 and 4 words
+       30 to 40 blocks later: no SKP is read in fewer cycles than its words, every block carries
+       one timestamp on all 16 lanes and leaves in one beat, and no word is dropped (DR-46)
    * - cfg
      - reads and writes of every register, while disarmed, during traffic, during a stall drain
        and in the first cycle after a stall and after each reset
@@ -1089,7 +1140,11 @@ partition is tested where it stands in the top. Every run drives scrambled PIPE 
        must count the timeout exactly when the lane stays out of step. Double-miss trials then
        break lane A's SKP at one marker and lane B's at the next, and A must join by the third
        (DR-36), and boots at SKP intervals of 3 and 4 blocks must release no lanes on different
-       markers (DR-38)
+       markers (DR-38). Missed-marker trials at SKP or EIEOS intervals of 10 blocks have lane A
+       miss one marker by a corrupt sync header, a corrupt first symbol or with
+       ``pipe_rx_valid`` low for the block, and lane B, 16 to 20 words ahead, the next: no lane
+       may boot while the interval stays at 40 words, and all 16 boot together at the first
+       long marker (DR-47)
 
 Every run starts with its resets released and asserts them 0.1 ns later, before the first clock
 edge, so that each reset synchronizer sees an asserting edge from any start state. After each
